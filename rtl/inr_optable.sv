@@ -1,0 +1,602 @@
+module inr_optable
+  import inr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [15:0] ctl_timeout,
+  input  logic ctl_scan_enable,
+  input  logic ctl_abort_grant,
+
+  input  logic pop,
+  input  logic head_release,
+  input  logic head_port,
+  input  logic [6:0] head_slot,
+  input  logic [7:0] head_tree,
+  input  logic [7:0] head_epoch,
+  input  logic [15:0] head_seq,
+  input  logic [3:0] head_child,
+  input  logic [15:0] head_child_set,
+  input  logic [7:0] head_parent,
+  input  logic [1:0] head_op,
+  input  logic [1:0] head_dtype,
+  input  logic [1:0] result_count,
+
+  output logic acc_read_enable,
+  output logic [6:0] read_address,
+  output logic lookup_load,
+  output logic lookup_reread,
+  output logic acc_from_write,
+  output logic acc_from_after,
+
+  output logic lane_valid,
+  output logic lane_first,
+  output logic [1:0] lane_op,
+  output logic [1:0] lane_dtype,
+  output logic lane_acc_from_write,
+
+  output logic acc_write,
+  output logic [6:0] acc_write_address,
+
+  output logic record_valid,
+  output rsp_record_t record,
+
+  output logic result_write,
+  output logic [6:0] result_slot,
+  output logic [7:0] result_tree,
+  output logic [7:0] result_epoch,
+  output logic [15:0] result_seq,
+  output logic [7:0] result_parent,
+  output logic [1:0] result_op,
+  output logic [1:0] result_dtype,
+
+  output logic sts_idle_request,
+  output logic sts_busy
+);
+
+  typedef enum logic [2:0] {
+    ITEM_NONE = 3'd0,
+    ITEM_CONTRIBUTION = 3'd1,
+    ITEM_RELEASE = 3'd2,
+    ITEM_REREAD = 3'd3,
+    ITEM_SCAN = 3'd4
+  } item_e;
+
+  function automatic logic [6:0] lowest_slot(input logic [SLOTS-1:0] flags);
+    logic [6:0] index;
+    index = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (flags[i]) begin
+        index = 7'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // control inputs
+  logic [15:0] timeout;
+  logic scanner_enable;
+  logic grant_pulse;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout <= '0;
+      scanner_enable <= 1'b0;
+      grant_pulse <= 1'b0;
+    end else begin
+      timeout <= ctl_timeout;
+      scanner_enable <= ctl_scan_enable;
+      grant_pulse <= ctl_abort_grant;
+    end
+  end
+
+  // age clock, one tick every 16 cycles
+  logic [3:0] prescale;
+  logic [15:0] now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescale <= '0;
+      now <= '0;
+    end else begin
+      prescale <= prescale + 4'd1;
+      if (prescale == 4'hf) begin
+        now <= now + 16'd1;
+      end
+    end
+  end
+
+  // slot state
+  logic [SLOTS-1:0] slot_active;
+  logic [SLOTS-1:0] slot_done;
+  logic [SLOTS-1:0] slot_held;
+
+  // pipeline registers
+  item_e lookup_kind;
+  logic [6:0] lookup_slot;
+  logic lookup_port;
+  logic [7:0] lookup_tree;
+  logic [7:0] lookup_epoch;
+  logic [15:0] lookup_seq;
+  logic [3:0] lookup_child;
+  logic [15:0] lookup_child_set;
+  logic [7:0] lookup_parent;
+  logic [1:0] lookup_op;
+  logic [1:0] lookup_dtype;
+  logic lookup_match_decision;
+  logic lookup_word_from_after;
+
+  logic decision_table_write;
+  logic [6:0] decision_slot;
+  op_entry_t decision_word;
+  logic decision_acc_write;
+  logic decision_complete;
+  logic decision_reread;
+  logic [7:0] decision_tree;
+  logic [7:0] decision_epoch;
+  logic [15:0] decision_seq;
+  logic [7:0] decision_parent;
+
+  logic align_acc_write;
+  logic align_complete;
+  logic align_reread;
+  logic [6:0] align_slot;
+  logic [7:0] align_tree;
+  logic [7:0] align_epoch;
+  logic [15:0] align_seq;
+  logic [7:0] align_parent;
+  logic [1:0] align_op;
+  logic [1:0] align_dtype;
+
+  logic write_acc_write;
+  logic write_complete;
+  logic write_reread;
+  logic [6:0] write_slot;
+  logic [7:0] write_tree;
+  logic [7:0] write_epoch;
+  logic [15:0] write_seq;
+  logic [7:0] write_parent;
+  logic [1:0] write_op;
+  logic [1:0] write_dtype;
+
+  op_entry_t after_word;
+
+  // abort grants and held results
+  logic [1:0] grants;
+  logic held_any;
+  logic [6:0] held_first;
+  logic reread_recent;
+  logic [6:0] scan_pointer;
+
+  // queue stage issue
+  logic empty_cycle;
+  logic [2:0] results_reserved;
+  logic reread_issue;
+  logic scan_issue;
+  logic table_read_enable;
+
+  assign empty_cycle = !pop;
+  assign results_reserved = {1'b0, result_count}
+                          + {2'b00, (lookup_kind == ITEM_CONTRIBUTION) || (lookup_kind == ITEM_REREAD)}
+                          + {2'b00, decision_complete || decision_reread}
+                          + {2'b00, align_complete || align_reread}
+                          + {2'b00, write_complete || write_reread};
+  assign reread_issue = empty_cycle && held_any && !reread_recent && (results_reserved < 3'd2);
+  assign scan_issue = empty_cycle && !reread_issue && scanner_enable && (timeout != 16'd0) && (grants != 2'd0);
+
+  always_comb begin
+    if (pop) begin
+      read_address = head_slot;
+    end else if (reread_issue) begin
+      read_address = held_first;
+    end else begin
+      read_address = scan_pointer;
+    end
+  end
+
+  assign table_read_enable = (pop && !head_release) || reread_issue || scan_issue;
+  assign acc_read_enable = (pop && !head_release) || reread_issue;
+
+  // operation table memory
+  op_entry_t stored;
+
+  inr_sram_1r1w u_table (
+    .clk(clk),
+    .read_enable(table_read_enable),
+    .read_address(read_address),
+    .read_data(stored),
+    .write_enable(decision_table_write),
+    .write_address(decision_slot),
+    .write_data(decision_word),
+    .write_mask({64{1'b1}})
+  );
+
+  // lookup stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_kind <= ITEM_NONE;
+    end else if (pop) begin
+      lookup_kind <= head_release ? ITEM_RELEASE : ITEM_CONTRIBUTION;
+    end else if (reread_issue) begin
+      lookup_kind <= ITEM_REREAD;
+    end else if (scan_issue) begin
+      lookup_kind <= ITEM_SCAN;
+    end else begin
+      lookup_kind <= ITEM_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_slot <= read_address;
+    lookup_match_decision <= (read_address == lookup_slot);
+    lookup_word_from_after <= decision_table_write && (read_address == decision_slot);
+    acc_from_write <= align_acc_write && (read_address == align_slot);
+    acc_from_after <= write_acc_write && (read_address == write_slot);
+    if (pop) begin
+      lookup_port <= head_port;
+      lookup_tree <= head_tree;
+      lookup_epoch <= head_epoch;
+      lookup_seq <= head_seq;
+      lookup_child <= head_child;
+      lookup_child_set <= head_child_set;
+      lookup_parent <= head_parent;
+      lookup_op <= head_op;
+      lookup_dtype <= head_dtype;
+    end
+  end
+
+  assign lookup_load = (lookup_kind == ITEM_CONTRIBUTION) || (lookup_kind == ITEM_REREAD);
+  assign lookup_reread = (lookup_kind == ITEM_REREAD);
+
+  // table word with writes the memory has not returned
+  logic word_from_decision;
+  op_entry_t current;
+
+  assign word_from_decision = lookup_match_decision && decision_table_write;
+
+  always_comb begin
+    if (word_from_decision) begin
+      current = decision_word;
+    end else if (lookup_word_from_after) begin
+      current = after_word;
+    end else begin
+      current = stored;
+    end
+  end
+
+  // slot checks
+  logic is_active;
+  logic is_done;
+  logic [15:0] child_bit;
+  logic key_match;
+  logic epoch_match;
+  logic child_present;
+  logic [15:0] arrival_merged;
+  logic finish_add;
+  logic finish_allocate;
+  logic [15:0] done_fields;
+  logic expired;
+
+  assign is_active = slot_active[lookup_slot];
+  assign is_done = slot_done[lookup_slot];
+  assign child_bit = 16'd1 << lookup_child;
+  assign key_match = (current.tree == lookup_tree) && (current.seq == lookup_seq);
+  assign epoch_match = (current.epoch == lookup_epoch);
+  assign child_present = |(current.arrival & child_bit);
+  assign arrival_merged = current.arrival | child_bit;
+  assign finish_add = ((lookup_child_set & ~arrival_merged) == 16'd0);
+  assign finish_allocate = ((lookup_child_set & ~child_bit) == 16'd0);
+  assign done_fields = {4'b0000, lookup_dtype, lookup_op, lookup_parent};
+
+  // (now - age) mod 2^16 > timeout, as one adder on the memory word: with
+  // sum = now + ~timeout + 1 + ~age, it holds when sum reaches 2^16 times (1 + (now >= age))
+  logic [16:0] limit;
+  logic [1:0] age_carry;
+  logic age_behind;
+
+  assign limit = {1'b0, now} + {1'b0, ~timeout} + 17'd1;
+  assign age_carry = 2'(({1'b0, limit} + {2'b00, ~current.age}) >> 16);
+  assign age_behind = (now >= current.age);
+  assign expired = age_behind ? age_carry[1] : (age_carry != 2'b00);
+
+  // decision
+  logic state_write;
+  logic next_active;
+  logic next_done;
+  logic abort;
+  logic table_write;
+  op_entry_t word_next;
+  logic lane_next;
+  logic first_next;
+  logic acc_write_next;
+  logic complete_next;
+  logic reread_next;
+  logic [1:0] op_next;
+  logic [1:0] dtype_next;
+  logic [7:0] tree_next;
+  logic [7:0] epoch_next;
+  logic [15:0] seq_next;
+  logic [7:0] parent_next;
+
+  always_comb begin
+    record_valid = 1'b0;
+    record.kind = RSP_EMPTY;
+    record.port = lookup_port;
+    record.tree = lookup_tree;
+    record.child = lookup_child;
+    record.seq = lookup_seq;
+    state_write = 1'b0;
+    next_active = 1'b0;
+    next_done = 1'b0;
+    abort = 1'b0;
+    table_write = 1'b0;
+    word_next.tree = lookup_tree;
+    word_next.seq = lookup_seq;
+    word_next.epoch = lookup_epoch;
+    word_next.age = now;
+    word_next.arrival = child_bit;
+    lane_next = 1'b0;
+    first_next = 1'b0;
+    acc_write_next = 1'b0;
+    complete_next = 1'b0;
+    reread_next = 1'b0;
+    op_next = lookup_op;
+    dtype_next = lookup_dtype;
+    tree_next = lookup_tree;
+    epoch_next = lookup_epoch;
+    seq_next = lookup_seq;
+    parent_next = lookup_parent;
+
+    case (lookup_kind)
+      ITEM_CONTRIBUTION: begin
+        record_valid = 1'b1;
+        if (!is_active && !is_done) begin
+          record.kind = RSP_ACK;
+          table_write = 1'b1;
+          lane_next = 1'b1;
+          first_next = 1'b1;
+          acc_write_next = 1'b1;
+          complete_next = finish_allocate;
+          state_write = 1'b1;
+          next_active = !finish_allocate;
+          next_done = finish_allocate;
+          if (finish_allocate) begin
+            word_next.arrival = done_fields;
+          end
+        end else if (is_active && key_match && epoch_match) begin
+          if (child_present) begin
+            record.kind = RSP_DUP;
+          end else begin
+            record.kind = RSP_ACK;
+            table_write = 1'b1;
+            lane_next = 1'b1;
+            acc_write_next = 1'b1;
+            complete_next = finish_add;
+            state_write = finish_add;
+            next_done = 1'b1;
+            word_next.arrival = finish_add ? done_fields : arrival_merged;
+          end
+        end else if (is_done && key_match) begin
+          record.kind = RSP_LATE;
+        end else begin
+          record.kind = RSP_NACK_BUSY;
+        end
+      end
+
+      ITEM_RELEASE: begin
+        state_write = is_done;
+      end
+
+      ITEM_REREAD: begin
+        lane_next = 1'b1;
+        first_next = 1'b1;
+        reread_next = 1'b1;
+        op_next = current.arrival[9:8];
+        dtype_next = current.arrival[11:10];
+        tree_next = current.tree;
+        epoch_next = current.epoch;
+        seq_next = current.seq;
+        parent_next = current.arrival[7:0];
+      end
+
+      ITEM_SCAN: begin
+        if (is_active && expired && (grants != 2'd0)) begin
+          abort = 1'b1;
+          state_write = 1'b1;
+          record_valid = 1'b1;
+          record.kind = RSP_ABORT;
+          record.port = 1'b0;
+          record.child = '0;
+          record.tree = current.tree;
+          record.seq = current.seq;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // slot state and held flags
+  logic held_set;
+
+  assign held_set = write_complete && (result_count == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_active <= '0;
+      slot_done <= '0;
+      slot_held <= '0;
+    end else begin
+      if (state_write) begin
+        slot_active[lookup_slot] <= next_active;
+        slot_done[lookup_slot] <= next_done;
+      end
+      if (held_set) begin
+        slot_held[write_slot] <= 1'b1;
+      end
+      if (reread_issue) begin
+        slot_held[held_first] <= 1'b0;
+      end
+    end
+  end
+
+  // the candidate lags the flags by a cycle, so a re-read waits one cycle after another
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_any <= 1'b0;
+      held_first <= '0;
+      reread_recent <= 1'b0;
+    end else begin
+      held_any <= |slot_held;
+      held_first <= lowest_slot(slot_held);
+      reread_recent <= reread_issue;
+    end
+  end
+
+  // scanner and grants
+  logic [2:0] grants_next;
+
+  assign grants_next = {1'b0, grants} + {2'b00, grant_pulse} - {2'b00, abort};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_pointer <= '0;
+      grants <= '0;
+    end else begin
+      if (scan_issue) begin
+        scan_pointer <= scan_pointer + 7'd1;
+      end
+      grants <= grants_next[1:0];
+    end
+  end
+
+  grant_limit : assert property (@(posedge clk) disable iff (!rst_n) grants_next <= 3'd2)
+    else $error("more than two abort grants outstanding");
+
+  // decision stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decision_table_write <= 1'b0;
+      lane_valid <= 1'b0;
+      decision_acc_write <= 1'b0;
+      decision_complete <= 1'b0;
+      decision_reread <= 1'b0;
+    end else begin
+      decision_table_write <= table_write;
+      lane_valid <= lane_next;
+      decision_acc_write <= acc_write_next;
+      decision_complete <= complete_next;
+      decision_reread <= reread_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decision_slot <= lookup_slot;
+    decision_word <= word_next;
+    lane_first <= first_next;
+    lane_op <= op_next;
+    lane_dtype <= dtype_next;
+    lane_acc_from_write <= align_acc_write && (lookup_slot == align_slot);
+    decision_tree <= tree_next;
+    decision_epoch <= epoch_next;
+    decision_seq <= seq_next;
+    decision_parent <= parent_next;
+  end
+
+  // table word in the cycle after its write
+  always_ff @(posedge clk) begin
+    after_word <= decision_word;
+  end
+
+  // align and write stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      align_acc_write <= 1'b0;
+      align_complete <= 1'b0;
+      align_reread <= 1'b0;
+      write_acc_write <= 1'b0;
+      write_complete <= 1'b0;
+      write_reread <= 1'b0;
+    end else begin
+      align_acc_write <= decision_acc_write;
+      align_complete <= decision_complete;
+      align_reread <= decision_reread;
+      write_acc_write <= align_acc_write;
+      write_complete <= align_complete;
+      write_reread <= align_reread;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    align_slot <= decision_slot;
+    align_tree <= decision_tree;
+    align_epoch <= decision_epoch;
+    align_seq <= decision_seq;
+    align_parent <= decision_parent;
+    align_op <= lane_op;
+    align_dtype <= lane_dtype;
+    write_slot <= align_slot;
+    write_tree <= align_tree;
+    write_epoch <= align_epoch;
+    write_seq <= align_seq;
+    write_parent <= align_parent;
+    write_op <= align_op;
+    write_dtype <= align_dtype;
+  end
+
+  assign acc_write = write_acc_write;
+  assign acc_write_address = write_slot;
+
+  // a completion that meets a full fifo stays in the accumulator
+  assign result_write = write_reread || (write_complete && (result_count != 2'd2));
+  assign result_slot = write_slot;
+  assign result_tree = write_tree;
+  assign result_epoch = write_epoch;
+  assign result_seq = write_seq;
+  assign result_parent = write_parent;
+  assign result_op = write_op;
+  assign result_dtype = write_dtype;
+
+  reread_room : assert property (@(posedge clk) disable iff (!rst_n) !(write_reread && (result_count == 2'd2)))
+    else $error("re-read result found the fifo full");
+
+  release_held : assert property (@(posedge clk) disable iff (!rst_n)
+                                  !((lookup_kind == ITEM_RELEASE) && slot_held[lookup_slot]))
+    else $error("release of a slot whose result is held");
+
+  // idle-cycle request
+  logic [9:0] busy_run;
+  logic [2:0] drain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_run <= '0;
+      drain <= '0;
+      sts_idle_request <= 1'b0;
+    end else if (sts_idle_request) begin
+      if (empty_cycle) begin
+        drain <= drain + 3'd1;
+        if (drain == 3'd7) begin
+          sts_idle_request <= 1'b0;
+        end
+      end
+    end else if (empty_cycle || !(scanner_enable || held_any)) begin
+      busy_run <= '0;
+    end else if (busy_run == 10'd1023) begin
+      busy_run <= '0;
+      sts_idle_request <= 1'b1;
+    end else begin
+      busy_run <= busy_run + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sts_busy <= 1'b0;
+    end else begin
+      sts_busy <= |(slot_active | slot_done);
+    end
+  end
+
+endmodule

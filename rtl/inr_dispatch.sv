@@ -1,0 +1,458 @@
+module inr_dispatch
+  import inr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // stage 1 of both ports
+  input  logic [1:0] beat_valid,
+  input  logic [255:0] beat_data [2],
+  input  logic [7:0] beat_tree [2],
+  input  logic [7:0] beat_epoch [2],
+  input  logic [15:0] beat_seq [2],
+  input  logic [3:0] beat_child [2],
+  input  logic [9:0] beat_index [2],
+  input  logic [1:0] beat_older [2],
+  output logic [1:0] beat_take,
+  input  logic [1:0] skid_valid,
+  input  logic [2:0] skid_slice [2],
+
+  // stage 2 state for the ordering counters
+  output logic [1:0] stage2_valid,
+  output logic [1:0] leave,
+
+  // tree-table lookups
+  output logic [1:0] lookup_valid,
+  output logic [7:0] lookup_tree [2],
+  input  logic [1:0] lookup_ok,
+  input  logic [63:0] entry [2],
+
+  // response entries
+  input  logic [SLICES-1:0] credit_one,
+  input  logic [SLICES-1:0] credit_two,
+  input  logic [1:0] head_room,
+  output logic [SLICES-1:0] dispatch0,
+  output logic [SLICES-1:0] dispatch1,
+  output logic [1:0] head_valid,
+  output logic [31:0] head_record [2],
+
+  input  logic [SLICES-1:0] idle_request,
+
+  // slot releases, dated at the mark write
+  input  logic release_push,
+  input  logic [2:0] release_slice,
+  input  logic [6:0] release_slot,
+  output logic [3:0] release_space,
+
+  output logic [BCAST_BITS-1:0] bus0,
+  output logic [BCAST_BITS-1:0] bus1
+);
+
+  localparam int RELEASE_DEPTH = 12;
+
+  // stage 2 registers
+  typedef struct packed {
+    logic [1:0] older;
+    logic [9:0] index;
+    logic [3:0] child;
+    logic [15:0] seq;
+    logic [7:0] epoch;
+    logic [7:0] tree;
+  } header_t;
+
+  header_t header [2];
+  logic [255:0] data [2];
+  logic [1:0] valid;
+  logic [1:0] go;
+  logic [1:0] take;
+
+  assign take = ~valid | go;
+  assign beat_take = take;
+  assign stage2_valid = valid;
+  assign leave = go;
+
+  function automatic logic [1:0] age(input logic [1:0] older, input logic other_leave);
+    logic [1:0] aged;
+    aged = (other_leave && (older != 2'd0)) ? older - 2'd1 : older;
+    return aged;
+  endfunction
+
+  for (genvar p = 0; p < 2; p++) begin : g_stage2
+    logic valid_q;
+    header_t header_q;
+    logic [255:0] data_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else if (take[p]) begin
+        valid_q <= beat_valid[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take[p]) begin
+        header_q.older <= age(beat_older[p], go[1-p]);
+        header_q.index <= beat_index[p];
+        header_q.child <= beat_child[p];
+        header_q.seq <= beat_seq[p];
+        header_q.epoch <= beat_epoch[p];
+        header_q.tree <= beat_tree[p];
+        data_q <= beat_data[p];
+      end else begin
+        header_q.older <= age(header_q.older, go[1-p]);
+      end
+    end
+
+    assign valid[p] = valid_q;
+    assign header[p] = header_q;
+    assign data[p] = data_q;
+
+    // a held beat reads its entry again, so it sees every write
+    assign lookup_valid[p] = take[p] ? beat_valid[p] : valid_q;
+    assign lookup_tree[p] = take[p] ? beat_tree[p] : header_q.tree;
+  end
+
+  // release queue
+  logic [9:0] release_entries [RELEASE_DEPTH];
+  logic [3:0] release_read;
+  logic [3:0] release_write;
+  logic [3:0] release_count;
+  logic release_valid;
+  logic [2:0] release_head_slice;
+  logic [6:0] release_head_slot;
+  logic release_go;
+
+  function automatic logic [3:0] release_advance(input logic [3:0] pointer);
+    logic [3:0] next;
+    next = (pointer == 4'(RELEASE_DEPTH - 1)) ? 4'd0 : pointer + 4'd1;
+    return next;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_read <= '0;
+      release_write <= '0;
+      release_count <= '0;
+    end else begin
+      if (release_push) begin
+        release_write <= release_advance(release_write);
+      end
+      if (release_go) begin
+        release_read <= release_advance(release_read);
+      end
+      release_count <= release_count + 4'(release_push) - 4'(release_go);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_push) begin
+      release_entries[release_write] <= {release_slice, release_slot};
+    end
+  end
+
+  assign release_valid = (release_count != 4'd0);
+  assign {release_head_slice, release_head_slot} = release_entries[release_read];
+  assign release_space = 4'(RELEASE_DEPTH) - release_count;
+
+  release_kept : assert property (@(posedge clk) disable iff (!rst_n) !(release_push && (release_count == 4'(RELEASE_DEPTH))))
+    else $error("release queue overflow");
+
+  // queue shadows, one per slice, in launch time
+  logic [2:0] shadow_count [SLICES];
+
+  // room counts the queue before the pop of the cycle, so a slice that
+  // checks fullness either way never overflows
+  function automatic logic room(input logic [2:0] count, input logic [1:0] claims);
+    logic fits;
+    fits = ({1'b0, count} + {2'b00, claims}) < 4'(QUEUE_DEPTH);
+    return fits;
+  endfunction
+
+  // head checks
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic rsp_kind_e check(input tree_entry_t table_entry, input logic [7:0] epoch, input logic [15:0] seq, input logic [3:0] child);
+    rsp_kind_e kind;
+    logic [15:0] distance;
+    logic [2:0] bit_index;
+    distance = seq - table_entry.mark;
+    bit_index = 3'(distance - 16'd1);
+    if (!table_entry.valid || (table_entry.op == 2'd3) || (table_entry.dtype == 2'd3) || !table_entry.child_set[child]) begin
+      kind = RSP_NACK_TREE;
+    end else if (epoch != table_entry.epoch) begin
+      kind = RSP_NACK_EPOCH;
+    end else if ((distance == 16'd0) || distance[15]) begin
+      kind = RSP_LATE;
+    end else if (distance > 16'(WINDOW)) begin
+      kind = RSP_NACK_BUSY;
+    end else if (table_entry.window[bit_index]) begin
+      kind = RSP_LATE;
+    end else begin
+      kind = RSP_EMPTY;
+    end
+    return kind;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ordering: which beats of the other port are older than this one
+  logic [1:0] older_stage2;
+  logic [1:0] blocked_behind;
+  logic [2:0] slice_of [2];
+
+  assign slice_of[0] = header[0].index[2:0];
+  assign slice_of[1] = header[1].index[2:0];
+
+  for (genvar p = 0; p < 2; p++) begin : g_order
+    localparam int OTHER = 1 - p;
+    logic [1:0] before_main;
+    logic [1:0] before_skid;
+    logic older_main;
+    logic older_skid;
+
+    assign before_main = 2'(valid[OTHER]);
+    assign before_skid = 2'(valid[OTHER]) + 2'(beat_valid[OTHER]);
+    assign older_stage2[p] = valid[OTHER] && (header[p].older != 2'd0);
+    assign older_main = beat_valid[OTHER] && (header[p].older > before_main);
+    assign older_skid = skid_valid[OTHER] && (header[p].older > before_skid);
+    assign blocked_behind[p] = (older_main && (beat_index[OTHER][2:0] == slice_of[p]))
+                            || (older_skid && (skid_slice[OTHER] == slice_of[p]));
+  end
+
+  // dispatch decision: the release takes room first, then the older beat
+  logic [SLICES-1:0] room_one;
+  logic [SLICES-1:0] room_two;
+  logic [SLICES-1:0] room_three;
+  logic [1:0] ready;
+  logic first;
+  logic second;
+  logic same_slice;
+  logic [1:0] release_claim;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_room
+    assign room_one[s] = room(shadow_count[s], 2'd0);
+    assign room_two[s] = room(shadow_count[s], 2'd1);
+    assign room_three[s] = room(shadow_count[s], 2'd2);
+  end
+
+  assign release_go = release_valid && room_one[release_head_slice];
+
+  for (genvar p = 0; p < 2; p++) begin : g_ready
+    assign ready[p] = valid[p] && lookup_ok[p] && head_room[p] && !idle_request[slice_of[p]] && !blocked_behind[p];
+    assign release_claim[p] = release_go && (release_head_slice == slice_of[p]);
+  end
+
+  assign first = older_stage2[0];
+  assign second = !first;
+  assign same_slice = (slice_of[0] == slice_of[1]);
+
+  always_comb begin
+    logic first_go;
+    logic shared;
+    logic [1:0] claims;
+
+    claims = 2'(release_claim[first]);
+    first_go = ready[first]
+            && (claims == 2'd0 ? room_one[slice_of[first]] : room_two[slice_of[first]])
+            && credit_one[slice_of[first]];
+
+    // an older beat of port 1 to the same slice must launch first
+    shared = first_go && same_slice;
+    claims = 2'(release_claim[second]) + 2'(shared);
+    go[first] = first_go;
+    go[second] = ready[second]
+              && ((claims == 2'd0) ? room_one[slice_of[second]] : (claims == 2'd1) ? room_two[slice_of[second]] : room_three[slice_of[second]])
+              && (shared ? credit_two[slice_of[second]] : credit_one[slice_of[second]])
+              && !(older_stage2[second] && same_slice && !(first_go && !first));
+  end
+
+  // launch
+  rsp_kind_e kind [2];
+  logic [1:0] pass;
+  logic [SLICES-1:0] dispatch_of [2];
+  // reserved bits of the entry stay unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  tree_entry_t table_entry [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar p = 0; p < 2; p++) begin : g_launch
+    rsp_record_t answer;
+
+    assign table_entry[p] = tree_entry_t'(entry[p]);
+    assign kind[p] = check(table_entry[p], header[p].epoch, header[p].seq, header[p].child);
+    assign pass[p] = (kind[p] == RSP_EMPTY);
+    assign dispatch_of[p] = (go[p] && pass[p]) ? (SLICES'(1) << slice_of[p]) : '0;
+
+    always_comb begin
+      answer.seq = header[p].seq;
+      answer.child = header[p].child;
+      answer.tree = header[p].tree;
+      answer.port = 1'(p);
+      answer.kind = kind[p];
+    end
+
+    assign head_valid[p] = go[p] && !pass[p];
+    assign head_record[p] = answer;
+  end
+
+  assign dispatch0 = dispatch_of[0];
+  assign dispatch1 = dispatch_of[1];
+
+  bcast_bus_t launch [2];
+
+  typedef struct packed {
+    logic [6:0] slot;
+    logic [7:0] tree;
+    logic [7:0] epoch;
+    logic [15:0] seq;
+    logic [3:0] child;
+    logic [15:0] child_set;
+    logic [7:0] parent;
+    logic [1:0] op;
+    logic [1:0] dtype;
+    logic [255:0] data;
+  } payload_t;
+
+  for (genvar p = 0; p < 2; p++) begin : g_bus
+    logic [SLICES-1:0] valid_q;
+    payload_t payload;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= '0;
+      end else begin
+        valid_q <= dispatch_of[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (go[p]) begin
+        payload.slot <= header[p].index[9:3];
+        payload.tree <= header[p].tree;
+        payload.epoch <= header[p].epoch;
+        payload.seq <= header[p].seq;
+        payload.child <= header[p].child;
+        payload.child_set <= table_entry[p].child_set;
+        payload.parent <= table_entry[p].parent;
+        payload.op <= table_entry[p].op;
+        payload.dtype <= table_entry[p].dtype;
+        payload.data <= data[p];
+      end
+    end
+
+    always_comb begin
+      launch[p].slot = payload.slot;
+      launch[p].tree = payload.tree;
+      launch[p].epoch = payload.epoch;
+      launch[p].seq = payload.seq;
+      launch[p].child = payload.child;
+      launch[p].child_set = payload.child_set;
+      launch[p].parent = payload.parent;
+      launch[p].op = payload.op;
+      launch[p].dtype = payload.dtype;
+      launch[p].data = payload.data;
+      launch[p].valid = valid_q;
+      launch[p].release_valid = 1'b0;
+      launch[p].release_slice = '0;
+      launch[p].release_slot = '0;
+    end
+  end
+
+  // releases ride on bus 0, behind the contributions of the same cycle
+  logic release_launch;
+  logic [2:0] release_launch_slice;
+  logic [6:0] release_launch_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_launch <= 1'b0;
+    end else begin
+      release_launch <= release_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_go) begin
+      release_launch_slice <= release_head_slice;
+      release_launch_slot <= release_head_slot;
+    end
+  end
+
+  always_comb begin
+    bcast_bus_t outgoing;
+    outgoing = launch[0];
+    outgoing.release_valid = release_launch;
+    outgoing.release_slice = release_launch_slice;
+    outgoing.release_slot = release_launch_slot;
+    bus0 = outgoing;
+  end
+
+  assign bus1 = launch[1];
+
+  // shadow update, bus 0 then bus 1 then the release, one pop a cycle
+  function automatic logic [2:0] wrap(input logic [3:0] index);
+    logic [2:0] wrapped;
+    wrapped = (index >= 4'(QUEUE_DEPTH)) ? 3'(index - 4'(QUEUE_DEPTH)) : index[2:0];
+    return wrapped;
+  endfunction
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_shadow
+    logic [2:0] count_q;
+    logic [2:0] read_q;
+    logic [6:0] slot_q [QUEUE_DEPTH];
+    logic last_valid_q;
+    logic [6:0] last_slot_q;
+    logic write0;
+    logic write1;
+    logic write2;
+    logic pop;
+    logic [6:0] head_slot;
+    logic [2:0] position0;
+    logic [2:0] position1;
+    logic [2:0] position2;
+
+    assign write0 = dispatch_of[0][s];
+    assign write1 = dispatch_of[1][s];
+    assign write2 = release_go && (release_head_slice == 3'(s));
+    assign head_slot = slot_q[read_q];
+    assign pop = (count_q != 3'd0) && !(last_valid_q && (head_slot == last_slot_q));
+    assign position0 = wrap({1'b0, read_q} + {1'b0, count_q});
+    assign position1 = wrap({1'b0, position0} + {3'b000, write0});
+    assign position2 = wrap({1'b0, position1} + {3'b000, write1});
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_q <= '0;
+        read_q <= '0;
+        last_valid_q <= 1'b0;
+      end else begin
+        count_q <= count_q + 3'(write0) + 3'(write1) + 3'(write2) - 3'(pop);
+        if (pop) begin
+          read_q <= wrap({1'b0, read_q} + 4'd1);
+        end
+        last_valid_q <= pop;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        last_slot_q <= head_slot;
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (write0 && (position0 == 3'(i))) begin
+          slot_q[i] <= header[0].index[9:3];
+        end else if (write1 && (position1 == 3'(i))) begin
+          slot_q[i] <= header[1].index[9:3];
+        end else if (write2 && (position2 == 3'(i))) begin
+          slot_q[i] <= release_head_slot;
+        end
+      end
+    end
+
+    assign shadow_count[s] = count_q;
+
+    shadow_bound : assert property (@(posedge clk) disable iff (!rst_n)
+        ({1'b0, count_q} + 4'(write0) + 4'(write1) + 4'(write2)) <= 4'(QUEUE_DEPTH))
+      else $error("dispatch overfilled a slice queue");
+  end
+
+endmodule

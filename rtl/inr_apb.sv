@@ -31,7 +31,6 @@ module inr_apb (
   logic acknowledge;
   logic ready;
   logic [1:0] startup;
-  logic setup;
   logic pending;
   logic launch;
 
@@ -50,9 +49,8 @@ module inr_apb (
     .sync_out(acknowledge)
   );
 
-  assign setup = psel && !penable;
-
-  assign pending = (state == STATE_IDLE && setup) || (state == STATE_WAIT && psel);
+  // an access phase counts too, since its setup cycle can fall inside the bus reset
+  assign pending = (state == STATE_IDLE || state == STATE_WAIT) && psel;
 
   // a new request waits until the acknowledge of the last one is seen low
   assign launch = presetn && pending && startup == 2'd0 && core_ready && !acknowledge;
@@ -129,6 +127,6 @@ module inr_apb (
     end
   end
 
-  assign pready = ready && presetn;
+  assign pready = ready && presetn && penable;
 
 endmodule

@@ -54,6 +54,15 @@ module inr_top
     pair0_rst_n <= core_rst_n;
   end
 
+  // bus reset
+  logic bus_rst_n;
+
+  inr_reset_sync u_bus_reset_sync (
+    .clk(pclk),
+    .async_rst_n(presetn),
+    .sync_rst_n(bus_rst_n)
+  );
+
   // registers
   logic core_ready;
   logic core_ready_csr;
@@ -80,7 +89,7 @@ module inr_top
 
   inr_apb u_apb (
     .pclk(pclk),
-    .presetn(presetn),
+    .presetn(bus_rst_n),
     .psel(psel),
     .penable(penable),
     .pwrite(pwrite),

@@ -9,6 +9,7 @@ module inr_optable
   input  logic ctl_abort_grant,
 
   input  logic pop,
+  input  logic [5:0] pop_copy,
   input  logic head_release,
   input  logic head_port,
   input  logic [6:0] head_slot,
@@ -22,21 +23,21 @@ module inr_optable
   input  logic [1:0] head_dtype,
   input  logic [1:0] result_count,
 
-  output logic acc_read_enable,
-  output logic [6:0] read_address,
+  output logic [3:0] acc_read_enable,
+  output logic [6:0] acc_read_address [4],
   output logic lookup_load,
-  output logic lookup_reread,
-  output logic acc_from_write,
-  output logic acc_from_after,
+  output logic [LANES-1:0] lookup_reread,
+  output logic [LANES-1:0] acc_from_write,
+  output logic [LANES-1:0] acc_from_after,
 
   output logic lane_valid,
-  output logic lane_first,
-  output logic [1:0] lane_op,
-  output logic [1:0] lane_dtype,
-  output logic lane_acc_from_write,
+  output logic [LANES-1:0] lane_first,
+  output logic [1:0] lane_op [LANES],
+  output logic [1:0] lane_dtype [LANES],
+  output logic [LANES-1:0] lane_acc_from_write,
 
-  output logic acc_write,
-  output logic [6:0] acc_write_address,
+  output logic [3:0] acc_write,
+  output logic [6:0] acc_write_address [4],
 
   output logic record_valid,
   output rsp_record_t record,
@@ -129,12 +130,8 @@ module inr_optable
   logic decision_table_write;
   logic [6:0] decision_slot;
   op_entry_t decision_word;
-  logic decision_acc_write;
   logic decision_complete;
   logic decision_reread;
-  logic [7:0] decision_tree;
-  logic [7:0] decision_epoch;
-  logic [15:0] decision_seq;
   logic [7:0] decision_parent;
 
   logic align_acc_write;
@@ -148,7 +145,6 @@ module inr_optable
   logic [1:0] align_op;
   logic [1:0] align_dtype;
 
-  logic write_acc_write;
   logic write_complete;
   logic write_reread;
   logic [6:0] write_slot;
@@ -165,7 +161,6 @@ module inr_optable
   logic [1:0] grants;
   logic held_any;
   logic [6:0] held_first;
-  logic reread_recent;
   logic [6:0] scan_pointer;
 
   // queue stage issue
@@ -181,21 +176,39 @@ module inr_optable
                           + {2'b00, decision_complete || decision_reread}
                           + {2'b00, align_complete || align_reread}
                           + {2'b00, write_complete || write_reread};
-  assign reread_issue = empty_cycle && held_any && !reread_recent && (results_reserved < 3'd2);
+  assign reread_issue = empty_cycle && held_any && !lookup_reread[0] && (results_reserved < 3'd2);
   assign scan_issue = empty_cycle && !reread_issue && scanner_enable && (timeout != 16'd0) && (grants != 2'd0);
 
-  always_comb begin
-    if (pop) begin
-      read_address = head_slot;
-    end else if (reread_issue) begin
-      read_address = held_first;
-    end else begin
-      read_address = scan_pointer;
-    end
+  // read addresses, one select per memory
+  logic [6:0] other_address;
+  logic [6:0] table_address;
+
+  assign other_address = reread_issue ? held_first : scan_pointer;
+  assign table_address = pop_copy[4] ? head_slot : other_address;
+  assign table_read_enable = (pop_copy[4] && !head_release) || reread_issue || scan_issue;
+
+  for (genvar m = 0; m < 4; m++) begin : g_acc_read
+    assign acc_read_address[m] = pop_copy[m] ? head_slot : other_address;
+    assign acc_read_enable[m] = (pop_copy[m] && !head_release) || reread_issue;
   end
 
-  assign table_read_enable = (pop && !head_release) || reread_issue || scan_issue;
-  assign acc_read_enable = (pop && !head_release) || reread_issue;
+  // bypass matches, per address source
+  logic [6:0] pending_slot [4];
+  logic [3:0] address_match;
+
+  assign pending_slot[0] = lookup_slot;
+  assign pending_slot[1] = decision_slot;
+  assign pending_slot[2] = align_slot;
+  assign pending_slot[3] = write_slot;
+
+  for (genvar k = 0; k < 4; k++) begin : g_match
+    logic head_match;
+    logic other_match;
+
+    assign head_match = (head_slot == pending_slot[k]);
+    assign other_match = reread_issue ? (held_first == pending_slot[k]) : (scan_pointer == pending_slot[k]);
+    assign address_match[k] = pop ? head_match : other_match;
+  end
 
   // operation table memory
   op_entry_t stored;
@@ -203,7 +216,7 @@ module inr_optable
   inr_sram_1r1w u_table (
     .clk(clk),
     .read_enable(table_read_enable),
-    .read_address(read_address),
+    .read_address(table_address),
     .read_data(stored),
     .write_enable(decision_table_write),
     .write_address(decision_slot),
@@ -226,13 +239,22 @@ module inr_optable
     end
   end
 
+  // each 32-bit part of the accumulator path has its own bypass selects
   always_ff @(posedge clk) begin
-    lookup_slot <= read_address;
-    lookup_match_decision <= (read_address == lookup_slot);
-    lookup_word_from_after <= decision_table_write && (read_address == decision_slot);
-    acc_from_write <= align_acc_write && (read_address == align_slot);
-    acc_from_after <= write_acc_write && (read_address == write_slot);
-    if (pop) begin
+    if (!rst_n) begin
+      lookup_reread <= '0;
+    end else begin
+      lookup_reread <= {LANES{reread_issue}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_slot <= table_address;
+    lookup_match_decision <= address_match[0];
+    lookup_word_from_after <= decision_table_write && address_match[1];
+    acc_from_write <= {LANES{align_acc_write && address_match[2]}};
+    acc_from_after <= {LANES{acc_write[0] && address_match[3]}};
+    if (pop_copy[5]) begin
       lookup_port <= head_port;
       lookup_tree <= head_tree;
       lookup_epoch <= head_epoch;
@@ -246,7 +268,6 @@ module inr_optable
   end
 
   assign lookup_load = (lookup_kind == ITEM_CONTRIBUTION) || (lookup_kind == ITEM_REREAD);
-  assign lookup_reread = (lookup_kind == ITEM_REREAD);
 
   // table word with writes the memory has not returned
   logic word_from_decision;
@@ -308,14 +329,10 @@ module inr_optable
   op_entry_t word_next;
   logic lane_next;
   logic first_next;
-  logic acc_write_next;
   logic complete_next;
   logic reread_next;
   logic [1:0] op_next;
   logic [1:0] dtype_next;
-  logic [7:0] tree_next;
-  logic [7:0] epoch_next;
-  logic [15:0] seq_next;
   logic [7:0] parent_next;
 
   always_comb begin
@@ -337,14 +354,10 @@ module inr_optable
     word_next.arrival = child_bit;
     lane_next = 1'b0;
     first_next = 1'b0;
-    acc_write_next = 1'b0;
     complete_next = 1'b0;
     reread_next = 1'b0;
     op_next = lookup_op;
     dtype_next = lookup_dtype;
-    tree_next = lookup_tree;
-    epoch_next = lookup_epoch;
-    seq_next = lookup_seq;
     parent_next = lookup_parent;
 
     case (lookup_kind)
@@ -355,7 +368,6 @@ module inr_optable
           table_write = 1'b1;
           lane_next = 1'b1;
           first_next = 1'b1;
-          acc_write_next = 1'b1;
           complete_next = finish_allocate;
           state_write = 1'b1;
           next_active = !finish_allocate;
@@ -370,7 +382,6 @@ module inr_optable
             record.kind = RSP_ACK;
             table_write = 1'b1;
             lane_next = 1'b1;
-            acc_write_next = 1'b1;
             complete_next = finish_add;
             state_write = finish_add;
             next_done = 1'b1;
@@ -393,9 +404,10 @@ module inr_optable
         reread_next = 1'b1;
         op_next = current.arrival[9:8];
         dtype_next = current.arrival[11:10];
-        tree_next = current.tree;
-        epoch_next = current.epoch;
-        seq_next = current.seq;
+        // a re-read writes no table word, so the word carries the result key down the pipeline
+        word_next.tree = current.tree;
+        word_next.epoch = current.epoch;
+        word_next.seq = current.seq;
         parent_next = current.arrival[7:0];
       end
 
@@ -446,11 +458,9 @@ module inr_optable
     if (!rst_n) begin
       held_any <= 1'b0;
       held_first <= '0;
-      reread_recent <= 1'b0;
     end else begin
       held_any <= |slot_held;
       held_first <= lowest_slot(slot_held);
-      reread_recent <= reread_issue;
     end
   end
 
@@ -479,13 +489,11 @@ module inr_optable
     if (!rst_n) begin
       decision_table_write <= 1'b0;
       lane_valid <= 1'b0;
-      decision_acc_write <= 1'b0;
       decision_complete <= 1'b0;
       decision_reread <= 1'b0;
     end else begin
       decision_table_write <= table_write;
       lane_valid <= lane_next;
-      decision_acc_write <= acc_write_next;
       decision_complete <= complete_next;
       decision_reread <= reread_next;
     end
@@ -494,13 +502,11 @@ module inr_optable
   always_ff @(posedge clk) begin
     decision_slot <= lookup_slot;
     decision_word <= word_next;
-    lane_first <= first_next;
-    lane_op <= op_next;
-    lane_dtype <= dtype_next;
-    lane_acc_from_write <= align_acc_write && (lookup_slot == align_slot);
-    decision_tree <= tree_next;
-    decision_epoch <= epoch_next;
-    decision_seq <= seq_next;
+    // one copy per lane
+    lane_first <= {LANES{first_next}};
+    lane_op <= '{LANES{op_next}};
+    lane_dtype <= '{LANES{dtype_next}};
+    lane_acc_from_write <= {LANES{align_acc_write && (lookup_slot == align_slot)}};
     decision_parent <= parent_next;
   end
 
@@ -515,28 +521,30 @@ module inr_optable
       align_acc_write <= 1'b0;
       align_complete <= 1'b0;
       align_reread <= 1'b0;
-      write_acc_write <= 1'b0;
       write_complete <= 1'b0;
       write_reread <= 1'b0;
+      acc_write <= '0;
     end else begin
-      align_acc_write <= decision_acc_write;
+      align_acc_write <= decision_table_write;
       align_complete <= decision_complete;
       align_reread <= decision_reread;
-      write_acc_write <= align_acc_write;
       write_complete <= align_complete;
       write_reread <= align_reread;
+      acc_write <= {4{align_acc_write}};
     end
   end
 
   always_ff @(posedge clk) begin
     align_slot <= decision_slot;
-    align_tree <= decision_tree;
-    align_epoch <= decision_epoch;
-    align_seq <= decision_seq;
+    align_tree <= decision_word.tree;
+    align_epoch <= decision_word.epoch;
+    align_seq <= decision_word.seq;
     align_parent <= decision_parent;
-    align_op <= lane_op;
-    align_dtype <= lane_dtype;
+    align_op <= lane_op[0];
+    align_dtype <= lane_dtype[0];
     write_slot <= align_slot;
+    // one copy per accumulator memory
+    acc_write_address <= '{4{align_slot}};
     write_tree <= align_tree;
     write_epoch <= align_epoch;
     write_seq <= align_seq;
@@ -544,9 +552,6 @@ module inr_optable
     write_op <= align_op;
     write_dtype <= align_dtype;
   end
-
-  assign acc_write = write_acc_write;
-  assign acc_write_address = write_slot;
 
   // a completion that meets a full fifo stays in the accumulator
   assign result_write = write_reread || (write_complete && (result_count != 2'd2));

@@ -63,6 +63,7 @@ module inr_slice
 
   // input queue
   logic pop;
+  logic [5:0] pop_copy;
   logic head_release;
   logic head_port;
   logic [6:0] head_slot;
@@ -87,6 +88,7 @@ module inr_slice
     .release_valid(release_valid),
     .release_slot(release_slot),
     .pop(pop),
+    .pop_copy(pop_copy),
     .head_release(head_release),
     .head_port(head_port),
     .head_slot(head_slot),
@@ -102,19 +104,19 @@ module inr_slice
   );
 
   // operation table and pipeline control
-  logic acc_read_enable;
-  logic [6:0] read_address;
+  logic [3:0] acc_read_enable;
+  logic [6:0] acc_read_address [4];
   logic lookup_load;
-  logic lookup_reread;
-  logic acc_from_write;
-  logic acc_from_after;
+  logic [LANES-1:0] lookup_reread;
+  logic [LANES-1:0] acc_from_write;
+  logic [LANES-1:0] acc_from_after;
   logic lane_valid;
-  logic lane_first;
-  logic [1:0] lane_op;
-  logic [1:0] lane_dtype;
-  logic lane_acc_from_write;
-  logic acc_write;
-  logic [6:0] acc_write_address;
+  logic [LANES-1:0] lane_first;
+  logic [1:0] lane_op [LANES];
+  logic [1:0] lane_dtype [LANES];
+  logic [LANES-1:0] lane_acc_from_write;
+  logic [3:0] acc_write;
+  logic [6:0] acc_write_address [4];
   logic record_valid;
   rsp_record_t record;
   logic result_write;
@@ -134,6 +136,7 @@ module inr_slice
     .ctl_scan_enable(ctl_scan_enable),
     .ctl_abort_grant(ctl_abort_grant),
     .pop(pop),
+    .pop_copy(pop_copy),
     .head_release(head_release),
     .head_port(head_port),
     .head_slot(head_slot),
@@ -147,7 +150,7 @@ module inr_slice
     .head_dtype(head_dtype),
     .result_count(result_count),
     .acc_read_enable(acc_read_enable),
-    .read_address(read_address),
+    .acc_read_address(acc_read_address),
     .lookup_load(lookup_load),
     .lookup_reread(lookup_reread),
     .acc_from_write(acc_from_write),
@@ -196,11 +199,11 @@ module inr_slice
   for (genvar m = 0; m < 4; m++) begin : g_acc
     inr_sram_1r1w u_acc (
       .clk(clk),
-      .read_enable(acc_read_enable),
-      .read_address(read_address),
+      .read_enable(acc_read_enable[m]),
+      .read_address(acc_read_address[m]),
       .read_data(acc_read_data[64*m +: 64]),
-      .write_enable(acc_write),
-      .write_address(acc_write_address),
+      .write_enable(acc_write[m]),
+      .write_address(acc_write_address[m]),
       .write_data(lane_result[64*m +: 64]),
       .write_mask({64{1'b1}})
     );
@@ -209,13 +212,15 @@ module inr_slice
   // words not yet in the accumulator
   logic [255:0] acc_current;
 
-  always_comb begin
-    if (acc_from_write) begin
-      acc_current = lane_result;
-    end else if (acc_from_after) begin
-      acc_current = after_result;
-    end else begin
-      acc_current = acc_read_data;
+  for (genvar i = 0; i < LANES; i++) begin : g_current
+    always_comb begin
+      if (acc_from_write[i]) begin
+        acc_current[32*i +: 32] = lane_result[32*i +: 32];
+      end else if (acc_from_after[i]) begin
+        acc_current[32*i +: 32] = after_result[32*i +: 32];
+      end else begin
+        acc_current[32*i +: 32] = acc_read_data[32*i +: 32];
+      end
     end
   end
 
@@ -233,26 +238,31 @@ module inr_slice
 
   always_ff @(posedge decision_clk) begin
     decision_acc <= acc_current;
-    if (lookup_reread) begin
-      decision_value <= acc_current;
-    end else begin
-      decision_value <= lookup_value;
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_value
+    always_ff @(posedge decision_clk) begin
+      if (lookup_reread[i]) begin
+        decision_value[32*i +: 32] <= acc_current[32*i +: 32];
+      end else begin
+        decision_value[32*i +: 32] <= lookup_value[32*i +: 32];
+      end
     end
   end
 
   // the interlocked contribution adds onto the sum in the write stage
   logic [255:0] lane_acc;
 
-  assign lane_acc = lane_acc_from_write ? lane_result : decision_acc;
-
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    assign lane_acc[32*i +: 32] = lane_acc_from_write[i] ? lane_result[32*i +: 32] : decision_acc[32*i +: 32];
+
     inr_lane u_lane (
       .clk(clk),
       .scan_en(scan_en),
       .valid(lane_valid),
-      .op(lane_op),
-      .dtype(lane_dtype),
-      .first(lane_first),
+      .op(lane_op[i]),
+      .dtype(lane_dtype[i]),
+      .first(lane_first[i]),
       .acc(lane_acc[32*i +: 32]),
       .val(decision_value[32*i +: 32]),
       .result(lane_result[32*i +: 32])
@@ -264,7 +274,7 @@ module inr_slice
 
   inr_clock_gate u_after_gate (
     .clk(clk),
-    .enable(acc_write),
+    .enable(acc_write[0]),
     .scan_en(scan_en),
     .gated_clk(after_clk)
   );

@@ -13,6 +13,7 @@ module inr_slice_queue
   input  logic [6:0] release_slot,
 
   output logic pop,
+  output logic [5:0] pop_copy,
   output logic head_release,
   output logic head_port,
   output logic [6:0] head_slot,
@@ -48,7 +49,6 @@ module inr_slice_queue
 
   logic [2:0] read_pointer;
   logic [2:0] count;
-  logic interlock;
 
   header_t header [QUEUE_DEPTH];
   logic [255:0] data [QUEUE_DEPTH];
@@ -92,16 +92,15 @@ module inr_slice_queue
   end
 
   // write positions, bus 0 then bus 1 then the release
+  // the positions are decoded from registers, so the late bus valids only choose among them
   logic [2:0] write_pointer;
-  logic [2:0] position0;
-  logic [2:0] position1;
-  logic [2:0] position2;
+  logic [2:0] second_pointer;
+  logic [2:0] third_pointer;
   logic [1:0] write_count;
 
   assign write_pointer = wrap({1'b0, read_pointer} + {1'b0, count});
-  assign position0 = write_pointer;
-  assign position1 = wrap({1'b0, write_pointer} + {3'b000, bus0_valid});
-  assign position2 = wrap({1'b0, write_pointer} + {3'b000, bus0_valid} + {3'b000, bus1_valid});
+  assign second_pointer = wrap({1'b0, write_pointer} + 4'd1);
+  assign third_pointer = wrap({1'b0, write_pointer} + 4'd2);
   assign write_count = {1'b0, bus0_valid} + {1'b0, bus1_valid} + {1'b0, release_valid};
 
   // entry storage
@@ -113,9 +112,25 @@ module inr_slice_queue
     header_t entry_header;
     logic [255:0] entry_data;
 
-    assign write0 = bus0_valid && (position0 == i);
-    assign write1 = bus1_valid && (position1 == i);
-    assign write2 = release_valid && (position2 == i);
+    logic at_first;
+    logic at_second;
+    logic at_third;
+
+    assign at_first = (write_pointer == i);
+    assign at_second = (second_pointer == i);
+    assign at_third = (third_pointer == i);
+    assign write0 = bus0_valid && at_first;
+    assign write1 = bus1_valid && (bus0_valid ? at_second : at_first);
+
+    always_comb begin
+      if (bus0_valid && bus1_valid) begin
+        write2 = release_valid && at_third;
+      end else if (bus0_valid || bus1_valid) begin
+        write2 = release_valid && at_second;
+      end else begin
+        write2 = release_valid && at_first;
+      end
+    end
 
     inr_clock_gate u_gate (
       .clk(clk),
@@ -145,46 +160,47 @@ module inr_slice_queue
   end
 
   // slots in queue order, the head in order[0]
-  // the pop rule is decided from registers alone, so the read address is settled early
   logic [6:0] order [QUEUE_DEPTH];
-  logic [6:0] first_incoming;
   logic [3:0] base;
-  logic [3:0] base1;
-  logic [3:0] base2;
   logic interlock_next;
 
-  assign pop = (count != 3'd0) && !interlock;
-
   assign base = {1'b0, count} - {3'b000, pop};
-  assign base1 = base + {3'b000, bus0_valid};
-  assign base2 = base1 + {3'b000, bus1_valid};
-
-  always_comb begin
-    if (bus0_valid) begin
-      first_incoming = bus0.slot;
-    end else if (bus1_valid) begin
-      first_incoming = bus1.slot;
-    end else begin
-      first_incoming = release_slot;
-    end
-  end
 
   // the interlock holds the new head if it names the slot popped now
   always_comb begin
     if (count > 3'd1) begin
       interlock_next = pop && (order[1] == order[0]);
+    end else if (bus0_valid) begin
+      interlock_next = pop && (bus0.slot == order[0]);
+    end else if (bus1_valid) begin
+      interlock_next = pop && (bus1.slot == order[0]);
     end else begin
-      interlock_next = pop && (write_count != 2'd0) && (first_incoming == order[0]);
+      interlock_next = pop && release_valid && (release_slot == order[0]);
     end
   end
 
+  // new slots land at base, base + 1 and base + 2, which come from registers
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_order
+    logic at_first;
+    logic at_second;
+    logic at_third;
+
+    assign at_first = (base == 4'(i));
+    assign at_second = (base + 4'd1 == 4'(i));
+    assign at_third = (base + 4'd2 == 4'(i));
+
     always_ff @(posedge clk) begin
-      if (bus0_valid && (base == 4'(i))) begin
+      if (at_first && bus0_valid) begin
         order[i] <= bus0.slot;
-      end else if (bus1_valid && (base1 == 4'(i))) begin
+      end else if (at_first && bus1_valid) begin
         order[i] <= bus1.slot;
-      end else if (release_valid && (base2 == 4'(i))) begin
+      end else if (at_first && release_valid) begin
+        order[i] <= release_slot;
+      end else if (at_second && bus0_valid && bus1_valid) begin
+        order[i] <= bus1.slot;
+      end else if (at_second && (bus0_valid != bus1_valid) && release_valid) begin
+        order[i] <= release_slot;
+      end else if (at_third && bus0_valid && bus1_valid && release_valid) begin
         order[i] <= release_slot;
       end else if (pop && (i < QUEUE_DEPTH - 1)) begin
         order[i] <= order[(i + 1) % QUEUE_DEPTH];
@@ -227,13 +243,28 @@ module inr_slice_queue
     if (!rst_n) begin
       read_pointer <= '0;
       count <= '0;
-      interlock <= 1'b0;
     end else begin
       if (pop) begin
         read_pointer <= wrap({1'b0, read_pointer} + 4'd1);
       end
       count <= count_next[2:0];
-      interlock <= interlock_next;
+    end
+  end
+
+  // pop, decided a cycle ahead
+  // pop is a register, so the read addresses settle early. Its copies drive the
+  // five memory address selects and the lookup header loads, to keep each fanout low.
+  logic pop_next;
+
+  assign pop_next = ((count > {2'b00, pop}) || (write_count != 2'd0)) && !interlock_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop <= 1'b0;
+      pop_copy <= '0;
+    end else begin
+      pop <= pop_next;
+      pop_copy <= {6{pop_next}};
     end
   end
 

@@ -1,0 +1,124 @@
+# times in ps, loads in fF
+
+# the flow reads this file with no mode: functional clocks, with scan_en left
+# free so that hold repair also covers the shift paths
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {flow func shift}} {
+  error "inr_top.sdc: unknown mode $mode"
+}
+
+source /opt/signoff/sdc.tcl
+
+# core clock and APB clock
+if {$mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+  create_clock -name pclk -period 10000 [get_ports pclk]
+} else {
+  create_clock -name clk -period 833 [get_ports clk]
+  create_clock -name pclk -period 10000 [get_ports pclk]
+}
+set_clock_uncertainty -setup 25 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# scan enable
+# scan_en is the test enable of every clock gate and scan flop and holds one
+# value for the whole of each mode
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the register file has a single typical view, so it takes twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# ingress and egress streams
+set stream_inputs [get_ports {s0_axis_tvalid s0_axis_tdata* s0_axis_tuser* s1_axis_tvalid s1_axis_tdata* s1_axis_tuser* m_axis_tready}]
+set stream_outputs [get_ports {s0_axis_tready s1_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tuser*}]
+set_input_delay {*}$core_outside -max 333 $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_output_delay {*}$core_outside -max 333 $stream_outputs
+set_output_delay {*}$core_outside -min 0 $stream_outputs
+
+# response port
+set_input_delay {*}$core_outside -max 417 [get_ports rsp_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports rsp_ready]
+set_output_delay {*}$core_outside -max 417 [get_ports {rsp_valid rsp_data*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {rsp_valid rsp_data*}]
+
+# APB
+set apb_inputs [get_ports {psel penable pwrite paddr* pwdata*}]
+set apb_outputs [get_ports {prdata* pready pslverr}]
+set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# clock-domain crossing
+# every signal between pclk and clk passes a two-stage synchronizer or is a
+# word held stable while its request or acknowledge is up, so the path is
+# bounded to one core period less setup and has no hold relation
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# no hold relation between the asynchronous clocks, as above
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# resets
+# rst_n and presetn are asserted asynchronously and reach only the clear pins
+# of their reset synchronizers, so they are bounded in place of a budget and
+# have no hold check
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports presetn]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# no hold relation for the asynchronous resets, as above
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# scan
+# the tester drives and samples the chains only while shifting, so in the
+# other modes the scan ports keep a clock and a hold check but no budget.
+# chains stay in one clock domain, and the last one holds the pclk flops.
+if {$mode eq "shift"} {
+  set scan_budget 3000
+} else {
+  set scan_budget 0
+}
+set last_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $last_chain} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb_outside -max $scan_budget [get_ports "scan_in\[$last_chain\]"]
+set_input_delay {*}$apb_outside -min 0 [get_ports "scan_in\[$last_chain\]"]
+set_output_delay {*}$apb_outside -max $scan_budget [get_ports "scan_out\[$last_chain\]"]
+set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$last_chain\]"]
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+}

@@ -1,0 +1,60 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+export PLATFORM = asap7
+
+# cell choice
+# LVT first gives the flops and the clock buffers; SLVT is held to 35% of the
+# cells by the project's own check
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# DFFHQx4 has no scan twin. The weak cells are barred by their own prefixes
+# rather than by the platform's *xp* rule, which would also bar the HB delay
+# cells for good; those stay barred until the tree is built, since placement
+# repair would take them as slow buffers, and hold repair gets them then.
+# The platform overwrites DONT_USE_CELLS, so the flow gets this list on the
+# command line.
+FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* \
+  M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* HB*_ASAP7*
+SYNTH_DONT_USE = $(FLOW_DONT_USE)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# register file
+REGFILE = fakeregfile_128x64
+REGFILE_LEF = $(PLATFORM_DIR)/lef/$(REGFILE).lef
+REGFILE_LIB = $(PLATFORM_DIR)/lib/NLDM/$(REGFILE).lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# sources: the package first, then every module; each level names its top
+RTL_FILES = $(PROJECT_DIR)/rtl/inr_pkg.sv \
+  $(filter-out $(PROJECT_DIR)/rtl/inr_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+
+# floorplan plan, in um: slice outline from its cells at 63% of the rows plus
+# five register files with halos (5,120 um2 of placed cells and 2,200 um2 of
+# register files with halos, at 1.29:1), a whole number of sites and rows;
+# the top from four pairs of slices around the spine channel and the head at
+# the west end
+SLICE_WIDTH = 117.018
+SLICE_HEIGHT = 91.8
+HEAD_WIDTH = 50.0
+# 61.02 um (226 rows) in place of 60 puts the south row's supply straps on
+# the north row's 5.4 um grid with the row flush to the core's edge, so no
+# sliver of rows is left under it
+CHANNEL_HEIGHT = 61.02
+SLICE_GAP = 5.0
+
+# timing repair after the tree runs from POST_CTS_TCL, once the port
+# budgets can count from the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/floorplan_setup.tcl
+
+# placement
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,48 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(FLOW_DIR)/../common/settings.mk
+
+export DESIGN_NAME = inr_top
+export DESIGN_NICKNAME = inr_top
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/inr_top.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# slice views from the slice's own run
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/inr_slice/views
+export ADDITIONAL_LEFS = $(REGFILE_LEF) $(SLICE_VIEWS)/inr_slice.lef
+export ADDITIONAL_LIBS = $(REGFILE_LIB) $(SLICE_VIEWS)/inr_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_VIEWS)/inr_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_VIEWS)/inr_slice_fast.lib
+
+# floorplan
+# head at the west end, four slices a row with plain channels between them,
+# and the spine channel between the rows; the core keeps four rows and twenty
+# sites clear of the edge
+TOP_WIDTH := $(shell awk 'BEGIN { print $(HEAD_WIDTH) + 4 * $(SLICE_WIDTH) + 3 * $(SLICE_GAP) + 3.0 }')
+TOP_HEIGHT := $(shell awk 'BEGIN { print 2 * $(SLICE_HEIGHT) + $(CHANNEL_HEIGHT) + 2.16 }')
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN { print $(TOP_WIDTH) - 1.08, $(TOP_HEIGHT) - 1.08 }')
+export HEAD_WIDTH SLICE_GAP
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+# rows end a whole plain channel away from each slice's side, so the
+# channels and the sliver east of the last pair hold no rows, taps or cells
+export MACRO_ROWS_HALO_X = $(SLICE_GAP)
+export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/tracks.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/stubs.tcl
+
+# pins
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# placement
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 10
+
+# routing: signals up to M7, on two tracks in three; M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,105 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set head $::env(HEAD_WIDTH)
+set gap $::env(SLICE_GAP)
+
+# slice number of an instance, from the tie cells on its slice_id pins
+proc slice_number {inst} {
+  set number 0
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^slice_id\[(\d+)\]$} $name -> bit]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return -1
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
+        incr number [expr {1 << $bit}]
+      }
+    }
+  }
+  return $number
+}
+
+set slices {}
+set regfiles {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "inr_slice"} {
+    lappend slices $inst
+  } elseif {[string match fakeregfile_* $master]} {
+    lappend regfiles $inst
+  }
+}
+if {[llength $slices] != 8} {
+  error "macros.tcl: [llength $slices] slices found, 8 expected"
+}
+
+# VDD straps of the slice, on M6, as offsets from its lower edge
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set strap_offsets {}
+foreach mpin [[$slice_master findMTerm VDD] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      lappend strap_offsets [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+}
+set first_strap [tcl::mathfunc::min {*}$strap_offsets]
+set strap_pitch 5.4
+
+# slices: pair p holds slices p (north, R0) and p + 4 (south, MX), so that
+# every slice faces the spine channel. x is kept on the 0.144 um grid of M3
+# and M5, so that the slices' pins land on the top's tracks. The south row
+# moves up by less than a strap pitch, so that its VDD straps lie on the same
+# 5.4 um grid as the north row's, where the M8 straps land.
+set north_y [expr {0.004 * floor(($core_top - $slice_height) / 0.004)}]
+set phase [expr {$north_y + $first_strap}]
+set south_first [expr {$core_bottom + $slice_height - $first_strap}]
+set shift [expr {fmod($phase - $south_first + 100 * $strap_pitch, $strap_pitch)}]
+set south_y [expr {0.004 * round(($core_bottom + $shift) / 0.004)}]
+
+foreach inst [lsort -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $slices] {
+  set number [slice_number $inst]
+  if {$number < 0} {
+    error "macros.tcl: [$inst getName] has an open slice_id"
+  }
+  set pair [expr {$number % 4}]
+  set x [expr {0.144 * round(($head + $pair * ($slice_width + $gap)) / 0.144)}]
+  if {$number < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX
+  }
+}
+
+# tree tables: each port's two register files stand one above the other in
+# the head next to that port's pins, upright with their M4 pins facing east
+# into the head's logic; port 0 in the north third, port 1 in the south third
+set height [expr {$core_top - $core_bottom}]
+set row 0
+foreach name [lsort -dictionary [lmap inst $regfiles {$inst getName}]] {
+  set file_height [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]
+  if {$row < 2} {
+    set center [expr {$core_top - $height / 6}]
+  } else {
+    set center [expr {$core_bottom + $height / 6}]
+  }
+  if {$row % 2 == 0} {
+    set y [expr {$center + 1.0}]
+  } else {
+    set y [expr {$center - 1.0 - $file_height}]
+  }
+  set x [expr {$core_left + 8.0}]
+  place_macro -macro_name $name -location [list [expr {0.054 * round($x / 0.054)}] [expr {0.27 * round($y / 0.27)}]] -orientation MY
+  incr row
+}

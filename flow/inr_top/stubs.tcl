@@ -1,0 +1,153 @@
+# M8 straps, M7 stubs and V8
+# M8 lands over every second M6 strap of each rail, the top's own straps in
+# the head and the channel and the slices' supply pins alike, so that VDD and
+# VSS straps on M8 stand 5.4 um apart and never touch. M8 reaches M6 through
+# single-cut stacked vias whose M7 part is 0.032 um wide and sits on the
+# first free track of a group of three (track 3g + 1), every second group; no
+# other M7 shape is drawn, so the chip's tracks (3g) keep 0.048 um clear.
+# M9 straps run north to south under the bumps, 1.6 um wide, VDD every
+# 25 um from 6.25 um east of the core's edge and VSS 12.5 um east of each,
+# and reach M8 through V8 arrays at 0.114 um, wider than pdngen's default,
+# which the kit's deck refuses.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set lower_via [$tech findVia VIA67]
+set upper_via [$tech findVia VIA78]
+set dbu [$tech getDbUnitsPerMicron]
+set track_offset [expr {round(0.016 * $dbu)}]
+set track_pitch [expr {round(0.064 * $dbu)}]
+set stride 2
+set reach [expr {round(0.027 * $dbu)}]
+set landing_width [expr {round(1.6 * $dbu)}]
+set cut_via [$tech findVia VIA89]
+set cut_pitch [expr {round(0.114 * $dbu)}]
+set cut_rows 4
+
+proc boxes_on {net layer} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+source [file join [file dirname $::env(POST_PDN_TCL)] slice_pins.tcl]
+
+set slices [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "inr_slice" ? $inst : [continue]}
+}]
+
+# M6 straps of a rail, taken every second one in each column of straps
+proc every_second {boxes} {
+  set kept {}
+  set last {}
+  foreach box [lsort -integer -index 1 $boxes] {
+    set column [list [lindex $box 0] [lindex $box 2]]
+    if {![dict exists $last $column] || [lindex $box 1] - [dict get $last $column] > 6000 * [[ord::get_db_tech] getDbUnitsPerMicron] / 1000} {
+      lappend kept $box
+      dict set last $column [lindex $box 1]
+    }
+  }
+  return $kept
+}
+
+set core [$block getCoreArea]
+set strap_width [expr {round(1.6 * $dbu)}]
+set strap_pitch [expr {round(25.0 * $dbu)}]
+foreach name {VDD VSS} first {6.25 18.75} {
+  set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
+  for {set x [expr {[$core xMin] + round($first * $dbu)}]} {$x + $strap_width / 2 <= [$core xMax]} {incr x $strap_pitch} {
+    odb::dbSBox_create $swire [$tech findLayer M9] [expr {$x - $strap_width / 2}] [$core yMin] \
+      [expr {$x + $strap_width / 2}] [$core yMax] STRIPE
+  }
+}
+
+set stubs {}
+set kept {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set m6 [boxes_on $net M6]
+  foreach inst $slices {
+    foreach box [slice_pin_boxes $inst $name M6] {
+      lappend m6 [concat $box [list [$inst getName]]]
+    }
+  }
+  set m9 [boxes_on $net M9]
+  set swire [odb::dbSWire_create $net ROUTED]
+  # VSS lands on the straps whose VDD neighbour got no M8
+  if {$name eq "VDD"} {
+    set landings [every_second $m6]
+    set kept $landings
+  } else {
+    set landings {}
+    foreach box $m6 {
+      lassign $box x1 y1 x2 y2
+      set clash 0
+      foreach other $kept {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$x1 < $ox2 && $ox1 < $x2 && abs(($y1 + $y2) - ($oy1 + $oy2)) < 4 * $landing_width} {
+          set clash 1
+          break
+        }
+      }
+      if {!$clash} {
+        lappend landings $box
+      }
+    }
+  }
+  foreach lower $landings {
+    lassign $lower lx1 ly1 lx2 ly2 owner
+    set y [expr {($ly1 + $ly2) / 2}]
+    set uy1 [expr {$y - $landing_width / 2}]
+    set uy2 [expr {$y + $landing_width / 2}]
+    odb::dbSBox_create $swire [$tech findLayer M8] $lx1 $uy1 $lx2 $uy2 STRIPE
+
+    # stubs
+    set left [expr {$lx1 + $reach}]
+    set right [expr {$lx2 - $reach}]
+    set group [expr {int(ceil(double($left - $track_offset - $track_pitch) / (3 * $track_pitch)))}]
+    set group [expr {$stride * int(ceil(double($group) / $stride))}]
+    for {set x [expr {$track_offset + (3 * $group + 1) * $track_pitch}]} {$x <= $right} {incr x [expr {3 * $stride * $track_pitch}]} {
+      odb::dbSBox_create $swire $lower_via $x $y STRIPE
+      odb::dbSBox_create $swire $upper_via $x $y STRIPE
+      if {$owner ne ""} {
+        dict incr stubs "$owner $name"
+      }
+    }
+
+    # V8 where an M9 strap of the rail crosses
+    foreach upper $m9 {
+      lassign $upper mx1 my1 mx2 my2
+      if {$mx2 <= $lx1 || $mx1 >= $lx2 || $my2 <= $uy1 || $my1 >= $uy2} {
+        continue
+      }
+      set cx [expr {($mx1 + $mx2) / 2}]
+      for {set i 0} {$i < $cut_rows} {incr i} {
+        for {set j 0} {$j < $cut_rows} {incr j} {
+          set vx [expr {$cx + ($i - ($cut_rows - 1) / 2.0) * $cut_pitch}]
+          set vy [expr {$y + ($j - ($cut_rows - 1) / 2.0) * $cut_pitch}]
+          odb::dbSBox_create $swire $cut_via [expr {round($vx)}] [expr {round($vy)}] STRIPE
+        }
+      }
+    }
+  }
+}
+
+# at least 140 stubs a rail over each slice
+dict for {key count} $stubs {
+  puts "M7 stubs: $key $count"
+  if {$count < 140} {
+    error "stubs.tcl: only $count M7 stubs for $key"
+  }
+}
+foreach inst $slices {
+  foreach name {VDD VSS} {
+    if {![dict exists $stubs "[$inst getName] $name"]} {
+      error "stubs.tcl: no M7 stub reaches $name of [$inst getName]"
+    }
+  }
+}

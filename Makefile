@@ -20,7 +20,12 @@ SLICE = $(BUILD_DIR)/inr_slice
 TOP = $(BUILD_DIR)/inr_top
 SLICE_VIEW_STAGE ?= 3_place
 
-.PHONY: synth-slice place-slice views-slice check-slice synth-top place-top check-top FORCE
+.PHONY: synth-slice place-slice views-slice check-slice synth-top place-top check-top ci FORCE
+
+# the checks that run on every landing
+.DEFAULT_GOAL := ci
+ci:
+	NUM_CORES=$(NUM_CORES) tests/run_ci.sh
 
 synth-slice: $(SLICE)/synth/inr_slice.v
 place-slice: $(SLICE)/3_place.def

@@ -62,10 +62,13 @@ set_input_delay {*}$outside -max 333 $bus_inputs
 set_input_delay {*}$outside -min 0 $bus_inputs
 
 # slice number
-# slice_id is tied to a constant beside each instance at the top, so it is
-# settled at the start of every cycle
-set_input_delay {*}$outside -max 0 [get_ports slice_id*]
+set_input_delay {*}$outside -max 333 [get_ports slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
+
+# slice_id is tied to a constant beside each instance at the top and never
+# changes, so no path from it is timed; an assertion in inr_slice fails the
+# testbench if it ever moves after reset
+set_false_path -from [get_ports slice_id*]
 
 # result-bus slot
 # ctl_res_free is decoded at the top from the result bus passing the pair to

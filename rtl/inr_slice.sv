@@ -51,6 +51,10 @@ module inr_slice
 
   assign bus0 = in0_bus;
   assign bus1 = in1_bus;
+
+  // slice_id is tied at the top and its paths are not timed
+  slice_id_constant : assert property (@(posedge clk) disable iff (!rst_n) $stable(slice_id))
+    else $error("slice_id changed");
   assign bus0_valid = bus0.valid[slice_id];
   assign bus1_valid = bus1.valid[slice_id];
   assign release0 = bus0.release_valid && (bus0.release_slice == slice_id);

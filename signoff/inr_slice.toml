@@ -14,6 +14,48 @@ sdc = ["constraints/inr_slice.sdc"]
 name = "shift"
 sdc = ["constraints/inr_slice.sdc"]
 
+# the slice's own port budgets, derived in constraints/inr_slice.sdc
+[[timing.port]]
+name = ["in0_bus*", "in1_bus*", "ctl_timeout*", "ctl_scan_enable", "ctl_res_stop", "ctl_abort_grant", "rst_n", "slice_id*"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["ctl_res_free"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rsp_*", "sts_*"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["res_bus*"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"

@@ -103,6 +103,47 @@ sdc = ["constraints/inr_top.sdc"]
 name = "shift"
 sdc = ["constraints/inr_top.sdc"]
 
+# shift-mode budgets of the functional ports: the tester holds them while the
+# chains shift, so the functional figures stand
+[[timing.port]]
+name = ["s0_axis_*", "s1_axis_*", "m_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# scan ports: a budget only while shifting
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
@@ -113,7 +154,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "inr_slice"
 lef = "build/inr_slice/views/inr_slice.lef"
 gds = "build/inr_slice/6_final.gds"
-lib = { slow = "build/inr_slice/views/inr_slice_slow.lib", fast = "build/inr_slice/views/inr_slice_fast.lib" }
+lib = { slow = "build/inr_slice/views/inr_slice_slow.lib", fast = "build/inr_slice/views/inr_slice_fast.lib", typical = "build/inr_slice/views/inr_slice_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

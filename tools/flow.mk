@@ -58,7 +58,7 @@ endef
 # views of a level for the one above, one corner a session: $(1) level,
 # $(2) stage stem, $(3) folder
 define write_views
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	    WORK_HOME=$(call flow_work,$(1)) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) \
 	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=$$corner \

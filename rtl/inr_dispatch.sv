@@ -77,10 +77,16 @@ module inr_dispatch
     return aged;
   endfunction
 
+  // sequence - 1, and its bits 15:3 less one, for the window test
+  logic [15:0] prior [2];
+  logic [12:0] prior_upper [2];
+
   for (genvar p = 0; p < 2; p++) begin : g_stage2
     logic valid_q;
     header_t header_q;
     logic [255:0] data_q;
+    logic [15:0] prior_q;
+    logic [12:0] prior_upper_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -99,6 +105,8 @@ module inr_dispatch
         header_q.epoch <= beat_epoch[p];
         header_q.tree <= beat_tree[p];
         data_q <= beat_data[p];
+        prior_q <= beat_seq[p] - 16'd1;
+        prior_upper_q <= beat_seq[p][15:3] - 13'd1 - 13'(beat_seq[p][2:0] == 3'd0);
       end else begin
         header_q.older <= age(header_q.older, go[1-p]);
       end
@@ -107,6 +115,8 @@ module inr_dispatch
     assign valid[p] = valid_q;
     assign header[p] = header_q;
     assign data[p] = data_q;
+    assign prior[p] = prior_q;
+    assign prior_upper[p] = prior_upper_q;
 
     // a held beat reads its entry again, so it sees every write
     assign lookup_valid[p] = take[p] ? beat_valid[p] : valid_q;
@@ -151,8 +161,27 @@ module inr_dispatch
     end
   end
 
+  // the head entry is kept in a register, so that the release decision
+  // does not wait for the queue's read mux
+  logic [3:0] release_after;
+  logic [9:0] release_head;
+  logic [9:0] release_stay;
+  logic [9:0] release_next;
+
+  assign release_after = release_advance(release_read);
+  assign release_stay = (release_push && (release_write == release_read)) ? {release_slice, release_slot} : release_head;
+  assign release_next = (release_push && (release_write == release_after)) ? {release_slice, release_slot} : release_entries[release_after];
+
+  always_ff @(posedge clk) begin
+    if (release_go) begin
+      release_head <= release_next;
+    end else begin
+      release_head <= release_stay;
+    end
+  end
+
   assign release_valid = (release_count != 4'd0);
-  assign {release_head_slice, release_head_slot} = release_entries[release_read];
+  assign {release_head_slice, release_head_slot} = release_head;
   assign release_space = 4'(RELEASE_DEPTH) - release_count;
 
   release_kept : assert property (@(posedge clk) disable iff (!rst_n) !(release_push && (release_count == 4'(RELEASE_DEPTH))))
@@ -191,6 +220,20 @@ module inr_dispatch
       kind = RSP_EMPTY;
     end
     return kind;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // the same test reduced to a pass, with the distance to the mark found
+  // by comparisons, since it follows the sram read
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic passes(input tree_entry_t table_entry, input logic [7:0] epoch, input logic [15:0] seq_prior, input logic [12:0] upper_prior, input logic [3:0] child);
+    logic tree_ok;
+    logic near_mark;
+    logic [2:0] bit_index;
+    tree_ok = table_entry.valid && (table_entry.op != 2'd3) && (table_entry.dtype != 2'd3) && table_entry.child_set[child];
+    near_mark = (seq_prior[2:0] >= table_entry.mark[2:0]) ? (seq_prior[15:3] == table_entry.mark[15:3]) : (upper_prior == table_entry.mark[15:3]);
+    bit_index = seq_prior[2:0] - table_entry.mark[2:0];
+    return tree_ok && (epoch == table_entry.epoch) && near_mark && !table_entry.window[bit_index];
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -279,8 +322,11 @@ module inr_dispatch
 
     assign table_entry[p] = tree_entry_t'(entry[p]);
     assign kind[p] = check(table_entry[p], header[p].epoch, header[p].seq, header[p].child);
-    assign pass[p] = (kind[p] == RSP_EMPTY);
+    assign pass[p] = passes(table_entry[p], header[p].epoch, prior[p], prior_upper[p], header[p].child);
     assign dispatch_of[p] = (go[p] && pass[p]) ? (SLICES'(1) << slice_of[p]) : '0;
+
+    pass_agrees : assert property (@(posedge clk) disable iff (!rst_n) !valid[p] || (pass[p] == (kind[p] == RSP_EMPTY)))
+      else $error("head check and pass disagree");
 
     always_comb begin
       answer.seq = header[p].seq;
@@ -324,8 +370,10 @@ module inr_dispatch
       end
     end
 
+    // the payload follows stage 2 whenever it holds a beat, and only the
+    // valids wait for the decision, to keep it off a thousand enables
     always_ff @(posedge clk) begin
-      if (go[p]) begin
+      if (valid[p]) begin
         payload.slot <= header[p].index[9:3];
         payload.tree <= header[p].tree;
         payload.epoch <= header[p].epoch;
@@ -409,15 +457,19 @@ module inr_dispatch
     logic [2:0] position0;
     logic [2:0] position1;
     logic [2:0] position2;
+    logic [2:0] count_base;
 
     assign write0 = dispatch_of[0][s];
     assign write1 = dispatch_of[1][s];
     assign write2 = release_go && (release_head_slice == 3'(s));
     assign head_slot = slot_q[read_q];
     assign pop = (count_q != 3'd0) && !(last_valid_q && (head_slot == last_slot_q));
+    // the free positions come from registers, and the late writes only
+    // choose among them
     assign position0 = wrap({1'b0, read_q} + {1'b0, count_q});
-    assign position1 = wrap({1'b0, position0} + {3'b000, write0});
-    assign position2 = wrap({1'b0, position1} + {3'b000, write1});
+    assign position1 = wrap({1'b0, position0} + 4'd1);
+    assign position2 = wrap({1'b0, position0} + 4'd2);
+    assign count_base = count_q + 3'(write2) - 3'(pop);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -425,7 +477,7 @@ module inr_dispatch
         read_q <= '0;
         last_valid_q <= 1'b0;
       end else begin
-        count_q <= count_q + 3'(write0) + 3'(write1) + 3'(write2) - 3'(pop);
+        count_q <= count_base + 3'(write0) + 3'(write1);
         if (pop) begin
           read_q <= wrap({1'b0, read_q} + 4'd1);
         end
@@ -440,9 +492,9 @@ module inr_dispatch
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (write0 && (position0 == 3'(i))) begin
           slot_q[i] <= header[0].index[9:3];
-        end else if (write1 && (position1 == 3'(i))) begin
+        end else if (write1 && ((write0 ? position1 : position0) == 3'(i))) begin
           slot_q[i] <= header[1].index[9:3];
-        end else if (write2 && (position2 == 3'(i))) begin
+        end else if (write2 && (((write0 && write1) ? position2 : (write0 || write1) ? position1 : position0) == 3'(i))) begin
           slot_q[i] <= release_head_slot;
         end
       end

@@ -39,7 +39,11 @@ module inr_record_fifo #(
       if (pop) begin
         read_pointer <= advance(read_pointer);
       end
-      count <= count + COUNT_BITS'(write) - COUNT_BITS'(pop);
+      if (write && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !write) begin
+        count <= count - 1'b1;
+      end
     end
   end
 

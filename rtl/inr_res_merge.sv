@@ -46,7 +46,7 @@ module inr_res_merge
   // results that can still reach the head after the stop is raised
   localparam int EGRESS_IN_FLIGHT = 5;
   // releases that can still be pushed after the stop is raised
-  localparam int RELEASE_IN_FLIGHT = 7;
+  localparam int RELEASE_IN_FLIGHT = 8;
   localparam int FORCE_AFTER = 16;
   localparam int COMMIT_PATIENCE = 16;
 
@@ -100,7 +100,11 @@ module inr_res_merge
       if (egress_pop) begin
         egress_read <= egress_read + 3'd1;
       end
-      egress_count <= egress_count + 4'(arriving.valid) - 4'(egress_pop);
+      if (arriving.valid && !egress_pop) begin
+        egress_count <= egress_count + 4'd1;
+      end else if (egress_pop && !arriving.valid) begin
+        egress_count <= egress_count - 4'd1;
+      end
     end
   end
 
@@ -134,8 +138,10 @@ module inr_res_merge
     user.tree = leaving.tree;
   end
 
+  // the data loads with every free output register, valid or not, to keep
+  // the ready input off the pointer logic
   always_ff @(posedge clk) begin
-    if (egress_pop) begin
+    if (output_load) begin
       m_axis_tdata <= leaving.data;
       m_axis_tuser <= user;
     end
@@ -148,34 +154,19 @@ module inr_res_merge
   logic [7:0] copy_epoch [TREES];
   logic [15:0] copy_mark [TREES];
   logic [7:0] copy_window [TREES];
-  logic copy_write;
-  logic copy_write_full;
-  logic [7:0] copy_tree;
-  logic copy_new_valid;
-  logic [7:0] copy_new_epoch;
-  logic [15:0] copy_new_mark;
-  logic [7:0] copy_new_window;
   logic [7:0] copy_read_tree;
   logic copy_read_valid;
   logic [7:0] copy_read_epoch;
   logic [15:0] copy_read_mark;
   logic [7:0] copy_read_window;
 
+  // one read port, addressed from a register: the tree of the result that
+  // arrived in the last cycle, else the tree of the register access
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      copy_valid <= '0;
-    end else if (copy_write && copy_write_full) begin
-      copy_valid[copy_tree] <= copy_new_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (copy_write) begin
-      copy_mark[copy_tree] <= copy_new_mark;
-      copy_window[copy_tree] <= copy_new_window;
-      if (copy_write_full) begin
-        copy_epoch[copy_tree] <= copy_new_epoch;
-      end
+    if (arriving.valid) begin
+      copy_read_tree <= arriving.tree;
+    end else begin
+      copy_read_tree <= table_tree;
     end
   end
 
@@ -184,7 +175,7 @@ module inr_res_merge
   assign copy_read_mark = copy_mark[copy_read_tree];
   assign copy_read_window = copy_window[copy_read_tree];
 
-  // mark update, stage 0: read the copy and place the sequence
+  // mark update, stage 0: read the copy
   logic update0_valid;
   logic [7:0] update0_tree;
   logic [7:0] update0_epoch;
@@ -210,59 +201,31 @@ module inr_res_merge
     end
   end
 
-  logic [15:0] distance;
-  logic behind;
-  logic beyond;
-  logic epoch_match;
-
-  assign distance = update0_seq - copy_read_mark;
-  assign behind = (distance == 16'd0) || distance[15];
-  assign beyond = !behind && (distance > 16'd16);
-  assign epoch_match = copy_read_valid && (copy_read_epoch == update0_epoch);
-
   // mark update, stage 1: set the window bit and advance the mark
   logic update1_valid;
   logic [7:0] update1_tree;
+  logic [15:0] update1_before;
+  logic [12:0] update1_before_less;
   logic [2:0] update1_slice;
   logic [6:0] update1_slot;
   logic update1_match;
-  logic update1_behind;
-  logic update1_beyond;
-  logic [4:0] update1_distance;
   logic [15:0] update1_mark;
   logic [7:0] update1_window;
+  logic update1_near;
+  logic update1_far;
 
-  logic apply;
-  logic [7:0] window_set;
-  logic [3:0] advance;
-  logic [7:0] new_window;
-  logic [15:0] new_mark;
+  // mark update, stage 2: write the copy and both tables
+  logic update2_valid;
+  logic update2_apply;
+  logic [7:0] update2_tree;
+  logic [2:0] update2_slice;
+  logic [6:0] update2_slot;
+  logic [15:0] update2_mark;
+  logic [7:0] update2_window;
 
-  assign apply = update1_valid && update1_match && !update1_behind && !update1_beyond && (update1_distance <= 5'(WINDOW));
-
-  always_comb begin
-    window_set = update1_window;
-    if (apply) begin
-      window_set[3'(update1_distance - 5'd1)] = 1'b1;
-    end
-    advance = 4'd0;
-    for (int i = 0; i < WINDOW; i++) begin
-      if (window_set[i] && (advance == 4'(i))) begin
-        advance = 4'(i + 1);
-      end
-    end
-    new_window = window_set >> advance;
-    new_mark = update1_mark + 16'(advance);
-  end
-
-  // a result of the tree in stage 1 is not yet in the copy: take stage 1's
-  // outcome and measure the sequence from the advanced mark
-  logic forward;
-  logic [5:0] forwarded_distance;
-
-  assign forward = update1_valid && (update1_tree == update0_tree);
-  assign forwarded_distance = {1'b0, distance[4:0]} - {2'b00, advance};
-
+  // the read missed the two updates ahead of it; flag those of the same
+  // tree, so that stage 1 takes their outcome from stage 2 and the write
+  // register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update1_valid <= 1'b0;
@@ -274,39 +237,111 @@ module inr_res_merge
   always_ff @(posedge clk) begin
     if (update0_valid) begin
       update1_tree <= update0_tree;
+      update1_before <= update0_seq - 16'd1;
+      update1_before_less <= update0_seq[15:3] - 13'd1 - 13'(update0_seq[2:0] == 3'd0);
       update1_slice <= update0_slice;
       update1_slot <= update0_slot;
-      update1_match <= epoch_match;
-      update1_beyond <= beyond;
-      if (forward) begin
-        update1_mark <= new_mark;
-        update1_window <= new_window;
-        update1_behind <= behind || (!beyond && (forwarded_distance[5] || (forwarded_distance == 6'd0)));
-        update1_distance <= forwarded_distance[4:0];
-      end else begin
-        update1_mark <= copy_read_mark;
-        update1_window <= copy_read_window;
-        update1_behind <= behind;
-        update1_distance <= distance[4:0];
+      update1_match <= copy_read_valid && (copy_read_epoch == update0_epoch);
+      update1_mark <= copy_read_mark;
+      update1_window <= copy_read_window;
+      update1_near <= update1_valid && (update1_tree == update0_tree);
+      update1_far <= update2_valid && (update2_tree == update0_tree);
+    end
+  end
+
+  // only the mark and window of the write register are forwarded
+  /* verilator lint_off UNUSEDSIGNAL */
+  tree_entry_t last_write;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic use_near;
+  logic use_far;
+  logic [15:0] base_mark;
+  logic [7:0] base_window;
+  logic [2:0] offset;
+  logic apply;
+  logic [7:0] window_set;
+  logic [3:0] advance;
+  logic [7:0] new_window;
+  logic [15:0] new_mark;
+
+  assign last_write = tree_entry_t'(write_data);
+  assign use_near = update1_near && update2_apply;
+  assign use_far = update1_far && write_valid;
+
+  always_comb begin
+    base_mark = update1_mark;
+    base_window = update1_window;
+    if (use_near) begin
+      base_mark = update2_mark;
+      base_window = update2_window;
+    end else if (use_far) begin
+      base_mark = last_write.mark;
+      base_window = last_write.window;
+    end
+  end
+
+  // the sequence must lie 1 to 8 past the mark: sequence - 1 - mark in
+  // 0 to 7, tested by comparing the upper bits rather than by a subtraction
+  logic in_window;
+
+  assign offset = update1_before[2:0] - base_mark[2:0];
+  assign in_window = (update1_before[2:0] >= base_mark[2:0]) ? (update1_before[15:3] == base_mark[15:3]) : (update1_before_less == base_mark[15:3]);
+  assign apply = update1_valid && update1_match && in_window;
+
+  // the new mark and window are written and forwarded only when the update
+  // applies, so they are formed without waiting for that decision
+  always_comb begin
+    window_set = base_window;
+    window_set[offset] = 1'b1;
+    advance = 4'd0;
+    for (int i = 0; i < WINDOW; i++) begin
+      if (window_set[i] && (advance == 4'(i))) begin
+        advance = 4'(i + 1);
       end
+    end
+    new_window = window_set >> advance;
+    new_mark = base_mark + 16'(advance);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update2_valid <= 1'b0;
+      update2_apply <= 1'b0;
+    end else begin
+      update2_valid <= update1_valid;
+      update2_apply <= apply;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update1_valid) begin
+      update2_tree <= update1_tree;
+      update2_slice <= update1_slice;
+      update2_slot <= update1_slot;
+      update2_mark <= new_mark;
+      update2_window <= new_window;
     end
   end
 
   // every result releases its slot, dated at the write or the dropped write
-  assign release_push = update1_valid;
-  assign release_slice = update1_slice;
-  assign release_slot = update1_slot;
+  assign release_push = update2_valid;
+  assign release_slice = update2_slice;
+  assign release_slot = update2_slot;
 
-  // commits: one write of the whole entry, never between the read and the
-  // write of a mark update of any tree
+  // commits: one write of the whole entry, never while a mark update of any
+  // tree is between its read and its write
   logic served;
-  logic commit_ready;
   logic commit_now;
   logic commit_refused;
+  logic [1:0] settled;
   logic [4:0] commit_wait;
   logic commit_starved;
   tree_entry_t committed;
+  logic commit_read_valid;
+  logic [7:0] commit_read_epoch;
+  logic [15:0] commit_read_mark;
   logic [15:0] mark_step;
+  logic copy_write;
 
   // reserved bits are written as zero
   /* verilator lint_off UNUSEDSIGNAL */
@@ -315,17 +350,41 @@ module inr_res_merge
 
   assign wdata_all = table_wdata;
   assign committed = tree_entry_t'({3'b000, wdata_all[60:0]});
-  assign commit_ready = !update0_valid && !update1_valid;
-  assign commit_now = table_request && table_write && !served && commit_ready;
-  assign mark_step = committed.mark - copy_read_mark;
-  assign commit_refused = copy_read_valid && (committed.epoch != copy_read_epoch) && (mark_step[15] || (mark_step < 16'd8));
+
+  // the epoch rule is checked from a read two cycles old, so a commit
+  // waits for three quiet cycles: the request up, no result read and no
+  // write of the copy
+  always_ff @(posedge clk) begin
+    if (!update0_valid) begin
+      commit_read_valid <= copy_read_valid;
+      commit_read_epoch <= copy_read_epoch;
+      commit_read_mark <= copy_read_mark;
+    end
+  end
+
+  assign mark_step = committed.mark - commit_read_mark;
+
+  always_ff @(posedge clk) begin
+    commit_refused <= commit_read_valid && (committed.epoch != commit_read_epoch) && (mark_step[15] || (mark_step < 16'd8));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settled <= '0;
+    end else if (!table_request || copy_write || update0_valid) begin
+      settled <= '0;
+    end else if (settled != 2'd3) begin
+      settled <= settled + 2'd1;
+    end
+  end
+
+  assign commit_now = table_request && table_write && !served && (settled == 2'd3) && !update0_valid;
   assign commit_starved = (commit_wait == 5'(COMMIT_PATIENCE));
-  assign copy_read_tree = update0_valid ? update0_tree : table_tree;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_wait <= '0;
-    end else if (table_request && table_write && !served && !commit_ready) begin
+    end else if (table_request && table_write && !served && !commit_now) begin
       if (!commit_starved) begin
         commit_wait <= commit_wait + 5'd1;
       end
@@ -334,23 +393,41 @@ module inr_res_merge
     end
   end
 
-  // copy writes
-  always_comb begin
-    copy_write = 1'b0;
-    copy_write_full = 1'b0;
-    copy_tree = update1_tree;
-    copy_new_valid = committed.valid;
-    copy_new_epoch = committed.epoch;
-    copy_new_mark = new_mark;
-    copy_new_window = new_window;
-    if (apply) begin
-      copy_write = 1'b1;
-    end else if (commit_now && !commit_refused) begin
-      copy_write = 1'b1;
-      copy_write_full = 1'b1;
-      copy_tree = table_tree;
-      copy_new_mark = committed.mark;
-      copy_new_window = committed.window;
+  // copy writes, a refused commit writes nothing
+  logic commit_write;
+  logic [7:0] copy_new_epoch;
+  logic [15:0] copy_new_mark;
+  logic [7:0] copy_new_window;
+
+  assign commit_write = commit_now && !commit_refused;
+  assign copy_write = update2_apply || commit_write;
+  assign copy_new_epoch = committed.epoch;
+  assign copy_new_mark = commit_now ? committed.mark : update2_mark;
+  assign copy_new_window = commit_now ? committed.window : update2_window;
+
+  for (genvar t = 0; t < TREES; t++) begin : g_copy
+    logic update_here;
+    logic commit_here;
+
+    assign update_here = update2_apply && (update2_tree == 8'(t));
+    assign commit_here = commit_write && (table_tree == 8'(t));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy_valid[t] <= 1'b0;
+      end else if (commit_here) begin
+        copy_valid[t] <= committed.valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (update_here || commit_here) begin
+        copy_mark[t] <= copy_new_mark;
+        copy_window[t] <= copy_new_window;
+      end
+      if (commit_here) begin
+        copy_epoch[t] <= copy_new_epoch;
+      end
     end
   end
 
@@ -367,12 +444,13 @@ module inr_res_merge
 
   always_ff @(posedge clk) begin
     if (copy_write) begin
-      write_tree <= copy_tree;
-      if (copy_write_full) begin
+      if (commit_now) begin
+        write_tree <= table_tree;
         write_data <= committed;
         write_mask <= {64{1'b1}};
       end else begin
-        write_data <= {3'b000, new_window, new_mark, 37'd0};
+        write_tree <= update2_tree;
+        write_data <= {3'b000, update2_window, update2_mark, 37'd0};
         write_mask <= MARK_MASK;
       end
     end

@@ -145,6 +145,7 @@ module inr_rsp_merge
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
     logic grant;
     logic abort_seen;
+    logic [3:0] reserved_base;
     logic [3:0] reserved_next;
 
     assign abort_seen = slice_valid[s] && (rsp_kind_e'(slice_record[s][2:0]) == RSP_ABORT);
@@ -152,7 +153,9 @@ module inr_rsp_merge
     // a grant keeps two entries free for the dispatch of the same cycle
     assign grant = scanner_enable && (grants[s] != 2'(GRANTS)) && (reserved[s] <= 4'(SLICE_DEPTH - 3));
 
-    assign reserved_next = reserved[s] + 4'(dispatch0[s]) + 4'(dispatch1[s]) + 4'(grant) - 4'(pop[s]);
+    // the pop follows rsp_ready, so it only picks between finished sums
+    assign reserved_base = reserved[s] + 4'(grant) + 4'(dispatch0[s]) + 4'(dispatch1[s]);
+    assign reserved_next = pop[s] ? reserved_base - 4'd1 : reserved_base;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -165,8 +168,8 @@ module inr_rsp_merge
         reserved[s] <= reserved_next;
         grants[s] <= grants[s] + 2'(grant) - 2'(abort_seen);
         abort_grant[s] <= grant;
-        credit_one[s] <= (reserved_next <= 4'(SLICE_DEPTH - 1));
-        credit_two[s] <= (reserved_next <= 4'(SLICE_DEPTH - 2));
+        credit_one[s] <= pop[s] ? (reserved_base <= 4'(SLICE_DEPTH)) : (reserved_base <= 4'(SLICE_DEPTH - 1));
+        credit_two[s] <= pop[s] ? (reserved_base <= 4'(SLICE_DEPTH - 1)) : (reserved_base <= 4'(SLICE_DEPTH - 2));
       end
     end
 

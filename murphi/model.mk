@@ -1,0 +1,71 @@
+# model checking of the slot protocol and the slice pipeline
+
+MODEL_DIR := build/model
+MODEL_RUMUR := rumur --deadlock-detection off
+MODEL_CC := cc -O2 -mcx16 -pthread
+MODEL_TIMEOUT := 300
+comma := ,
+
+# $(1) run, $(2) model, $(3) constants turned false, $(4) constants turned true,
+# $(5) message the run must report, empty for a run that must find no error; a run that
+# must fail uses one thread, so that its trace is the shortest and the same every time
+define model_run
+$(MODEL_DIR)/$(1).ok: $(2) murphi/model.mk
+	@mkdir -p $(MODEL_DIR)
+	sed -e '' $(foreach c,$(3),-e 's/^  $(c): true;/  $(c): false;/') $(foreach c,$(4),-e 's/^  $(c): false;/  $(c): true;/') $(2) > $(MODEL_DIR)/$(1).m
+	@if [ -n "$(3)$(4)" ] && cmp -s $(2) $(MODEL_DIR)/$(1).m; then echo "$(1): no constant changed"; exit 1; fi
+	$(MODEL_RUMUR) --threads $(if $(5),1,4) --quiet --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
+	$(MODEL_CC) -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c
+	@status=0; \
+	start=$$$$(date +%s); \
+	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || status=$$$$?; \
+	echo "$(1): $$$$(grep -E 'states, [0-9]+ rules fired' $(MODEL_DIR)/$(1).log | tr -s ' \t' ' '), $$$$(( $$$$(date +%s) - start )) s wall"; \
+	if [ $$$$status -eq 124 ]; then echo "$(1): did not finish in $(MODEL_TIMEOUT) s"; exit 1; fi; \
+$(if $(5),	if [ $$$$status -eq 0 ] || ! grep -q '$(5)' $(MODEL_DIR)/$(1).log; then echo "$(1): FAIL$(comma) expected failure not found"; exit 1; fi; echo "$(1): failed as expected",	if [ $$$$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_DIR)/$(1).log; then echo "$(1): FAIL$(comma) see $(MODEL_DIR)/$(1).log"; exit 1; fi; echo "$(1): no error")
+	@touch $$@
+endef
+
+MODEL_PROTOCOL := murphi/slot_protocol.m
+MODEL_PIPELINE := murphi/pipeline.m
+
+# message model
+$(eval $(call model_run,slot_protocol,$(MODEL_PROTOCOL),,,))
+$(eval $(call model_run,slot_protocol_collide,$(MODEL_PROTOCOL),,COLLIDE,))
+$(eval $(call model_run,slot_protocol_no_flop_copy,$(MODEL_PROTOCOL),FLOP_COPY,,applied results stay covered by the mark))
+$(eval $(call model_run,slot_protocol_commit_during_update,$(MODEL_PROTOCOL),COMMIT_WAITS,,mark moved backwards))
+$(eval $(call model_run,slot_protocol_drop_without_release,$(MODEL_PROTOCOL),DROP_RELEASES,,liveness property "operations complete and slots drain" violated))
+$(eval $(call model_run,slot_protocol_abort_without_grant,$(MODEL_PROTOCOL),ABORT_GRANT,,response fifo overflow))
+$(eval $(call model_run,slot_protocol_epoch_reuses_sequences,$(MODEL_PROTOCOL),EPOCH_SKIP,,response taken for another operation))
+$(eval $(call model_run,slot_protocol_no_scanner,$(MODEL_PROTOCOL),SCANNER,,liveness property "operations complete and slots drain" violated))
+
+# pipeline model, one slot shared by both sequences, and one slot each
+$(eval $(call model_run,pipeline,$(MODEL_PIPELINE),,,))
+$(eval $(call model_run,pipeline_slots,$(MODEL_PIPELINE),COLLIDE,,))
+
+# a queue of two fills, so that dispatch stalls and the shadow's room check is exercised
+$(eval $(call model_run,pipeline_short_queue,$(MODEL_PIPELINE),,SHORT_QUEUE,))
+$(eval $(call model_run,pipeline_slots_short_queue,$(MODEL_PIPELINE),COLLIDE,SHORT_QUEUE,))
+$(eval $(call model_run,pipeline_no_interlock,$(MODEL_PIPELINE),INTERLOCK SHADOW_INTERLOCK,,accumulator does not hold every applied contribution once))
+$(eval $(call model_run,pipeline_shadow_without_interlock,$(MODEL_PIPELINE),SHADOW_INTERLOCK,,invariant "shadow equals the queue" failed))
+$(eval $(call model_run,pipeline_no_lane_bypass,$(MODEL_PIPELINE),BYPASS_LANE,,accumulator does not hold every applied contribution once))
+$(eval $(call model_run,pipeline_no_write_bypass,$(MODEL_PIPELINE),BYPASS_WRITE,,accumulator does not hold every applied contribution once))
+$(eval $(call model_run,pipeline_no_after_write_bypass,$(MODEL_PIPELINE),BYPASS_AFTER_WRITE,,accumulator does not hold every applied contribution once))
+$(eval $(call model_run,pipeline_no_table_after_write_bypass,$(MODEL_PIPELINE),BYPASS_TABLE_AFTER,,contribution applied twice))
+$(eval $(call model_run,pipeline_release_first,$(MODEL_PIPELINE),RELEASE_LAST,,phantom operation allocated))
+$(eval $(call model_run,pipeline_release_before_write,$(MODEL_PIPELINE),RELEASE_AT_WRITE,,phantom operation allocated))
+$(eval $(call model_run,pipeline_held_clear_at_return,$(MODEL_PIPELINE),HELD_CLEAR_AT_ISSUE COLLIDE,,result fifo overflow))
+
+# the table's write-stage bypass only serves back-to-back reads of one slot, which the
+# interlock never lets through, so removing it must not change the result
+$(eval $(call model_run,pipeline_no_table_write_bypass,$(MODEL_PIPELINE),BYPASS_TABLE,,))
+
+MODEL_RUNS := slot_protocol slot_protocol_collide slot_protocol_no_flop_copy \
+  slot_protocol_commit_during_update slot_protocol_drop_without_release \
+  slot_protocol_abort_without_grant slot_protocol_epoch_reuses_sequences slot_protocol_no_scanner \
+  pipeline pipeline_slots pipeline_short_queue pipeline_slots_short_queue pipeline_no_interlock pipeline_shadow_without_interlock \
+  pipeline_no_lane_bypass pipeline_no_write_bypass pipeline_no_after_write_bypass \
+  pipeline_no_table_after_write_bypass pipeline_release_first pipeline_release_before_write \
+  pipeline_held_clear_at_return pipeline_no_table_write_bypass
+
+.PHONY: model
+model: $(foreach r,$(MODEL_RUNS),$(MODEL_DIR)/$(r).ok)

@@ -67,6 +67,7 @@ module inr_apb (
     end else begin
       ready <= 1'b0;
       pslverr <= 1'b0;
+      prdata <= '0;
       if (startup != 2'd0) begin
         startup <= startup - 2'd1;
       end

@@ -153,12 +153,24 @@ module inr_top
   logic [1:0] stage2_valid;
   logic [1:0] leave;
 
+  // handshake outputs fall as soon as the core reset is asserted, not at the
+  // next edge, so that no transfer is taken while the logic behind is in reset
+  logic s0_ready;
+  logic s1_ready;
+  logic rsp_valid_q;
+  logic m_axis_valid_q;
+
+  assign s0_axis_tready = s0_ready && core_rst_n;
+  assign s1_axis_tready = s1_ready && core_rst_n;
+  assign rsp_valid = rsp_valid_q && core_rst_n;
+  assign m_axis_tvalid = m_axis_valid_q && core_rst_n;
+
   inr_ingress #(.PORT(1'b0)) u_ingress0 (
     .clk(clk),
     .rst_n(core_rst_n),
     .enable(core_ready),
     .s_axis_tvalid(s0_axis_tvalid),
-    .s_axis_tready(s0_axis_tready),
+    .s_axis_tready(s0_ready),
     .s_axis_tdata(s0_axis_tdata),
     .s_axis_tuser(s0_axis_tuser),
     .other_pending(pending[1] + 2'(stage2_valid[1])),
@@ -184,7 +196,7 @@ module inr_top
     .rst_n(core_rst_n),
     .enable(core_ready),
     .s_axis_tvalid(s1_axis_tvalid),
-    .s_axis_tready(s1_axis_tready),
+    .s_axis_tready(s1_ready),
     .s_axis_tdata(s1_axis_tdata),
     .s_axis_tuser(s1_axis_tuser),
     .other_pending(pending[0] + 2'(stage2_valid[0])),
@@ -347,7 +359,7 @@ module inr_top
     .credit_two(credit_two),
     .scanner_enable(scanner_enable),
     .abort_grant(abort_grant),
-    .rsp_valid(rsp_valid),
+    .rsp_valid(rsp_valid_q),
     .rsp_ready(rsp_ready),
     .rsp_data(rsp_data),
     .count_record_valid(count_record_valid),
@@ -364,7 +376,7 @@ module inr_top
     .result_in(bus_at_head),
     .pair_waiting(head_waiting[2:0] | head_waiting[6:4]),
     .pair_stop(pair_stop),
-    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tvalid(m_axis_valid_q),
     .m_axis_tready(m_axis_tready),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tuser(m_axis_tuser),

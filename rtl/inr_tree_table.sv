@@ -45,14 +45,16 @@ module inr_tree_table
 
   assign sweep_done = !sweeping;
 
-  // read port: lookups first, a waiting register read takes a cycle after 16
+  // read port: lookups first, a waiting register read takes a cycle after 16.
+  // both srams share one address and one entry register, so a register read
+  // waits for a cycle with no lookup at all, not only none in its own half
   logic [4:0] read_wait;
   logic read_conflict;
   logic read_grant;
   logic [7:0] read_address;
   logic read_enable;
 
-  assign read_conflict = lookup_valid && (lookup_tree[7] == read_tree[7]);
+  assign read_conflict = lookup_valid;
   assign read_grant = read_request && !read_done && (!read_conflict || (read_wait == 5'(READ_PATIENCE)));
   assign read_address = read_grant ? read_tree : lookup_tree;
   assign read_enable = read_grant || lookup_valid;

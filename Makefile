@@ -20,7 +20,7 @@ SLICE = $(BUILD_DIR)/inr_slice
 TOP = $(BUILD_DIR)/inr_top
 SLICE_VIEW_STAGE ?= 3_place
 
-.PHONY: synth-slice place-slice views-slice check-slice synth-top place-top check-top ci FORCE
+.PHONY: synth-slice place-slice views-slice check-slice report-slice synth-top place-top check-top report-top ci FORCE
 
 # the checks that run on every landing
 .DEFAULT_GOAL := ci
@@ -30,11 +30,13 @@ ci:
 synth-slice: $(SLICE)/synth/inr_slice.v
 place-slice: $(SLICE)/3_place.def
 views-slice: $(SLICE)/views/inr_slice.lef
+report-slice: $(SLICE)/3_place.timing
 check-slice: $(SLICE)/3_place.def
 	python3 flow/check_floorplan.py inr_slice $(SLICE)/3_place.def
 
 synth-top: $(TOP)/synth/inr_top.v
 place-top: $(TOP)/3_place.def
+report-top: $(TOP)/3_place.timing
 check-top: $(TOP)/3_place.def
 	python3 flow/check_floorplan.py inr_top $(TOP)/3_place.def
 
@@ -83,3 +85,10 @@ $(TOP)/3_place.def: $(TOP)/place.inputs
 	$(call export_def,inr_top,2_floorplan,$(TOP)/2_floorplan.def)
 	$(call export_def,inr_top,3_place,$(TOP)/3_place.def)
 	$(call picture,$(TOP)/3_place.def,$(TOP)/3_place.png,$(REGFILE_LEF) $(abspath $(SLICE)/views/inr_slice.lef))
+
+# placed timing of each level
+$(SLICE)/3_place.timing: $(SLICE)/3_place.def
+	$(call report_stage,inr_slice,3_place,$@)
+
+$(TOP)/3_place.timing: $(TOP)/3_place.def
+	$(call report_stage,inr_top,3_place,$@)

@@ -66,9 +66,10 @@ set_input_delay {*}$outside -max 333 [get_ports slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 
 # slice_id is tied to a constant beside each instance at the top and never
-# changes, so no path from it is timed; an assertion in inr_slice fails the
+# changes, so its paths get four cycles; an assertion in inr_slice fails the
 # testbench if it ever moves after reset
-set_false_path -from [get_ports slice_id*]
+set_multicycle_path 4 -setup -from [get_ports slice_id*]
+set_multicycle_path 3 -hold -from [get_ports slice_id*]
 
 # result-bus slot
 # ctl_res_free is decoded at the top from the result bus passing the pair to
@@ -91,12 +92,19 @@ set_output_delay {*}$outside -max 550 [get_ports res_bus*]
 set_output_delay {*}$outside -min 0 [get_ports res_bus*]
 
 # scan
-# the tester drives and samples the chains only while shifting, so in the
-# other modes the scan ports keep a clock and a hold check but no budget
-if {$mode eq "shift"} {
-  set scan_budget 3000
-} else {
+# the tester drives and samples the chains only while shifting; the flow
+# times them at no budget so that hold repair covers them
+if {$mode eq "flow"} {
   set scan_budget 0
+} else {
+  set scan_budget 3000
+}
+
+# in functional mode scan_en is 0 and the chains carry no data, so the scan
+# ports keep only their hold check
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]

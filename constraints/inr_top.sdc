@@ -95,13 +95,20 @@ set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # scan
-# the tester drives and samples the chains only while shifting, so in the
-# other modes the scan ports keep a clock and a hold check but no budget.
+# the tester drives and samples the chains only while shifting; the flow
+# times them at no budget so that hold repair covers them.
 # chains stay in one clock domain, and the last one holds the pclk flops.
-if {$mode eq "shift"} {
-  set scan_budget 3000
-} else {
+if {$mode eq "flow"} {
   set scan_budget 0
+} else {
+  set scan_budget 3000
+}
+
+# in functional mode scan_en is 0 and the chains carry no data, so the scan
+# ports keep only their hold check
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 set last_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}

@@ -32,24 +32,12 @@ name = ["res_bus*"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
-name = ["scan_in*", "scan_en"]
-modes = ["shift"]
+name = ["scan_in*"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["scan_out*"]
-modes = ["shift"]
 output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = ["scan_in*", "scan_en"]
-modes = ["func"]
-input_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "*"

@@ -125,24 +125,12 @@ output_ns = [0.0, 4.0]
 
 # scan ports: a budget only while shifting
 [[timing.port]]
-name = ["scan_in*", "scan_en"]
-modes = ["shift"]
+name = ["scan_in*"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["scan_out*"]
-modes = ["shift"]
 output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = ["scan_in*", "scan_en"]
-modes = ["func"]
-input_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.0]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -66,3 +66,13 @@ define write_views
 	    RUN_LOG_NAME_STEM=views_$$corner run > /dev/null || exit 1; \
 	done
 endef
+
+# timing of a saved stage, slow setup and fast hold: $(1) level, $(2) stage stem, $(3) report
+define report_stage
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  WORK_HOME=$(call flow_work,$(1)) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' SLICE_VIEWS=$(abspath $(BUILD_DIR)/inr_slice/views) \
+	  REPORT_STAGE=$(2) REPORT_FILE=$(abspath $(3)) RUN_SCRIPT=$(abspath flow/common/report_stage.tcl) \
+	  RUN_LOG_NAME_STEM=report_$(2) run > /dev/null || exit 1
+	@cat $(3)
+endef

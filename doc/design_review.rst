@@ -5,8 +5,10 @@ Dushanbe-INR design review
 The plan was reviewed against the requirements before design work began, and again after the
 first fixes. Each finding is a failing case worked through the plan step by step. Every finding
 below is fixed in the Dushanbe-INR design plan, and each names the test or run that must show
-the fix. Bench runs and their cases are those of the top-level testbench, and the Murphi models
-are those of the plan's section Model checking.
+the fix. Bench runs are the runs of the top-level testbench, named as the testbench names them,
+and each case is named by what it does. The Murphi models and their runs are those of the plan's
+section Model checking, and P1 to P6 and Q1 to Q9 are the cases of the document Model-checking
+counterexamples.
 
 First review
 ============
@@ -27,9 +29,12 @@ First review
        gives a result. Results that reach the head out of order also move the mark back.
      - The mark is a watermark with an 8-bit window of later completions, and a sequence more
        than 8 past it is NACKed busy. The head answers LATE itself.
-     - * Murphi slot-protocol model with out-of-order results
-       * bench run idempotency, case busy_overtaken
-       * bench run idempotency, case results_one_cycle_apart (pairs 0 and 3)
+     - * Murphi slot-protocol model, runs ``slot_protocol`` and ``slot_protocol_collide``
+         (results out of order)
+       * bench run idempotency, case of a busy-NACKed operation overtaken by a later sequence
+       * bench run idempotency, case of results from pairs 0 and 3 one cycle apart, both orders
+         (P1)
+       * bench run idempotency, case of the window edge (eight past the mark taken, nine busy)
    * - R2
      - serious
      - An epoch change while an old-epoch result is held by ``m_axis_tready`` low lets that
@@ -39,18 +44,22 @@ First review
      - Updates of another epoch are dropped. Entries are staged and committed in one write that
        also loads mark and window. The sweep leaves every tree disabled, and software enables a
        tree with its mark at the first sequence minus one.
-     - * bench run apb, case epoch_change_held_result
-       * bench run apb, case lookup_between_halves
-       * bench run apb, case enable_first_sequence
-       * Murphi slot-protocol model, epoch change
+     - * bench run idempotency, case of reconfiguration with results held at egress and
+         lookups between the halves
+       * bench run apb, case of staged halves that change nothing until the commit, where a
+         tree enabled with its mark at the first sequence minus one answers that sequence ACK
+       * Murphi slot-protocol model, run ``slot_protocol`` (epoch change) and run
+         ``slot_protocol_drop_without_release`` (P3)
    * - R3
      - serious
      - After a core reset alone, an APB write in the first ``pclk`` cycle after the core leaves
        reset completes without error during the 128-cycle sweep and is then erased.
      - Core ready rises only when the sweep ends, and until then every access completes with
        ``pslverr``. The minimum reset lengths and the reset tests include the sweep.
-     - * bench run resets, case apb_every_sweep_cycle
-       * bench run resets, case apb_first_cycle_ready
+     - * bench run resets, case of a core reset alone in mid-traffic at the minimum length,
+         with an APB access in every ``pclk`` cycle from the end of the reset until one is
+         served, the first served write read back
+       * bench run resets, case of both resets together from a busy state
    * - R4
      - serious
      - Idle cycles requested for the scanner and for result re-reads make the head withhold
@@ -60,7 +69,8 @@ First review
        FIFO, and a slice asks the head only after 1,024 cycles without an empty cycle. The queue
        is six deep.
      - * bench run workload (rate at least 2.00)
-       * bench run review, case hot_slice
+       * bench run abort, case of a hot slice whose queue stays full, where the idle request
+         must fire and the scanner must still abort
    * - R5
      - serious
      - A five-bit sequence tag in the response record aliases, so a late retry of (7,99) is
@@ -68,22 +78,28 @@ First review
      - Records are 32 bits with the whole sequence, two a beat. The merge backlog is bounded by
        twice the spread of response latencies.
      - * bench run workload (every record matched on port, tree, child and sequence)
-       * bench run idempotency, case sequence_alias
+       * bench run idempotency, case of a late retry of a sequence while the one 32 later,
+         equal in its low five bits, is open
    * - R6
      - serious
      - A slot release launched on bus 0 in the cycle of a retry on bus 1 that read the old mark
        is queued first, so the retry finds a free slot and allocates a phantom operation.
      - The release is dated at the mark write, goes through the oldest-first dispatch and is
        queued behind both buses' contributions of its cycle.
-     - * Murphi pipeline model
-       * bench run idempotency, case retry_at_mark_write
+     - * Murphi pipeline model, runs ``pipeline_release_first`` (Q7) and
+         ``pipeline_release_before_write`` (Q8)
+       * bench run idempotency, case of a retry on port 1 in each cycle around the mark write,
+         and the case of the slot then taken by another key
    * - R7
      - serious
      - A result that cannot leave at once and is re-read from the accumulator has no parent,
        operation or type, since the table word holds none of them.
      - The output FIFO entries carry them, and a done slot's word holds them in place of the
        arrival bitmap.
-     - bench run backpressure, case held_result_tuser
+     - * bench run idempotency, case of held results re-read under egress back-pressure,
+         every TUSER checked
+       * bench run backpressure (random back-pressure on both outputs)
+       * Murphi pipeline model, run ``pipeline_slots`` (held re-read)
    * - R8
      - serious
      - With results merged only at the stations, the channel over pair 2 carries four result
@@ -99,14 +115,18 @@ First review
      - Two-stage lanes with a one-cycle interlock on back-to-back contributions to one slot,
        predicted by the head's shadow. The result path is 15 cycles against 17.
      - * placed slack of ``inr_slice`` at SS
-       * bench run rate, case one_slot_both_ports
+       * bench run rate, both cases (distinct slots at 1.00, one slot on both ports at 0.50)
+       * bench run idempotency, case of one slot fed on both ports in every cycle, each type,
+         and the case of one slot with gaps of zero to four cycles (Q1 to Q6)
+       * Murphi pipeline model, runs ``pipeline`` and ``pipeline_slots``, and the removal of the
+         interlock, of the shadow's interlock and of each bypass
    * - R10
      - serious
      - Each bump modelled as one point source at a 50 um pitch gives about 2.2% static drop at
        the top against its 2% share.
      - Each bump is a 16 um pad over wide M9 straps, and the points under the pad are the
        sources.
-     - static IR drop of ``inr_top`` with the activity of the workload run
+     - static IR drop of ``inr_top`` with the activity of the bench run workload
    * - R11
      - minor
      - An M7 supply strap wider than 0.032 um covers a reserved track, and V6 cuts on
@@ -137,8 +157,9 @@ Second review
      - Mark updates read a flop copy of epoch, mark and window of every tree, so they need only
        the write port.
      - fixed
-     - * bench run review, case shared_half
-       * Murphi slot-protocol model
+     - * bench run review, case of mark updates with every active tree in 0 to 127 under full
+         load, with table reads
+       * Murphi slot-protocol model, run ``slot_protocol_no_flop_copy`` (P1)
    * - S2
      - serious
      - An update of tree 5 has read mark 40 when an epoch change commits mark 100. The update
@@ -146,8 +167,9 @@ Second review
        answered LATE.
      - An update is atomic for its tree, and a commit to that tree waits until it has written.
      - fixed
-     - * bench run apb, case commit_during_update
-       * Murphi slot-protocol model
+     - * bench run review, case of a mark update in flight against an epoch-change commit of
+         its tree (P2)
+       * Murphi slot-protocol model, run ``slot_protocol_commit_during_update``
    * - S3
      - serious
      - A result of the old epoch reaches the head after an epoch change. Its update is dropped
@@ -155,8 +177,10 @@ Second review
        NACKed busy.
      - A dropped update still issues the release, dated at the drop.
      - fixed
-     - * bench run apb, case old_epoch_result_release
-       * Murphi slot-protocol model
+     - * bench run review, case of a mark update in flight against an epoch-change commit,
+         where the new epoch's operation on the same slot must be answered ACK (P3)
+       * bench run idempotency, case of reconfiguration with results held at egress
+       * Murphi slot-protocol model, run ``slot_protocol_drop_without_release``
    * - S4
      - serious
      - With ``rsp_ready`` low the response FIFOs fill with the records of launched
@@ -164,8 +188,10 @@ Second review
      - The head grants aborts on ``ctl_abort_grant``, one grant for each response-FIFO entry
        that it has reserved.
      - fixed
-     - * bench run backpressure, case aborts_with_rsp_ready_low
-       * Murphi slot-protocol model
+     - * bench run review, case of aborts while ``rsp_ready`` is held low longer than the
+         timeout (P4)
+       * bench run backpressure
+       * Murphi slot-protocol model, run ``slot_protocol_abort_without_grant``
    * - S5
      - serious
      - After an epoch change that reuses sequences near the old mark, a record of the old epoch
@@ -174,5 +200,56 @@ Second review
      - A commit that changes a valid entry's epoch must set a mark at least 8 past the old mark,
        or it completes with ``pslverr`` and writes nothing.
      - fixed
-     - * bench run apb, case epoch_mark_rule
-       * Murphi slot-protocol model
+     - * bench run review, case of an epoch change that must move the mark at least eight on
+         (P5)
+       * Murphi slot-protocol model, run ``slot_protocol_epoch_reuses_sequences``
+
+Model checking
+==============
+
+These findings of the Murphi models changed the design or added a rule to the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 27 10 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Status
+     - Covered by
+   * - M1
+     - serious
+     - With the held flag cleared when the re-read word returns, two empty queue cycles in a row
+       issue two re-reads of one held slot, and its result is sent twice (Q9).
+     - The held flag clears when the re-read is issued, and a re-read is issued only when the
+       output FIFO has room for it after every completion already on its way.
+     - fixed
+     - * Murphi pipeline model, runs ``pipeline_slots`` and ``pipeline_held_clear_at_return``
+       * bench run idempotency, case of held results re-read under egress back-pressure
+       * bench run abort, case of a hot slice with results held at egress
+   * - M2
+     - serious
+     - With the scanner disabled or a zero timeout across an epoch change, an old-epoch
+       contribution that was already queued allocates a slot that never completes, and every
+       new-epoch operation that hashes to it is NACKed busy for ever (P6).
+     - None in hardware, because only the scanner can free a slot of an abandoned epoch. The
+       specification requires the scanner to be enabled with a nonzero timeout across an
+       epoch change.
+     - rule on software
+     - * Murphi slot-protocol model, run ``slot_protocol_no_scanner``
+       * bench run idempotency, case of an active slot of the old epoch that answers the new
+         epoch busy, and the case of that slot aborted and used again
+       * bench run abort, case of the scanner off, where nothing is aborted until it is enabled
+   * - M3
+     - minor
+     - An ABORT voids every ACK of its operation. An engine that resent only the children
+       without an ACK would leave the new allocation incomplete until the next abort.
+     - The transport engine resends every child of an aborted operation. This rests on the
+       records of one source keeping their order, which the specification now states as a rule
+       that the engine may rely on.
+     - rule on the transport engine
+     - * Murphi slot-protocol model, run ``slot_protocol`` (the engine resends every child)
+       * bench run abort, case of short timeouts, where partial operations are aborted and
+         then completed

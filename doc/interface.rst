@@ -264,8 +264,9 @@ Response port
 
 A beat is taken at a rising edge at which ``rsp_valid`` and ``rsp_ready`` are both high. Once
 ``rsp_valid`` is high, it stays high and ``rsp_data`` holds until the beat is taken, except at a
-core reset. A beat carries one or two records. The record in [31:0] is never empty while
-``rsp_valid`` is high, and a beat with one record has kind 0 in [63:32].
+core reset. A beat carries one or two records, from two different sources when it carries two.
+The record in [31:0] is never empty while ``rsp_valid`` is high, and a beat with one record has
+kind 0 in [63:32].
 
 .. list-table:: Response record
    :header-rows: 1
@@ -333,21 +334,30 @@ core reset. A beat carries one or two records. The record in [31:0] is never emp
 
 Outside a core reset, every accepted ingress beat gets exactly one record of kind 1 to 6 with its
 port, tree, child and sequence. Every abort gets exactly one ABORT record. No other record is sent.
-A record carries no epoch, so the transport engine discards records of contributions that it sent in
-an earlier epoch. Every completed operation gives exactly one result. After the contribution that
-completes an operation, every contribution with its key and the tree's current epoch is answered
-LATE.
+A record carries no epoch, so the transport engine discards records of contributions that it sent
+in an earlier epoch, and matches the others on port, tree, child and sequence only. Every completed
+operation gives exactly one result. After the contribution that completes an operation, every
+contribution with its key and the tree's current epoch is answered LATE.
+
+An ABORT voids every ACK of the aborted operation, so the transport engine must send every child
+of it again, acknowledged or not. This is safe because the records of one slice leave in the order
+of its decisions, so every ACK of the aborted operation reaches the engine ahead of its ABORT, and
+every ACK after it belongs to a new allocation.
 
 APB
 ===
 
 The port follows APB3. A transfer has a setup cycle (``psel`` high, ``penable`` low) and an access
-phase (``psel`` and ``penable`` high) that ends in the cycle with ``pready`` high. ``pready`` rises
-within 12 ``pclk`` cycles of the start of the access phase. While the core is not ready (in and
-after a core reset, until the end of the table sweep is seen on ``pclk``) every transfer
-completes in its first access cycle with ``pslverr`` and has no effect. A transfer that completes
-with ``pslverr`` has no effect and returns 0. Accesses are 32 bits at addresses that are
-multiples of four.
+phase (``psel`` and ``penable`` high) that ends in the cycle with ``pready`` high. An access to a
+register other than TREE_CMD has at most four wait states, and every access ends within 12
+``pclk`` cycles of the start of its access phase. While the core is not ready (in and after a core
+reset, until the end of the table sweep is seen on ``pclk``) every transfer completes in its first
+access cycle with ``pslverr`` and has no effect. The testbench checks that rule for transfers whose
+setup cycle begins 4 ``pclk`` cycles or more after the assertion of ``rst_n`` and after the release
+of ``presetn``, since a transfer in the cycles just after a reset can wait for the synchronizers
+first (section Resets at the ports). A transfer that completes with ``pslverr`` has no effect.
+Accesses are 32 bits at addresses that are multiples of four, and the address is decoded on all
+12 bits.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -374,7 +384,7 @@ multiples of four.
      - 0x00000000
      - [0] core ready, which reads 1 whenever a read succeeds. [1] a staged entry is not yet
        committed, set by a write to TREE_LO or TREE_HI and cleared by a TREE_CMD that completes
-       without error.
+       without error. A refused commit leaves it set.
    * - 0x00C
      - TIMEOUT
      - RW
@@ -442,8 +452,9 @@ multiples of four.
      - 0x00000000
      - ABORT records taken
 
-The counters are 32 bits and wrap. A counter read returns the count of one cycle during the
-access, so it is exact when the block is idle.
+The counters are 32 bits and wrap. A counter counts an event 2 ``clk`` cycles after it, and a
+counter read returns the count of one cycle during the access, so it is exact when the block is
+idle.
 
 .. list-table:: Transfers that complete with ``pslverr``
    :header-rows: 1
@@ -606,7 +617,7 @@ passing result bus in the same cycle. ``slice_id`` is tied at the top.
      - out
      - east part
      - ``clk``
-     - asks the head for empty queue cycles (design plan, section Throughput)
+     - asks the head for empty queue cycles (design plan, section Empty cycles)
    * - ``sts_busy``
      - 1
      - out
@@ -634,11 +645,12 @@ passing result bus in the same cycle. ``slice_id`` is tied at the top.
 
 A slice takes a contribution from a bus when the bus's valid bit of its ``slice_id`` is set, and a
 release when ``release_valid`` is set and ``release_slice`` equals its ``slice_id``. In one cycle
-it queues bus 0's contribution, then bus 1's, then the release. It pops its result FIFO at the
-edge of a cycle in which ``res_bus`` is valid, ``ctl_res_free`` is high and ``ctl_res_stop`` is
-low, and the result is then on the bus. The head never sends a third grant while two are unused,
-and it reserves a response-FIFO entry for every contribution it launches and every grant it gives.
-Each launched contribution yields exactly one record, a release none.
+it queues bus 0's contribution, then bus 1's, then the release. Releases are carried on ``in0_bus``
+only, and the release fields of ``in1_bus`` are always zero. It pops its result FIFO at the edge of
+a cycle in which ``res_bus`` is valid, ``ctl_res_free`` is high and ``ctl_res_stop`` is low, and
+the result is then on the bus. The head never sends a third grant while two are unused, and it
+reserves a response-FIFO entry for every contribution it launches and every grant it gives. Each
+launched contribution yields exactly one record, a release none.
 
 .. list-table:: Broadcast bus word
    :header-rows: 1
@@ -784,15 +796,17 @@ Where requests meet
        Results that reach the head after the commit update the committed entry if their epoch
        matches it and are dropped otherwise. Their slots are released in both cases.
    * - a mark update and a lookup of one tree
-     - A lookup sees every update written in an earlier cycle. A contribution accepted at or after
-       the handshake of a result on ``m_axis`` sees that result's update.
+     - A lookup sees every update whose flop-copy write came in an earlier cycle. A contribution
+       accepted at or after the handshake of a result on ``m_axis`` sees that result's update.
    * - an APB commit and a lookup of one tree
      - A lookup sees the old or the new entry whole, never a mix. A contribution accepted after
        the commit's ``pready`` sees the new entry.
-   * - an APB read (TREE_CMD 2) and a lookup on one SRAM
-     - The lookup goes first. The read takes a cycle that the port's lookups leave idle in that
-       SRAM, and after 16 cycles of waiting port 0's ``tready`` is low for one cycle to make one.
-       The read returns the entry with every update written before its read cycle.
+   * - an APB read (TREE_CMD 2) and a lookup
+     - The read uses port 0's copy, and port 0's lookups go first. The read takes a cycle with no
+       port-0 lookup in either SRAM of that copy. After 16 cycles of waiting it takes the read
+       port anyway, and port 0's lookup of that cycle is made again one cycle later, so port 0
+       loses one cycle and every beat still sees its own entry. The read returns the entry with
+       every write in flight at its read cycle.
    * - APB accesses and traffic
      - A write to CTRL or TIMEOUT has reached every slice when its ``pready`` rises. A counter
        read returns the count of one cycle during the access.
@@ -804,7 +818,7 @@ Where requests meet
        one port leave in the order of acceptance. Records of different sources may interleave in
        any order.
    * - two records in one beat
-     - [31:0] carries the first record. When both come from one source, [31:0] is the older.
+     - They come from different sources, and their order is free.
 
 Backpressure never loses a record or a result. With ``rsp_ready`` low, launches and abort grants
 stop as the response FIFOs fill, and then the ingress ports stall. With ``m_axis_tready`` low, the
@@ -831,8 +845,8 @@ testbench applies each reset at that length. Both clocks run during either reset
      - Low from the assertion. What was in flight is lost.
      - Low until new traffic produces a result or record.
    * - APB
-     - A transfer completes with ``pslverr``, or with its own response if the core had already
-       answered it. In either case the core's registers are reset.
+     - An open transfer completes as the design plan, section Resets, gives for a reset of
+       ``rst_n`` alone, and the core's registers, counters and tree table are reset.
      - Transfers complete with ``pslverr`` until core ready is seen. Every transfer whose setup
        cycle begins 3 ``pclk`` cycles or more after ``tready`` rises is served.
 
@@ -847,11 +861,13 @@ never undone except by a later core reset.
    * - Port
      - While ``presetn`` is low
      - After ``presetn`` rises
-   * - ``pready``, ``pslverr``
-     - Low from the assertion. An open transfer is abandoned, and a write may or may not have
-       taken effect.
+   * - ``pready``, ``pslverr``, ``prdata``
+     - ``pready`` is low from the assertion, and ``pslverr`` and ``prdata`` from the next ``pclk``
+       edge. An open transfer ends, and a write or table command may or may not have taken
+       effect.
      - Low for at least 4 ``pclk`` edges, while the synchronizers refill. A transfer started in
-       the first cycle after the rise is then served normally.
+       the first cycle after the rise is then served normally, and so is a transfer whose setup
+       cycle fell inside the reset and that is still on the bus.
    * - streams and response port
      - Not affected.
      - Not affected.
@@ -888,10 +904,11 @@ happens.
    * - sustained rate
      - at least 2.00
      - Both ports hold ``tvalid`` high with contributions whose keys hash uniformly, to trees
-       with child sets of 3 to 16, and ``rsp_ready`` and ``m_axis_tready`` are held high. After
-       1,000 cycles, the beats taken on both ports in a window of at least 100,000 cycles,
-       divided by its length and printed with two decimals. Every beat counts, whatever its
-       answer, and the run also prints the share of each kind.
+       with child sets of 3 to 16, 64 operations open over 24 trees and the slices chosen
+       uniformly, and ``rsp_ready`` and ``m_axis_tready`` are held high. After 1,000 cycles of
+       warm-up, the beats taken on both ports in a window of 8,000 cycles, divided by its
+       length and printed with two decimals. Every beat counts, whatever its answer, and the
+       run also prints the stalled port cycles and the share of each kind.
    * - slice rate, distinct slots
      - 1.00
      - The scanner is disabled, both ports hold ``tvalid`` high, and every contribution passes

@@ -38,7 +38,8 @@ There it updates the tree's completed mark, and the head then sends the release 
      - Cells (estimate)
    * - ``inr_ingress`` (two)
      - top
-     - AXI4-Stream skid register of two beats, TUSER decode
+     - AXI4-Stream main register with one skid entry and a registered ``tready``, TUSER
+       decode
      - 1,500 each
    * - ``inr_tree_table`` (two)
      - top
@@ -47,7 +48,7 @@ There it updates the tree's completed mark, and the head then sends the release 
      - 1,500 each
    * - ``inr_dispatch``
      - top
-     - slot hash, head checks and answers, eight exact queue shadows, release FIFO of eight,
+     - slot hash, head checks and answers, eight exact queue shadows, release FIFO of twelve,
        bus launch
      - 4,500
    * - ``inr_station_east`` (two)
@@ -61,13 +62,14 @@ There it updates the tree's completed mark, and the head then sends the release 
      - 1,500 each
    * - ``inr_rsp_merge``
      - top
-     - ten response FIFOs of 16 records (one per slice, one per ingress port), two records a
-       beat, abort grants
+     - eight slice response FIFOs of 12 records and two head-answer FIFOs of 4 (one per
+       ingress port), two records a beat, abort grants
      - 5,000
    * - ``inr_res_merge``
      - top
-     - egress FIFO of eight results, flop copy of epoch, mark and window of all 256 trees
-       (8,192 flops), mark update, release request, result-bus stop
+     - egress FIFO of eight results, flop copy of valid, epoch, mark and window of all 256
+       trees (33 bits a tree, 8,448 flops), three-stage mark update, release request,
+       result-bus stop
      - 4,500, and about 12,000 for the flop copy
    * - ``inr_apb``, ``inr_csr``
      - top
@@ -116,8 +118,9 @@ bit mask.
    * - tree table
      - 4
      - two per ingress port, trees 0 to 127 and 128 to 255, one 64-bit entry each
-     - Read by the port's lookups, and by APB reads in cycles that the lookups leave idle.
-       Written by APB commits, mark updates and the reset sweep, to both copies at once.
+     - Read by the port's lookups. Port 0's copy also serves APB reads, in cycles without a
+       port-0 lookup. Written by APB commits, mark updates and the reset sweep, to both copies
+       at once.
    * - operation table
      - 8
      - one per slice, one 64-bit word per slot with tree, sequence, epoch, arrival bitmap
@@ -130,11 +133,11 @@ bit mask.
      - Read by the popped contribution and by the re-read of a held result. Written by the
        lane's write stage.
 
-That is 44 SRAMs. The word layouts are given in the interfaces document. Slot state (free,
-active, done) and the held flag live in flops, so reset, release and abort need no table port.
-The mark updates read the flop copy of epoch, mark and window, so they need no tree-table read
-port. The pipeline bypasses every write that a later read of the same slot could miss, so no
-SRAM sees a same-address hazard that matters.
+That is 44 SRAMs. The word layouts are given in the interfaces document. Slot state (free, active,
+done) and the held flag live in flops, so reset, release and abort need no table port. The mark
+updates read the flop copy of valid, epoch, mark and window, so they need no tree-table read port.
+The pipeline bypasses every write that a later read of the same slot could miss, so no SRAM sees a
+same-address hazard that matters.
 
 Pipeline and latency
 ====================
@@ -192,7 +195,7 @@ without contention.
      - station W1
    * - 14
      -
-     - head egress FIFO, mark update
+     - head egress FIFO, first stage of the mark update
    * - 15
      -
      - ``m_axis_*`` output register
@@ -202,60 +205,148 @@ without contention.
 
 The farthest pair therefore answers in 12 cycles and delivers a result in 15, which leaves 2
 cycles of each budget in the requirements unused. Pair 0 taps the launch register and pair 1
-taps E1, and their returns pass only the west stations between them and the head, so nearer
-pairs are faster. The head
-answers its own checks (LATE and the three NACKs) from stage 3 through its per-port response
-FIFO, well within the response budget.
+taps E1. Pair 0's records enter the head's response FIFOs without a register, and the returns of
+pair 1 pass only W1, so nearer pairs are faster. The head answers its own checks (LATE and the
+three NACKs) from stage 3 through its per-port response FIFO, well within the response budget.
 
 The lanes add in two stages because a single-cycle FP32 add with its forwarding mux needs about
-27 gate levels, and 833 ps at SS leaves room for about 22. A contribution whose slot is the slot
-of the entry popped in the previous cycle waits one cycle in the queue (the interlock). It then
-meets the sum in the W register, which is forwarded to the lane-1 input. Table words that the
-SRAM has not yet returned are taken from the W stage and from a register of the cycle after
-it. A slice therefore takes one contribution a cycle while consecutive ones name different
-slots, and one every two cycles on a stream to one slot.
+27 gate levels, and 833 ps at SS leaves room for about 22. Inside the slice the stages are named
+as follows. Q pops the queue, and the popped slot addresses the operation table and all four
+accumulator SRAMs. R receives the words and makes the single decision of the cycle. D is the
+decision register, which drives the record, writes the operation table and feeds lane stage 1.
+A is lane stage 1, and W is lane stage 2, which writes the accumulator and the result FIFO or
+holds the result. Slot state, held flags, abort grants and the scanner are updated at the end of
+R, so the next decision on a slot sees them without a bypass.
+
+The distance between two pops of one slot, in cycles, decides where the second one's
+accumulator word comes from.
+
+.. list-table:: Accumulator bypasses
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Distance
+     - Source of the accumulator word
+   * - 1
+     - none, because the interlock holds the second entry in the queue for one cycle
+   * - 2
+     - the W register, at the lane-1 input
+   * - 3
+     - the W register, at R
+   * - 4
+     - the register after W, at R, because the read of that cycle meets the write and returns
+       the old word
+   * - 5 or more
+     - the SRAM
+
+At R the operation-table word is taken from the word that D writes in the same cycle, then from
+the word that D wrote in the previous cycle, then from the SRAM. Under the interlock no
+contribution or release reads a slot one cycle after the previous pop of it, so for them the
+first of these sources is never used. It is kept for the scanner, which can read a slot in the
+first empty cycle after a pop of that slot and would otherwise see the age stamp from before the
+contribution and abort a slot touched one cycle earlier. A slice therefore takes one
+contribution a cycle while consecutive ones name different slots, and one every two cycles on a
+stream to one slot.
 
 Throughput
 ==========
 
 Each ingress port takes one beat a cycle. Each port has its own broadcast bus of 346 bits (256
 data, header and table fields, eight per-slice valids and one slot release). A slice writes
-both buses into its six-entry queue in one cycle and pops its head entry in every cycle except
-an interlock bubble. The head knows every queued slot, so it predicts each pop, and its shadow
-of each queue is exact without a credit return. A port stalls (``tready`` low) only while its
-next contribution cannot be launched.
+both buses' contributions and a release into its six-entry queue in one cycle, bus 0's first,
+then bus 1's, then the release, and pops its head entry in every cycle except an interlock
+bubble. The head knows every queued slot, so it predicts each pop, and its shadow of each queue
+is exact without a credit return.
 
 Under uniform hashing each slice receives 0.25 contributions a cycle. A queue holds more than one
 entry only after a cycle in which both ports target its slice (1 in 64), and the stationary
 probability that a queue holds six entries is about 4 x 10\ :sup:`-9` per slice and cycle, so a
-stall is unlikely in a run of a million cycles. The scanner and the re-read of a held result use
-only cycles in which the slice pops nothing, three in four at this load, so they take nothing from
-the ingress. A slice that has popped something in every cycle for 1,024 cycles while its scanner is
-enabled raises ``sts_idle_request``. The head then withholds dispatch to it until its queue has run
-empty, and the slice drops the request after eight empty cycles.
+full queue almost never stalls a port. The other dispatch conditions below can hold a beat for a
+cycle now and then, and the workload run counts the stalled port cycles.
+
+Dispatch
+--------
+
+A beat in stage 2 that cannot go stays there and repeats its lookup in every cycle, so its
+lookup cycle is the cycle in which it leaves. The beat goes, on its bus or as a head answer,
+only when all of these hold:
+
+* its table read was made in this cycle, and not taken by a register read
+* its port's head-answer FIFO is not full
+* its slice does not assert ``sts_idle_request``
+* no older beat of the other port, still in the ingress register or its skid entry, targets the
+  same slice
+* the shadow of the slice's queue has room
+* a response entry of the slice is free, or two when both ports go to that slice
+
+A beat never goes ahead of an older beat of the other port to the same slice, and both can go in
+one cycle. Age is the order of acceptance, port 0 first within a cycle. These conditions are
+checked before the head checks, so a beat that the head will answer also waits. A port stalls
+(``tready`` low) while its beats wait.
+
+The shadow has room for a beat when its count before that cycle's pop, plus the entries already
+claimed in that cycle, plus one, is at most six. It pops in the same cycles as the slice: the
+head entry pops when the queue is not empty, unless it names the slot popped in the previous
+cycle. The interlock applies to releases as well, and the shadow predicts it for them too.
+
+Releases wait in the release FIFO of twelve entries and always go on bus 0, at most one a cycle.
+A release claims its queue room ahead of the contributions of its cycle, but the slice writes it
+behind them. ``sts_idle_request`` does not hold releases back.
+
+Empty cycles
+------------
+
+The scanner and the re-read of a held result use only cycles in which the slice pops nothing,
+three in four at the uniform load, so they take nothing from the ingress. A slice raises
+``sts_idle_request`` after 1,024 consecutive cycles with a pop while its scanner is enabled or a
+result is held. The head then withholds dispatch to it, and the slice drops the request after
+eight empty cycles, which need not be consecutive. On a slice whose queue never runs empty, the
+scanner therefore visits eight slots in about 1,032 cycles, and a slot that is due can wait 16
+such rounds, about 16,500 cycles, before it is aborted.
+
+Responses
+---------
 
 Every accepted contribution yields exactly one record, and the response port carries two
-records a beat, which matches two contributions a cycle. Records reach the merge at fixed
-latencies that differ by source, so the merge backlog is bounded by twice the spread of those
-latencies, about 14 records, provided that the merge sends two records in every beat in which
-two are waiting. The head launches a contribution to a slice only with a reserved entry in that
-slice's response FIFO, and keeps two more entries reserved for abort grants. A reservation lasts
-from launch until the record leaves, about 10 cycles, and up to 7 cycles more of backlog under
+records a beat, which matches two contributions a cycle. The merge serves its ten sources (eight
+slices and the two head-answer FIFOs) round robin, takes at most one record from a source in a
+beat and puts the first in [31:0]. Records reach the merge at fixed latencies that differ by
+source, so the merge backlog is bounded by twice the spread of those latencies, about 14
+records, provided that the merge sends two records in every beat in which two sources are
+waiting.
+
+The head launches a contribution to a slice only with a reserved entry in that slice's response
+FIFO. The reserved count of a slice is its launched contributions still in flight, plus the
+records in its FIFO, plus its unused abort grants. A reservation lasts from launch until the
+record leaves, about 10 cycles for the farthest pair, and up to 7 cycles more of backlog under
 full load. A slice fed alone at one a cycle therefore holds about 10 reservations, and a slice
-under the uniform load about 4 on average, so 14 entries for contributions cover both with
-margin. The head FIFOs are sized alike.
+under the uniform load about 4 on average, so twelve entries cover both. The head gives a grant
+only while the scanner is enabled, fewer than two grants are unused and at most nine entries are
+reserved, so aborts take only entries that contributions are not using. A head answer is
+written into its port's FIFO from stage 3 and can leave in the next beat, so the head-answer
+FIFOs hold four records each.
+
+Results
+-------
 
 The egress carries one result a cycle. The sustained workload uses child sets of 3 to 16, so it
 produces at most two thirds of a result a cycle. A completed result waits in the slice's
 two-entry output FIFO, and a completion that finds the FIFO full stays in the accumulator with
-the slot's held flag set, to be re-read in an empty cycle once the FIFO has room.
+the slot's held flag set (section Held results).
 
 The result bus is one 311-bit bus in every channel segment. Pair 3 starts it empty, and each pair
-puts its result into an empty slot of the passing bus through gates alone, north and south
-slices taking turns. Stations W2 and W1 are its only registers before the head. The head keeps
-every pair moving by stopping the pairs east of a pair whose ``sts_result_waiting`` has stayed
-high for 16 cycles, for one cycle, which passes an empty slot to it. It stops all pairs when its
-egress FIFO and release FIFO have room only for what the bus already holds.
+puts its result into an empty slot of the passing bus through gates alone. A slice's slot is
+free when the passing slot is empty and it is that slice's turn or the other slice of the pair
+has nothing to send, and the turn changes after each insertion. Stations W2 and W1 are the bus's
+only registers before the head, where it is written into the egress FIFO of eight results.
+
+The head stops insertion at every pair while the egress FIFO holds three results or more, while
+the release FIFO has eight entries free or fewer, or while a commit has waited 16 cycles. Pair 0
+sees the stop at once, pair 1 one cycle later and pairs 2 and 3 two cycles later, so the five
+results that can still arrive and the releases that they cause always find room. To keep every
+pair moving, the head counts the cycles in which either slice of pair 0, 1 or 2 asserts
+``sts_result_waiting``, and at 16 it stops the pairs east of that pair for one cycle, which passes
+an empty slot to it. The stop blocks insertion but is not part of ``ctl_res_free``.
 
 Slot protocol
 =============
@@ -352,40 +443,63 @@ The completed mark of a tree is a watermark, so every sequence at or before it i
 overtaken by a later sequence is still dispatched when retried, because its own window bit is
 clear.
 
-When a result is written into the egress FIFO, ``inr_res_merge`` updates its tree. It reads
-epoch, mark and window from the flop copy, so an update never waits for an idle SRAM read port.
-If the result's epoch differs from the entry's, the update is dropped. Otherwise, with *d* the
-result's distance from the mark, the update sets window bit *d* - 1 and then, while window bit 0
-is set, increments the mark and shifts the window down by one. A result with *d* at or below 0 or
-above 8 changes nothing. The new epoch, mark and window are written in one cycle to the flop copy
-and, with the write mask, to both SRAM copies of the tree. Each update is atomic for its tree,
-and a lookup sees every update written in an earlier cycle.
+When a result is written into the egress FIFO, ``inr_res_merge`` updates its tree in three
+register stages. The first reads valid, epoch, mark and window from the flop copy, so an update
+never waits for an idle SRAM read port. The second computes the new mark and window. The third
+writes the flop copy and loads the table write register, which writes both SRAM copies of the
+tree with the write mask in the next cycle. An update of a tree forwards its result to the next
+update of the same tree from its registers, so each update is atomic for its tree.
+
+The update applies only when the copy is valid, the result's epoch equals the entry's and the
+result's distance *d* from the mark is from 1 to 8. It then sets window bit *d* - 1 and, while
+window bit 0 is set, increments the mark and shifts the window down by one. In every other case
+nothing changes, and the update counts as dropped. A lookup that decides after the cycle of the
+copy write sees the new entry, and one that decides in that cycle may see either.
 
 Releases
 --------
 
-Every result that reaches the head, including one whose update is dropped, makes the head issue
-the release of its slot. The release is dated at the cycle of the update's write or drop and
-waits in the release FIFO. Dispatch is oldest first per slice, each contribution being dated by
-its lookup cycle, so a release goes after every contribution that may have read the old mark. A
-bus carries at most one release a cycle, on either bus. The slice writes a release into its
-queue behind both buses' contributions of the same cycle, and pops it in order, subject to the
-interlock like a contribution. A release frees a done slot and does nothing to a slot in any
-other state. Every contribution that read the entry before the update therefore meets the done
-slot and is answered LATE, and no retry can allocate a phantom operation.
+Every result that reaches the head, including one whose update is dropped, makes the head issue the
+release of its slot. The release is dated at the cycle of the copy write or of the drop and waits
+in the release FIFO. Dispatch is oldest first per slice, each contribution being dated by its
+lookup cycle, so a release goes after every contribution that may have read the old mark. It enters
+the launch register no earlier than the end of its own cycle, when the contributions that looked up
+in that cycle enter it too, and the slice writes it behind both buses' contributions of that cycle
+and pops it in order, subject to the interlock like a contribution. Every contribution that read
+the entry before the update therefore meets the done slot and is answered LATE, and no retry can
+allocate a phantom operation. A release frees a done slot and does nothing to a slot in any other
+state.
+
+Held results
+------------
+
+A completion is held when it reaches W while the output FIFO holds two results. Its slot is done,
+its held flag is set and the result stays in the accumulator. New completions take FIFO room
+before held ones, and no order is kept between them. A re-read is issued in a cycle without a
+pop when a result is held, none was issued in the previous cycle, and the FIFO count plus the
+results already on their way into the FIFO is below two, so the re-read word and a completion
+never write the FIFO in one cycle. The lowest held slot goes first. The held flag clears when the
+re-read is issued, not when its word returns, because a flag still set would let the next empty
+cycle issue a second re-read and send the result twice. The re-read passes the lanes as a first
+contribution, with the operation, type and parent taken from the done slot's table word.
 
 Aborts
 ------
 
-Each slice has a 16-bit age counter that advances once every 16 cycles. The scanner visits the
-slots in turn, one in each cycle in which the slice pops nothing, and aborts an active slot when
-(now - age) modulo 2\ :sup:`16` exceeds the timeout, the timeout is not zero and the scanner is
-enabled. In an empty cycle the re-read of a held result goes first, if the output FIFO has room.
-An abort frees the slot and sends an ABORT record. A slice aborts only while it holds an abort
-grant from the head. A grant is a one-cycle pulse on ``ctl_abort_grant``, the slice keeps at most
+Each slice has a 16-bit age counter that advances once every 16 cycles, and ``ctl_timeout`` is
+counted in the same unit. A scan is issued in a cycle without a pop that the re-read does not
+take, while ``ctl_scan_enable`` is set, the timeout is not zero and the slice holds an unused
+abort grant. The scanner visits slots 0 to 127 in order, one per scan, and advances past free and
+done slots too. At R it aborts the slot when it is active, (now - age) modulo 2\ :sup:`16` exceeds
+the timeout and a grant is still unused. A slot that is due but finds no grant is left until the
+next pass. An abort frees the slot, uses one grant and sends an ABORT record with port 0, child 0
+and the tree and sequence of the slot's table word. A scan and a contribution never decide in
+one cycle, and a slot completed at the previous R is already done, so completion takes priority
+over abort. DUP and NACK answers do not renew the age.
+
+A grant is a one-cycle pulse on ``ctl_abort_grant``. The slice registers it and counts at most
 two unused grants, and the head gives one only with a response-FIFO entry reserved for it, so
-abort records never overflow a FIFO while ``rsp_ready`` is low. The scanner stays on a slot that
-is due until it holds a grant. Completion takes priority over abort for one slot in one cycle.
+abort records never overflow a FIFO while ``rsp_ready`` is low.
 
 A slot that has not changed for 2\ :sup:`20` cycles or more while the scanner was disabled may
 look young again, because the age wraps. Slots of an abandoned epoch never complete, since the
@@ -394,24 +508,32 @@ head NACKs their contributions, so they are freed only by the scanner.
 Tree configuration and epoch change
 -----------------------------------
 
-APB writes to a tree entry are staged in two registers and committed by one command, which
-writes all 64 bits to both SRAM copies and to the flop copy in one cycle, so a lookup never sees
-half an entry. A commit to a tree waits until an update of that tree that has started has
-written. The reset sweep leaves every tree disabled. Software enables a tree with its mark at the
-first sequence minus one and a clear window.
+APB writes to a tree entry are staged in two registers and committed by one command, so a
+lookup never sees half an entry. A commit is served after three quiet cycles, with no update
+reading the flop copy or writing it. It writes the flop copy at once, with bits 63 to 61 as zero,
+and both SRAM copies in the next cycle. A commit that has waited 16 cycles stops insertion at
+every pair (section Results), so that the updates drain. The reset sweep leaves every tree
+disabled. Software enables a tree with its mark at the first sequence minus one and a clear
+window.
 
 A commit to a valid entry that changes its epoch must set a mark at least 8 past the entry's
-current mark in serial arithmetic ((new - old) modulo 2\ :sup:`16` from 8 to 32,767). Otherwise
-the commit completes with ``pslverr`` and writes nothing. Every sequence that the old epoch can
-still have outstanding is then at or before the new mark, so a record of the old epoch never
-carries a sequence that the new epoch can use, and new-epoch contributions never share a key
-with an old-epoch slot. Software stages a clear window with an epoch change.
+current mark in serial arithmetic ((new - old) modulo 2\ :sup:`16` from 8 to 32,767), checked
+against the flop copy. Otherwise the commit completes with ``pslverr`` and writes nothing. Every
+sequence that the old epoch can still have outstanding is then at or before the new mark, so a
+record of the old epoch never carries a sequence that the new epoch can use, and new-epoch
+contributions never share a key with an old-epoch slot. Software stages a clear window with an
+epoch change.
+
+Across an epoch change the scanner must be enabled with a nonzero timeout. A contribution of the
+old epoch that was already in a slice queue at the commit can still allocate a slot, and so can
+an old operation that lost a child. Only the scanner frees such a slot, and until it does, every
+new-epoch operation that hashes to it is answered NACK_BUSY.
 
 Arithmetic
 ==========
 
 Each lane handles 32 bits of the 256-bit vector. The first contribution of an operation passes
-through the lane canonicalized, and every later one is combined with the accumulator.
+through the lane whatever the operation, and every later one is combined with the accumulator.
 
 .. list-table:: Lane rules
    :header-rows: 1
@@ -422,29 +544,37 @@ through the lane canonicalized, and every later one is combined with the accumul
    * - FP32 inputs
      - A subnormal input is a zero of the same sign.
    * - FP32 sum
-     - IEEE 754 addition rounded to nearest even. A result below the smallest normal is a zero
-       with the sign of the exact result. Since both operands are multiples of 2\ :sup:`-149`,
-       such a result is exact, so flushing before or after rounding gives the same value.
-       Overflow gives an infinity of the result's sign. x + (-x) is +0 and (-0) + (-0) is -0.
+     - IEEE 754 addition rounded to nearest even. A nonzero result whose exact magnitude is
+       below 2\ :sup:`-126` is a zero with the sign of the exact result. Since both operands
+       are multiples of 2\ :sup:`-149`, such a result is exact, so flushing before or after
+       rounding gives the same value. An exact zero is -0 only when both operands are -0 after
+       flushing, and +0 otherwise. A sum that overflows, in rounding too (0x7F7FFFFF +
+       0x73000000), gives an infinity of the result's sign. An infinity plus a finite value or
+       plus an infinity of its own sign gives that infinity.
    * - FP32 NaN
      - Any NaN input, or the sum of opposite infinities, gives the single quiet NaN
-       0x7FC00000.
+       0x7FC00000, which is positive.
    * - FP32 min, max
-     - A NaN in either operand gives 0x7FC00000. Otherwise the flushed operands are compared
-       with -0 below +0, and the selected flushed operand is returned.
+     - A NaN in either operand gives 0x7FC00000, unlike IEEE 754 minNum and maxNum. Otherwise
+       the operands are flushed, compared with -0 below +0, and the selected flushed operand is
+       returned, never a subnormal pattern (min(0x80000001, 0x00000000) is 0x80000000).
+       Operands equal after flushing give their common value.
    * - FP32 first
      - The value canonicalized, a subnormal to a signed zero and any NaN to 0x7FC00000.
    * - BF16
-     - Each 32-bit lane holds two independent BF16 elements, element 2k in bits [32k+15:32k]
-       and element 2k+1 in bits [32k+31:32k+16]. Each follows the FP32 rules with an 8-bit
-       exponent and a 7-bit fraction, rounded to BF16 at every add, with quiet NaN 0x7FC0.
+     - Each 32-bit lane holds two BF16 elements, element 2k in bits [32k+15:32k] and element
+       2k+1 in bits [32k+31:32k+16]. Both share the operation and the first flag, and each
+       follows the FP32 rules on its own with an 8-bit exponent and a 7-bit fraction, rounded to
+       BF16 at every add, with quiet NaN 0x7FC0.
    * - INT32 sum
      - Addition modulo 2\ :sup:`32`.
    * - INT32 min, max
-     - Signed two's complement comparison. The first value passes unchanged.
+     - Signed two's complement comparison.
+   * - INT32 first
+     - The value unchanged.
 
 An operation code of 3 or a type code of 3 marks the tree as disabled (NACK_TREE), so the lanes
-never see one.
+never see one. The lanes compute operation 3 as a sum and type 3 as INT32.
 
 Slot hash
 =========
@@ -467,7 +597,8 @@ order is the order in which the contributions to one slot are decided and applie
 BF16 sums depend on it. The head launches the older of two contributions that wait for one slice
 first. Results and responses of different operations may leave in any order. The records of one
 source (one slice, or the head's answers for one port) leave in the order in which that source
-made its decisions.
+made its decisions. The transport engine depends on this order when it handles an ABORT (the
+Dushanbe-INR interfaces, section Response port).
 
 Clocks and crossings
 ====================
@@ -481,17 +612,21 @@ are held by the ``clk`` side while the acknowledge is up, so these buses cross w
 synchronizers under a maximum-delay constraint of one core clock. The core-ready flag is
 registered on ``clk`` and crosses to ``pclk`` through a two-stage ``inr_sync``.
 
-The pclk side raises a request only after it has seen the acknowledge of the previous transfer
-low for two cycles. While its synchronized core-ready flag is low, it completes any transfer in
-its first access cycle with ``pslverr`` and sends no request, and it completes a transfer whose
-request is up with ``pslverr`` when the flag falls. The clk side serves a request only while core
-ready is high. A table command that it has started is always finished, and if the request fell in
-the meantime (a reset of ``pclk`` alone) it is not acknowledged.
+The ``pclk`` side raises a request only while its synchronized acknowledge of the previous
+transfer is low. While its synchronized core-ready flag is low, it completes any transfer in its
+first access cycle with ``pslverr`` and sends no request, and it completes a transfer whose
+request is up with ``pslverr`` when the flag falls. The ``clk`` side serves a request only while
+core ready is high. A table command that it has started is always finished, and if the request
+fell in the meantime (a reset of ``presetn`` alone) it is not acknowledged.
 
-A table command is served within 20 core cycles. A read of an entry takes one SRAM read in a
-cycle that the port's lookups leave idle in the SRAM of its half, and after waiting 16 cycles
-holds port 0's ingress for one cycle to make one. A commit takes the write port in a cycle
-without a mark-update write, and after waiting 16 cycles holds the mark update for one cycle.
+A register read of an entry (TREE_CMD 2) uses port 0's copy. Both SRAMs of a copy share one
+address and one entry register, so the read takes the read port only in a cycle with no port-0
+lookup at all. After 16 cycles of waiting it takes the port anyway, and port 0's beat in stage 2
+repeats its lookup in the next cycle. The read sees every table write in flight, and
+``table_done`` follows 2 cycles after the read takes the port, so a read is served within 19
+core cycles. A commit is served within 30 core cycles: 16 of waiting, then the stop, about six
+cycles in which the results already past the stop reach the head, three for their updates, the
+three quiet cycles, and ``table_done`` one cycle after the write.
 
 Resets
 ======
@@ -499,16 +634,23 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted
 asynchronously and released through a two-stage ``inr_reset_sync`` in its own domain. Every
 other flop has a synchronous reset, and only control state is reset. The core reset then follows
-the broadcast bus east as a synchronous reset, registered in the launch stage (pair 0), in E1
-(pair 1) and in E2 (pairs 2 and 3), and the west stations take it from the east station at their
-place. The outputs that can complete a transfer (``s0_axis_tready``, ``s1_axis_tready``,
-``m_axis_tvalid``, ``rsp_valid`` and ``pready``) are gated with their domain's synchronized
-reset, so they fall as soon as the reset is asserted.
+the broadcast bus east as a synchronous reset. The synchronizer's output resets the head, one
+register drives pair 0 and its insertion gate, E1 drives pair 1, its gate and W1, and E2 drives
+pairs 2 and 3, their gates and W2. The slices therefore enter and leave reset 1, 2 or 3 cycles
+after the head. The outputs that can complete a transfer are gated with their domain's
+synchronized reset (``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid`` and ``rsp_valid``
+with the head's, ``pready`` with the bus side's), so they fall as soon as the reset is asserted.
 
-After the core reset ends, the head clears the tree tables in 128 cycles, one address of all
-four SRAMs a cycle, which leaves every tree disabled with epoch, mark and window zero. No
-ingress beat is taken until the sweep is done. The core-ready flag rises when the sweep ends,
-and until the ``pclk`` side sees it high every APB access completes at once with ``pslverr``.
+After the core reset ends, the head clears the tree tables in 128 cycles from the first cycle
+after it leaves reset, one address of all four SRAMs a cycle, which leaves every tree disabled
+with epoch, mark and window zero. No ingress beat is taken until the sweep is done. The
+core-ready flag rises when the sweep ends, is registered in ``inr_csr`` and crosses to ``pclk``
+through its two-stage synchronizer. Until the ``pclk`` side sees it high, every APB access
+completes at once with ``pslverr``.
+
+The bus side leaves reset on the second ``pclk`` edge after ``presetn`` rises. For two more cycles
+its synchronizers take fresh samples of the core side, and an access that starts then waits with
+``pready`` low.
 
 .. list-table:: Terms of the minimum reset lengths
    :header-rows: 1
@@ -527,36 +669,48 @@ and until the ``pclk`` side sees it high every APB access completes at once with
      - ``pclk`` side sees core ready low (3 ``pclk`` cycles), closes the transfer and drops
        its request (1 ``pclk`` cycle), ``clk`` side sees the drop (3 ``clk`` cycles), 42.5 ns
        in all, covered by the sweep
-     - ``clk`` side sees the request low (3 ``clk`` cycles), finishes a table command (20
-       cycles) and drops its acknowledge (1 cycle), 20 ns
+     - ``clk`` side sees the request low (3 ``clk`` cycles), finishes a table command (30
+       cycles) and drops its acknowledge (1 cycle), 28 ns
    * - Release through the reset synchronizer
      - 2 ``clk`` edges
      - 2 ``pclk`` edges
    * - Work after the release
      - distribution (3 edges) and the sweep (128 cycles), 108 ns with core ready low
      - refill of the core-ready and acknowledge synchronizers, 2 ``pclk`` edges
+   * - Assertion that the logic alone needs
+     - 1 ``clk`` cycle
+     - 1 ``pclk`` cycle
    * - Minimum assertion
      - 4 ``clk`` cycles, 3.3 ns, under one ``pclk`` cycle
      - 4 ``pclk`` cycles, 40 ns, 48 ``clk`` cycles
 
-The core reset must last four ``clk`` cycles, so that every ``clk`` flop, the farthest slices
-included, takes a reset edge while ``rst_n`` is still low. The crossing needs no more, because
-core ready stays low for at least 130 cycles (108 ns) after the release, longer than the 42.5 ns
-that the ``pclk`` side needs to see it low and drop an open request. The APB reset must last
-four ``pclk`` cycles (40 ns), so that the ``clk`` side has dropped its acknowledge (30 ns at
-most) before the ``pclk`` side's synchronizers sample it again. Both clocks must run during
-either reset. The figures that the testbench checks at the ports after each reset are given in
-the interfaces document.
+The logic of each domain is reset by one cycle of its own clock, because the synchronizer holds
+its output low for two edges after the release and every copy of the core reset down the
+stations is a delayed copy of that output. The specification keeps the longer figures. The core
+reset must last four ``clk`` cycles, so that every ``clk`` flop, the farthest slices included,
+takes a reset edge while ``rst_n`` itself is still low, and the length does not rest on the
+synchronizer's release. The crossing needs no more, because core ready stays low for at least
+130 cycles (108 ns) after the release, longer than the 42.5 ns that the ``pclk`` side needs to
+see it low and drop an open request. The APB reset must last four ``pclk`` cycles
+(40 ns), so that the ``clk`` side has finished a table command that it had started and dropped its
+acknowledge (28 ns at most) while ``presetn`` is still low, and a transfer that starts in the
+first cycle after the reset waits only for the refill of the synchronizers. Both clocks must run
+during either reset. The figures that the testbench checks at the ports after each reset are
+given in the interfaces document.
 
 A reset of ``rst_n`` alone returns the ``clk`` domain to its reset state. Every contribution,
 record and result in flight is lost without an answer, every slot is free, every tree is
-disabled, and the registers and counters return to their reset values. An APB transfer that is
-open at that time completes with ``pslverr``, or with its own response if the acknowledge had
-already been seen, and its effect is in any case erased. The ``pclk`` domain keeps its state.
+disabled, and the registers and counters return to their reset values. The ``pclk`` side never
+hangs. An APB transfer that the core had not acknowledged completes with ``pslverr`` within three
+``pclk`` cycles after the ``pclk`` side sees core ready low. One that it had acknowledged completes
+with its own response or with ``pslverr``, depending on its phase. Its effect is erased in either
+case. The ``pclk`` domain keeps its state.
 
 A reset of ``presetn`` alone returns the ``pclk`` domain to its reset state and holds ``pready``
-low. An open transfer is abandoned. If the ``clk`` side had started it, it is finished, so a write
-may or may not have taken effect. Traffic on the streams and the response port is not affected.
+low. The transfer in flight ends. If the ``clk`` side had started it, it is finished but not
+acknowledged, so a write or a table command may or may not have taken effect. ``presetn`` resets
+no register, counter or table entry, and traffic on the streams and the response port is not
+affected.
 
 Modes and scan
 ==============
@@ -690,8 +844,304 @@ and the parameter is never overridden at instantiation.
 Model checking
 ==============
 
-.. note::
+The slot protocol and the slice pipeline were model-checked in Murphi before their RTL was
+written, in two models at the smallest size at which requests collide. The model checker is
+Rumur 2025.02.02, whose generated C is compiled with ``-O2 -mcx16``. Runs that must pass use four
+threads, and runs that must fail use one, so that their traces are the shortest and the same on
+every run. Deadlock detection is off, and progress is checked instead by a liveness property
+(from every state, every current operation can still complete and every slot and queue can
+drain). ``make model`` runs all 22 runs in series outside CI in about 9 minutes. A run fails when
+it finds an error where none is expected, when it misses the expected error, or when it runs
+past the limit of five minutes. Each counterexample is written as a testbench case in the
+document Model-checking counterexamples, sections Slot protocol (P1 to P6) and Pipeline (Q1 to
+Q9), and the Dushanbe-INR design review names the testbench runs that cover them.
 
-   To be completed. This section will hold what the Murphi models of the slot protocol and of
-   the slice and head pipeline found, what their writer had to decide, and what each model
-   leaves out. No results were available when this revision was written.
+Slot-protocol model
+-------------------
+
+The message model holds one tree with two children, child *c* sending on ingress port *c*, and two
+slots in different slices, so results reach the head out of order. It has three sequences: S1
+and S2 in epoch 0, and one in epoch 1 whose number is the new mark plus one. Its actors are these:
+
+* The transport engine keeps a state for each operation and child, sends, and retries on
+  NACK_BUSY and NACK_EPOCH. It may resend once on a timeout while a copy is in flight, resends
+  every child of an aborted operation, and after the epoch change abandons the old operations and
+  discards every record whose sequence matches no current operation.
+* The head has one ingress register per port, the lookup with its answers, a queue of two per
+  slice, the response reservation, the mark update as a read of the flop copy followed by a write
+  of both copies, the drop on an epoch mismatch, and the release through oldest-first dispatch.
+* Each slot is free, active or done with key, epoch and arrival bitmap, has a response FIFO of
+  two records and can be aborted by the scanner.
+* Software makes one epoch change, with the new mark eight past the old one and a clear window.
+
+The ingress port, the slice queue and the slice response FIFO keep their order, and records and
+results of different sources may arrive in any order. A message that a state does not expect is
+an error. The model checks these properties:
+
+* no response FIFO, slice queue or result FIFO overflows, and a release always finds its slot
+  done
+* no slot is allocated for an operation that has completed, no operation completes twice, and
+  no result falls outside the window or is applied twice
+* the mark never moves backwards, at an update or at the epoch commit
+* LATE is given only for a sequence completed in the contribution's epoch, and the engine never
+  takes a record as the answer of another operation
+* mark and window cover every applied result of the current epoch and nothing else, and a slot
+  holds only a key that hashes to it
+* liveness, as above
+
+Every cover point is reached: head LATE, head NACK_EPOCH, DUP, a busy slot, LATE from a done
+slot, the abort of a current operation, a result out of order and a dropped update.
+
+.. list-table:: Slot-protocol runs
+   :header-rows: 1
+   :widths: 30 28 12 8 22
+
+   * - Run
+     - Change
+     - States
+     - Time
+     - Result
+   * - ``slot_protocol``
+     - none
+     - 2,038,343
+     - 52 s
+     - no error, liveness holds
+   * - ``slot_protocol_collide``
+     - S1 and S2 share one slot
+     - 1,730,426
+     - 43 s
+     - no error, liveness holds
+   * - ``slot_protocol_no_flop_copy``
+     - updates read the SRAM entry
+     - 92,735
+     - 2 s
+     - applied results not covered by the mark (P1)
+   * - ``slot_protocol_commit_during_update``
+     - a commit does not wait for an update in flight
+     - 3,824
+     - under 1 s
+     - mark moved backwards (P2)
+   * - ``slot_protocol_drop_without_release``
+     - a dropped update sends no release
+     - 1,326,342
+     - 105 s
+     - liveness fails (P3)
+   * - ``slot_protocol_abort_without_grant``
+     - aborts without a grant
+     - 953
+     - under 1 s
+     - response FIFO overflow (P4)
+   * - ``slot_protocol_epoch_reuses_sequences``
+     - an epoch change may keep the mark
+     - 567
+     - under 1 s
+     - a record taken for another operation (P5)
+   * - ``slot_protocol_no_scanner``
+     - no scanner
+     - 326,815
+     - 20 s
+     - liveness fails (P6)
+
+Each of the five rules that the second design review added is therefore needed, and together
+they are sufficient at this size: the flop copy, the commit that waits for an update, the release
+of a dropped update, the abort grant and the epoch change that moves the mark eight on. The
+model's writer had to decide what the plan left open:
+
+* The real hash never puts two sequences of one tree within the window into one slot, because
+  they differ in ``seq[2:0]``, so the model's collision stands for another tree's operation, or a
+  sequence 1,024 apart, that holds the slot.
+* The engine may resend while an answer is still outstanding, and resends every child after an
+  ABORT.
+* A grant is taken in the cycle of the abort, from a free and unreserved response entry, so a
+  grant held for many cycles is not explored.
+* At most one mark update is in flight, and the next one waits for its write or bypasses it.
+* The epoch commit sets the mark to exactly the old mark plus eight, the minimum.
+* A release that meets a slot that is not done is an error, so the RTL's case of a release with
+  no effect is never reached.
+
+The model leaves out the serial 16-bit arithmetic (sequences are small integers without wrap),
+the head-answer FIFOs (head answers go straight to the engine, which covers a subset of the
+orders), NACK_TREE, the child-set check, parent, operation and type. It allows at most one
+timeout resend and one abort of a current-epoch operation per run, though aborts of stale slots
+are unlimited. Liveness is "can still complete", not "will complete", so starvation is not
+checked, and in particular not that of an update waiting for an idle SRAM read, which is the
+other reason for the flop copy. A third sequence in epoch 0 gave 21 million states, and the
+liveness proof did not finish within the five-minute limit. The model therefore has two
+sequences in epoch 0, and the collide run covers the collision within one epoch instead.
+
+The model found that the rules hold as the plan states them, and three rules that the
+specification now states:
+
+* Across an epoch change the scanner must be enabled with a nonzero timeout, because a stale
+  allocation of the old epoch is freed only by the scanner (section Tree configuration and epoch
+  change).
+* An ABORT voids every ACK of its operation, so the transport engine must resend every child of
+  it. This is safe only because the records of one source keep their order, so every earlier ACK
+  comes ahead of the ABORT (section Ordering, and the interfaces document, section Response
+  port).
+* The engine matches records on port, tree, child and sequence only, which the epoch rule makes
+  unambiguous across an epoch change.
+
+Pipeline model
+--------------
+
+The pipeline model advances every register together in one rule a cycle. On the head side it has
+a lookup stage per port, with a covered set standing in for mark and window, the queue shadow in
+launch time (entries, count and last popped slot), the room check, one launch register per bus
+with a release field, and the head-merge register, at whose end the mark is written and the
+release dated at that write enters the launch register. The room check serves a pending release,
+then the ports oldest first (port 0 at equal age), then a new release. On the slice side it has
+the six-entry queue with its write order and interlock, the stages Q, R, D, A and W, the register
+after W and the table register after D, the result FIFO, the held flags, the re-read and a
+scanner abort. Each cycle the environment may offer any contribution on each port (the first
+send of each child and one retry per run), a take of the FIFO head by the result bus, and a
+scan. Each accumulator word is modelled as the operation tag and the ordered list of children
+added, so a contribution added twice, lost or added out of order, and every wrong or stale
+bypass, is visible.
+
+The model checks these properties:
+
+* the slice queue never overflows
+* the shadow equals the queue in count, every entry and the last popped slot, so the order of
+  decisions is the order of dispatch
+* every accumulator write holds exactly the contributions decided so far for its slot, once and
+  in order, and a result holds every child
+* no phantom allocation, no contribution matched to another operation, and no own contribution
+  answered busy
+* LATE only after completion, and the mark never covers an unfinished operation
+* a release finds its slot done, the result FIFO never overflows, and a re-read returns a
+  finished result
+* liveness, in that the whole pipeline can drain and no slot stays done or held
+
+Every cover point is reached: the interlock bubble, a queue holding four entries (full in the
+short-queue runs), every bypass, a busy slot (in the shared-slot runs), LATE from a done slot, a
+scanner abort, a held re-read (in the two-slot runs), a lookup in the cycle of its own mark write,
+head LATE and a release launched together with both ports.
+
+.. list-table:: Pipeline runs
+   :header-rows: 1
+   :widths: 30 28 12 8 22
+
+   * - Run
+     - Change
+     - States
+     - Time
+     - Result
+   * - ``pipeline``
+     - S1 and S2 share one slot
+     - 90,353
+     - 8 s
+     - no error, liveness holds
+   * - ``pipeline_slots``
+     - S1 and S2 in two slots, with results out of order and a held re-read
+     - 208,717
+     - 26 s
+     - no error, liveness holds
+   * - ``pipeline_short_queue``
+     - queue of two, so that dispatch stalls
+     - 86,861
+     - 8 s
+     - no error
+   * - ``pipeline_slots_short_queue``
+     - both
+     - 206,547
+     - 26 s
+     - no error
+   * - ``pipeline_no_interlock``
+     - no interlock in the slice and the shadow
+     - 54,139
+     - 2 s
+     - accumulator check fails (Q1)
+   * - ``pipeline_no_lane_bypass``
+     - no bypass at distance 2
+     - 57,581
+     - 3 s
+     - accumulator check fails (Q2)
+   * - ``pipeline_no_write_bypass``
+     - no bypass at distance 3
+     - 66,507
+     - 5 s
+     - accumulator check fails (Q3)
+   * - ``pipeline_no_after_write_bypass``
+     - no bypass at distance 4
+     - 77,153
+     - 5 s
+     - accumulator check fails (Q4)
+   * - ``pipeline_no_table_after_write_bypass``
+     - no operation-table bypass from the previous D write
+     - 9,827
+     - under 1 s
+     - contribution applied twice (Q5)
+   * - ``pipeline_shadow_without_interlock``
+     - the shadow does not predict the interlock
+     - 2,053
+     - under 1 s
+     - shadow differs from the queue (Q6)
+   * - ``pipeline_release_first``
+     - the slice queues the release ahead of the buses
+     - 85,849
+     - 4 s
+     - phantom allocation (Q7)
+   * - ``pipeline_release_before_write``
+     - the release launched one cycle before the mark write
+     - 84,165
+     - 4 s
+     - phantom allocation (Q8)
+   * - ``pipeline_held_clear_at_return``
+     - the held flag clears when the re-read word returns
+     - 202,865
+     - 11 s
+     - result FIFO overflow (Q9)
+   * - ``pipeline_no_table_write_bypass``
+     - no operation-table bypass from the D write of the same cycle
+     - 90,353
+     - 8 s
+     - no error, the bypass is redundant
+
+The queue-overflow assertion was also seen to fail on a room check that counted one entry too
+many, which overflowed the queue of two after four cycles. The model's writer had to decide what
+the plan left open:
+
+* The slice is at pair 0 without stations, since the stations delay every bus and every return
+  alike and change no order.
+* The ingress register is left out. A beat that cannot launch stays in the lookup stage and
+  repeats its lookup, so its lookup cycle is the cycle in which it leaves.
+* The head merge holds a result for one cycle and writes the mark at its end. Lookups in that
+  cycle see the old mark, and later ones the new mark through the bypass.
+* At most one release goes in a cycle, and a pending release holds back later contributions to
+  its slice.
+* The result bus takes the FIFO head before a write enters it in the same cycle, and a
+  completion at W that finds no room after the take is held.
+* The re-read goes before the scanner in an empty cycle, lowest held slot first.
+* The scanner decides from the state flops at R, any active slot may time out, and completion
+  wins because a slot completed at the previous R is already done.
+* The room check lets a full queue be written in a cycle in which it pops. The RTL counts the
+  queue before that pop (section Dispatch), which is stricter and keeps the same order.
+* The SRAMs start as zero words.
+
+The model leaves out the stations, the ingress register, the other slices and the result-bus
+turns (a take is a free choice), epochs, NACK_EPOCH, NACK_TREE and the mark arithmetic (the
+message model checks it), response records and their FIFOs, ``rsp_ready``, abort grants,
+``sts_idle_request``, age stamps and timeouts, and the mode with four lanes. It has two operations
+of two children, at most one retry and one abort per run, and a result FIFO of one entry, so that
+two slots can fill it. Two children cannot show the rounding order of an FP32 sum, so order is
+checked structurally, as decision order against dispatch order and accumulator contents against
+the decision list. Three operations gave 12 million states and ran past five minutes, so the
+shared-slot and two-slot configurations run separately.
+
+The model found these rules, each now stated in its section:
+
+* Every accumulator bypass of section Pipeline and latency is needed, and together with the
+  interlock they are sufficient. The operation-table bypass from the previous D write is
+  needed, and the one from the D write of the same cycle is redundant for contributions and
+  releases under the interlock. It is kept for the scanner's reads of the age stamp, which the
+  model abstracts.
+* Slot state must be in flops updated at the end of R, so that a decision at distance 2 sees it
+  without a bypass.
+* The release must enter the launch register no earlier than the end of its mark-write cycle,
+  and the slice must queue it behind both buses' contributions of that cycle. Breaking either
+  gives a phantom allocation (section Releases).
+* The shadow must apply the pop rule with the interlock, releases included (section Dispatch).
+* The plan did not say when the held flag clears. It must clear when the re-read is issued, or
+  the result is sent twice, and a re-read is issued only when the FIFO has room for it after
+  every completion already on its way (section Held results).

@@ -34,6 +34,34 @@ def read_sizes(paths):
     return sizes
 
 
+def read_directions(paths):
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro, pin = words[1], None
+                elif words[:1] == ["PIN"] and macro:
+                    pin = words[1]
+                elif words[:1] == ["DIRECTION"] and macro and pin:
+                    directions[(macro, pin)] = words[1]
+    return directions
+
+
+def read_nets(path):
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    nets = {}
+    for entry in section.split(";"):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if name:
+            body = entry.split("+", 1)[0]
+            nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body[name.end():])
+    return nets
+
+
 def read_def(path):
     text = open(path).read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -73,6 +101,138 @@ def setting(level, name):
 
 def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+SYNCHRONIZER = re.compile(r"(^|\.)u_[^.]*sync[^.]*\.")
+
+
+class Netlist:
+    def __init__(self, path, directions):
+        self.masters = {c[0]: c[1] for c in read_def(path)[3]}
+        self.nets = read_nets(path)
+        self.directions = directions
+        self.net_of = {}
+        for net, pins in self.nets.items():
+            for pin in pins:
+                self.net_of[pin] = net
+        self.roots = {}
+
+    def direction(self, component, pin):
+        if component == "PIN":
+            return "PORT"
+        return self.directions.get((self.masters.get(component), pin), "")
+
+    def clock(self, component, pin="CLK"):
+        """Port that clocks a pin, through clock gates and buffers."""
+        net = self.net_of.get((component, pin))
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if net in self.roots:
+                return self.roots[net]
+            drivers = [p for p in self.nets[net] if p[0] == "PIN" or self.direction(*p) == "OUTPUT"]
+            if not drivers:
+                break
+            driver, _ = drivers[0]
+            if driver == "PIN":
+                self.roots[net] = drivers[0][1]
+                return drivers[0][1]
+            through = "CLK" if (driver, "CLK") in self.net_of else "A"
+            net = self.net_of.get((driver, through))
+        return None
+
+    def successors(self, net):
+        """Scan sinks on a net and behind its buffers and inverters."""
+        sinks, queue, seen = [], [net], set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for component, pin in self.nets.get(net, []):
+                master = self.masters.get(component, "")
+                if component == "PIN" and pin.startswith("scan_out"):
+                    sinks.append((component, pin))
+                elif pin == "SI" and master.startswith("SDF"):
+                    sinks.append((component, pin))
+                elif master == "inr_slice" and pin.startswith("scan_in"):
+                    sinks.append((component, pin))
+                elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                    out = self.net_of.get((component, "Y"))
+                    if out:
+                        queue.append(out)
+        return sinks
+
+    def trace(self, chain, block=None):
+        """Flops of one chain from scan_in[chain], with where it ends."""
+        flops, blocks, visited = [], [], set()
+        net = self.net_of.get(("PIN", "scan_in[%d]" % chain))
+        while net is not None:
+            sinks = self.successors(net)
+            if len(sinks) != 1:
+                return flops, blocks, "%d scan sinks after %s" % (len(sinks), flops[-1] if flops else "the port")
+            component, pin = sinks[0]
+            if component == "PIN":
+                return flops, blocks, pin
+            if component in visited:
+                return flops, blocks, "a loop at %s" % component
+            visited.add(component)
+            if pin == "SI":
+                flops.append(component)
+                net = self.net_of.get((component, "QN"))
+            else:
+                index = int(re.search(r"\[(\d+)\]", pin).group(1))
+                blocks.append((component, index))
+                net = self.net_of.get((component, "scan_out[%d]" % index))
+        return flops, blocks, "an open scan net after %s" % (flops[-1] if flops else "the port")
+
+
+def check_chains(level, path, lefs, check):
+    directions = read_directions(lefs)
+    design = Netlist(path, directions)
+    inner = {}
+    if level == "inr_top":
+        slice_def = os.path.join(os.path.dirname(os.path.abspath(path)), "..", "inr_slice", "3_place.def")
+        if not os.path.exists(slice_def):
+            check(False, "slice DEF for the chains inside the slices (%s missing)" % slice_def)
+            return
+        block = Netlist(slice_def, directions)
+        for chain in range(CHAINS["inr_slice"]):
+            flops, _, end = block.trace(chain)
+            inner[chain] = (len(flops), {block.clock(f) for f in flops}, end == "scan_out[%d]" % chain)
+
+    on_chain = set()
+    lengths, broken, mixed, synchronizers = [], [], [], []
+    for chain in range(CHAINS[level]):
+        flops, blocks, end = design.trace(chain)
+        clocks = {design.clock(f) for f in flops}
+        length = len(flops)
+        for component, index in blocks:
+            count, block_clocks, whole = inner.get(index, (0, {None}, False))
+            length += count
+            clocks |= {design.clock(component, "clk")} if block_clocks == {"clk"} else {None}
+            if not whole:
+                end = "a broken chain %d inside %s" % (index, component)
+        if end != "scan_out[%d]" % chain:
+            broken.append("%d (ends at %s)" % (chain, end))
+        if len(clocks) != 1 or None in clocks:
+            mixed.append("%d (%s)" % (chain, " ".join(sorted(str(c) for c in clocks))))
+        synchronizers += [f for f in flops if SYNCHRONIZER.search(f)]
+        on_chain.update(flops)
+        lengths.append(length)
+    check(not broken, "every chain runs from scan_in[k] to scan_out[k] (%s)" % ", ".join(broken[:4]))
+    check(lengths and max(lengths) <= CHAIN_LENGTH,
+          "chains of %d to %d flops, at most %d" % (min(lengths), max(lengths), CHAIN_LENGTH))
+    check(not mixed, "one clock domain a chain (%s)" % ", ".join(mixed[:4]))
+    check(not synchronizers, "no synchronizer stage on a chain, at its end or inside (%s)" % " ".join(synchronizers[:4]))
+
+    scan_flops = [c for c, m in design.masters.items() if m.startswith("SDF")]
+    orphans = [c for c in scan_flops if c not in on_chain]
+    check(not orphans, "every scan flop on a chain (%d off)" % len(orphans))
+    plain = [c for c, m in design.masters.items() if re.match(r"DFF", m)]
+    unexplained = [c for c in plain if not SYNCHRONIZER.search(c) and not design.masters[c].startswith("DFFASR")]
+    check(not unexplained, "plain flops only in synchronizers or with asynchronous reset (%d left, %d unexplained)"
+          % (len(plain), len(unexplained)))
 
 
 def main():
@@ -210,6 +370,7 @@ def main():
     chains = CHAINS[level]
     check(flops <= chains * CHAIN_LENGTH,
           "%d flops fit %d chains of at most %d" % (flops, chains, CHAIN_LENGTH))
+    check_chains(level, path, lefs, check)
 
     print("%s: %s" % (level, "FAIL" if failures else "PASS"))
     sys.exit(1 if failures else 0)

@@ -55,6 +55,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/floorplan_setup.tcl
 
+# scan
+# the flops become scan flops once the floorplan is built, and the chains
+# are stitched by location after the first global placement; the top's
+# POST_FLOORPLAN_TCL holds its track set-up, so the swap runs in the hook
+# ahead of that placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_MAX_LENGTH = 2500
+
 # placement
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1

@@ -28,6 +28,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
+# scan: four chains on clk
+export SCAN_CHAINS = clk:0-3
+
 # placement
 export PLACE_DENSITY = 0.68
 export HOLD_SLACK_MARGIN = 15

@@ -39,6 +39,12 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
+# scan
+# chains 0-31 run through the spine into the slices' own chains, whose
+# lengths come from the slice's stitch report; the pclk flops take the last
+export SCAN_CHAINS = clk:0-38 pclk:39
+export SCAN_BLOCK_REPORT = $(SLICE_VIEWS)/../flow/reports/asap7/inr_slice/base/scan_chains.rpt
+
 # placement
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 10

@@ -35,13 +35,14 @@ export GDS_ALLOW_EMPTY = fake.*
 RTL_FILES = $(PROJECT_DIR)/rtl/inr_pkg.sv \
   $(filter-out $(PROJECT_DIR)/rtl/inr_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 
-# floorplan plan, in um: slice outline from its cells at 63% of the rows plus
-# five register files with halos (5,120 um2 of placed cells and 2,200 um2 of
-# register files with halos, at 1.29:1), a whole number of sites and rows;
+# floorplan plan, in um: slice outline from its cells at 63% of the rows once
+# the scan flops are in (5,660 um2 of cells, 10% of it scan, and 2,200 um2
+# of register files with halos, at 1.22:1), a whole number of sites and of
+# 5.4 um strap pitches;
 # the top from four pairs of slices around the spine channel and the head at
 # the west end
-SLICE_WIDTH = 117.018
-SLICE_HEIGHT = 91.8
+SLICE_WIDTH = 119.016
+SLICE_HEIGHT = 97.2
 HEAD_WIDTH = 50.0
 # 61.02 um (226 rows) in place of 60 puts the south row's supply straps on
 # the north row's 5.4 um grid with the row flush to the core's edge, so no

@@ -39,6 +39,7 @@ place-top: $(TOP)/3_place.def
 report-top: $(TOP)/3_place.timing
 check-top: $(TOP)/3_place.def
 	python3 flow/check_floorplan.py inr_top $(TOP)/3_place.def
+	python3 flow/check_vt.py --top $(TOP)/3_place.def --block inr_slice=$(SLICE)/3_place.def
 
 # input stamps
 # a stamp holds the sha256 of every input and the settings, and is rewritten
@@ -89,6 +90,8 @@ $(TOP)/3_place.def: $(TOP)/place.inputs
 # placed timing of each level
 $(SLICE)/3_place.timing: $(SLICE)/3_place.def
 	$(call report_stage,inr_slice,3_place,$@)
+	python3 flow/check_slack.py inr_slice $@ signoff/pending
 
 $(TOP)/3_place.timing: $(TOP)/3_place.def
 	$(call report_stage,inr_top,3_place,$@)
+	python3 flow/check_slack.py inr_top $@ signoff/pending

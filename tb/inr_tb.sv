@@ -727,24 +727,29 @@ module inr_tb;
   logic [39:0] scan_in;
   logic [39:0] scan_out;
 
-  // inputs follow the bench's interface
-  assign rst_n = bus.rst_n;
-  assign presetn = bus.presetn;
-  assign s0_axis_tvalid = bus.s0_axis_tvalid;
-  assign s0_axis_tdata = bus.s0_axis_tdata;
-  assign s0_axis_tuser = bus.s0_axis_tuser;
-  assign s1_axis_tvalid = bus.s1_axis_tvalid;
-  assign s1_axis_tdata = bus.s1_axis_tdata;
-  assign s1_axis_tuser = bus.s1_axis_tuser;
-  assign m_axis_tready = bus.m_axis_tready;
-  assign rsp_ready = bus.rsp_ready;
-  assign psel = bus.psel;
-  assign penable = bus.penable;
-  assign pwrite = bus.pwrite;
-  assign paddr = bus.paddr;
-  assign pwdata = bus.pwdata;
-  assign scan_en = bus.scan_en;
-  assign scan_in = bus.scan_in;
+  // inputs are copied by a timed process: the simulator left continuous
+  // copies from the interface out of its run-time schedule once the design
+  // was flattened
+  always @(bus.rst_n or bus.presetn or bus.s0_axis_tvalid or bus.s0_axis_tdata or bus.s0_axis_tuser or bus.s1_axis_tvalid or bus.s1_axis_tdata or bus.s1_axis_tuser or bus.m_axis_tready or bus.rsp_ready or bus.psel or bus.penable or bus.pwrite or bus.paddr or bus.pwdata or bus.scan_en or bus.scan_in) begin
+    #0;
+    rst_n = bus.rst_n;
+    presetn = bus.presetn;
+    s0_axis_tvalid = bus.s0_axis_tvalid;
+    s0_axis_tdata = bus.s0_axis_tdata;
+    s0_axis_tuser = bus.s0_axis_tuser;
+    s1_axis_tvalid = bus.s1_axis_tvalid;
+    s1_axis_tdata = bus.s1_axis_tdata;
+    s1_axis_tuser = bus.s1_axis_tuser;
+    m_axis_tready = bus.m_axis_tready;
+    rsp_ready = bus.rsp_ready;
+    psel = bus.psel;
+    penable = bus.penable;
+    pwrite = bus.pwrite;
+    paddr = bus.paddr;
+    pwdata = bus.pwdata;
+    scan_en = bus.scan_en;
+    scan_in = bus.scan_in;
+  end
 
   inr_top dut (
     .clk(clk),

@@ -41,7 +41,7 @@ step test-lane make -f tests/lane.mk test-lane
 step test-slice make -f tests/slice.mk test-slice
 step test-apb make -f tests/apb.mk test-apb
 step test-top make -f tests/top.mk test-top
-step function-top signoff run signoff/inr_top.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" -j "$cores" --out "$log_dir/function-top"
+step function-top signoff run signoff/inr_top.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" -j "$cores" --out "$log_dir/function-top"
 step function-slice signoff run signoff/inr_slice.toml --only lock,design,bench -j "$cores" --out "$log_dir/function-slice"
 step flow-slice make NUM_CORES="$cores" place-slice check-slice views-slice report-slice
 step early-slice signoff run signoff/inr_slice.toml --early build/inr_slice/3_place.def -j "$cores" --out "$log_dir/early-slice"

@@ -20,6 +20,12 @@ SLICE = $(BUILD_DIR)/inr_slice
 TOP = $(BUILD_DIR)/inr_top
 SLICE_VIEW_STAGE ?= 3_place
 
+# the README's picture of the placed top, 0.5 um a pixel
+.PHONY: picture
+picture: $(TOP)/3_place.def
+	mkdir -p doc/images
+	PICTURE_RESOLUTION=0.5 $(call picture,$(TOP)/3_place.def,doc/images/inr_top_place.png,$(REGFILE_LEF) $(abspath $(SLICE)/views/inr_slice.lef))
+
 .PHONY: synth-slice place-slice views-slice check-slice report-slice synth-top place-top check-top report-top ci FORCE
 
 # the checks that run on every landing

@@ -733,10 +733,14 @@ Floorplan
 Slice size
 ----------
 
-A slice of 34,000 cells at about 0.13 um\ :sup:`2` a cell holds 4,420 um\ :sup:`2` of cells,
-which is 7,020 um\ :sup:`2` of rows at the starting utilization of 63%. Its five SRAMs are
-8.36 x 33.6 um each, 415 um\ :sup:`2` with a 1.5 um halo, which brings the slice to about
-9,100 um\ :sup:`2`. The slice is 108 um wide and 84 um high. North slices are placed R0 and south
+The plan's estimate, 34,000 cells at about 0.13 um\ :sup:`2` a cell, gave 4,420 um\ :sup:`2` of
+cells and a slice of 108 x 84 um. The first synthesis gave 35,476 cells, and with the scan flops
+swapped in they take about 5,660 um\ :sup:`2` (0.16 um\ :sup:`2` a cell), which needs about
+8,980 um\ :sup:`2` of rows at the starting utilization of 63%. The five SRAMs are 8.36 x 33.6 um
+each, 415 um\ :sup:`2` with a 1.5 um halo. The slice is therefore 119.016 um wide and 97.2 um
+high, a whole number of 0.054 um sites and of the 5.4 um strap pitch, and its placed rows are
+62.8% full (the Dushanbe-INR run records, section First synthesis and the sizing parameter).
+North slices are placed R0 and south
 slices MX, so that all pin edges face the channel and west stays west.
 
 Each slice has 1,073 pins, all on its channel edge. Inputs take the west 70 um (722 pins) and
@@ -788,10 +792,12 @@ repeaters) take their supply from M1 rails through via stacks to the grid, so th
 no M4 or M6 straps. The result bus is shared, so no segment carries more than the west end, and
 no bus crosses a slice.
 
-The outline follows from these sizes. Its height is two slices and the channel, 84 + 60 + 84 =
-228 um. Its width is the head, four slices and three plain channels, 50 + 4 x 108 + 3 x 6 =
-500 um. That is 2.19 to 1. The plain channels between slices are 6 um, within the 10 um limit.
-Pair *p* sits at x = 50 + 114 *p* um. Stations E1 and W1 sit in the channel between pairs 0 and 1,
+The outline follows from these sizes. Its height is two slices, the channel and a row margin at
+each edge, 97.2 + 61.02 + 97.2 + 2.16 = 257.58 um. The channel is 61.02 um rather than 60 so that
+the south slices' supply straps fall on the north slices' 5.4 um grid. Its width is the head, four
+slices, three plain channels and a 3 um margin, 50 + 4 x 119.016 + 3 x 5 + 3 = 544.064 um. That
+is 2.11 to 1. The plain channels between slices are 5 um, within the 10 um limit.
+Pair *p* sits at about x = 50 + 124 *p* um, on the 0.144 um placement grid. Stations E1 and W1 sit in the channel between pairs 0 and 1,
 and E2 and W2 between pairs 1 and 2. Pair 0 taps the buses ahead of E1, pair 1 after E1 and
 pairs 2 and 3 after E2.
 

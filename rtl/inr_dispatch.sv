@@ -336,12 +336,28 @@ module inr_dispatch
       answer.kind = kind[p];
     end
 
-    assign head_valid[p] = go[p] && !pass[p];
-    assign head_record[p] = answer;
-  end
+    // the answer is written into its fifo one cycle after the launch, so
+    // the table read ends at these registers
+    logic answer_valid_q;
+    rsp_record_t answer_q;
 
-  assign dispatch0 = dispatch_of[0];
-  assign dispatch1 = dispatch_of[1];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        answer_valid_q <= 1'b0;
+      end else begin
+        answer_valid_q <= go[p] && !pass[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (valid[p]) begin
+        answer_q <= answer;
+      end
+    end
+
+    assign head_valid[p] = answer_valid_q;
+    assign head_record[p] = answer_q;
+  end
 
   bcast_bus_t launch [2];
 
@@ -436,7 +452,14 @@ module inr_dispatch
 
   assign bus1 = launch[1];
 
-  // shadow update, bus 0 then bus 1 then the release, one pop a cycle
+  // entries are booked from the launch register, one cycle late
+  assign dispatch0 = launch[0].valid;
+  assign dispatch1 = launch[1].valid;
+
+  // shadow update, bus 0 then bus 1 then the release, one pop a cycle.
+  // The writes come from the launch register, a cycle after the launch, so
+  // the entries launched in the last cycle are counted and popped as queued.
+  // The head check then ends at the launch register.
   function automatic logic [2:0] wrap(input logic [3:0] index);
     logic [2:0] wrapped;
     wrapped = (index >= 4'(QUEUE_DEPTH)) ? 3'(index - 4'(QUEUE_DEPTH)) : index[2:0];
@@ -457,19 +480,31 @@ module inr_dispatch
     logic [2:0] position0;
     logic [2:0] position1;
     logic [2:0] position2;
-    logic [2:0] count_base;
+    logic [2:0] count_now;
 
-    assign write0 = dispatch_of[0][s];
-    assign write1 = dispatch_of[1][s];
-    assign write2 = release_go && (release_head_slice == 3'(s));
-    assign head_slot = slot_q[read_q];
-    assign pop = (count_q != 3'd0) && !(last_valid_q && (head_slot == last_slot_q));
+    assign write0 = launch[0].valid[s];
+    assign write1 = launch[1].valid[s];
+    assign write2 = release_launch && (release_launch_slice == 3'(s));
+    assign count_now = count_q + 3'(write0) + 3'(write1) + 3'(write2);
+
+    always_comb begin
+      if (count_q != 3'd0) begin
+        head_slot = slot_q[read_q];
+      end else if (write0) begin
+        head_slot = launch[0].slot;
+      end else if (write1) begin
+        head_slot = launch[1].slot;
+      end else begin
+        head_slot = release_launch_slot;
+      end
+    end
+
+    assign pop = (count_now != 3'd0) && !(last_valid_q && (head_slot == last_slot_q));
     // the free positions come from registers, and the late writes only
     // choose among them
     assign position0 = wrap({1'b0, read_q} + {1'b0, count_q});
     assign position1 = wrap({1'b0, position0} + 4'd1);
     assign position2 = wrap({1'b0, position0} + 4'd2);
-    assign count_base = count_q + 3'(write2) - 3'(pop);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -477,7 +512,7 @@ module inr_dispatch
         read_q <= '0;
         last_valid_q <= 1'b0;
       end else begin
-        count_q <= count_base + 3'(write0) + 3'(write1);
+        count_q <= count_now - 3'(pop);
         if (pop) begin
           read_q <= wrap({1'b0, read_q} + 4'd1);
         end
@@ -491,16 +526,16 @@ module inr_dispatch
       end
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (write0 && (position0 == 3'(i))) begin
-          slot_q[i] <= header[0].index[9:3];
+          slot_q[i] <= launch[0].slot;
         end else if (write1 && ((write0 ? position1 : position0) == 3'(i))) begin
-          slot_q[i] <= header[1].index[9:3];
+          slot_q[i] <= launch[1].slot;
         end else if (write2 && (((write0 && write1) ? position2 : (write0 || write1) ? position1 : position0) == 3'(i))) begin
-          slot_q[i] <= release_head_slot;
+          slot_q[i] <= release_launch_slot;
         end
       end
     end
 
-    assign shadow_count[s] = count_q;
+    assign shadow_count[s] = count_now;
 
     shadow_bound : assert property (@(posedge clk) disable iff (!rst_n)
         ({1'b0, count_q} + 4'(write0) + 4'(write1) + 4'(write2)) <= 4'(QUEUE_DEPTH))

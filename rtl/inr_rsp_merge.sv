@@ -11,7 +11,7 @@ module inr_rsp_merge
   input  logic [31:0] head_record [2],
   output logic [1:0] head_room,
 
-  // entry reservation for dispatch
+  // entry reservation for dispatch, from the launch register
   input  logic [SLICES-1:0] dispatch0,
   input  logic [SLICES-1:0] dispatch1,
   output logic [SLICES-1:0] credit_one,
@@ -62,8 +62,23 @@ module inr_rsp_merge
       .pop(pop[SLICES + p]),
       .head_record(head_of[SLICES + p]),
       .not_empty(not_empty[SLICES + p]),
-      .not_full(head_room[p])
+      .not_full(unused_not_full)
     );
+
+    // the answer of the last launch is written in this cycle, so the next
+    // one needs a second free entry
+    logic [2:0] fill;
+    logic unused_not_full;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill <= '0;
+      end else begin
+        fill <= fill + 3'(head_valid[p]) - 3'(pop[SLICES + p]);
+      end
+    end
+
+    assign head_room[p] = head_valid[p] ? (fill < 3'(HEAD_DEPTH - 1)) : (fill < 3'(HEAD_DEPTH));
   end
 
   // two records a beat, round robin over the sources
@@ -99,7 +114,16 @@ module inr_rsp_merge
     end
   end
 
-  assign load = !rsp_valid || rsp_ready;
+  // the sources see a registered ready: a beat that meets a held output
+  // register waits in the spare register, so rsp_ready only steers the
+  // output register's input and never reaches the fifos and credits
+  logic spare_valid;
+  logic [63:0] spare_data;
+  logic [63:0] beat;
+
+  assign load = !spare_valid;
+  assign beat[31:0] = first_found ? head_of[first] : 32'd0;
+  assign beat[63:32] = second_found ? head_of[second] : 32'd0;
 
   always_comb begin
     pop = '0;
@@ -120,21 +144,29 @@ module inr_rsp_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+      spare_valid <= 1'b0;
       pointer <= '0;
-    end else if (load) begin
-      rsp_valid <= first_found;
-      if (second_found) begin
+    end else begin
+      if (load && second_found) begin
         pointer <= after(second);
-      end else if (first_found) begin
+      end else if (load && first_found) begin
         pointer <= after(first);
+      end
+      if (!rsp_valid || rsp_ready) begin
+        rsp_valid <= spare_valid || first_found;
+        spare_valid <= 1'b0;
+      end else if (load && first_found) begin
+        spare_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rsp_valid || rsp_ready) begin
+      rsp_data <= spare_valid ? spare_data : beat;
+    end
     if (load) begin
-      rsp_data[31:0] <= first_found ? head_of[first] : 32'd0;
-      rsp_data[63:32] <= second_found ? head_of[second] : 32'd0;
+      spare_data <= beat;
     end
   end
 
@@ -147,14 +179,22 @@ module inr_rsp_merge
     logic abort_seen;
     logic [3:0] reserved_base;
     logic [3:0] reserved_next;
+    logic [1:0] booking;
+    logic [5:1] fits;
 
     assign abort_seen = slice_valid[s] && (rsp_kind_e'(slice_record[s][2:0]) == RSP_ABORT);
 
-    // a grant keeps two entries free for the dispatch of the same cycle
-    assign grant = scanner_enable && (grants[s] != 2'(GRANTS)) && (reserved[s] <= 4'(SLICE_DEPTH - 3));
+    // launches of the last cycle are booked in this one, so every credit
+    // counts them on top of the register. fits[k] says k more entries fit.
+    assign booking = 2'(dispatch0[s]) + 2'(dispatch1[s]);
+    assign credit_one[s] = fits[1 + booking];
+    assign credit_two[s] = fits[2 + booking];
 
-    // the pop follows rsp_ready, so it only picks between finished sums
-    assign reserved_base = reserved[s] + 4'(grant) + 4'(dispatch0[s]) + 4'(dispatch1[s]);
+    // a grant keeps two entries free for the dispatch of the same cycle
+    assign grant = scanner_enable && (grants[s] != 2'(GRANTS)) && fits[3 + booking];
+
+    // the pop comes from registers alone, so it only picks between finished sums
+    assign reserved_base = reserved[s] + 4'(grant) + 4'(booking);
     assign reserved_next = pop[s] ? reserved_base - 4'd1 : reserved_base;
 
     always_ff @(posedge clk) begin
@@ -162,14 +202,14 @@ module inr_rsp_merge
         reserved[s] <= '0;
         grants[s] <= '0;
         abort_grant[s] <= 1'b0;
-        credit_one[s] <= 1'b0;
-        credit_two[s] <= 1'b0;
+        fits <= '1;
       end else begin
         reserved[s] <= reserved_next;
         grants[s] <= grants[s] + 2'(grant) - 2'(abort_seen);
         abort_grant[s] <= grant;
-        credit_one[s] <= pop[s] ? (reserved_base <= 4'(SLICE_DEPTH)) : (reserved_base <= 4'(SLICE_DEPTH - 1));
-        credit_two[s] <= pop[s] ? (reserved_base <= 4'(SLICE_DEPTH - 1)) : (reserved_base <= 4'(SLICE_DEPTH - 2));
+        for (int k = 1; k <= 5; k++) begin
+          fits[k] <= ({1'b0, reserved_next} + 5'(k)) <= 5'(SLICE_DEPTH);
+        end
       end
     end
 

@@ -82,24 +82,28 @@ foreach inst [lsort -command {apply {{a b} {string compare -nocase [$a getName] 
   }
 }
 
-# tree tables: each port's two register files stand one above the other in
-# the head next to that port's pins, upright with their M4 pins facing east
-# into the head's logic; port 0 in the north third, port 1 in the south third
-set height [expr {$core_top - $core_bottom}]
+# tree tables: one column against the west end of the spine channel, with
+# the M4 pins facing east into it, where the head check reads them. Port 0's
+# pair stands above the channel's centre line and port 1's below it. The
+# read data pins are the lowest 9.2 um of a file, so the upper pair is
+# mirrored to MY and the lower pair turned R180 to bring them to that line.
+set channel_bottom [expr {$south_y + $slice_height}]
+set channel_middle [expr {($channel_bottom + $north_y) / 2}]
+set file_gap 2.0
 set row 0
 foreach name [lsort -dictionary [lmap inst $regfiles {$inst getName}]] {
-  set file_height [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]
+  set master [[$block findInst $name] getMaster]
+  set file_width [ord::dbu_to_microns [$master getWidth]]
+  set file_height [ord::dbu_to_microns [$master getHeight]]
+  set x [expr {$head - $file_gap - $file_width}]
+  set step [expr {($row % 2) * ($file_height + $file_gap)}]
   if {$row < 2} {
-    set center [expr {$core_top - $height / 6}]
+    set y [expr {$channel_middle + $file_gap / 2 + $step}]
+    set orientation MY
   } else {
-    set center [expr {$core_bottom + $height / 6}]
+    set y [expr {$channel_middle - $file_gap / 2 - $file_height - $step}]
+    set orientation R180
   }
-  if {$row % 2 == 0} {
-    set y [expr {$center + 1.0}]
-  } else {
-    set y [expr {$center - 1.0 - $file_height}]
-  }
-  set x [expr {$core_left + 8.0}]
-  place_macro -macro_name $name -location [list [expr {0.054 * round($x / 0.054)}] [expr {0.27 * round($y / 0.27)}]] -orientation MY
+  place_macro -macro_name $name -location [list [expr {0.054 * floor($x / 0.054)}] [expr {0.27 * round($y / 0.27)}]] -orientation $orientation
   incr row
 }

@@ -113,4 +113,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+  # scan_en moves only while the clocks run at the shift rate, where the
+  # shift mode judges its setup; the flow keeps only its hold for repair
+  set_false_path -setup -from [get_ports scan_en]
 }

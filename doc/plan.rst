@@ -207,7 +207,8 @@ The farthest pair therefore answers in 12 cycles and delivers a result in 15, wh
 cycles of each budget in the requirements unused. Pair 0 taps the launch register and pair 1
 taps E1. Pair 0's records enter the head's response FIFOs without a register, and the returns of
 pair 1 pass only W1, so nearer pairs are faster. The head answers its own checks (LATE and the
-three NACKs) from stage 3 through its per-port response FIFO, well within the response budget.
+three NACKs) from a register after stage 3 through its per-port response FIFO, 5 cycles port to
+port, well within the response budget.
 
 The lanes add in two stages because a single-cycle FP32 add with its forwarding mux needs about
 27 gate levels, and 833 ps at SS leaves room for about 22. Inside the slice the stages are named
@@ -288,6 +289,10 @@ The shadow has room for a beat when its count before that cycle's pop, plus the 
 claimed in that cycle, plus one, is at most six. It pops in the same cycles as the slice: the
 head entry pops when the queue is not empty, unless it names the slot popped in the previous
 cycle. The interlock applies to releases as well, and the shadow predicts it for them too.
+The shadows, and the response credits of the next section, are written from the launch register
+one cycle after the launch, so that the head check's result never fans out across the head in
+the cycle of the SRAM read. The entries launched in the previous cycle are counted, and popped,
+as already queued, so the shadow predicts the same pops as a shadow written at the launch.
 
 Releases wait in the release FIFO of twelve entries and always go on bus 0, at most one a cycle.
 A release claims its queue room ahead of the contributions of its cycle, but the slice writes it
@@ -323,8 +328,9 @@ full load. A slice fed alone at one a cycle therefore holds about 10 reservation
 under the uniform load about 4 on average, so twelve entries cover both. The head gives a grant
 only while the scanner is enabled, fewer than two grants are unused and at most nine entries are
 reserved, so aborts take only entries that contributions are not using. A head answer is
-written into its port's FIFO from stage 3 and can leave in the next beat, so the head-answer
-FIFOs hold four records each.
+registered at stage 3 and written into its port's FIFO one cycle later, and can leave in the next
+beat, so the head-answer FIFOs hold four records each and a head answer leaves 5 cycles after
+its beat is taken. The merge registers ``rsp_ready`` before it reaches the FIFOs and credits.
 
 Results
 -------
@@ -1148,6 +1154,10 @@ The model found these rules, each now stated in its section:
   and the slice must queue it behind both buses' contributions of that cycle. Breaking either
   gives a phantom allocation (section Releases).
 * The shadow must apply the pop rule with the interlock, releases included (section Dispatch).
+  The model's shadow is written at the launch. The RTL writes it a cycle later from the launch
+  register and counts that cycle's launches as queued, which gives the same pops; the model was
+  not changed for this, and a simulation monitor that compared the shadow with a slice queue
+  over the workload, rate, backpressure and idempotency runs found no difference.
 * The plan did not say when the held flag clears. It must clear when the re-read is issued, or
   the result is sent twice, and a re-read is issued only when the FIFO has room for it after
   every completion already on its way (section Held results).

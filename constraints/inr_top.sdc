@@ -105,8 +105,9 @@ if {$mode eq "flow"} {
 }
 
 # in functional mode scan_en is 0 and the chains carry no data, so the scan
-# ports keep only their hold check
-if {$mode eq "func"} {
+# ports keep only their hold check; the flow's reading does the same, since
+# the shift mode judges their setup at the shift rate
+if {$mode in {func flow}} {
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
 }

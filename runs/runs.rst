@@ -1,0 +1,108 @@
+Runs
+====
+
+One row for each run that decided something. Setup is at SS and hold at FF, after placement,
+with ideal clocks and the flow's placement parasitics; the records beside this table give the
+paths and causes. No run has reached the clock tree, routing or extraction, so overflow and
+router DRC counts do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Level
+     - Stage
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Cells
+     - Utilization
+   * - First placement
+     - b581e4d
+     - slice
+     - placed, no scan
+     - 0.0
+     - 0.0
+     - -13.4
+     - 35,377 synthesized
+     - 62.5% (117.0 x 91.8 um)
+   * - First placement
+     - b581e4d
+     - top
+     - placed, no scan
+     - -512
+     - -2.95e6
+     - +7.2
+     - 79,748 synthesized
+     - 36.4%
+   * - Long paths fixed in the RTL
+     - 6cf1a37
+     - slice
+     - synthesis, no wires
+     - -31.5
+     -
+     -
+     - 37,357
+     -
+   * - Long paths fixed in the RTL
+     - 8b34924
+     - top
+     - synthesis, no wires
+     - 0
+     - 0
+     -
+     - 78,147
+     -
+   * - Scan insertion (before the slice was resized)
+     - 22d4e69
+     - slice
+     - placed, scan
+     - +10.4
+     - 0
+     - -11.8
+     - 5,659 um2 of cells
+     - 68.9%
+   * - Scan insertion
+     - 22d4e69
+     - top
+     - placed, scan
+     - -491.7
+     - -4.09e5
+     - +10.9
+     - 14,977 um2 of cells
+     -
+   * - Placed timing of the top level
+     - e089658
+     - top
+     - placed, scan
+     - -481.7
+     - -3.41e5
+     - +10.9
+     - 78,135 synthesized
+     - 39.4%
+   * - Placed timing of the top level
+     - 0122757
+     - slice
+     - placed, scan
+     - -6.9
+     - -6.9
+     - -10.1
+     - 35,476 synthesized, 39,006 placed (taps aside)
+     - 62.9% (119.016 x 97.2 um)
+   * - Placed timing of the top level
+     - 0122757
+     - top
+     - placed, scan
+     - -344.1
+     - -1.90e5
+     - +10.6
+     - 78,231 synthesized, 98,397 placed (taps aside)
+     - 544.064 x 257.58 um
+
+Records: First synthesis and the sizing parameter, First placement of both levels, Long paths
+fixed in the RTL, Scan insertion, Faults found by the top-level testbench, Placed timing of the
+top level.
+
+At commit 0122757 the placed engine holds 410,445 standard cells (eight slices of 39,006 and
+the spine's 98,397, tap cells aside), 8.5% of them SLVT (flow/check_vt.py).

@@ -3,7 +3,8 @@ First synthesis and the sizing parameter
 
 Both levels were synthesized at full size with ``LANES`` = 8, at the slow corner with all three
 threshold flavours, registers kept as written. Figures are from ``make synth-slice`` and
-``make synth-top`` at commit 8b34924 (the synthesis log's summary lines).
+``make synth-top`` at commit 8b34924 (the synthesis log's summary lines); the spine's later timing
+changes moved it to 78,231 cells at commit 0122757.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +30,9 @@ threshold flavours, registers kept as written. Figures are from ``make synth-sli
      - 44
      - 302,000
 
-After placement (taps, repair buffers and tie cells included) the slice holds 38,121 cells and
-the spine 97,454, so the placed engine is about 402,000 cells against the planned 300,000.
+After placement with scan at commit 0122757 (repair buffers and tie cells included, tap cells
+aside) the slice holds 39,006 cells and the spine 98,397, so the placed engine is 410,445 cells
+against the planned 300,000.
 
 The slice is close to its estimate. Its eight lanes are about 25,400 cells (3,180 each against
 2,600 planned), the queue about 6,200, the operation table 3,900, the output FIFO 1,600 and the
@@ -46,7 +48,7 @@ Choice of ``LANES``
 Only ``LANES`` = 8 is built. A four-lane slice would take each contribution in two passes
 through the lanes, and the slice queue, the interlock and the head's queue shadow would need a
 second pop rate. At four lanes a slice would lose about 12,700 lane cells and gain some control,
-so the placed engine would be roughly 320,000 cells, nearer the target. That slice is not
+so the placed engine would be roughly 330,000 cells, nearer the target. That slice is not
 written, so ``LANES`` stays at 8 and the placed total stays about a third above the plan. The
 spine's excess is function that the plan's estimate did not include, and it is not cut.
 

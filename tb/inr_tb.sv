@@ -93,6 +93,8 @@ class inr_bench;
   longint last_accept_edge;
   longint stall_cycles[2];
   longint longest_stall;
+  int offer_period[2];
+  longint ready_low_cycles[2];
 
   // output sinks
   int result_ready_mode;
@@ -133,7 +135,9 @@ class inr_bench;
     beat_t beat;
     // ingress
     for (int port = 0; port < 2; port++) begin
-      if (!present[port] && !core_reset_active && (idle_percent == 0 || !chance(idle_percent))) begin
+      // with an offer period, no new beat is offered in every cycle that is a multiple of it
+      if (!present[port] && !core_reset_active && (offer_period[port] == 0 || cycle % offer_period[port] != 0)
+          && (idle_percent == 0 || !chance(idle_percent))) begin
         if (send_queue[port].size() > 0) begin
           current[port] = send_queue[port].pop_front();
           present[port] = 1'b1;
@@ -264,6 +268,9 @@ class inr_bench;
 
     // ingress, port 0 first
     for (int port = 0; port < 2; port++) begin
+      if (ready[port] !== 1'b1 && !core_reset_active && bus.rst_n) begin
+        ready_low_cycles[port]++;
+      end
       if (present[port] && ready[port] !== 1'b1 && !core_reset_active) begin
         stall_cycles[port]++;
         if (trace) begin
@@ -547,6 +554,10 @@ class inr_bench;
     accepted_beats[1] = 0;
     stall_cycles[0] = 0;
     stall_cycles[1] = 0;
+    offer_period[0] = 0;
+    offer_period[1] = 0;
+    ready_low_cycles[0] = 0;
+    ready_low_cycles[1] = 0;
     count_beats[0] = 0;
     count_beats[1] = 0;
     count_results = 0;

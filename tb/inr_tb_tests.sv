@@ -188,6 +188,23 @@
     if (!done) begin
       fail("latency run did not reach every slice from both ports");
     end
+
+    // single results at least 18 cycles apart, so each is uncontended, with gaps that step through
+    // the 17 phases of the head's forced-slot count; the farthest pair answers in 12 and delivers
+    // in 15
+    last_record_latency = 0;
+    last_result_latency = 0;
+    for (int index = 0; index < 72; index++) begin
+      void'(queue_beat(1'(index % 2), single, tree_epoch[single], next_seq[single], 4'd0,
+                       random_data(TYPE_FP32), KIND_ACK));
+      next_seq[single] = next_seq[single] + 16'd1;
+      wait_cycles(18 + index % 17);
+    end
+    wait_quiet(500);
+    if (last_record_latency > 12 || last_result_latency > 15) begin
+      fail($sformatf("uncontended latencies up to %0d and %0d, the pipeline gives 12 and 15",
+                     last_record_latency, last_result_latency));
+    end
     $display("latency of head answers %0d", head_latency);
     line = "latency by slice (response/result):";
     for (int index = 0; index < 8; index++) begin
@@ -810,6 +827,24 @@
     result_ready_mode = 0;
     wait_quiet(6000);
     model.abort_slack = 400;
+
+    // ages stamped once the age counter has passed 4,096 units, 65,536 cycles after the reset:
+    // no slot goes before its timeout
+    set_scanner(1'b1, 200);
+    tree = 8'd52;
+    tree_setup(tree, OP_MIN, TYPE_INT32, 8'd8, 16'h0003, claim_mark(tree, 8, 16'd0, 1'b0));
+    mark = model.mark(tree);
+    while (cycle - core_release_edge < 65600) begin
+      wait_cycles(1000);
+    end
+    for (int step = 1; step <= WINDOW; step++) begin
+      send_child(1'(step % 2), tree, mark + 16'(step), 0, KIND_ACK);
+    end
+    wait_cycles(1200);
+    for (int step = 1; step <= WINDOW; step++) begin
+      send_child(1'(step % 2), tree, mark + 16'(step), 1, KIND_ACK);
+    end
+    wait_quiet(500);
   endtask
 
   // random back-pressure on both outputs
@@ -933,6 +968,34 @@
     end
     apb_read(ADDRESS_ID, value);
     if (value != ID_VALUE) fail($sformatf("ID reads %08h after undefined accesses", value));
+
+    // table reads beside a port-0 stream that leaves every fourth cycle free: each read takes a
+    // free cycle, so port 0 never stalls
+    tree_check(8'h12);
+    apb_write(ADDRESS_TREE_INDEX, 32'h12);
+    for (int beat = 0; beat < 1200; beat++) begin
+      void'(queue_beat(1'b0, 8'd99, 8'd0, 16'(beat), 4'd0, '0, KIND_NACK_TREE));
+    end
+    offer_period[0] = 4;
+    wait_cycles(40);
+    low = ready_low_cycles[0];
+    for (int read = 0; read < 8; read++) begin
+      apb_write(ADDRESS_TREE_CMD, 32'h2);
+    end
+    high = ready_low_cycles[0];
+    if (high != low) begin
+      fail($sformatf("table reads stalled port 0 for %0d cycles while it left free cycles", high - low));
+    end
+    wait_quiet(2000);
+    offer_period[0] = 0;
+    apb_read(ADDRESS_TREE_LO, value);
+    word[31:0] = value;
+    apb_read(ADDRESS_TREE_HI, value);
+    word[63:32] = value;
+    if (word != model.table_state.word(8'h12)) begin
+      fail($sformatf("tree 18 reads %016h beside a port-0 stream, expected %016h", word,
+                     model.table_state.word(8'h12)));
+    end
 
     // counters and table reads during traffic
     set_scanner(1'b1, 65535);
@@ -1267,6 +1330,32 @@
     arith_operation(8'd122, values);
     wait_quiet(1000);
 
+    // cancellations that leave every leading-zero count of the exact difference, in every lane,
+    // half and slice: eight consecutive sequences of a tree cover the eight slices
+    tree_setup(8'd123, OP_SUM, TYPE_FP32, 8'd1, 16'h0003, claim_mark(8'd123, 8, 16'd0, 1'b0));
+    tree_setup(8'd124, OP_SUM, TYPE_BF16, 8'd1, 16'h0003, claim_mark(8'd124, 8, 16'd0, 1'b0));
+    for (int round = 0; round < 25 + 9; round++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          if (round < 25) begin
+            cancel_pair(23, (lane + round) % 25, a[lane], b[lane]);
+          end else begin
+            bit [31:0] upper_a;
+            bit [31:0] upper_b;
+            bit [31:0] lower_a;
+            bit [31:0] lower_b;
+            cancel_pair(7, (lane + round) % 9, upper_a, upper_b);
+            cancel_pair(7, (lane + round + 4) % 9, lower_a, lower_b);
+            a[lane] = {upper_a[15:0], lower_a[15:0]};
+            b[lane] = {upper_b[15:0], lower_b[15:0]};
+          end
+        end
+        values = '{lanes32(a), lanes32(b)};
+        arith_operation(round < 25 ? 8'd123 : 8'd124, values);
+      end
+      wait_quiet(1000);
+    end
+
     // random operands heavy in special values, up to sixteen a sum
     for (int op = 0; op < 3; op++) begin
       for (int dtype = 0; dtype < 3; dtype++) begin
@@ -1295,6 +1384,46 @@
       if (round % 9 == 8) begin
         wait_quiet(1000);
       end
+    end
+  endtask
+
+  // two operands of opposite sign whose exact sum starts with the given number of zeros, counted
+  // over the hidden bit, the fraction and one guard bit; no zeros asks for an exact zero
+  task cancel_pair(int fraction_bits, int zeros, output bit [31:0] first, output bit [31:0] second);
+    longint unit;
+    longint difference;
+    longint larger;
+    longint smaller;
+    int exponent;
+    bit sign;
+    unit = longint'(1) << fraction_bits;
+    exponent = random_range(60, 190);
+    sign = chance(50);
+    if (zeros == 0) begin
+      larger = unit + longint'(next_random()) % unit;
+      first = (32'(sign) << (fraction_bits + 8)) | (32'(exponent) << fraction_bits) | 32'(larger - unit);
+      second = first ^ (32'd1 << (fraction_bits + 8));
+    end else if (zeros == fraction_bits + 1 || chance(50)) begin
+      // exponents one apart: twice the larger mantissa less the smaller
+      difference = (longint'(1) << (fraction_bits + 1 - zeros));
+      difference = difference + longint'(next_random()) % difference;
+      larger = (unit + difference + 1) / 2;
+      larger = larger < unit ? unit : larger;
+      larger = larger + longint'(next_random()) % ((2 * unit + difference + 1) / 2 - larger);
+      smaller = 2 * larger - difference;
+      first = (32'(sign) << (fraction_bits + 8)) | (32'(exponent + 1) << fraction_bits) | 32'(larger - unit);
+      second = (32'(!sign) << (fraction_bits + 8)) | (32'(exponent) << fraction_bits) | 32'(smaller - unit);
+    end else begin
+      // equal exponents
+      difference = longint'(1) << (fraction_bits - zeros);
+      difference = difference + longint'(next_random()) % difference;
+      larger = unit + difference + longint'(next_random()) % (unit - difference);
+      smaller = larger - difference;
+      first = (32'(sign) << (fraction_bits + 8)) | (32'(exponent) << fraction_bits) | 32'(larger - unit);
+      second = (32'(!sign) << (fraction_bits + 8)) | (32'(exponent) << fraction_bits) | 32'(smaller - unit);
+    end
+    if (chance(50)) begin
+      {first, second} = {second, first};
     end
   endtask
 

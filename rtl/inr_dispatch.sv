@@ -301,6 +301,7 @@ module inr_dispatch
     // an older beat of port 1 to the same slice must launch first
     shared = first_go && same_slice;
     claims = 2'(release_claim[second]) + 2'(shared);
+    go = '0;
     go[first] = first_go;
     go[second] = ready[second]
               && ((claims == 2'd0) ? room_one[slice_of[second]] : (claims == 2'd1) ? room_two[slice_of[second]] : room_three[slice_of[second]])

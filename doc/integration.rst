@@ -1,0 +1,75 @@
+=================================
+Dushanbe-INR integration notes
+=================================
+
+Dushanbe-INR is delivered to chip integration as one hard block, ``inr_top``, which holds the
+spine and eight placed copies of the hardened partition ``inr_slice``. Its ports, registers and
+behaviour are given in the Dushanbe-INR interfaces document, and its floorplan and clocking in
+the Dushanbe-INR design plan, sections Floorplan and Clocks, resets and modes.
+
+Hand-off views
+==============
+
+The hand-off is the GDS of the slice and of the top, the slice abstract, the port budgets and
+the bus plan, all from one signed-off build. None of these exists yet, because neither level has
+been routed. The table gives the state of each view at this release of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - View
+     - Made by
+     - State
+   * - RTL and package
+     - ``rtl/``
+     - complete at full size, ``LANES`` = 8
+   * - Synthesized netlists
+     - ``make synth-slice``, ``make synth-top``
+     - built in every CI run
+   * - Placed databases and DEF
+     - ``make place-slice``, ``make place-top``
+     - built in every CI run, full scan stitched
+   * - Slice LEF and timing views
+     - ``make views-slice``
+     - written from the placed slice, for the top's placement only; not a hand-off view
+   * - GDS, routed netlist, SPEF
+     - not yet made
+     - open
+   * - Constraints
+     - ``constraints/inr_top.sdc``, ``constraints/inr_slice.sdc``
+     - by mode, selected by ``SIGNOFF_MODE`` (``func`` or ``shift``)
+
+Clocks and resets
+=================
+
+``clk`` runs at 1.2 GHz and ``pclk`` at 100 MHz, asynchronous to each other. In the ``shift``
+mode both run at 100 MHz with ``scan_en`` high. ``rst_n`` and ``presetn`` may be asserted
+asynchronously; each is released through a two-stage synchronizer in its own domain. Both clocks
+must run while either reset is asserted, for the minimum lengths that the design plan gives.
+After ``rst_n`` is released no ingress beat is taken and every APB access to the core ends with
+``pslverr`` until the 128-cycle tree-table sweep has ended.
+
+Software must enable a tree with its mark at the first sequence minus one, change a tree's
+epoch before its operation, data type or child set, keep the scanner enabled with a nonzero
+timeout across an epoch change, and start the new epoch's sequences at least 8 past the old
+mark. The transport engine must resend every child of an operation that is answered ABORT.
+
+Physical
+========
+
+The outline is 544.064 by 257.58 um. Ingress and egress ports are on the west edge, the
+response port on the western third of the south edge, and APB, clocks, resets and scan on the
+north edge. The block routes signals on M1 to M7 and carries its grid on M8 and M9. On M7 the
+block makes signal tracks only on two tracks in three and leaves every track whose index is
+divisible by three (x = 0.016 + 0.064 n um) to the chip's buses. Supply is taken from the chip's
+bumps, one of each rail in every 50 by 50 um tile, over wide M9 straps.
+
+Scan
+====
+
+The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``. Chains 0 to 38 are
+on ``clk`` and hold at most 1,867 flip-flops each; chain 39 holds the 84 flip-flops of the APB
+unit on ``pclk``. Every flip-flop inverts its data along the chain, because the scan flops of
+the kit have only an inverted output. Synchronizer and reset-synchronizer stages are not on any
+chain. Every clock gate takes ``scan_en`` as its test enable.

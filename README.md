@@ -92,4 +92,5 @@ when the content of its inputs changes.
 - `doc/plan.rst`: the specification, with its floorplan, clocking, resets and model checking.
 - `doc/interface.rst`: ports, registers, records and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review of the plan, its fixes and the tests that cover them.
+- `doc/integration.rst`: hand-off views, clocks and resets, software rules, physical and scan.
 - `runs/`: the table of runs and a record of each that decided something.

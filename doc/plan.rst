@@ -307,7 +307,10 @@ three in four at the uniform load, so they take nothing from the ingress. A slic
 result is held. The head then withholds dispatch to it, and the slice drops the request after
 eight empty cycles, which need not be consecutive. On a slice whose queue never runs empty, the
 scanner therefore visits eight slots in about 1,032 cycles, and a slot that is due can wait 16
-such rounds, about 16,500 cycles, before it is aborted.
+such rounds, about 16,500 cycles, before it is aborted. Because the request is dropped only after
+eight empty cycles, a full queue of six must drain first, and the withheld dispatch then resumes
+through the pipeline, a busy slice's input pauses for at least 14 cycles each round. The
+testbench's abort run checks that bound at the slice's input.
 
 Responses
 ---------

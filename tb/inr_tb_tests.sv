@@ -717,8 +717,102 @@
     longint aborts_before;
     longint hot_start;
     longint abort_edge;
+    longint hot_limit;
+    longint accept_before;
     int withholds;
+    bit [7:0] stuck;
+    bit [15:0] stuck_mark;
+    bit [9:0] block;
+    bit [9:0] low;
+    bit [5:0] page;
     power_on_reset();
+
+    // a hot slice: results held at egress, retries to its done slots keep its queue full.
+    // The scanner stays off until the queue is full, so that it starts from slot 0, and the
+    // stuck operation takes the last slot of the hot slice.
+    result_ready_mode = 1;
+    stuck = 8'd72;
+    page = 6'd21;
+    block = 10'd1016;
+    low = block ^ (({stuck[1:0], stuck} ^ {4'd0, page}) & ~10'd7);
+    stuck_mark = {page, low} - 16'd1;
+    for (int offset = 0; offset < 8; offset++) begin
+      slot_claimed[block + 10'(offset)] = 1'b1;
+    end
+    tree_setup(stuck, OP_MIN, TYPE_FP32, 8'd5, 16'h0003, stuck_mark);
+    for (int filler = 0; filler < 8; filler++) begin
+      other = 8'(60 + filler);
+      tree_setup(other, filler % 3, filler % 3, 8'(filler), 16'h0001, claim_mark(other, 8, 16'd0, 1'b0));
+      for (int step = 1; step <= WINDOW; step++) begin
+        send_child(1'(step % 2), other, model.mark(other) + 16'(step), 0, KIND_ACK);
+      end
+    end
+    tree = 8'd70;
+    other = 8'd71;
+    tree_setup(tree, OP_SUM, TYPE_FP32, 8'd3, 16'h0001, claim_mark(tree, 8, 16'd0, 1'b0));
+    slice = 7;
+    seq = seq_in_slice(tree, slice);
+    tree_setup(other, OP_SUM, TYPE_INT32, 8'd4, 16'h0001, claim_mark(other, 8, 16'd0, 1'b0));
+    mark = seq_in_slice(other, slice);
+    send_child(1'b0, tree, seq, 0, KIND_ACK);
+    send_child(1'b1, other, mark, 0, KIND_ACK);
+    for (int step = 1; step <= 8; step++) begin
+      if (slot_index(stuck, stuck_mark + 16'(step)) == block + 10'(slice)) begin
+        send_child(1'b0, stuck, stuck_mark + 16'(step), 0, KIND_ACK);
+      end
+    end
+    model.abort_slack = 25000;
+    aborts_before = model.kind_count[KIND_ABORT];
+
+    // enough beats queued to cover the register writes
+    for (int beat = 0; beat < 200; beat++) begin
+      void'(queue_beat(1'b0, tree, 8'd3, seq, 4'd0, random_data(TYPE_FP32), KIND_LATE));
+      void'(queue_beat(1'b1, other, 8'd4, mark, 4'd0, random_data(TYPE_INT32), KIND_LATE));
+    end
+    wait_cycles(100);
+    set_scanner(1'b1, 40);
+
+    // the backstop gives the slice 8 empty cycles in about 1,032 and the scanner visits one
+    // slot in each, so slot 127 comes up in the 16th round
+    hot_start = cycle;
+    hot_limit = 17 * 1032;
+    longest_stall = 0;
+    withholds = 0;
+    abort_edge = 0;
+    while (abort_edge == 0 && cycle < hot_start + hot_limit) begin
+      if (send_queue[0].size() < 4) begin
+        void'(queue_beat(1'b0, tree, 8'd3, seq, 4'd0, random_data(TYPE_FP32), KIND_LATE));
+      end
+      if (send_queue[1].size() < 4) begin
+        void'(queue_beat(1'b1, other, 8'd4, mark, 4'd0, random_data(TYPE_INT32), KIND_LATE));
+      end
+      accept_before = last_accept_edge;
+      @(posedge bus.clk);
+      if (cycle - last_accept_edge == 8) begin
+        withholds++;
+      end
+      // a withhold lasts while six queued entries pop and then eight empty cycles pass
+      if (last_accept_edge - accept_before >= 8 && last_accept_edge - accept_before < 14) begin
+        fail($sformatf("ingress gap of %0d cycles on the hot slice, below 14", last_accept_edge - accept_before));
+      end
+      if (model.kind_count[KIND_ABORT] != aborts_before) begin
+        abort_edge = cycle;
+      end
+    end
+    if (abort_edge == 0) begin
+      fail($sformatf("no ABORT of the last slot in %0d cycles while the slice queue stayed full", hot_limit));
+    end else begin
+      $display("abort: hot slice %0d aborted its last slot after %0d cycles, %0d ingress gaps of 8 cycles or more",
+               slice, abort_edge - hot_start, withholds);
+    end
+    if (withholds == 0) begin
+      fail("the slice never asked for empty cycles");
+    end
+    send_queue[0].delete();
+    send_queue[1].delete();
+    result_ready_mode = 0;
+    wait_quiet(6000);
+    model.abort_slack = 400;
 
     // no abort while the timeout is zero
     tree = 8'd50;
@@ -766,67 +860,6 @@
     end
     send_operation(tree, seq, KIND_ACK);
     wait_quiet(500);
-
-    // a hot slice: results held at egress, retries to its done slots keep its queue full
-    set_scanner(1'b1, 65535);
-    result_ready_mode = 1;
-    for (int filler = 0; filler < 8; filler++) begin
-      other = 8'(60 + filler);
-      tree_setup(other, filler % 3, filler % 3, 8'(filler), 16'h0001, claim_mark(other, 8, 16'd0, 1'b0));
-      for (int step = 1; step <= WINDOW; step++) begin
-        send_child(1'(step % 2), other, model.mark(other) + 16'(step), 0, KIND_ACK);
-      end
-    end
-    tree = 8'd70;
-    other = 8'd71;
-    tree_setup(tree, OP_SUM, TYPE_FP32, 8'd3, 16'h0001, claim_mark(tree, 8, 16'd0, 1'b0));
-    seq = model.mark(tree) + 16'd1;
-    slice = int'(slot_index(tree, seq) & 10'd7);
-    tree_setup(other, OP_SUM, TYPE_INT32, 8'd4, 16'h0001, claim_mark(other, 8, 16'd0, 1'b0));
-    mark = seq_in_slice(other, slice);
-    send_child(1'b0, tree, seq, 0, KIND_ACK);
-    send_child(1'b1, other, mark, 0, KIND_ACK);
-    tree_setup(8'd72, OP_MIN, TYPE_FP32, 8'd5, 16'h0003, claim_mark(8'd72, 8, 16'd0, 1'b0));
-    send_child(1'b0, 8'd72, seq_in_slice(8'd72, slice), 0, KIND_ACK);
-    set_scanner(1'b1, 40);
-    model.abort_slack = 25000;
-    aborts_before = model.kind_count[KIND_ABORT];
-
-    // the backstop gives the slice 8 empty cycles in about 1,032, and the scanner visits one slot
-    // in each, so the slot can take up to 16 rounds to come up
-    hot_start = cycle;
-    longest_stall = 0;
-    withholds = 0;
-    abort_edge = 0;
-    while (abort_edge == 0 && cycle < hot_start + 20000) begin
-      if (send_queue[0].size() < 4) begin
-        void'(queue_beat(1'b0, tree, 8'd3, seq, 4'd0, random_data(TYPE_FP32), KIND_LATE));
-      end
-      if (send_queue[1].size() < 4) begin
-        void'(queue_beat(1'b1, other, 8'd4, mark, 4'd0, random_data(TYPE_INT32), KIND_LATE));
-      end
-      @(posedge bus.clk);
-      if (cycle - last_accept_edge == 8) begin
-        withholds++;
-      end
-      if (model.kind_count[KIND_ABORT] != aborts_before) begin
-        abort_edge = cycle;
-      end
-    end
-    if (abort_edge == 0) begin
-      fail("no ABORT in 20,000 cycles while the slice queue stayed full");
-    end else begin
-      $display("abort: hot slice %0d aborted after %0d cycles, %0d ingress gaps of 8 cycles or more",
-               slice, abort_edge - hot_start, withholds);
-    end
-    if (withholds == 0) begin
-      fail("the slice never asked for empty cycles");
-    end
-    send_queue[0].delete();
-    send_queue[1].delete();
-    result_ready_mode = 0;
-    wait_quiet(6000);
-    model.abort_slack = 400;
 
     // ages stamped once the age counter has passed 4,096 units, 65,536 cycles after the reset:
     // no slot goes before its timeout

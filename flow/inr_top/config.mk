@@ -47,6 +47,8 @@ export SCAN_BLOCK_REPORT = $(SLICE_VIEWS)/../flow/reports/asap7/inr_slice/base/s
 
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/anchor.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing: signals up to M7, on two tracks in three; M8 and M9 carry power

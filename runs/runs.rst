@@ -100,9 +100,13 @@ router DRC counts do not exist yet.
      - 78,231 synthesized, 98,397 placed (taps aside)
      - 544.064 x 257.58 um
 
+The table's last two rows are superseded by commit ebd1a54: slice unchanged (-6.9 ps setup,
+-10.1 ps hold), top -88.4 ps setup, TNS -3.4 ns, hold +7.0 ps, 97,215 placed cells (tap cells
+aside), flow/check_vt.py 8.6% SLVT over the 409,263 cells of the engine.
+
 Records: First synthesis and the sizing parameter, First placement of both levels, Long paths
 fixed in the RTL, Scan insertion, Faults found by the top-level testbench, Placed timing of the
 top level.
 
-At commit 0122757 the placed engine holds 410,445 standard cells (eight slices of 39,006 and
+At commit 0122757 the placed engine held 410,445 standard cells (eight slices of 39,006 and
 the spine's 98,397, tap cells aside), 8.5% of them SLVT (flow/check_vt.py).

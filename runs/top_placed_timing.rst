@@ -20,6 +20,15 @@ Three changes followed, each judged at placement:
 3. The flow's own reading of the SDC timed ``scan_en`` and the scan ports at the functional
    clock with no budget, which no mode of sign-off does (-364 ps into the slices' ``scan_en``,
    -284 ps at ``scan_out[29]``). Both keep only their hold check there now.
+4. The response merge's flops and the stations' flops are moved into boxes at their planned
+   places (the merge under the head beside the response pins, each station in its gap of the
+   channel), held firm through global placement and released after it (flow/inr_top/anchor.tcl).
+   On the netlist of commit 0122757 this gave -214.1 ps and -107.5 ns; the worst path became
+   the result merge's 256-tree read multiplexer. A 100 um head on top of it gave -242.7 ps and
+   -45.0 ns, and was not kept.
+5. Dispatch's launch decisions got a default value (commit c528122), which removed a false
+   combinational loop through the elaborated netlist. With it and the held flops the top placed
+   at -88.4 ps and -3.4 ns (commit ebd1a54).
 
 .. list-table::
    :header-rows: 1
@@ -49,12 +58,19 @@ Three changes followed, each judged at placement:
      - -344.1 ps
      - -190 ns
      - +10.6 ps
+   * - (netlist of 0122757)
+     - flops held during global placement
+     - -214.1 ps
+     - -107.5 ns
+     - +12.5 ps
+   * - ebd1a54
+     - launch decisions with a default, flops held
+     - -88.4 ps
+     - -3.4 ns
+     - +7.0 ps
 
-The last run's worst paths run from ``rsp_ready`` (417 ps budget) and from the head check into
-``u_rsp_merge``'s output and FIFO registers. The placer spreads the response merge and the west
-stations 250 to 440 um east along the channel, 300 um from the response pins under the head,
-while the west end is filled by the result merge's 8,456-flop mark copy. The spine is 2.6 times
-its planned size, so the 50 um head cannot hold it. A trial with the head 100 um wide (an outline
-of 2.31:1) halved TNS at about the same WNS; it was not adopted. The miss stands in the pending
-list; pinning the stations at their planned places and a head wide enough for the spine as built
-are the next steps. Not run: clock trees, routing, extraction.
+The last run's worst paths run from the head check into the launch valids of bus 1 and the head
+answers (-88.4 to -58.9 ps), into the egress data register (-53.7 ps), and across the APB
+crossing into ``u_csr.table_write`` (-19.4 ps against its 800 ps bound). The spine is 2.6 times
+its planned size in a 50 um head. The miss stands in the pending list. Not run: clock trees,
+routing, extraction.

@@ -16,27 +16,27 @@ spine channel.
 
 The design is **not signed off**. The RTL, the testbench, full scan and both levels up to
 placement are built at full size; clock trees, routing, GDS and the whole sign-off run are not
-done yet, and the top level misses its clock by 344 ps after placement.
+done yet, and the top level misses its clock by 88 ps after placement.
 
 ## Targets and results
 
-Layout figures come from commit 0122757 (`make place-slice report-slice place-top report-top`
+Layout figures come from commit ebd1a54 (`make place-slice report-slice place-top report-top`
 at eight threads) and testbench figures from the sign-off command's bench check at that commit's
 RTL; `runs/runs.rst` and the records beside it give the runs.
 
 | target | requirement | measured | state |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 833 ps | slice placed: setup -6.9 ps; top placed: setup -344.1 ps (TNS -190 ns) | open |
-| hold at FF | met | slice placed: -10.1 ps before hold repair; top placed: +10.6 ps | open (no clock tree yet) |
+| core clock, SS 0.63 V 100 C | 833 ps | slice placed: setup -6.9 ps; top placed: setup -88.4 ps (TNS -3.4 ns) | open |
+| hold at FF | met | slice placed: -10.1 ps before hold repair; top placed: +7.0 ps | open (no clock tree yet) |
 | sustained rate | 2.0 contributions a cycle | 2.00 (`FIGURE contributions_per_cycle`, workload run) | met |
 | response latency | at most 14 cycles | 12 at the farthest pair (latency run) | met |
 | result latency | at most 17 cycles | 15 at the farthest pair (latency run) | met |
 | rate per slice | one a cycle | 1.000 for distinct slots, 0.500 for a stream to one slot (rate run) | met, as the plan states |
-| size | about 300,000 cells and 44 SRAMs as placed | 410,445 cells (8 x 39,006 + 98,397, tap cells aside) and 44 SRAMs | over, see `runs/first_synthesis.rst` |
+| size | about 300,000 cells and 44 SRAMs as placed | 409,263 cells (8 x 39,006 + 97,215, tap cells aside) and 44 SRAMs | over, see `runs/first_synthesis.rst` |
 | outline | about 2.2:1 | 544.064 x 257.58 um, 2.11:1 | met |
 | slice utilization | starts at 63% | 62.9% of the rows, placed with scan | met |
 | plain channels | at most 10 um | 5 um | met |
-| SLVT share | at most 35% | 8.5% of the engine's cells (`flow/check_vt.py`) | met at placement |
+| SLVT share | at most 35% | 8.6% of the engine's cells (`flow/check_vt.py`) | met at placement |
 | scan | full scan, chains within one clock domain, at most 2,500 flops | 32 + 7 chains on `clk` of at most 1,867 flops, 1 on `pclk`; ten synchronizer flops unscanned | built, shift not simulated |
 | IR drop | 3% (1% slice, 2% top) | not run | open |
 | reserved M7 tracks | no top-level wire on them | top-level M7 tracks made only on the free two in three; not routed | open |
@@ -55,8 +55,8 @@ chains, the SLVT share and the placed slack against the pending list.
 
 Open, each with its figure in `signoff/pending`:
 
-- Placed setup at the top (-344.1 ps) and in the slice (-6.9 ps); hold at the slice before hold
-  repair.
+- Placed setup at the top (-88.4 ps, including -19.4 ps on the APB crossing's 800 ps bound)
+  and in the slice (-6.9 ps); hold at the slice before hold repair.
 - Mutants: 21 of 30 caught over all modules at the top, against 26.
 - Clock trees, routing, GDS, the slice abstract from a routed slice, extraction, the whole
   sign-off run of either level, IR drop, DRC and LVS, the reserved-track check on a routed top,

@@ -41,7 +41,7 @@ RTL; `runs/runs.rst` and the records beside it give the runs.
 | IR drop | 3% (1% slice, 2% top) | not run | open |
 | reserved M7 tracks | no top-level wire on them | top-level M7 tracks made only on the free two in three; not routed | open |
 | flat timing, slice budgets in 8 contexts | met | not run | open |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants 21 of 30 caught at the top | open |
+| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants pass at the top (26 of 30 over all modules, 16 of 20 in control logic, CI run of commit 1a57714) | open |
 
 ## Closed and open
 
@@ -57,7 +57,6 @@ Open, each with its figure in `signoff/pending`:
 
 - Placed setup at the top (-88.4 ps, including -19.4 ps on the APB crossing's 800 ps bound)
   and in the slice (-6.9 ps); hold at the slice before hold repair.
-- Mutants: 21 of 30 caught over all modules at the top, against 26.
 - Clock trees, routing, GDS, the slice abstract from a routed slice, extraction, the whole
   sign-off run of either level, IR drop, DRC and LVS, the reserved-track check on a routed top,
   flat timing across both levels, the slice budgets in all eight placements, and the scan shift

@@ -105,7 +105,8 @@ The table's last two rows are superseded by commit ebd1a54: slice unchanged (-6.
 aside), flow/check_vt.py 8.6% SLVT over the 409,263 cells of the engine.
 
 Records: First synthesis and the sizing parameter, First placement of both levels, Long paths
-fixed in the RTL, Scan insertion, Faults found by the top-level testbench, Placed timing of the
+fixed in the RTL, Scan insertion, Faults found by the top-level testbench, Mutants at the top,
+Placed timing of the
 top level.
 
 At commit 0122757 the placed engine held 410,445 standard cells (eight slices of 39,006 and

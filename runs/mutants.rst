@@ -27,11 +27,15 @@ process (commit 54d41a5).
      - 16 (12 caught, 4 hung)
      - false loop in dispatch removed, so the prover set aside a mutant that shows only in scan
        mode
+   * - 52ad01d
+     - 27 (25 caught, 2 hung)
+     - 16 (11 caught, 5 hung)
+     - abort run checks the pauses of a busy slice's input
 
-The survivors of the last run are the lane's leading-zero constant (the count is unused when the
-difference is zero), the ingress order count (it never exceeds 2), the reset synchronizer's first
-stage stuck at 1 (the core leaves reset one edge earlier, within the specification), a release
-FIFO entry bit (no run has yet held two releases at once), and in the control draw the
-idle-request drain count of slice 5, a forced empty slot and two queue entry positions. A later
-case of the abort run catches the drain count in slice 7 in a single-mutant run; it was not yet
-counted by a whole check.
+The survivors of commit 1a57714's run were the lane's leading-zero constant (the count is unused
+when the difference is zero), the ingress order count (it never exceeds 2), the reset
+synchronizer's first stage stuck at 1 (the core leaves reset one edge earlier, within the
+specification), a release FIFO entry bit (no run has yet held two releases at once), and in the
+control draw the idle-request drain count of slice 5, a forced empty slot and two queue entry
+positions. The abort run's new case caught the drain count of slice 7 at commit 52ad01d. The
+mutants.csv of each run lists its survivors.

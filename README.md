@@ -41,7 +41,7 @@ RTL; `runs/runs.rst` and the records beside it give the runs.
 | IR drop | 3% (1% slice, 2% top) | not run | open |
 | reserved M7 tracks | no top-level wire on them | top-level M7 tracks made only on the free two in three; not routed | open |
 | flat timing, slice budgets in 8 contexts | met | not run | open |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants pass at the top (26 of 30 over all modules, 16 of 20 in control logic, CI run of commit 1a57714) | open |
+| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants pass at the top (27 of 30 over all modules, 16 of 20 in control logic, CI run of commit 52ad01d) | open |
 
 ## Closed and open
 

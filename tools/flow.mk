@@ -42,6 +42,17 @@ define run_flow
 	  $(3)
 endef
 
+# clock tree to GDS on the placed level: $(1) level; the stages after
+# placement are removed first, as -o hides the placed database's date
+define route_flow
+	find $(call flow_results,$(1)) -mindepth 1 -name '[456]_*' -delete
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  WORK_HOME=$(call flow_work,$(1)) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' SLICE_VIEWS=$(abspath $(BUILD_DIR)/inr_slice/views) SYNTH_NETLIST_FILES=$(abspath $(BUILD_DIR)/$(1)/synth/$(1).v) \
+	  -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc \
+	  finish
+endef
+
 # database of a stage as DEF: $(1) level, $(2) stage stem, $(3) DEF
 define export_def
 	STAGE_DB=$(call flow_results,$(1))/$(2).odb STAGE_DEF=$(abspath $(3)) \

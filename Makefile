@@ -18,7 +18,7 @@ include tools/flow.mk
 BUILD_DIR ?= build
 SLICE = $(BUILD_DIR)/inr_slice
 TOP = $(BUILD_DIR)/inr_top
-SLICE_VIEW_STAGE ?= 3_place
+SLICE_VIEW_STAGE ?= 6_final
 
 # the README's picture of the placed top, 0.5 um a pixel
 .PHONY: picture
@@ -26,7 +26,7 @@ picture: $(TOP)/3_place.def
 	mkdir -p doc/images
 	PICTURE_RESOLUTION=0.5 $(call picture,$(TOP)/3_place.def,doc/images/inr_top_place.png,$(REGFILE_LEF) $(abspath $(SLICE)/views/inr_slice.lef))
 
-.PHONY: synth-slice place-slice views-slice check-slice report-slice synth-top place-top check-top report-top ci FORCE
+.PHONY: synth-slice place-slice route-slice views-slice check-slice report-slice synth-top place-top route-top check-top report-top ci FORCE
 
 # the checks that run on every landing
 .DEFAULT_GOAL := ci
@@ -35,14 +35,16 @@ ci:
 
 synth-slice: $(SLICE)/synth/inr_slice.v
 place-slice: $(SLICE)/3_place.def
+route-slice: $(SLICE)/6_final.def
 views-slice: $(SLICE)/views/inr_slice.lef
-report-slice: $(SLICE)/3_place.timing
+report-slice: $(SLICE)/3_place.timing $(SLICE)/6_final.timing
 check-slice: $(SLICE)/3_place.def
 	python3 flow/check_floorplan.py inr_slice $(SLICE)/3_place.def
 
 synth-top: $(TOP)/synth/inr_top.v
 place-top: $(TOP)/3_place.def
 report-top: $(TOP)/3_place.timing
+route-top: $(TOP)/6_final.def
 check-top: $(TOP)/3_place.def
 	python3 flow/check_floorplan.py inr_top $(TOP)/3_place.def
 	python3 flow/check_vt.py --top $(TOP)/3_place.def --block inr_slice=$(SLICE)/3_place.def
@@ -56,17 +58,21 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-FLOW_FILES = flow/common/settings.mk $(wildcard flow/common/*.tcl) $(TOOL_FILES)
+# each stage's own scripts; settings.mk and the tool files reach every stage
+SYNTH_FILES = flow/common/settings.mk $(TOOL_FILES)
+PLACE_FILES = $(SYNTH_FILES) $(addprefix flow/common/,floorplan_setup.tcl scan_swap.tcl scan_stitch.tcl set_rc.tcl)
+ROUTE_FILES = $(SYNTH_FILES) $(addprefix flow/common/,set_rc.tcl pre_cts.tcl post_cts.tcl regfile_clocks.tcl)
+VIEW_FILES = $(SYNTH_FILES) flow/common/views.tcl
 
 # slice
 $(SLICE)/synth.inputs: FORCE
-	$(call stamp,$(RTL_FILES) constraints/inr_slice.sdc $(FLOW_FILES),$(SYNTH_DONT_USE) $(ASAP7_USE_VT) $(TOOL_VERSIONS))
+	$(call stamp,$(RTL_FILES) constraints/inr_slice.sdc $(SYNTH_FILES),$(SYNTH_DONT_USE) $(ASAP7_USE_VT) $(TOOL_VERSIONS))
 
 $(SLICE)/synth/inr_slice.v: $(SLICE)/synth.inputs
 	$(call synthesize,inr_slice,$@,$(REGFILE_LIB),)
 
 $(SLICE)/place.inputs: $(SLICE)/synth/inr_slice.v FORCE
-	$(call stamp,$< constraints/inr_slice.sdc $(FLOW_FILES) $(wildcard flow/inr_slice/*),$(FLOW_DONT_USE) $(TOOL_VERSIONS))
+	$(call stamp,$< constraints/inr_slice.sdc $(PLACE_FILES) $(wildcard flow/inr_slice/*),$(FLOW_DONT_USE) $(TOOL_VERSIONS))
 
 $(SLICE)/3_place.def: $(SLICE)/place.inputs
 	$(call run_flow,inr_slice,$(SLICE)/synth/inr_slice.v,place)
@@ -74,18 +80,29 @@ $(SLICE)/3_place.def: $(SLICE)/place.inputs
 	$(call export_def,inr_slice,3_place,$(SLICE)/3_place.def)
 	$(call picture,$(SLICE)/3_place.def,$(SLICE)/3_place.png,$(REGFILE_LEF))
 
-$(SLICE)/views/inr_slice.lef: $(SLICE)/3_place.def
+$(SLICE)/route.inputs: $(SLICE)/3_place.def FORCE
+	$(call stamp,$< constraints/inr_slice.sdc $(ROUTE_FILES) flow/inr_slice/config.mk,$(FLOW_DONT_USE) $(TOOL_VERSIONS))
+
+$(SLICE)/6_final.def: $(SLICE)/route.inputs
+	$(call route_flow,inr_slice)
+	cp $(call flow_results,inr_slice)/6_final.def $(call flow_results,inr_slice)/6_final.gds $(call flow_results,inr_slice)/6_final.v $(SLICE)/
+	$(call picture,$(SLICE)/6_final.def,$(SLICE)/6_final.png,$(REGFILE_LEF))
+
+$(SLICE)/views.inputs: $(SLICE)/$(SLICE_VIEW_STAGE).def FORCE
+	$(call stamp,$< constraints/inr_slice.sdc $(VIEW_FILES),$(SLICE_VIEW_STAGE) $(TOOL_VERSIONS))
+
+$(SLICE)/views/inr_slice.lef: $(SLICE)/views.inputs
 	$(call write_views,inr_slice,$(SLICE_VIEW_STAGE),$(SLICE)/views)
 
 # top
 $(TOP)/synth.inputs: FORCE
-	$(call stamp,$(RTL_FILES) constraints/inr_top.sdc $(FLOW_FILES),$(SYNTH_DONT_USE) $(ASAP7_USE_VT) $(TOOL_VERSIONS))
+	$(call stamp,$(RTL_FILES) constraints/inr_top.sdc $(SYNTH_FILES),$(SYNTH_DONT_USE) $(ASAP7_USE_VT) $(TOOL_VERSIONS))
 
 $(TOP)/synth/inr_top.v: $(TOP)/synth.inputs
 	$(call synthesize,inr_top,$@,$(REGFILE_LIB),inr_slice)
 
 $(TOP)/place.inputs: $(TOP)/synth/inr_top.v $(SLICE)/views/inr_slice.lef FORCE
-	$(call stamp,$< $(SLICE)/views/* constraints/inr_top.sdc $(FLOW_FILES) $(wildcard flow/inr_top/*),$(FLOW_DONT_USE) $(TOOL_VERSIONS))
+	$(call stamp,$< $(SLICE)/views/* constraints/inr_top.sdc $(PLACE_FILES) $(wildcard flow/inr_top/*),$(FLOW_DONT_USE) $(TOOL_VERSIONS))
 
 $(TOP)/3_place.def: $(TOP)/place.inputs
 	$(call run_flow,inr_top,$(TOP)/synth/inr_top.v,place)
@@ -93,10 +110,26 @@ $(TOP)/3_place.def: $(TOP)/place.inputs
 	$(call export_def,inr_top,3_place,$(TOP)/3_place.def)
 	$(call picture,$(TOP)/3_place.def,$(TOP)/3_place.png,$(REGFILE_LEF) $(abspath $(SLICE)/views/inr_slice.lef))
 
+$(TOP)/route.inputs: $(TOP)/3_place.def FORCE
+	$(call stamp,$< $(SLICE)/views/* constraints/inr_top.sdc $(ROUTE_FILES) flow/inr_top/config.mk,$(FLOW_DONT_USE) $(TOOL_VERSIONS))
+
+$(TOP)/6_final.def: $(TOP)/route.inputs
+	$(call route_flow,inr_top)
+	cp $(call flow_results,inr_top)/6_final.def $(call flow_results,inr_top)/6_final.gds $(call flow_results,inr_top)/6_final.v $(TOP)/
+	$(call picture,$(TOP)/6_final.def,$(TOP)/6_final.png,$(REGFILE_LEF) $(abspath $(SLICE)/views/inr_slice.lef))
+
 # placed timing of each level
 $(SLICE)/3_place.timing: $(SLICE)/3_place.def
 	$(call report_stage,inr_slice,3_place,$@)
 	python3 flow/check_slack.py inr_slice $@ signoff/pending
+
+$(SLICE)/6_final.timing: $(SLICE)/6_final.def flow/common/report_stage.tcl
+	$(call report_stage,inr_slice,6_final,$@)
+	python3 flow/check_slack.py inr_slice $@ signoff/pending
+
+$(TOP)/6_final.timing: $(TOP)/6_final.def flow/common/report_stage.tcl
+	$(call report_stage,inr_top,6_final,$@)
+	python3 flow/check_slack.py inr_top $@ signoff/pending
 
 $(TOP)/3_place.timing: $(TOP)/3_place.def
 	$(call report_stage,inr_top,3_place,$@)

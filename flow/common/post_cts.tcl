@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] regfile_clocks.tcl]
+
 # the port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before timing repair
 set ::clock_tree_built 1

@@ -8,7 +8,13 @@ if {[string index $::env(REPORT_STAGE) 0] >= 4} {
 }
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$::env(REPORT_STAGE) eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {[string index $::env(REPORT_STAGE) 0] >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(REPORT_FILE)
 set out [open $report w]

@@ -18,6 +18,10 @@ FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* \
   M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* HB*_ASAP7*
 SYNTH_DONT_USE = $(FLOW_DONT_USE)
 
+# wire values
+# the platform sets this later with a plain assignment, which override outlasts
+override export SET_RC_TCL = $(COMMON_DIR)/set_rc.tcl
+
 # corners
 export CORNER = WC
 export CORNERS = slow fast
@@ -53,6 +57,7 @@ SLICE_GAP = 5.0
 # timing repair after the tree runs from POST_CTS_TCL, once the port
 # budgets can count from the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/floorplan_setup.tcl
 

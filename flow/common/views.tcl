@@ -11,7 +11,11 @@ if {[string index $::env(VIEW_SOURCE) 0] >= 4} {
 }
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$::env(VIEW_SOURCE) eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set views $::env(VIEW_DIR)

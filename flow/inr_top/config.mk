@@ -11,6 +11,7 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 SLICE_VIEWS ?= $(PROJECT_DIR)/build/inr_slice/views
 export ADDITIONAL_LEFS = $(REGFILE_LEF) $(SLICE_VIEWS)/inr_slice.lef
 export ADDITIONAL_LIBS = $(REGFILE_LIB) $(SLICE_VIEWS)/inr_slice_slow.lib
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/../6_final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_VIEWS)/inr_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_VIEWS)/inr_slice_fast.lib
 

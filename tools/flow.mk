@@ -7,7 +7,7 @@ LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 
-TOOL_FILES = tools/flow.mk tools/synth.tcl tools/export_def.tcl tools/picture.tcl
+TOOL_FILES = tools/flow.mk tools/synth.tcl tools/export_def.tcl tools/picture.tcl tools/routed_repair.tcl
 TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) --version 2>&1 | head -1)
 
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -43,12 +43,14 @@ define run_flow
 endef
 
 # clock tree to GDS on the placed level: $(1) level; the stages after
-# placement are removed first, as -o hides the placed database's date
+# placement are removed first, as -o hides the placed database's date.
+# The router's own routed repair runs once detailed routing is done.
 define route_flow
 	find $(call flow_results,$(1)) -mindepth 1 -name '[456]_*' -delete
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	  WORK_HOME=$(call flow_work,$(1)) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' SLICE_VIEWS=$(abspath $(BUILD_DIR)/inr_slice/views) SYNTH_NETLIST_FILES=$(abspath $(BUILD_DIR)/$(1)/synth/$(1).v) \
+	  POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl) \
 	  -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc \
 	  finish
 endef

@@ -12,6 +12,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 include flow/common/settings.mk
 include tools/flow.mk
+include tools/gatesim.mk
 -include $(wildcard tests/*.mk)
 -include murphi/model.mk
 
@@ -49,6 +50,17 @@ check-top: $(TOP)/3_place.def
 	python3 flow/check_floorplan.py inr_top $(TOP)/3_place.def
 	python3 flow/check_vt.py --top $(TOP)/3_place.def --block inr_slice=$(SLICE)/3_place.def
 
+# final results of a level's flow, copied only where their content changed,
+# and renamed into place so that a run reading the old file keeps it:
+# $(1) level, $(2) files, $(3) folder
+define keep_results
+	@for file in $(2); do \
+	  cmp -s $(call flow_results,$(1))/$$file $(3)/$$file || \
+	    { cp $(call flow_results,$(1))/$$file $(3)/.$$file.new && mv -f $(3)/.$$file.new $(3)/$$file; }; \
+	done
+	@touch $@
+endef
+
 # input stamps
 # a stamp holds the sha256 of every input and the settings, and is rewritten
 # only when that text changes, so the stage's date moves only with content
@@ -85,7 +97,7 @@ $(SLICE)/route.inputs: $(SLICE)/3_place.def FORCE
 
 $(SLICE)/6_final.def: $(SLICE)/route.inputs
 	$(call route_flow,inr_slice)
-	cp $(call flow_results,inr_slice)/6_final.def $(call flow_results,inr_slice)/6_final.gds $(call flow_results,inr_slice)/6_final.v $(SLICE)/
+	$(call keep_results,inr_slice,6_final.def 6_final.gds 6_final.v 6_final.spef,$(SLICE))
 	$(call picture,$(SLICE)/6_final.def,$(SLICE)/6_final.png,$(REGFILE_LEF))
 
 $(SLICE)/views.inputs: $(SLICE)/$(SLICE_VIEW_STAGE).def FORCE
@@ -115,7 +127,7 @@ $(TOP)/route.inputs: $(TOP)/3_place.def FORCE
 
 $(TOP)/6_final.def: $(TOP)/route.inputs
 	$(call route_flow,inr_top)
-	cp $(call flow_results,inr_top)/6_final.def $(call flow_results,inr_top)/6_final.gds $(call flow_results,inr_top)/6_final.v $(TOP)/
+	$(call keep_results,inr_top,6_final.def 6_final.gds 6_final.v 6_final.spef,$(TOP))
 	$(call picture,$(TOP)/6_final.def,$(TOP)/6_final.png,$(REGFILE_LEF) $(abspath $(SLICE)/views/inr_slice.lef))
 
 # placed timing of each level

@@ -111,6 +111,15 @@ if {$mode in {func flow}} {
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
 }
+
+# for the same reason no scan-in pin of a flop or a slice carries data in
+# functional mode; the equivalence check of the netlist against the RTL,
+# with scan_en held at 0, shows that no state depends on them. Their hold
+# checks stay.
+if {$mode in {func flow}} {
+  set_false_path -setup -to [get_pins -quiet -hierarchical */SI]
+  set_false_path -setup -to [get_pins -quiet g_slice*/scan_in*]
+}
 set last_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}

@@ -11,8 +11,30 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 include flow/common/settings.mk
+
+# the project's own checks read each level's final results
+TOP_RESULTS = build/inr_top/flow/results/asap7/inr_top/base
+LAYOUT_SNAP = build
+LAYOUT_SLICE_DEF = build/inr_slice/3_place.def
+LAYOUT_TOP_DEF = build/inr_top/3_place.def
+LAYOUT_TOP_ROUTED_DEF = build/inr_top/6_final.def
+LAYOUT_SLICE_LEF = build/inr_slice/views/inr_slice.lef
+LAYOUT_SLICE_SLOW_LIB = build/inr_slice/views/inr_slice_slow.lib
+LAYOUT_TOP_DB = $(TOP_RESULTS)/3_place.odb
+LAYOUT_TOP_ROUTED_DB = $(TOP_RESULTS)/6_final.odb
+LAYOUT_TOP_ROUTED_SPEF = build/inr_top/6_final.spef
+FLAT_TOP_NETLIST = build/inr_top/6_final.v
+FLAT_SLICE_NETLIST = build/inr_slice/6_final.v
+FLAT_TOP_SPEF = build/inr_top/6_final.spef
+FLAT_SLICE_SPEF = build/inr_slice/6_final.spef
+FLAT_SEGMENT_DEF = build/inr_top/6_final.def
+FLAT_SEGMENT_LEF = build/inr_slice/views/inr_slice.lef
+GATE_SLICE_NETLIST = build/inr_slice/6_final.v
+GATE_TOP_NETLIST = build/inr_top/6_final.v
 include tools/flow.mk
 include tools/gatesim.mk
+include tools/flat_timing.mk
+include tools/equiv.mk
 -include $(wildcard tests/*.mk)
 -include murphi/model.mk
 
@@ -146,3 +168,30 @@ $(TOP)/6_final.timing: $(TOP)/6_final.def flow/common/report_stage.tcl
 $(TOP)/3_place.timing: $(TOP)/3_place.def
 	$(call report_stage,inr_top,3_place,$@)
 	python3 flow/check_slack.py inr_top $@ signoff/pending
+
+# routed checks of each level: router violations, utilization, Vt share,
+# and at the top the reserved M7 tracks and the slice budgets in all eight
+# placed contexts
+flow_logs = $(call flow_work,$(1))/logs/asap7/$(1)/base
+flow_reports = $(call flow_work,$(1))/reports/asap7/$(1)/base
+
+.PHONY: check-routed-slice check-routed-top signoff
+check-routed-slice: $(SLICE)/6_final.timing
+	python3 flow/check_route.py inr_slice $(call flow_logs,inr_slice)/5_2_route.log $(call flow_reports,inr_slice)/5_route_drc.rpt
+	python3 flow/check_utilization.py inr_slice $(SLICE)/6_final.def
+	python3 flow/check_vt.py --top $(SLICE)/6_final.def
+
+check-routed-top: $(TOP)/6_final.timing
+	python3 flow/check_route.py inr_top $(call flow_logs,inr_top)/5_2_route.log $(call flow_reports,inr_top)/5_route_drc.rpt
+	python3 flow/check_utilization.py inr_top $(TOP)/6_final.def --lef $(SLICE)/views/inr_slice.lef
+	python3 flow/check_vt.py --top $(TOP)/6_final.def --block inr_slice=$(SLICE)/6_final.def
+	python3 flow/power_sources.py --check signoff/inr_top.toml $(TOP)/6_final.def
+	$(MAKE) check-tracks-routed check-budgets-routed
+
+# every level from its sources to GDS, each whole sign-off run, slice first,
+# and the project's own checks beside them
+signoff: route-slice views-slice route-top
+	$(MAKE) check-routed-slice check-routed-top
+	signoff run signoff/inr_slice.toml -j $(NUM_CORES)
+	signoff run signoff/inr_top.toml -j $(NUM_CORES)
+	$(MAKE) flat-timing gate-sim equiv-slice equiv-top

@@ -1,0 +1,84 @@
+LAYOUT_CHECKS := build/layout_checks
+LAYOUT_SNAP ?= build/snap
+LAYOUT_SLICE_DEF ?= $(LAYOUT_SNAP)/inr_slice_3_place.def
+LAYOUT_TOP_DEF ?= $(LAYOUT_SNAP)/inr_top_3_place.def
+LAYOUT_TOP_ROUTED_DEF ?= $(LAYOUT_SNAP)/routed/inr_top_6_final.def
+LAYOUT_SLICE_LEF ?= $(LAYOUT_SNAP)/slice_views_3place/inr_slice.lef
+LAYOUT_TRACKS_DEF ?= $(LAYOUT_TOP_DEF)
+LAYOUT_TRACK_LEFS = --lef $(LAYOUT_SLICE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+# the targets that run the router's own tool are in the tools folder
+include tools/layout_checks.mk
+
+.PHONY: check-tracks check-tracks-routed check-utilization test-layout-checks test-tracks test-utilization
+
+check-tracks:
+	python3 flow/check_tracks.py $(LAYOUT_TRACKS_DEF) $(LAYOUT_TRACK_LEFS)
+
+check-tracks-routed:
+	python3 flow/check_tracks.py $(LAYOUT_TOP_ROUTED_DEF) $(LAYOUT_TRACK_LEFS)
+
+check-utilization:
+	python3 flow/check_utilization.py inr_slice $(LAYOUT_SLICE_DEF)
+	python3 flow/check_utilization.py inr_top $(LAYOUT_TOP_DEF) --lef $(LAYOUT_SLICE_LEF)
+
+test-layout-checks: test-tracks test-utilization test-budgets
+
+# each check passes its good case and fails its bad ones for the reason shown
+# in its log
+test-tracks:
+	mkdir -p $(LAYOUT_CHECKS)/tracks
+	python3 flow/check_tracks.py tests/cases/m7_routing.def > $(LAYOUT_CHECKS)/tracks/routing.log
+	! python3 flow/check_tracks.py tests/cases/m7_reserved.def > $(LAYOUT_CHECKS)/tracks/reserved.log
+	grep -q 'wire of link at x 4.224-4.256 um' $(LAYOUT_CHECKS)/tracks/reserved.log
+	! python3 flow/check_tracks.py tests/cases/m7_style.def > $(LAYOUT_CHECKS)/tracks/style.log
+	grep -q 'cannot read the layout: .*STYLE' $(LAYOUT_CHECKS)/tracks/style.log
+	awk '{ print } /^NETS [0-9]+ ;/ { print "    - m7_probe ( PIN clk ) + ROUTED M7 ( 1552 20000 ) ( 1552 40000 ) ;" }' \
+	  $(LAYOUT_TOP_DEF) > $(LAYOUT_CHECKS)/tracks/inr_top_m7_wire.def
+	! python3 flow/check_tracks.py $(LAYOUT_CHECKS)/tracks/inr_top_m7_wire.def $(LAYOUT_TRACK_LEFS) \
+	  > $(LAYOUT_CHECKS)/tracks/inr_top_m7_wire.log
+	grep -q 'wire of m7_probe' $(LAYOUT_CHECKS)/tracks/inr_top_m7_wire.log
+	@echo "test-tracks: PASS"
+
+# a slice with every third row taken out, and a top with one cell moved into
+# the plain channel between pairs 0 and 1
+test-utilization:
+	mkdir -p $(LAYOUT_CHECKS)/utilization
+	awk '!/^ROW / || ++rows % 3' $(LAYOUT_SLICE_DEF) > $(LAYOUT_CHECKS)/utilization/inr_slice_rows.def
+	! python3 flow/check_utilization.py inr_slice $(LAYOUT_CHECKS)/utilization/inr_slice_rows.def \
+	  > $(LAYOUT_CHECKS)/utilization/inr_slice_rows.log
+	grep -q '^FAIL  slice utilization' $(LAYOUT_CHECKS)/utilization/inr_slice_rows.log
+	awk '!moved && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ && !/TAPCELL/ && $$3 !~ /^(inr_slice|fakeregfile)/ \
+	  { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 171000 200000 )"); moved = 1 } { print }' \
+	  $(LAYOUT_TOP_DEF) > $(LAYOUT_CHECKS)/utilization/inr_top_channel_cell.def
+	! python3 flow/check_utilization.py inr_top $(LAYOUT_CHECKS)/utilization/inr_top_channel_cell.def \
+	  --lef $(LAYOUT_SLICE_LEF) > $(LAYOUT_CHECKS)/utilization/inr_top_channel_cell.log
+	grep -q '^FAIL  north channel 0-1 has no rows and holds no cells (1 found)' \
+	  $(LAYOUT_CHECKS)/utilization/inr_top_channel_cell.log
+	@echo "test-utilization: PASS"
+
+# a violation report with a marker, and a log whose last count is not zero
+.PHONY: test-route
+test-layout-checks: test-route
+test-route:
+	mkdir -p $(LAYOUT_CHECKS)/route
+	: > $(LAYOUT_CHECKS)/route/empty.rpt
+	! python3 flow/check_route.py bad tests/cases/router_drc_count.log $(LAYOUT_CHECKS)/route/empty.rpt \
+	  > $(LAYOUT_CHECKS)/route/count.log
+	grep -q '^FAIL  bad: 3 router violations' $(LAYOUT_CHECKS)/route/count.log
+	printf '[INFO DRT-0199]   Number of violations = 0.\n' > $(LAYOUT_CHECKS)/route/clean.log
+	! python3 flow/check_route.py bad $(LAYOUT_CHECKS)/route/clean.log tests/cases/router_drc_marker.rpt \
+	  > $(LAYOUT_CHECKS)/route/marker.log
+	grep -q '1 markers' $(LAYOUT_CHECKS)/route/marker.log
+	@echo "test-route: PASS"
+
+# power sources of a die 50 um wider than the one the list was written for
+.PHONY: test-power-sources
+test-layout-checks: test-power-sources
+test-power-sources:
+	mkdir -p $(LAYOUT_CHECKS)/power
+	awk '/^DIEAREA/ { $$8 = $$8 + 50000 } { print }' $(LAYOUT_TOP_DEF) > $(LAYOUT_CHECKS)/power/wide.def
+	! python3 flow/power_sources.py --check signoff/inr_top.toml $(LAYOUT_CHECKS)/power/wide.def \
+	  > $(LAYOUT_CHECKS)/power/wide.log
+	grep -q '^FAIL' $(LAYOUT_CHECKS)/power/wide.log
+	@echo "test-power-sources: PASS"

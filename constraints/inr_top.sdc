@@ -115,10 +115,13 @@ if {$mode in {func flow}} {
 # for the same reason no scan-in pin of a flop or a slice carries data in
 # functional mode; the equivalence check of the netlist against the RTL,
 # with scan_en held at 0, shows that no state depends on them. Their hold
-# checks stay.
+# checks stay. The scan flops are swapped in after synthesis.
+set flop_scan_in [get_pins -quiet -hierarchical */SI]
 if {$mode in {func flow}} {
-  set_false_path -setup -to [get_pins -quiet -hierarchical */SI]
-  set_false_path -setup -to [get_pins -quiet g_slice*/scan_in*]
+  if {[llength $flop_scan_in] > 0} {
+    set_false_path -setup -to $flop_scan_in
+  }
+  set_false_path -setup -to [get_pins g_slice*/scan_in*]
 }
 set last_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}

@@ -149,11 +149,10 @@ module inr_res_merge
 
   assign count_result = m_axis_tvalid && m_axis_tready;
 
-  // flop copy of valid, epoch, mark and window of every tree
+  // copy of valid, epoch, mark and window of every tree: the valid bits in
+  // flops, the rest in an sram of its own, two trees a word
   logic [TREES-1:0] copy_valid;
-  logic [7:0] copy_epoch [TREES];
-  logic [15:0] copy_mark [TREES];
-  logic [7:0] copy_window [TREES];
+  logic [7:0] copy_read_address;
   logic [7:0] copy_read_tree;
   logic copy_read_valid;
   logic [7:0] copy_read_epoch;
@@ -162,18 +161,13 @@ module inr_res_merge
 
   // one read port, addressed from a register: the tree of the result that
   // arrived in the last cycle, else the tree of the register access
+  assign copy_read_address = arriving.valid ? arriving.tree : table_tree;
+
   always_ff @(posedge clk) begin
-    if (arriving.valid) begin
-      copy_read_tree <= arriving.tree;
-    end else begin
-      copy_read_tree <= table_tree;
-    end
+    copy_read_tree <= copy_read_address;
   end
 
   assign copy_read_valid = copy_valid[copy_read_tree];
-  assign copy_read_epoch = copy_epoch[copy_read_tree];
-  assign copy_read_mark = copy_mark[copy_read_tree];
-  assign copy_read_window = copy_window[copy_read_tree];
 
   // mark update, stage 0: read the copy
   logic update0_valid;
@@ -406,30 +400,73 @@ module inr_res_merge
   assign copy_new_window = commit_now ? committed.window : update2_window;
 
   for (genvar t = 0; t < TREES; t++) begin : g_copy
-    logic update_here;
-    logic commit_here;
-
-    assign update_here = update2_apply && (update2_tree == 8'(t));
-    assign commit_here = commit_write && (table_tree == 8'(t));
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         copy_valid[t] <= 1'b0;
-      end else if (commit_here) begin
+      end else if (commit_write && (table_tree == 8'(t))) begin
         copy_valid[t] <= committed.valid;
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (update_here || commit_here) begin
-        copy_mark[t] <= copy_new_mark;
-        copy_window[t] <= copy_new_window;
-      end
-      if (commit_here) begin
-        copy_epoch[t] <= copy_new_epoch;
-      end
+  // an update and a commit never write in one cycle: a commit waits for
+  // three cycles without an update in flight
+  copy_single_write : assert property (@(posedge clk) disable iff (!rst_n) !(update2_apply && commit_write))
+    else $error("copy written by an update and a commit at once");
+
+  logic [7:0] copy_write_tree;
+  logic [31:0] copy_write_word;
+  logic [31:0] copy_write_fields;
+  logic [63:0] copy_write_mask;
+  logic [63:0] copy_read_data;
+
+  assign copy_write_tree = commit_write ? table_tree : update2_tree;
+  assign copy_write_word = {copy_new_epoch, copy_new_mark, copy_new_window};
+  assign copy_write_fields = commit_write ? 32'hFFFF_FFFF : 32'h00FF_FFFF;
+  assign copy_write_mask = copy_write_tree[0] ? {copy_write_fields, 32'd0} : {32'd0, copy_write_fields};
+
+  inr_sram_1r1w u_copy (
+    .clk(clk),
+    .read_enable(1'b1),
+    .read_address(copy_read_address[7:1]),
+    .read_data(copy_read_data),
+    .write_enable(copy_write),
+    .write_address(copy_write_tree[7:1]),
+    .write_data({copy_write_word, copy_write_word}),
+    .write_mask(copy_write_mask)
+  );
+
+  // the sram returns the old word for a read and a write of one address at
+  // one edge, so the write of that edge is laid over the read
+  logic copy_last_valid;
+  logic [7:0] copy_last_tree;
+  logic [31:0] copy_last_word;
+  logic [31:0] copy_last_fields;
+  logic [31:0] copy_stored;
+  logic [31:0] copy_current;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_last_valid <= 1'b0;
+    end else begin
+      copy_last_valid <= copy_write;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (copy_write) begin
+      copy_last_tree <= copy_write_tree;
+      copy_last_word <= copy_write_word;
+      copy_last_fields <= copy_write_fields;
+    end
+  end
+
+  assign copy_stored = copy_read_tree[0] ? copy_read_data[63:32] : copy_read_data[31:0];
+  assign copy_current = (copy_last_valid && (copy_last_tree == copy_read_tree)) ?
+                        ((copy_stored & ~copy_last_fields) | (copy_last_word & copy_last_fields)) : copy_stored;
+  assign copy_read_epoch = copy_current[31:24];
+  assign copy_read_mark = copy_current[23:8];
+  assign copy_read_window = copy_current[7:0];
 
   // table write register, the same word to both copies
   localparam logic [63:0] MARK_MASK = 64'h1FFF_FFE0_0000_0000;

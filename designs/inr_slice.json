@@ -56,7 +56,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=rate",
+      "+test=idempotency",
+      "+test=review",
+      "+test=abort",
+      "+test=backpressure",
+      "+test=apb",
+      "+test=resets",
+      "+test=arith"
     ]
   },
   "spec": "doc/plan.rst",

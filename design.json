@@ -76,7 +76,8 @@
       "+test=backpressure",
       "+test=apb",
       "+test=resets",
-      "+test=arith"
+      "+test=arith",
+      "+test=contention"
     ]
   },
   "spec": "doc/plan.rst",

@@ -65,7 +65,8 @@
       "+test=backpressure",
       "+test=apb",
       "+test=resets",
-      "+test=arith"
+      "+test=arith",
+      "+test=contention"
     ]
   },
   "spec": "doc/plan.rst",

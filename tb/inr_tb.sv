@@ -109,6 +109,11 @@ class inr_bench;
   logic [255:0] result_held_data;
   logic [63:0] result_held_user;
 
+  // slices of the results taken, in order, while recording
+  bit result_order_on;
+  int result_slices[$];
+  longint result_edges[$];
+
   // bench view of the engine's counters
   longint count_beats[2];
   longint count_results;
@@ -343,6 +348,10 @@ class inr_bench;
       worst_result_latency = latency;
     end
     traffic_result(user);
+    if (result_order_on) begin
+      result_slices.push_back(int'(slot_index(user[7:0], user[31:16]) & 10'd7));
+      result_edges.push_back(beat_edge);
+    end
   endfunction
 
   // directed beats
@@ -448,6 +457,7 @@ class inr_bench;
   `include "inr_tb_apb.sv"
   `include "inr_tb_traffic.sv"
   `include "inr_tb_tests.sv"
+  `include "inr_tb_contention.sv"
 
   // resets
   task drop_traffic();
@@ -587,6 +597,9 @@ class inr_bench;
     worst_result_latency = 0;
     last_record_latency = 0;
     last_result_latency = 0;
+    result_order_on = 1'b0;
+    result_slices.delete();
+    result_edges.delete();
     traffic_clear();
     traffic_closing = 1'b0;
     model = new();
@@ -663,6 +676,7 @@ class inr_bench;
       "apb": test_apb();
       "resets": test_resets();
       "arith": test_arith();
+      "contention": test_contention();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -838,6 +852,16 @@ module inr_tb;
       end
     end
   endtask
+
+  // the design's assertions hold from the first core reset on; from a
+  // random start state they would fire before the distributed reset has
+  // reached them
+  initial begin
+    $assertoff(0, dut);
+    wait (rst_n == 1'b0);
+    wait (rst_n == 1'b1);
+    $asserton(0, dut);
+  end
 
   initial begin
     clk = 1'b0;

@@ -101,6 +101,42 @@
     done = bus.presetn;
   endtask
 
+  // reads with no idle cycle between them: each setup cycle follows the previous access phase
+  task apb_read_burst(bit [11:0] addresses[$], output bit [31:0] values[$]);
+    int waited;
+    values.delete();
+    @(negedge bus.pclk);
+    foreach (addresses[i]) begin
+      bus.psel = 1'b1;
+      bus.penable = 1'b0;
+      bus.pwrite = 1'b0;
+      bus.paddr = addresses[i];
+      @(negedge bus.pclk);
+      bus.penable = 1'b1;
+      waited = 0;
+      forever begin
+        #0.002;
+        if (bus.pready === 1'b1) begin
+          break;
+        end
+        @(negedge bus.pclk);
+        waited++;
+        if (waited == 12) begin
+          fail($sformatf("read of %03h in a burst still open 12 pclk cycles into its access phase",
+                         addresses[i]));
+          break;
+        end
+      end
+      if (bus.pslverr !== 1'b0) begin
+        fail($sformatf("read of %03h in a burst answered with pslverr", addresses[i]));
+      end
+      values.push_back(bus.prdata);
+      @(negedge bus.pclk);
+    end
+    bus.psel = 1'b0;
+    bus.penable = 1'b0;
+  endtask
+
   task apb_write(bit [11:0] address, bit [31:0] data);
     bit [31:0] ignored;
     bit error;

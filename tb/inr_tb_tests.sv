@@ -915,6 +915,9 @@
     bit [31:0] results_second;
     bit [63:0] word;
     bit [11:0] undefined[$];
+    bit [11:0] burst_addresses[$];
+    bit [31:0] burst_values[$];
+    bit [31:0] burst_expected[$];
     longint low;
     longint high;
     power_on_reset();
@@ -961,6 +964,17 @@
     apb_read(ADDRESS_TREE_HI, value);
     if (value != 32'h0badcafe) fail($sformatf("TREE_HI reads %08h", value));
 
+    // back-to-back reads
+    burst_addresses = '{ADDRESS_ID, ADDRESS_TREE_LO, ADDRESS_TIMEOUT, ADDRESS_TREE_HI, ADDRESS_ID};
+    apb_read_burst(burst_addresses, burst_values);
+    burst_expected = '{ID_VALUE, 32'hdeadbeef, 32'h0, 32'h0badcafe, ID_VALUE};
+    foreach (burst_expected[i]) begin
+      if (burst_values.size() <= i || burst_values[i] != burst_expected[i]) begin
+        fail($sformatf("read %0d of a burst gives %08h, expected %08h", i,
+                       burst_values.size() > i ? burst_values[i] : 32'hx, burst_expected[i]));
+      end
+    end
+
     // refused transfers change nothing
     apb_expect(1'b1, ADDRESS_ID, 32'h0, 1'b1);
     apb_expect(1'b1, ADDRESS_STATUS, 32'h0, 1'b1);
@@ -1002,14 +1016,15 @@
     apb_read(ADDRESS_ID, value);
     if (value != ID_VALUE) fail($sformatf("ID reads %08h after undefined accesses", value));
 
-    // table reads beside a port-0 stream that leaves every fourth cycle free: each read takes a
-    // free cycle, so port 0 never stalls
+    // table reads beside a port-0 stream that leaves every fifth cycle free: each read takes a
+    // free cycle, so port 0 never stalls. A pclk cycle is about twelve clk cycles, so a period of
+    // four would meet every read at one phase of the stream; five meets them at every phase.
     tree_check(8'h12);
     apb_write(ADDRESS_TREE_INDEX, 32'h12);
     for (int beat = 0; beat < 1200; beat++) begin
       void'(queue_beat(1'b0, 8'd99, 8'd0, 16'(beat), 4'd0, '0, KIND_NACK_TREE));
     end
-    offer_period[0] = 4;
+    offer_period[0] = 5;
     wait_cycles(40);
     low = ready_low_cycles[0];
     for (int read = 0; read < 8; read++) begin
@@ -1191,6 +1206,28 @@
     #(apb_reset_min_ns);
     release_apb_reset();
     apb_read(ADDRESS_ID, read_data);
+
+    // a control reset while a table read waits for a free read cycle beside a port-0 stream:
+    // the core side finishes the read without an acknowledge, and the next transfers are served
+    for (int beat = 0; beat < 300; beat++) begin
+      void'(queue_beat(1'b0, 8'd99, 8'd0, 16'(beat), 4'd0, '0, KIND_NACK_TREE));
+    end
+    apb_write(ADDRESS_TREE_INDEX, 32'd9);
+    fork
+      apb_access(1'b1, ADDRESS_TREE_CMD, 32'd2, read_data, error, done);
+      begin
+        // the request rises at the edge after the setup cycle begins
+        @(negedge bus.pclk);
+        #(0.5 * apb_period_ns + 1.0);
+        apb_reset(apb_reset_min_ns);
+      end
+    join
+    apb_access(1'b0, ADDRESS_ID, 32'd0, read_data, error, done);
+    if (!done || error || read_data != ID_VALUE) begin
+      fail($sformatf("read after a reset under a table read: done %0d error %0d data %08h", done, error, read_data));
+    end
+    tree_check(8'd9);
+    wait_quiet(2000);
 
     // a reset in each cycle of a transfer between the clocks
     for (int phase = 0; phase < 12; phase++) begin

@@ -154,8 +154,10 @@ Second review
      - Only trees 0 to 127 are active. Both ports look up every cycle, so the SRAM of that half
        never has an idle read cycle, no mark update can read its entry, no slot is released and
        the engine stops.
-     - Mark updates read a flop copy of epoch, mark and window of every tree, so they need only
-       the write port.
+     - Mark updates read a copy of epoch, mark and window of every tree, so they need only the
+       tree tables' write port. The copy was first built in flops; it now keeps only the valid
+       bits in flops and the rest in an SRAM of its own, read as the flops were, because the
+       flop copy overflowed the top's global routing.
      - fixed
      - * bench run review, case of mark updates with every active tree in 0 to 127 under full
          load, with table reads

@@ -58,7 +58,7 @@ mark. The transport engine must resend every child of an operation that is answe
 Physical
 ========
 
-The outline is 544.064 by 257.58 um. Ingress and egress ports are on the west edge, the
+The outline is 584.064 by 257.58 um. Ingress and egress ports are on the west edge, the
 response port on the western third of the south edge, and APB, clocks, resets and scan on the
 north edge. The block routes signals on M1 to M7 and carries its grid on M8 and M9. On M7 the
 block makes signal tracks only on two tracks in three and leaves every track whose index is

@@ -67,10 +67,10 @@ There it updates the tree's completed mark, and the head then sends the release 
      - 5,000
    * - ``inr_res_merge``
      - top
-     - egress FIFO of eight results, flop copy of valid, epoch, mark and window of all 256
-       trees (33 bits a tree, 8,448 flops), three-stage mark update, release request,
-       result-bus stop
-     - 4,500, and about 12,000 for the flop copy
+     - egress FIFO of eight results, copy of valid, epoch, mark and window of all 256 trees
+       (valid in 256 flops, the rest in one SRAM, two trees a word), three-stage mark update,
+       release request, result-bus stop
+     - 4,500, and about 1,000 for the copy
    * - ``inr_apb``, ``inr_csr``
      - top
      - APB3 handshake on ``pclk``, four-phase crossing, registers and counters on ``clk``
@@ -95,9 +95,9 @@ There it updates the tree's completed mark, and the head then sends the release 
 
 Every kit cell sits behind a wrapper: ``inr_sram_1r1w`` for the kit's ``fakeregfile_128x64``,
 ``inr_clock_gate`` for ICGx (test enable on ``scan_en``), ``inr_sync`` for two-stage data
-synchronizers and ``inr_reset_sync`` for reset synchronizers. The flop copy of the tree table was
-added after the first plan (second review, case 1 of the Dushanbe-INR design review), so the
-spine estimate of 30,000 cells in the requirements grows to about 45,000, which is below the
+synchronizers and ``inr_reset_sync`` for reset synchronizers. The copy of the tree table's marks was
+added after the first plan (second review, case 1 of the Dushanbe-INR design review), at first in
+flops, so the spine estimate of 30,000 cells in the requirements grew to about 45,000, which is below the
 spine's ceiling of 60,000.
 
 Memories
@@ -133,9 +133,16 @@ bit mask.
      - Read by the popped contribution and by the re-read of a held result. Written by the
        lane's write stage.
 
-That is 44 SRAMs. The word layouts are given in the interfaces document. Slot state (free, active,
-done) and the held flag live in flops, so reset, release and abort need no table port. The mark
-updates read the flop copy of valid, epoch, mark and window, so they need no tree-table read port.
+With the copy of the marks in the head (below) that is 45 SRAMs. The word layouts are given in
+the interfaces document. Slot state (free, active, done) and the held flag live in flops, so
+reset, release and abort need no table port. The mark updates read the copy of valid, epoch, mark
+and window, so they need no tree-table read port. The copy keeps the valid bits in flops and
+epoch, mark and window in one SRAM of its own, two trees a 64-bit word (epoch in bits 31 to 24,
+mark in 23 to 8 and window in 7 to 0 of each half), written with the bit mask. Its read address
+is registered as the flop copy's was, and the write of the same edge is laid over the read, since
+the SRAM returns the old word, so the copy reads exactly as the flop copy did. In flops
+(8,192 of them behind a 256-way mux) the copy spread along the spine channel and overflowed its
+global routing.
 The pipeline bypasses every write that a later read of the same slot could miss, so no SRAM sees a
 same-address hazard that matters.
 
@@ -453,9 +460,9 @@ overtaken by a later sequence is still dispatched when retried, because its own 
 clear.
 
 When a result is written into the egress FIFO, ``inr_res_merge`` updates its tree in three
-register stages. The first reads valid, epoch, mark and window from the flop copy, so an update
-never waits for an idle SRAM read port. The second computes the new mark and window. The third
-writes the flop copy and loads the table write register, which writes both SRAM copies of the
+register stages. The first reads valid, epoch, mark and window from the copy, so an update
+never waits for an idle tree-table read port. The second computes the new mark and window. The
+third writes the copy and loads the table write register, which writes both SRAM copies of the
 tree with the write mask in the next cycle. An update of a tree forwards its result to the next
 update of the same tree from its registers, so each update is atomic for its tree.
 
@@ -519,7 +526,7 @@ Tree configuration and epoch change
 
 APB writes to a tree entry are staged in two registers and committed by one command, so a
 lookup never sees half an entry. A commit is served after three quiet cycles, with no update
-reading the flop copy or writing it. It writes the flop copy at once, with bits 63 to 61 as zero,
+reading the copy or writing it. It writes the copy at once, with bits 63 to 61 as zero,
 and both SRAM copies in the next cycle. A commit that has waited 16 cycles stops insertion at
 every pair (section Results), so that the updates drain. The reset sweep leaves every tree
 disabled. Software enables a tree with its mark at the first sequence minus one and a clear
@@ -527,7 +534,7 @@ window.
 
 A commit to a valid entry that changes its epoch must set a mark at least 8 past the entry's
 current mark in serial arithmetic ((new - old) modulo 2\ :sup:`16` from 8 to 32,767), checked
-against the flop copy. Otherwise the commit completes with ``pslverr`` and writes nothing. Every
+against the copy. Otherwise the commit completes with ``pslverr`` and writes nothing. Every
 sequence that the old epoch can still have outstanding is then at or before the new mark, so a
 record of the old epoch never carries a sequence that the new epoch can use, and new-epoch
 contributions never share a key with an old-epoch slot. Software stages a clear window with an
@@ -732,7 +739,7 @@ its test enable. Chains stay in one clock domain and none is longer than 2,500 f
 The top has 40 chains. 32 of them are the slices' own chains, four per slice, and pass through
 the slice ports unchanged. Seven chains hold the spine's ``clk`` flops and one its ``pclk``
 flops. Seven chains hold at most 17,500 flops, and the spine's ``clk`` flops are estimated at
-about 20,000 with the flop copy and the response FIFOs, so the chain count is checked against
+about 20,000 with the response FIFOs, so the chain count is checked against
 the first synthesis and raised in ``inr_pkg`` if needed. Until scan insertion, ``scan_out`` is
 tied low.
 
@@ -804,9 +811,17 @@ no bus crosses a slice.
 The outline follows from these sizes. Its height is two slices, the channel and a row margin at
 each edge, 97.2 + 61.02 + 97.2 + 2.16 = 257.58 um. The channel is 61.02 um rather than 60 so that
 the south slices' supply straps fall on the north slices' 5.4 um grid. Its width is the head, four
-slices, three plain channels and a 3 um margin, 50 + 4 x 119.016 + 3 x 5 + 3 = 544.064 um. That
-is 2.11 to 1. The plain channels between slices are 5 um, within the 10 um limit.
-Pair *p* sits at about x = 50 + 124 *p* um, on the 0.144 um placement grid. Stations E1 and W1 sit in the channel between pairs 0 and 1,
+slices, three plain channels and a 3 um margin, 90 + 4 x 119.016 + 3 x 5 + 3 = 584.064 um. That
+is 2.27 to 1. The plain channels between slices are 5 um, within the 10 um limit.
+Pair *p* sits at about x = 90 + 124 *p* um, on the 0.144 um placement grid.
+
+The head was first planned at 50 um. Placed, the spine's 97,000 cells filled it, and global routing
+of the top overflowed at its south end and west of E2 (Top global-route congestion, a run record
+of this project). At 90 um the head holds the ingress, dispatch and both merges. Its five SRAMs
+stand off the channel's band, so that the wires between head and channel keep M2 to M6: the tree
+tables against the head's east edge, port 0's pair above the band and port 1's below it, with
+their pins facing west into the head, and the copy of the marks west of port 1's pair. The
+stream ports take the middle third of the west edge, next to the band. Stations E1 and W1 sit in the channel between pairs 0 and 1,
 and E2 and W2 between pairs 1 and 2. Pair 0 taps the buses ahead of E1, pair 1 after E1 and
 pairs 2 and 3 after E2.
 
@@ -883,7 +898,7 @@ and S2 in epoch 0, and one in epoch 1 whose number is the new mark plus one. Its
   every child of an aborted operation, and after the epoch change abandons the old operations and
   discards every record whose sequence matches no current operation.
 * The head has one ingress register per port, the lookup with its answers, a queue of two per
-  slice, the response reservation, the mark update as a read of the flop copy followed by a write
+  slice, the response reservation, the mark update as a read of the copy of the marks followed by a write
   of both copies, the drop on an epoch mismatch, and the release through oldest-first dispatch.
 * Each slot is free, active or done with key, epoch and arrival bitmap, has a response FIFO of
   two records and can be aborted by the scanner.
@@ -958,7 +973,7 @@ slot, the abort of a current operation, a result out of order and a dropped upda
      - liveness fails (P6)
 
 Each of the five rules that the second design review added is therefore needed, and together
-they are sufficient at this size: the flop copy, the commit that waits for an update, the release
+they are sufficient at this size: the copy of the marks, the commit that waits for an update, the release
 of a dropped update, the abort grant and the epoch change that moves the mark eight on. The
 model's writer had to decide what the plan left open:
 
@@ -980,7 +995,7 @@ orders), NACK_TREE, the child-set check, parent, operation and type. It allows a
 timeout resend and one abort of a current-epoch operation per run, though aborts of stale slots
 are unlimited. Liveness is "can still complete", not "will complete", so starvation is not
 checked, and in particular not that of an update waiting for an idle SRAM read, which is the
-other reason for the flop copy. A third sequence in epoch 0 gave 21 million states, and the
+other reason for the copy of the marks. A third sequence in epoch 0 gave 21 million states, and the
 liveness proof did not finish within the five-minute limit. The model therefore has two
 sequences in epoch 0, and the collide run covers the collision within one epoch instead.
 

@@ -42,17 +42,9 @@ RTL_FILES = $(PROJECT_DIR)/rtl/inr_pkg.sv \
 # floorplan plan, in um: slice outline from its cells at 63% of the rows once
 # the scan flops are in (5,660 um2 of cells, 10% of it scan, and 2,200 um2
 # of register files with halos, at 1.22:1), a whole number of sites and of
-# 5.4 um strap pitches;
-# the top from four pairs of slices around the spine channel and the head at
-# the west end
+# 5.4 um strap pitches; the top's own sizes are in its config.mk
 SLICE_WIDTH = 119.016
 SLICE_HEIGHT = 97.2
-HEAD_WIDTH = 50.0
-# 61.02 um (226 rows) in place of 60 puts the south row's supply straps on
-# the north row's 5.4 um grid with the row flush to the core's edge, so no
-# sliver of rows is left under it
-CHANNEL_HEIGHT = 61.02
-SLICE_GAP = 5.0
 
 # timing repair after the tree runs from POST_CTS_TCL, once the port
 # budgets can count from the built tree

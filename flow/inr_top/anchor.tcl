@@ -25,14 +25,6 @@ foreach inst [$block getInsts] {
 }
 set slice_left [lsort -real -unique $slice_left]
 
-# lowest register file of the head
-set file_bottom 1e9
-foreach inst [$block getInsts] {
-  if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
-    set file_bottom [expr {min($file_bottom, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
-  }
-}
-
 # The flops are held in place through global placement only, and the logic
 # between them is free. Fences for the same groups legalized cells far
 # outside them.
@@ -70,14 +62,16 @@ proc anchor_flops {block pattern left bottom right top} {
   puts "anchor.tcl: $count flops of $pattern held in ($left $bottom) ($right $top)"
 }
 
-# response merge under the head, next to the response pins
-anchor_flops $block u_rsp_merge.* [expr {$core_left + 1.0}] [expr {$core_bottom + 1.0}] \
-  [expr {$head - $gap - 2.0}] [expr {$file_bottom - 2.0}]
+# The response merge is left free: held under the head next to its pins,
+# its 8 x 33 return wires and its FIFOs overflowed the head's vertical
+# tracks, where only its 66 output wires need to reach the south edge.
 
 # stations E1 and W1 in the channel between pairs 0 and 1, E2 and W2 between
 # pairs 1 and 2; eastbound on the east side of the channel, westbound on the
 # west side
-set half_width 12.0
+# each station spreads over 24 um of the channel's length; at 12 um its
+# bus registers crowded the channel's horizontal tracks
+set half_width 24.0
 foreach station {1 2} {
   set middle [expr {[lindex $slice_left $station] - $gap / 2}]
   set bottom [expr {$channel_bottom + 2.0}]

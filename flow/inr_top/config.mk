@@ -16,6 +16,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_VIEWS)/inr_s
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_VIEWS)/inr_slice_fast.lib
 
 # floorplan
+# the head at the west end holds the ingress, the tree tables, dispatch and
+# both merges. At 50 um the result merge's copy of the marks had no room in
+# it and spread along the channel, which then overflowed; at 90 um it fits
+# west of the tree tables.
+HEAD_WIDTH = 90.0
+# 61.02 um (226 rows) in place of 60 puts the south row's supply straps on
+# the north row's 5.4 um grid with the row flush to the core's edge, so no
+# sliver of rows is left under it
+CHANNEL_HEIGHT = 61.02
+SLICE_GAP = 5.0
+
 # head at the west end, four slices a row with plain channels between them,
 # and the spine channel between the rows; the core keeps four rows and twenty
 # sites clear of the edge
@@ -47,7 +58,7 @@ export SCAN_CHAINS = clk:0-38 pclk:39
 export SCAN_BLOCK_REPORT = $(SLICE_VIEWS)/../flow/reports/asap7/inr_slice/base/scan_chains.rpt
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/anchor.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release.tcl
 export HOLD_SLACK_MARGIN = 10

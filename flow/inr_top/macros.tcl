@@ -82,28 +82,48 @@ foreach inst [lsort -command {apply {{a b} {string compare -nocase [$a getName] 
   }
 }
 
-# tree tables: one column against the west end of the spine channel, with
-# the M4 pins facing east into it, where the head check reads them. Port 0's
-# pair stands above the channel's centre line and port 1's below it. The
-# read data pins are the lowest 9.2 um of a file, so the upper pair is
-# mirrored to MY and the lower pair turned R180 to bring them to that line.
+# tree tables: against the head's east edge, port 0's pair above the
+# channel's band and port 1's pair below it, with the M4 pins facing west
+# into the head, where the head check reads them. Across the band, the
+# files left the channel's mouth only M6 for the wires between head and
+# channel, and global routing overflowed there. The read data pins are the
+# lowest 9.2 um of a file, so the upper pair stays R0 and the lower pair is
+# mirrored to MX to bring them towards the band.
 set channel_bottom [expr {$south_y + $slice_height}]
-set channel_middle [expr {($channel_bottom + $north_y) / 2}]
+set channel_top $north_y
 set file_gap 2.0
 set row 0
-foreach name [lsort -dictionary [lmap inst $regfiles {$inst getName}]] {
+set table_files [lmap inst $regfiles {
+  expr {[string match u_table* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+foreach name [lsort -dictionary $table_files] {
   set master [[$block findInst $name] getMaster]
   set file_width [ord::dbu_to_microns [$master getWidth]]
   set file_height [ord::dbu_to_microns [$master getHeight]]
   set x [expr {$head - $file_gap - $file_width}]
   set step [expr {($row % 2) * ($file_height + $file_gap)}]
   if {$row < 2} {
-    set y [expr {$channel_middle + $file_gap / 2 + $step}]
-    set orientation MY
+    set y [expr {$channel_top + $file_gap + $step}]
+    set orientation R0
   } else {
-    set y [expr {$channel_middle - $file_gap / 2 - $file_height - $step}]
-    set orientation R180
+    set y [expr {$channel_bottom - $file_gap - $file_height - $step}]
+    set orientation MX
   }
   place_macro -macro_name $name -location [list [expr {0.054 * floor($x / 0.054)}] [expr {0.27 * round($y / 0.27)}]] -orientation $orientation
   incr row
+}
+
+# the result merge's copy of the marks below the band as well, west of port
+# 1's tables, with its pins facing the head's logic
+foreach inst $regfiles {
+  set name [$inst getName]
+  if {$name in $table_files} {
+    continue
+  }
+  set master [$inst getMaster]
+  set file_width [ord::dbu_to_microns [$master getWidth]]
+  set file_height [ord::dbu_to_microns [$master getHeight]]
+  set x [expr {$head - 2 * $file_width - 40.0}]
+  set y [expr {$channel_bottom - $file_gap - $file_height}]
+  place_macro -macro_name $name -location [list [expr {0.054 * floor($x / 0.054)}] [expr {0.27 * round($y / 0.27)}]] -orientation MX
 }

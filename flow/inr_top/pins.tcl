@@ -1,5 +1,8 @@
-# streams on the west edge, towards the switch core: port 0 in the north
-# third, the egress in the middle, port 1 in the south third
+# streams on the west edge, towards the switch core, in the middle third
+# where the head meets the channel: port 0 at the top of it, the egress in
+# the middle, port 1 at the bottom. Spread over the whole edge, the ports'
+# logic filled the head's ends, and its wires to the channel overflowed the
+# head's vertical tracks.
 set block [ord::get_db_block]
 set height [ord::dbu_to_microns [[$block getDieArea] dy]]
 set head $::env(HEAD_WIDTH)
@@ -11,10 +14,10 @@ proc ports {block pattern} {
   }]
 }
 
-set third [expr {$height / 3}]
-set_io_pin_constraint -pin_names [ports $block s0_axis_*] -region left:[expr {2 * $third}]-$height
-set_io_pin_constraint -pin_names [ports $block m_axis_*] -region left:$third-[expr {2 * $third}]
-set_io_pin_constraint -pin_names [ports $block s1_axis_*] -region left:0-$third
+set share [expr {$height / 9}]
+set_io_pin_constraint -pin_names [ports $block s0_axis_*] -region left:[expr {5 * $share}]-[expr {6 * $share}]
+set_io_pin_constraint -pin_names [ports $block m_axis_*] -region left:[expr {4 * $share}]-[expr {5 * $share}]
+set_io_pin_constraint -pin_names [ports $block s1_axis_*] -region left:[expr {3 * $share}]-[expr {4 * $share}]
 
 # responses on the south edge under the head, inside the western third,
 # towards the transport engine

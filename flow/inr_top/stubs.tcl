@@ -66,6 +66,12 @@ foreach name {VDD VSS} first {6.25 18.75} {
   }
 }
 
+# the vias' own M7 is under M7's minimum area, so each stub gets 0.08 um of
+# M7 along its track, no wider than the via
+set stub_layer [$tech findLayer M7]
+set stub_half_width [expr {round(0.016 * $dbu)}]
+set stub_reach [expr {round(0.04 * $dbu)}]
+
 set stubs {}
 set kept {}
 foreach name {VDD VSS} {
@@ -114,6 +120,8 @@ foreach name {VDD VSS} {
     for {set x [expr {$track_offset + (3 * $group + 1) * $track_pitch}]} {$x <= $right} {incr x [expr {3 * $stride * $track_pitch}]} {
       odb::dbSBox_create $swire $lower_via $x $y STRIPE
       odb::dbSBox_create $swire $upper_via $x $y STRIPE
+      odb::dbSBox_create $swire $stub_layer [expr {$x - $stub_half_width}] [expr {$y - $stub_reach}] \
+        [expr {$x + $stub_half_width}] [expr {$y + $stub_reach}] STRIPE
       if {$owner ne ""} {
         dict incr stubs "$owner $name"
       }

@@ -23,10 +23,11 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # pins: about 1,070 on one 108 um edge, so both vertical layers below M6
-# take pins, one track apart
+# take pins, two tracks apart; one track apart, the top's router found more
+# nets than tracks along the edge
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # scan: four chains on clk
 export SCAN_CHAINS = clk:0-3

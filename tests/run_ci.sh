@@ -1,27 +1,27 @@
 #!/usr/bin/env bash
-# every step runs, and the run fails if any one fails
+# every step runs, and the run fails if any one fails.
+# Two lanes run side by side: the function checks on four threads, and the
+# layout flow with its checks on the rest.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores="${NUM_CORES:-8}"
+function_cores=4
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failed_steps=()
 
 step() {
-  local name="$1"
-  shift
+  local lane="$1"
+  local name="$2"
+  shift 2
   local start=$SECONDS
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" | tee -a "$log_dir/$lane.result"
   else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-    tail -15 "$log_dir/$name.log" | sed 's/^/      /'
+    {
+      echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+      tail -15 "$log_dir/$name.log" | sed 's/^/      /'
+    } | tee -a "$log_dir/$lane.result"
   fi
 }
 
@@ -35,21 +35,50 @@ docs() {
   done
 }
 
-step lock signoff lock
-step docs docs
-step test-lane make -f tests/lane.mk test-lane
-step test-slice make -f tests/slice.mk test-slice
-step test-apb make -f tests/apb.mk test-apb
-step test-top make -f tests/top.mk test-top
-step function-top signoff run signoff/inr_top.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" -j "$cores" --out "$log_dir/function-top"
-step function-slice signoff run signoff/inr_slice.toml --only lock,design,bench -j "$cores" --out "$log_dir/function-slice"
-step flow-slice make NUM_CORES="$cores" place-slice check-slice views-slice report-slice
-step early-slice signoff run signoff/inr_slice.toml --early build/inr_slice/3_place.def -j "$cores" --out "$log_dir/early-slice"
-step flow-top make NUM_CORES="$cores" place-top check-top report-top
-step early-top signoff run signoff/inr_top.toml --early build/inr_top/3_place.def -j "$cores" --out "$log_dir/early-top"
+function_lane() {
+  step function lock signoff lock
+  step function docs docs
+  step function test-lane make -f tests/lane.mk test-lane
+  step function test-slice make -f tests/slice.mk test-slice
+  step function test-apb make -f tests/apb.mk test-apb
+  step function test-top make -f tests/top.mk test-top
+  step function function-top signoff run signoff/inr_top.toml \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j "$function_cores" --out "$log_dir/function-top"
+  step function function-slice signoff run signoff/inr_slice.toml \
+    --only lock,design,bench,coverage -j "$function_cores" --out "$log_dir/function-slice"
+}
 
+# the layout checks of a routed level: supplies, macros, routing, parasitics
+# and the timing checks that catch an unconstrained endpoint, an exception
+# that matches nothing and slack that signoff/pending doesn't list
+layout_checks=placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
+
+flow_lane() {
+  step flow flow-slice make NUM_CORES="$cores" place-slice check-slice report-slice route-slice views-slice check-routed-slice
+  step flow early-slice signoff run signoff/inr_slice.toml --early build/inr_slice/3_place.def -j "$cores" --out "$log_dir/early-slice"
+  step flow layout-slice signoff run signoff/inr_slice.toml --only "$layout_checks" -j "$cores" --out "$log_dir/layout-slice"
+  step flow equiv-slice make equiv-slice
+  step flow equiv-slice-fault make equiv-slice-bad
+  step flow flow-top make NUM_CORES="$cores" place-top check-top report-top route-top check-routed-top
+  step flow early-top signoff run signoff/inr_top.toml --early build/inr_top/3_place.def -j "$cores" --out "$log_dir/early-top"
+  step flow layout-top signoff run signoff/inr_top.toml --only "$layout_checks" -j "$cores" --out "$log_dir/layout-top"
+  step flow equiv-top make equiv-top
+  step flow test-layout-checks make test-layout-checks
+  step flow flat-timing make flat-timing
+  step flow gate-sim make gate-sim
+  step flow gate-sim-faults make gate-sim-bad
+}
+
+rm -f "$log_dir/function.result" "$log_dir/flow.result"
+function_lane &
+function_pid=$!
+flow_lane
+wait "$function_pid"
+
+passed=$(cat "$log_dir/function.result" "$log_dir/flow.result" | grep -c '^PASS')
+failed=$(cat "$log_dir/function.result" "$log_dir/flow.result" | grep -c '^FAIL')
 if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failed_steps[*]}"
+  echo "failed steps: $(grep -h '^FAIL' "$log_dir/function.result" "$log_dir/flow.result" | awk '{ print $2 }' | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]

@@ -45,7 +45,7 @@ function_lane() {
   step function function-top signoff run signoff/inr_top.toml \
     --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j "$function_cores" --out "$log_dir/function-top"
   step function function-slice signoff run signoff/inr_slice.toml \
-    --only lock,design,bench,coverage -j "$function_cores" --out "$log_dir/function-slice"
+    --only lock,design,bench,coverage,mutants -j "$function_cores" --out "$log_dir/function-slice"
 }
 
 # the layout checks of a routed level: supplies, macros, routing, parasitics

@@ -151,8 +151,11 @@ $(TOP)/route.inputs: $(TOP)/3_place.def FORCE
 	$(call stamp,$< $(SLICE)/views/* constraints/inr_top.sdc $(ROUTE_FILES) flow/inr_top/config.mk,$(FLOW_DONT_USE) $(TOOL_VERSIONS))
 
 $(TOP)/6_final.def: $(TOP)/route.inputs
-	$(call route_flow,inr_top)
-	$(call keep_results,inr_top,6_final.def 6_final.gds 6_final.v 6_final.spef,$(TOP))
+	$(call route_flow,inr_top) || { python3 flow/check_final.py inr_top $(call flow_logs,inr_top)/6_report.log signoff/pending && $(call gds_flow,inr_top); }
+	$(call keep_results,inr_top,6_final.def 6_final.gds 6_final.v,$(TOP))
+	@if [ -f $(call flow_results,inr_top)/6_final.spef ]; then \
+	  cmp -s $(call flow_results,inr_top)/6_final.spef $(TOP)/6_final.spef || cp $(call flow_results,inr_top)/6_final.spef $(TOP)/; \
+	else rm -f $(TOP)/6_final.spef; fi
 	$(call picture,$(TOP)/6_final.def,$(TOP)/6_final.png,$(REGFILE_LEF) $(abspath $(SLICE)/views/inr_slice.lef))
 
 # placed timing of each level

@@ -8,17 +8,23 @@ if {[string index $::env(REPORT_STAGE) 0] >= 4} {
 }
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(SET_RC_TCL)
-if {$::env(REPORT_STAGE) eq "6_final"} {
+# a final database without SPEF (extraction refused its shorts) is read with
+# the global route's estimate, and the report says so
+set parasitics extracted
+if {$::env(REPORT_STAGE) eq "6_final" && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } elseif {[string index $::env(REPORT_STAGE) 0] >= 5} {
   estimate_parasitics -global_routing
+  set parasitics global_route_estimate
 } else {
   estimate_parasitics -placement
+  set parasitics placement_estimate
 }
 
 set report $::env(REPORT_FILE)
 set out [open $report w]
 puts $out "stage $::env(REPORT_STAGE)"
+puts $out "parasitics $parasitics"
 puts $out "setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
 puts $out "setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 puts $out "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 1]"

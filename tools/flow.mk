@@ -55,6 +55,14 @@ define route_flow
 	  finish
 endef
 
+# the GDS merge alone, from the final DEF: $(1) level
+define gds_flow
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  WORK_HOME=$(call flow_work,$(1)) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' SLICE_VIEWS=$(abspath $(BUILD_DIR)/inr_slice/views) \
+	  do-gds
+endef
+
 # database of a stage as DEF: $(1) level, $(2) stage stem, $(3) DEF
 define export_def
 	STAGE_DB=$(call flow_results,$(1))/$(2).odb STAGE_DEF=$(abspath $(3)) \

@@ -121,7 +121,10 @@ if {$mode in {func flow}} {
   if {[llength $flop_scan_in] > 0} {
     set_false_path -setup -to $flop_scan_in
   }
-  set_false_path -setup -to [get_pins g_slice*/scan_in*]
+  # a flat reading sees the slices' own scan flops above instead
+  if {[llength [get_cells -quiet g_slice*/*]] == 0} {
+    set_false_path -setup -to [get_pins g_slice*/scan_in*]
+  }
 }
 set last_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}

@@ -28,8 +28,9 @@ LAYOUT_TOP_ROUTED_SPEF = build/inr_top/6_final.spef
 LAYOUT_SLICE_INSERTION = 228
 FLAT_TOP_NETLIST = build/inr_top/6_final.v
 FLAT_SLICE_NETLIST = build/inr_slice/6_final.v
-FLAT_TOP_SPEF = build/inr_top/6_final.spef
-FLAT_SLICE_SPEF = build/inr_slice/6_final.spef
+# flat timing reads the sign-off command's own extraction of each level
+FLAT_TOP_SPEF = build/signoff/inr_top/parasitics/SS.spef
+FLAT_SLICE_SPEF = build/signoff/inr_slice/parasitics/SS.spef
 FLAT_SEGMENT_DEF = build/inr_top/6_final.def
 FLAT_SEGMENT_LEF = build/inr_slice/views/inr_slice.lef
 GATE_SLICE_NETLIST = build/inr_slice/6_final.v
@@ -46,11 +47,13 @@ SLICE = $(BUILD_DIR)/inr_slice
 TOP = $(BUILD_DIR)/inr_top
 SLICE_VIEW_STAGE ?= 6_final
 
-# the README's picture of the placed top, 0.5 um a pixel
+# the README's pictures of the routed levels, 0.5 um a pixel at the top and
+# 0.2 um in the slice
 .PHONY: picture
-picture: $(TOP)/3_place.def
+picture: $(TOP)/6_final.def $(SLICE)/6_final.def
 	mkdir -p doc/images
-	PICTURE_RESOLUTION=0.5 $(call picture,$(TOP)/3_place.def,doc/images/inr_top_place.png,$(REGFILE_LEF) $(abspath $(SLICE)/views/inr_slice.lef))
+	PICTURE_RESOLUTION=0.5 $(call picture,$(TOP)/6_final.def,doc/images/inr_top_route.png,$(REGFILE_LEF) $(abspath $(SLICE)/views/inr_slice.lef))
+	PICTURE_RESOLUTION=0.2 $(call picture,$(SLICE)/6_final.def,doc/images/inr_slice_route.png,$(REGFILE_LEF))
 
 .PHONY: synth-slice place-slice route-slice views-slice check-slice report-slice synth-top place-top route-top check-top report-top ci FORCE
 

@@ -39,11 +39,18 @@ read_sdc $::env(BUDGET_SDC)
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
-if {[info exists ::env(BUDGET_SPEF)] && $::env(BUDGET_SPEF) ne ""} {
+# a routed top without SPEF (extraction refused its shorts) is read with the
+# global route's estimate, and the report says so
+source $::env(BUDGET_RC)
+if {[info exists ::env(BUDGET_SPEF)] && $::env(BUDGET_SPEF) ne "" && [file exists $::env(BUDGET_SPEF)]} {
   read_spef $::env(BUDGET_SPEF)
+  puts "parasitics: extracted, $::env(BUDGET_SPEF)"
+} elseif {$clock_tree} {
+  estimate_parasitics -global_routing
+  puts "parasitics: global route estimate, no SPEF"
 } else {
-  source $::env(BUDGET_RC)
   estimate_parasitics -placement
+  puts "parasitics: placement estimate"
 }
 
 # the slice's registers see the clock later than its pin by the slice's own

@@ -41,15 +41,16 @@ test-tracks:
 	@echo "test-tracks: PASS"
 
 # a slice with every third row taken out, and a top with one cell moved into
-# the plain channel between pairs 0 and 1
+# the plain channel between pairs 0 and 1, 2.5 um west of slice 1
 test-utilization:
 	mkdir -p $(LAYOUT_CHECKS)/utilization
 	awk '!/^ROW / || ++rows % 3' $(LAYOUT_SLICE_DEF) > $(LAYOUT_CHECKS)/utilization/inr_slice_rows.def
 	! python3 flow/check_utilization.py inr_slice $(LAYOUT_CHECKS)/utilization/inr_slice_rows.def \
 	  > $(LAYOUT_CHECKS)/utilization/inr_slice_rows.log
 	grep -q '^FAIL  slice utilization' $(LAYOUT_CHECKS)/utilization/inr_slice_rows.log
-	awk '!moved && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ && !/TAPCELL/ && $$3 !~ /^(inr_slice|fakeregfile)/ \
-	  { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 171000 200000 )"); moved = 1 } { print }' \
+	x=$$(awk '/^ *- g_slice\\\[1\\\]\.u_slice inr_slice / { for (i = 1; i <= NF; i++) if ($$i == "(") { print $$(i + 1) - 2500; exit } }' $(LAYOUT_TOP_DEF)); \
+	awk -v x=$$x '!moved && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ && !/TAPCELL/ && $$3 !~ /^(inr_slice|fakeregfile)/ \
+	  { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( " x " 200000 )"); moved = 1 } { print }' \
 	  $(LAYOUT_TOP_DEF) > $(LAYOUT_CHECKS)/utilization/inr_top_channel_cell.def
 	! python3 flow/check_utilization.py inr_top $(LAYOUT_CHECKS)/utilization/inr_top_channel_cell.def \
 	  --lef $(LAYOUT_SLICE_LEF) > $(LAYOUT_CHECKS)/utilization/inr_top_channel_cell.log

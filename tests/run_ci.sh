@@ -64,7 +64,8 @@ flow_lane() {
   step flow layout-top signoff run signoff/inr_top.toml --only "$layout_checks" -j "$cores" --out "$log_dir/layout-top"
   step flow equiv-top make equiv-top
   step flow test-layout-checks make test-layout-checks
-  step flow flat-timing make flat-timing
+  step flow flat-timing make flat-timing \
+    FLAT_TOP_SPEF="$log_dir/layout-top/parasitics/SS.spef" FLAT_SLICE_SPEF="$log_dir/layout-slice/parasitics/SS.spef"
   step flow gate-sim make gate-sim
   step flow gate-sim-faults make gate-sim-bad
 }

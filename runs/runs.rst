@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row for each run that decided something. Setup is at SS and hold at FF, after placement,
-with ideal clocks and the flow's placement parasitics; the records beside this table give the
-paths and causes. No run has reached the clock tree, routing or extraction, so overflow and
-router DRC counts do not exist yet.
+One row for each run that decided something. In the first table setup is at SS and hold at FF,
+after placement, with ideal clocks and the flow's placement parasitics. The second table holds
+the runs of the first full pass, past the clock tree; its setup and hold are the flow's own
+reading after the stage named, and the sign-off command's figures are in the README. The records
+beside the tables give the paths and causes.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +112,93 @@ top level.
 
 At commit 0122757 the placed engine held 410,445 standard cells (eight slices of 39,006 and
 the spine's 98,397, tap cells aside), 8.5% of them SLVT (flow/check_vt.py).
+
+First full pass
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Level
+     - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Overflow (tracks)
+     - Router violations
+     - Cells, area
+   * - Slice clock tree and routing
+     - 93195a8
+     - slice
+     - routed
+     - +3.5
+     - -16.3
+     - 0
+     - 0
+     - 43,502 routed, 66.0%
+   * - Slice clock tree and routing
+     - fc029fc
+     - slice
+     - routed, routed repair
+     - +1.3
+     - +12.8
+     - 0
+     - 0
+     - 66.0%
+   * - Slice clock tree and routing
+     - d779f0d
+     - slice
+     - routed, pins two tracks apart
+     - -4.4
+     - +14.8
+     - 0
+     - 0
+     - 44,097 routed, 66.4%
+   * - Top global-route congestion (first)
+     - fc029fc
+     - top
+     - global route failed
+     - -0.1 after the tree
+     - +10.0
+     - about 380,000
+     - not routed
+     - 50 um head
+   * - Top global-route congestion (E)
+     - e99b13a
+     - top
+     - global route failed
+     - -73.1 after the tree
+     - +10.1
+     - 68,780
+     - not routed
+     - 90 um head, flop copy
+   * - Top global-route congestion (F)
+     - e99b13a
+     - top
+     - global route failed
+     - +0.6 after the tree
+     - +10.0
+     - 25,550
+     - not routed
+     - 9,645 um2 movable
+   * - Top global-route congestion, files off the band
+     - d519926, before its M7 stub change
+     - top
+     - detailed route
+     - -10.3 after global route
+     - +10.1
+     - 9,076, none short
+     - 71,865 (68,760 M7 minimum area at the stubs)
+     - slice pins one track apart
+   * - Top global-route congestion, stubs and pins
+     - d779f0d
+     - top
+     - routed, 778 violations
+     - -69.1 (global-route estimate, no SPEF)
+     - +4.0
+     - 8,286, none short
+     - 778
+     - 95,554 routed cells, 584.064 x 257.58 um
+
+Records of this pass: Slice clock tree and routing, Top global-route congestion, RTL freeze.

@@ -52,6 +52,9 @@ function_lane() {
 # and the timing checks that catch an unconstrained endpoint, an exception
 # that matches nothing and slack that signoff/pending doesn't list
 layout_checks=placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
+# at the top the early run above judges sdc, constrained and exceptions on the
+# placed database, and the whole run judges clocks
+layout_checks_top=placement,macros,grid,routing,antenna,parasitics,corners,slack,electrical
 
 flow_lane() {
   step flow flow-slice make NUM_CORES="$cores" place-slice check-slice report-slice route-slice views-slice check-routed-slice
@@ -61,7 +64,7 @@ flow_lane() {
   step flow equiv-slice-fault make equiv-slice-bad
   step flow flow-top make NUM_CORES="$cores" place-top check-top report-top route-top check-routed-top
   step flow early-top signoff run signoff/inr_top.toml --early build/inr_top/3_place.def -j "$cores" --out "$log_dir/early-top"
-  step flow layout-top signoff run signoff/inr_top.toml --only "$layout_checks" -j "$cores" --out "$log_dir/layout-top"
+  step flow layout-top signoff run signoff/inr_top.toml --only "$layout_checks_top" -j "$cores" --out "$log_dir/layout-top"
   step flow equiv-top make equiv-top
   step flow test-layout-checks make test-layout-checks
   step flow flat-timing make flat-timing \

@@ -6,64 +6,101 @@ hashed to one of 1,024 outstanding-operation slots and added into that slot's ac
 BF16 or INT32 sum, min or max). Every contribution and abort is answered on a 64-bit response
 port, each completed operation's vector leaves on a 256-bit egress stream, and control is APB3 on
 its own clock. The engine is built in ASAP7 for 1.2 GHz as one top level, `inr_top` (the spine),
-with eight copies of the hardened partition `inr_slice`, and 44 SRAMs.
+with eight copies of the hardened partition `inr_slice`, and 45 SRAMs.
 
-![inr_top placed](doc/images/inr_top_place.png)
+![inr_top routed](doc/images/inr_top_route.png)
 
-The picture is the placed top level (`make place-top`, drawn by `tools/picture.tcl`): the head
-with its four tree-table SRAMs at the west, four slices north (R0) and four south (MX) of the
-spine channel.
+The picture is the routed top level (`make route-top`, drawn by `make picture` from its DEF):
+the head at the west with its five SRAMs, four slices north (R0) and four south (MX) of the
+spine channel. `doc/images/inr_slice_route.png` is the routed slice.
 
-The design is **not signed off**. The RTL, the testbench, full scan and both levels up to
-placement are built at full size; clock trees, routing, GDS and the whole sign-off run are not
-done yet, and the top level misses its clock by 88 ps after placement.
+The design is **not signed off**. Both levels are routed at full size from committed files, with
+GDS; the slice has had a whole sign-off run, and the top's whole run is recorded with its misses.
+The top's detailed routing leaves 778 router violations, so its layout is not clean and has no
+extracted parasitics yet.
+
+## RTL freeze
+
+The RTL is frozen at commit e99b13a (the copy of the marks in an SRAM), with the testbench of
+commit 3ab3e48. From here an RTL change needs a reason from a report, a review or a failing
+test, written in its commit and in `runs/`. The die outline is 584.064 by 257.58 um
+(150,443 um2, 2.27:1). Each slice is 119.016 by 97.2 um; routed, its standard cells fill 66.4%
+of its rows (5,992.5 um2 of 9,021.4 um2, `flow/check_utilization.py`). The spine's cells fill
+16.4% of the head's rows and 32.7% of the spine channel's. `runs/rtl_freeze.rst` gives the
+record.
 
 ## Targets and results
 
-Layout figures come from commit ebd1a54 (`make place-slice report-slice place-top report-top`
-at eight threads) and testbench figures from the sign-off command's bench check at that commit's
-RTL; `runs/runs.rst` and the records beside it give the runs.
+Layout figures come from the layout built at commit d779f0d (`make route-slice views-slice
+route-top` at eight threads) and the sign-off runs named in each row; testbench figures from the
+sign-off command's bench check. `runs/runs.rst` and the records beside it give the runs.
 
 | target | requirement | measured | state |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 833 ps | slice placed: setup -6.9 ps; top placed: setup -88.4 ps (TNS -3.4 ns) | open |
-| hold at FF | met | slice placed: -10.1 ps before hold repair; top placed: +7.0 ps | open (no clock tree yet) |
+| core clock, SS 0.63 V 100 C | 833 ps | slice alone: -2.6 ps at one clock-gate enable from its 333 ps input budget (whole run); top with the slices' views: +76.0 ps (whole run); flat across both levels: +10.0 ps (`make flat-timing`) | open in the slice |
+| hold at FF | met | slice +14.7 ps, top +10.1 ps (whole runs); flat +6.4 ps | met |
 | sustained rate | 2.0 contributions a cycle | 2.00 (`FIGURE contributions_per_cycle`, workload run) | met |
 | response latency | at most 14 cycles | 12 at the farthest pair (latency run) | met |
 | result latency | at most 17 cycles | 15 at the farthest pair (latency run) | met |
 | rate per slice | one a cycle | 1.000 for distinct slots, 0.500 for a stream to one slot (rate run) | met, as the plan states |
-| size | about 300,000 cells and 44 SRAMs as placed | 409,263 cells (8 x 39,006 + 97,215, tap cells aside) and 44 SRAMs | over, see `runs/first_synthesis.rst` |
-| outline | about 2.2:1 | 544.064 x 257.58 um, 2.11:1 | met |
-| slice utilization | starts at 63% | 62.9% of the rows, placed with scan | met |
+| size | about 300,000 cells and 44 SRAMs as placed | synthesized: 8 x 35,476 + 47,378 = 331,186 cells; routed: 8 x 44,097 + 95,554 = 448,330 (fill and taps aside); 45 SRAMs | over, see `runs/first_synthesis.rst` and `runs/top_congestion.rst` |
+| outline | about 2.2:1 | 584.064 x 257.58 um, 2.27:1 | met |
+| slice utilization | starts at 63% | 62.9% placed, 66.4% routed | met |
 | plain channels | at most 10 um | 5 um | met |
-| SLVT share | at most 35% | 8.6% of the engine's cells (`flow/check_vt.py`) | met at placement |
-| scan | full scan, chains within one clock domain, at most 2,500 flops | 32 + 7 chains on `clk` of at most 1,867 flops, 1 on `pclk`; ten synchronizer flops unscanned | built, shift not simulated |
-| IR drop | 3% (1% slice, 2% top) | not run | open |
-| reserved M7 tracks | no top-level wire on them | top-level M7 tracks made only on the free two in three; not routed | open |
-| flat timing, slice budgets in 8 contexts | met | not run | open |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels; mutants pass at the top (27 of 30 over all modules, 16 of 20 in control logic, CI run of commit 52ad01d) | open |
+| SLVT share | at most 35% | 10.7% in a slice, 18.7% in the spine, 13.1% over the engine (`flow/check_vt.py`, routed) | met |
+| scan | full scan, chains within one clock domain, at most 2,500 flops | slice 4 chains of 1,603 to 1,604; top 39 chains on `clk` of at most 1,871 and one on `pclk` (84); shift simulated through every chain of both routed netlists | met |
+| reserved M7 tracks | no top-level shape within 0.048 um of a chip track | 0 of 259,866 M7 shapes of the routed top (`flow/check_tracks.py`) | met |
+| four-state reset | no control output unknown after reset | none at either level, routed netlists (`make gate-sim`) | met |
+| equivalence | last netlist equal to the RTL | both routed netlists proved, scan_en held at 0 (`make equiv-slice equiv-top`) | met |
+| slice budgets in eight contexts | met | 50 of 112 groups miss on the routed top (global-route estimate) | open |
+| flat timing | met | func setup +10.0 ps at SS, hold +6.4 ps at FF; shift +84.3 and +6.4 ps, every net annotated (sign-off command's extraction of both levels) | met |
+| IR drop | 3% (1% slice, 2% top) | slice 0.97%; top 5.6% on VDD and 6.1% on VSS, worst over slices 1 and 5 (whole runs) | open at the top |
+| coverage | 90% of lines and branches | top 99.8% and 99.2%; slice 100% and 100% (sign-off coverage check) | met, in CI |
+| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 28 of 30 and 18 of 20 | met, in CI |
+| sign-off | SIGNOFF PASS at both levels | slice: whole run SIGNOFF FAIL (25 checks passed; slack -2.6 ps, and two pending rows left with nothing under them, since removed); top: first whole run recorded in `runs/first_signoff.rst` | open |
 
 ## Closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
-(`doc/design_review.rst`, including the five cases of the second review of the plan); the
-Murphi models of the slot protocol and the slice pipeline (`make model`); the reference model
-and the self-checking testbench with its ten runs, all passing; the RTL of every unit at full
-size; constraints by mode with a written reason for every exception; the flow of both levels
-to placement on the designed floorplan with full scan; the checks of the floorplan, the scan
-chains, the SLVT share and the placed slack against the pending list.
+Closed: the specification, the review table and the Murphi models; the RTL of every unit at
+full size, now frozen; the testbench with eleven runs, coverage above 99% of lines and branches
+at the top and mutant checks passing at both levels; constraints by mode with a reason on every
+exception; both levels from synthesis to GDS on the designed floorplan with full scan, clock
+trees with the register files on the register tree, the slice routed with no router violation;
+the slice views written one corner a session from the routed slice; the project's own checks
+(floorplan, scan chains, router violations, utilization, SLVT share, reserved M7 tracks, power
+sources against the outline, slice budgets, flat timing, equivalence, scan shift and four-state
+runs), each with a bad input that fails; the bus plan's first draft (`doc/bus_plan.rst`).
 
 Open, each with its figure in `signoff/pending`:
 
-- Placed setup at the top (-88.4 ps, including -19.4 ps on the APB crossing's 800 ps bound)
-  and in the slice (-6.9 ps); hold at the slice before hold repair.
-- Clock trees, routing, GDS, the slice abstract from a routed slice, extraction, the whole
-  sign-off run of either level, IR drop, DRC and LVS, the reserved-track check on a routed top,
-  flat timing across both levels, the slice budgets in all eight placements, and the scan shift
-  and four-state simulations.
-- `LANES` below 8 is not built, so the placed size stays about a third above the plan.
-- Coverage is not yet measured in CI, and the equivalence check of the last netlist against the
-  RTL does not yet run in CI.
+- The top's detailed routing leaves 778 router violations, clustered around station E1 and at
+  the pins of the copy of the marks, and the GDS has 11 shorts (VDD to VSS among them). The
+  flow's own final report refuses to extract the layout, so the flow reads the top's timing from
+  the global route's estimate (-69.1 ps); the sign-off command extracts it, and both its run and
+  flat timing meet setup and hold.
+- Static drop at the top is 5.6% on VDD and 6.1% on VSS against 2%, worst over slices 1 and 5.
+- The slice misses setup by 2.6 ps at a clock-gate enable fed from `in0_bus` against its own
+  333 ps input budget (in the top the path meets by 10 ps).
+- The slice budgets miss in 50 of 112 groups on the routed top, and the check's hold readings of
+  the slice outputs are not yet explained.
+- The top's sign-off misses beyond routing and drop are listed in `signoff/pending`: the
+  rewired slice scan inputs in the equivalence and RTL checks, and the checks that the first
+  whole run had not reported when the list was written.
+- The spine, 47,378 synthesized cells, is 1.6 times its estimate, and the engine as routed is
+  about 1.5 times the planned 300,000 cells; `LANES` below 8 is not built. The head at 90 um is
+  now 16% full: it was widened while the flop copy of the marks filled it, and can shrink.
+- The spine has 45 SRAMs in all, one more than the plan's 44, for the copy of the marks.
+
+## Running CI and sign-off
+
+CI (`.ci/run`, which calls `make ci`) runs two lanes side by side: the function checks (lock,
+documents, unit benches, bench, coverage and mutants at both levels) on four threads, and the
+layout flow on eight: both levels through routing and GDS with the routed checks, the early and
+layout sign-off checks of each level, the equivalence check of each level's last netlist and of
+a faulty copy, the scan shift and four-state runs with their faulty copies, and the layout
+checks' bad inputs. Flat timing is not in CI while the top has no SPEF. `make signoff` rebuilds
+every level and runs the whole sign-off command at both levels, slice first, with the project's
+own checks.
 
 ## Building
 
@@ -75,10 +112,17 @@ command alone: only its SIGNOFF PASS signs a level off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the checks of every landing (the test command): lock, documents, unit benches, sign-off function checks, both levels to placement, floorplan check, early sign-off |
+| `make ci` | the checks of every landing (the test command), as above |
 | `make place-slice`, `make place-top` | synthesis, floorplan, pins, macros, power grid and placement of each level under `build/` |
-| `make report-slice`, `make report-top` | placed setup at SS and hold at FF |
+| `make route-slice views-slice`, `make route-top` | clock tree, routing, routed repair, fill and GDS; the slice's views for the top |
+| `make report-slice`, `make report-top` | placed (and for the slice routed) setup at SS and hold at FF |
 | `make check-slice`, `make check-top` | floorplan and scan targets on the placed DEF |
+| `make check-routed-slice`, `make check-routed-top` | router violations, utilization, SLVT share, power sources, reserved M7 tracks, slice budgets |
+| `make equiv-slice`, `make equiv-top` | equivalence of the last netlist and the RTL |
+| `make gate-sim` | scan shift through every chain and the four-state reset run, both levels |
+| `make flat-timing` | flat timing of the top with its eight slices, func and shift, SS and FF |
+| `make test-layout-checks` | the bad inputs of the layout checks, each of which must fail |
+| `make signoff` | every level to GDS, the whole sign-off run of each, and the checks above |
 | `make model` | the Murphi models of the slot protocol and the slice pipeline (outside CI) |
 | `make -f tests/lane.mk test-lane` (likewise `slice`, `apb`, `top`) | unit benches |
 | `signoff run signoff/inr_top.toml` | the sign-off command (slice first: `signoff/inr_slice.toml`) |

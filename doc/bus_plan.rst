@@ -10,9 +10,10 @@ pairs 0 and 1 (E1 and W1) and the gap between pairs 1 and 2 (E2 and W2), as the 
 design plan sets out in its sections Pipeline and latency and Channel and outline. Every slice has
 all of its pins on its channel edge, so no bus crosses a slice and none needs a feedthrough.
 
-This first draft rests on the placed top and slice. Lengths and repeater counts are taken from
-the placed database and netlist, and the slack tables come from a flat reading of the placed
-netlists without parasitics. All of them are generated, and the routed run replaces them.
+This first draft rests on the routed top and slice. Lengths and repeater counts are taken from
+the routed database and netlist, and the slack tables come from the flat timing of both routed
+levels on the sign-off command's extraction. All of them are generated. The top's routing still
+leaves violations (shorts among them), so the figures stand until it routes clean.
 
 Buses
 =====
@@ -101,7 +102,7 @@ into an empty slot through gates alone.
 The placement holds each station's flops during global placement in a box of the spine channel
 beside the gap between the two pairs, eastbound stations east of the gap's centre line and
 westbound ones west of it, 11 um wide and as high as the channel less 2 um at each row. The logic
-between them is placed freely. The table below is generated from the placed database, together
+between them is placed freely. The table below is generated from the routed database, together
 with the positions of the slice pin groups along each slice's channel edge.
 
 .. include:: bus_segments.rst
@@ -112,14 +113,14 @@ Layers
 
 The top routes its signals on M2 to M7, and M8 and M9 carry the power grid. The channel's buses
 run east-west on the horizontal layers M4 and M6, with M2 for short connections, and drop to the
-slice pins on M5. The placed slice has its pins on every M5 track, 0.048 um apart, in the groups
-of the table above, which is denser than the 0.096 um that the plan allows for. The router can
+slice pins on M5. The slice has its pins two tracks apart on M3 and M5, in the groups of the table
+above; one track apart, the top's router found more nets than tracks along the slices' edges. The router can
 take M3, M5 and M7 for the north-south jogs inside the channel. M7 is vertical, and the top uses
 only the two tracks of each three that the chip does not own, at minimum width. The grid's M7
 parts are single-cut stubs on one free track of every second group, so they never cover a reserved
 track. The slices route on M1 to M6, so a top-level wire can pass over a slice only on M7. The
-plan places no bus there. No check of the routed database for top-level wires over the slices
-exists yet.
+plan places no bus there. The check of the routed top's M7 (flow/check_tracks.py) finds no shape
+on a chip track, but no check yet counts top-level wires over the slices.
 
 The plan sizes the channel for 1,325 wires at its west end on M4 and M6, 61% of their tracks, and
 because the result bus is shared, no segment further east carries more (the Dushanbe-INR design
@@ -128,16 +129,13 @@ plan, section Channel and outline).
 Repeaters
 =========
 
-Repeaters are the buffers and inverters that synthesis and the placement's repair put on the
-bus nets. The placed top holds 22,027 buffers and inverters from synthesis, and 19,025 from the
-repair: 16,936 from timing repair, 1,027 for slew, 88 for wire length and 974 port buffers. The
-tables give, for each segment, the buffers and inverters that lie on some path between its two
-ends in the placed top netlist. Where an end is a head unit, the count includes that unit's
-input buffering (for example the fan-out of a response record to the twelve entries of its
-FIFO), so those rows are upper bounds for the bus itself. The slices' own port buffers are not
-counted. The repair after clock tree synthesis and global routing adds more, and the count is
-taken again from the routed netlist. A cell on the paths of two segments of one bus is counted
-once in the bus total below.
+Repeaters are the buffers and inverters that synthesis and the layout's repair put on the bus
+nets. The tables give, for each segment, the buffers and inverters that lie on some path between
+its two ends in the routed top netlist. Where an end is a head unit, the count includes that
+unit's input buffering (for example the fan-out of a response record to the twelve entries of
+its FIFO), so those rows are upper bounds for the bus itself. The slices' own port buffers are
+not counted. A cell on the paths of two segments of one bus is counted once in the bus total
+below.
 
 .. include:: bus_segments.rst
    :start-after: .. repeaters
@@ -156,7 +154,7 @@ Segment lengths and slack
 A segment runs from the registers or slice pins that drive it to the registers or slice pins that
 it feeds. Its length is the Manhattan distance from the centre of the driving group to the centre
 of each receiving slice's pin group or of the receiving registers, the largest over the slices
-that it serves. Lengths are from the placed DEF. Segments of more than 200 um are E2 to pair 3
+that it serves. Lengths are from the routed DEF. Segments of more than 200 um are E2 to pair 3
 on both broadcast buses and the control, pair 3 to W2 on the result bus, the response returns
 and the status, W1 to the head on the response returns, and slices 0 and 4 to the head, whose
 responses reach the head's FIFOs without a station.
@@ -175,14 +173,12 @@ The flat timing links the top's netlist with the slice's own netlist under all e
 annotates the top's SPEF and the slice's SPEF on every copy, reads the top's constraints in the
 mode under test, and propagates the clocks. It fails on negative slack that the sign-off pending
 list does not name, on a missing input, on a driver without parasitics and on any unexpected
-warning. The tables below are from a development reading instead: the placed netlists without any
-wire load and with ideal clocks, because the top is not routed yet and has no clock tree. They
-show the logic depth of each segment but not its wire delay, and the check never passes on such a
-reading. ``make flat-timing-estimate`` gives a second development reading with each level's
-placement estimate as SPEF, still with ideal clocks. In that reading five segments miss setup at
-the slow corner, and they are the first to watch in the routed run.
+warning. On the routed levels every segment meets setup and hold: the worst setup is 10.0 ps inside
+a slice and 15.7 ps in the spine, and the worst hold 6.4 ps. Before routing, a development
+reading with each level's placement estimate and ideal clocks had five segments missing setup at
+the slow corner:
 
-.. list-table:: Segments with negative setup slack under placement estimates (development reading)
+.. list-table:: Segments with negative setup slack under placement estimates, before routing
    :header-rows: 1
    :widths: 50 25 25
 
@@ -206,7 +202,8 @@ the slow corner, and they are the first to watch in the routed run.
      - -4.3
 
 ``make flat-timing`` runs the sign-off reading on the routed files, and ``make bus-segments``
-then writes the tables below again.
+then writes the tables below again. The tables below are from that reading on the layout of
+commit d779f0d.
 
 .. include:: bus_segments.rst
    :start-after: .. segments

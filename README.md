@@ -57,7 +57,7 @@ sign-off command's bench check. `runs/runs.rst` and the records beside it give t
 | IR drop | 3% (1% slice, 2% top) | slice 0.97%; top 5.6% on VDD and 6.1% on VSS, worst over slices 1 and 5 (whole runs) | open at the top |
 | coverage | 90% of lines and branches | top 99.8% and 99.2%; slice 100% and 100% (sign-off coverage check) | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 28 of 30 and 18 of 20 | met, in CI |
-| sign-off | SIGNOFF PASS at both levels | slice: whole run SIGNOFF FAIL (25 checks passed; slack -2.6 ps, and two pending rows left with nothing under them, since removed); top: first whole run recorded in `runs/first_signoff.rst` | open |
+| sign-off | SIGNOFF PASS at both levels | slice: whole run SIGNOFF FAIL (25 checks passed; slack -2.6 ps, and two pending rows left with nothing under them, since removed); top: first whole run misses routing and LVS (11 shorts), static drop, and the equivalence and RTL checks at the rewired slice scan inputs; drc, mutants, levels and record had not reported when this README was written (`runs/first_signoff.rst`) | open |
 
 ## Closed and open
 
@@ -83,9 +83,11 @@ Open, each with its figure in `signoff/pending`:
   333 ps input budget (in the top the path meets by 10 ps).
 - The slice budgets miss in 50 of 112 groups on the routed top, and the check's hold readings of
   the slice outputs are not yet explained.
-- The top's sign-off misses beyond routing and drop are listed in `signoff/pending`: the
-  rewired slice scan inputs in the equivalence and RTL checks, and the checks that the first
-  whole run had not reported when the list was written.
+- The top's equivalence and RTL checks see the slices' scan inputs rewired by the stitch (32
+  macro inputs) and leave 148 dispatch registers undecided beside them; `make equiv-top` proves
+  the routed top equal to the RTL with those pins open.
+- The constraints set no limit on clock-path slew, so no clock-slew script is written; the
+  sign-off command's own clock-slew limit (60 ps at TT) passes at both levels.
 - The spine, 47,378 synthesized cells, is 1.6 times its estimate, and the engine as routed is
   about 1.5 times the planned 300,000 cells; `LANES` below 8 is not built. The head at 90 um is
   now 16% full: it was widened while the flop copy of the marks filled it, and can shrink.

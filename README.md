@@ -57,7 +57,7 @@ sign-off command's bench check. `runs/runs.rst` and the records beside it give t
 | IR drop | 3% (1% slice, 2% top) | slice 0.97%; top 5.6% on VDD and 6.1% on VSS, worst over slices 1 and 5 (whole runs) | open at the top |
 | coverage | 90% of lines and branches | top 99.8% and 99.2%; slice 100% and 100% (sign-off coverage check) | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; slice 28 of 30 and 18 of 20 | met, in CI |
-| sign-off | SIGNOFF PASS at both levels | slice: whole run SIGNOFF FAIL (25 checks passed; slack -2.6 ps, and two pending rows left with nothing under them, since removed); top: first whole run misses routing and LVS (11 shorts), static drop, and the equivalence and RTL checks at the rewired slice scan inputs; drc, mutants, levels and record had not reported when this README was written (`runs/first_signoff.rst`) | open |
+| sign-off | SIGNOFF PASS at both levels | slice: whole run SIGNOFF FAIL (25 checks passed; slack -2.6 ps, and two pending rows left with nothing under them, since removed); top: first whole run misses routing and LVS (11 shorts), static drop, and the equivalence and RTL checks at the rewired slice scan inputs; mutants passed (whole run); drc, levels and record had not reported when this README was written (`runs/first_signoff.rst`) | open |
 
 ## Closed and open
 
@@ -103,6 +103,11 @@ a faulty copy, the scan shift and four-state runs with their faulty copies, and 
 checks' bad inputs. Flat timing is not in CI while the top has no SPEF. `make signoff` rebuilds
 every level and runs the whole sign-off command at both levels, slice first, with the project's
 own checks.
+
+A clean-clone run of `.ci/run` at commit 50e005f, with an empty HOME and eight threads,
+passed all 21 steps in 87 minutes and rebuilt the top's routed netlist and timing report
+byte for byte. Later commits change only documents and the texts of pending rows for checks
+that CI does not run.
 
 ## Building
 

@@ -36,6 +36,11 @@ export SCAN_CHAINS = clk:0-3
 export PLACE_DENSITY = 0.68
 export HOLD_SLACK_MARGIN = 15
 
+# timing repair after the tree aims 10 ps past zero, since the clock gates'
+# enables from the input ports see a clock 180 ps earlier than the flops and
+# missed by 2.6 ps when routed at a margin of none
+export SETUP_SLACK_MARGIN = 10
+
 # routing: the top's M7 passes over the slice
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -7,7 +7,8 @@ LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 
-TOOL_FILES = tools/flow.mk tools/synth.tcl tools/export_def.tcl tools/picture.tcl tools/routed_repair.tcl
+TOOL_FILES = tools/flow.mk tools/synth.tcl tools/export_def.tcl tools/picture.tcl tools/routed_repair.tcl \
+  tools/noise_cures.tcl
 TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) --version 2>&1 | head -1)
 
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -29,6 +30,9 @@ endef
 # from rebuilding it with the flow's synthesis; the later results are removed
 # first because -o also hides the new netlist's date from them.
 flow_work = $(abspath $(BUILD_DIR)/$(1)/flow)
+# the top's crosstalk repeaters are turned off when the netlist is loaded;
+# the setting stays in every database after it
+noise_hook = $(if $(filter inr_top,$(1)),POST_SYNTH_TCL=$(abspath tools/noise_cures.tcl))
 flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
 define run_flow
 	mkdir -p $(call flow_results,$(1))
@@ -38,6 +42,7 @@ define run_flow
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	  WORK_HOME=$(call flow_work,$(1)) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' SLICE_VIEWS=$(abspath $(BUILD_DIR)/inr_slice/views) SYNTH_NETLIST_FILES=$(abspath $(2)) \
+	  $(call noise_hook,$(1)) \
 	  -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc \
 	  $(3)
 endef

@@ -4,8 +4,8 @@ import re
 import sys
 
 # one bump of each rail in every 50 um tile, a 16 um pad over an M9 strap of
-# its rail; the strap is sampled at the pad's centre and 6 um to either side,
-# and only pads wholly on the die count
+# its rail; each finger of the strap under the pad is sampled at the pad's
+# centre and 6 um to either side, and only pads wholly on the die count
 TILE = 50.0
 PAD_HALF = 8.0
 REACH = 6.0
@@ -48,12 +48,14 @@ def sources(die, straps):
         column = 0
         while x0 + column * TILE + dx + PAD_HALF <= x1:
             x = x0 + column * TILE + dx
-            if not any(abs(x - centre) <= width / 2 for centre, width in straps[rail]):
+            fingers = sorted(centre for centre, width in straps[rail]
+                             if abs(x - centre) + width / 2 <= PAD_HALF)
+            if not fingers:
                 raise SystemExit("FAIL  no M9 %s strap under the bump at x = %.2f um" % (rail, x))
             row = 0
             while y0 + row * TILE + dy + PAD_HALF <= y1:
                 y = y0 + row * TILE + dy
-                points.extend((x, y + offset) for offset in (-REACH, 0.0, REACH))
+                points.extend((finger, y + offset) for finger in fingers for offset in (-REACH, 0.0, REACH))
                 row += 1
             column += 1
         if not points:

@@ -40,14 +40,15 @@ proc anchor_flops {block pattern left bottom right top} {
   }
 
   # the group's own spread from the first placement, scaled into the box,
-  # keeps neighbouring bits together
+  # keeps neighbouring bits together. The whole spread is scaled, so that
+  # no outliers are clipped onto the box's edges.
   set xs [lsort -integer [lmap inst $flops {lindex [$inst getLocation] 0}]]
   set ys [lsort -integer [lmap inst $flops {lindex [$inst getLocation] 1}]]
   set count [llength $flops]
-  set x_low [lindex $xs [expr {$count / 50}]]
-  set x_high [lindex $xs [expr {$count - 1 - $count / 50}]]
-  set y_low [lindex $ys [expr {$count / 50}]]
-  set y_high [lindex $ys [expr {$count - 1 - $count / 50}]]
+  set x_low [lindex $xs 0]
+  set x_high [lindex $xs end]
+  set y_low [lindex $ys 0]
+  set y_high [lindex $ys end]
   set x_span [expr {max(1, $x_high - $x_low)}]
   set y_span [expr {max(1, $y_high - $y_low)}]
   foreach inst $flops {
@@ -68,10 +69,11 @@ proc anchor_flops {block pattern left bottom right top} {
 
 # stations E1 and W1 in the channel between pairs 0 and 1, E2 and W2 between
 # pairs 1 and 2; eastbound on the east side of the channel, westbound on the
-# west side
-# each station spreads over 24 um of the channel's length; at 12 um its
-# bus registers crowded the channel's horizontal tracks
-set half_width 24.0
+# west side. Each station spreads over 36 um of the channel's length; at 12
+# and 24 um its bus registers crowded the channel's horizontal tracks, and
+# under the bus pins of the pair it feeds it overflowed more than beside
+# the gap.
+set half_width 36.0
 foreach station {1 2} {
   set middle [expr {[lindex $slice_left $station] - $gap / 2}]
   set bottom [expr {$channel_bottom + 2.0}]

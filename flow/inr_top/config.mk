@@ -21,10 +21,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_VIEWS)/inr_s
 # it and spread along the channel, which then overflowed; at 90 um it fits
 # west of the tree tables.
 HEAD_WIDTH = 90.0
-# 61.02 um (226 rows) in place of 60 puts the south row's supply straps on
-# the north row's 5.4 um grid with the row flush to the core's edge, so no
-# sliver of rows is left under it
-CHANNEL_HEIGHT = 61.02
+# 71.82 um (266 rows) puts the south row's supply straps on the north row's
+# 5.4 um grid with the row flush to the core's edge, so no sliver of rows is
+# left under it. At 61.02 um global routing overflowed by 7,685 tracks,
+# nearly all horizontal and around station E1.
+CHANNEL_HEIGHT = 71.82
 SLICE_GAP = 5.0
 
 # head at the west end, four slices a row with plain channels between them,
@@ -45,6 +46,10 @@ export MACRO_ROWS_HALO_Y = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/tracks.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/stubs.tcl
+
+# the final report's drop analysis needs M8 and M9 resistances, which the
+# platform's wire values leave out and the flow loads in place of ours
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/set_rc.tcl
 
 # pins
 export IO_PLACER_H = M4 M6

@@ -68,6 +68,16 @@ set south_first [expr {$core_bottom + $slice_height - $first_strap}]
 set shift [expr {fmod($phase - $south_first + 100 * $strap_pitch, $strap_pitch)}]
 set south_y [expr {0.004 * round(($core_bottom + $shift) / 0.004)}]
 
+# The south row then moves by up to 24 nm more, so that its pin edge meets
+# the 0.048 um M4 tracks as the north row's does, mirrored. 32 nm off, the
+# vias onto the ends of its pins broke spacing and end-of-line rules along
+# every south slice; the M8 landings follow the slices' pins wherever they lie.
+set phase_error [expr {fmod($north_y - ($south_y + $slice_height) + 1000 * 0.048, 0.048)}]
+if {$phase_error > 0.024} {
+  set phase_error [expr {$phase_error - 0.048}]
+}
+set south_y [expr {0.004 * round(($south_y + $phase_error) / 0.004)}]
+
 foreach inst [lsort -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $slices] {
   set number [slice_number $inst]
   if {$number < 0} {
@@ -114,7 +124,12 @@ foreach name [lsort -dictionary $table_files] {
 }
 
 # the result merge's copy of the marks below the band as well, west of port
-# 1's tables, with its pins facing the head's logic
+# 1's tables, with its pins facing the head's logic. It stands a whole
+# number of 10.8 um from them, which keeps their offset to the 5.4 um M5
+# straps and to the 0.048 um M5 tracks. Half a track off, the vias onto its
+# M4 pins came 24 nm from the file's own M4 supply stripes, which broke
+# spacing and end-of-line rules along the pin edge.
+set table_x [expr {0.054 * floor(($head - $file_gap - $file_width) / 0.054)}]
 foreach inst $regfiles {
   set name [$inst getName]
   if {$name in $table_files} {
@@ -123,7 +138,7 @@ foreach inst $regfiles {
   set master [$inst getMaster]
   set file_width [ord::dbu_to_microns [$master getWidth]]
   set file_height [ord::dbu_to_microns [$master getHeight]]
-  set x [expr {$head - 2 * $file_width - 40.0}]
+  set x [expr {$table_x - 2 * $strap_pitch * round(($file_width + 40.0) / (2 * $strap_pitch))}]
   set y [expr {$channel_bottom - $file_gap - $file_height}]
-  place_macro -macro_name $name -location [list [expr {0.054 * floor($x / 0.054)}] [expr {0.27 * round($y / 0.27)}]] -orientation MX
+  place_macro -macro_name $name -location [list $x [expr {0.27 * round($y / 0.27)}]] -orientation MX
 }

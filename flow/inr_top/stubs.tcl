@@ -5,10 +5,11 @@
 # single-cut stacked vias whose M7 part is 0.032 um wide and sits on the
 # first free track of a group of three (track 3g + 1), every second group; no
 # other M7 shape is drawn, so the chip's tracks (3g) keep 0.048 um clear.
-# M9 straps run north to south under the bumps, 1.6 um wide, VDD every
-# 25 um from 6.25 um east of the core's edge and VSS 12.5 um east of each,
-# and reach M8 through V8 arrays at 0.114 um, wider than pdngen's default,
-# which the kit's deck refuses.
+# M9 straps run north to south under the bumps, VDD every 25 um from
+# 6.25 um east of the core's edge and VSS 12.5 um east of each. Each strap
+# is four 1.8 um fingers 1 um apart, since M9 may be at most 2 um wide and a
+# single finger dropped 5.6% at the slices. They reach M8 through V8 arrays
+# at 0.114 um, wider than pdngen's default, which the kit's deck refuses.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set lower_via [$tech findVia VIA67]
@@ -56,13 +57,18 @@ proc every_second {boxes} {
 }
 
 set core [$block getCoreArea]
-set strap_width [expr {round(1.6 * $dbu)}]
+set finger_width [expr {round(1.8 * $dbu)}]
+set finger_pitch [expr {round(2.8 * $dbu)}]
+set strap_half [expr {round(5.1 * $dbu)}]
 set strap_pitch [expr {round(25.0 * $dbu)}]
 foreach name {VDD VSS} first {6.25 18.75} {
   set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
-  for {set x [expr {[$core xMin] + round($first * $dbu)}]} {$x + $strap_width / 2 <= [$core xMax]} {incr x $strap_pitch} {
-    odb::dbSBox_create $swire [$tech findLayer M9] [expr {$x - $strap_width / 2}] [$core yMin] \
-      [expr {$x + $strap_width / 2}] [$core yMax] STRIPE
+  for {set x [expr {[$core xMin] + round($first * $dbu)}]} {$x + $strap_half <= [$core xMax]} {incr x $strap_pitch} {
+    foreach finger {-1.5 -0.5 0.5 1.5} {
+      set centre [expr {$x + round($finger * $finger_pitch)}]
+      odb::dbSBox_create $swire [$tech findLayer M9] [expr {$centre - $finger_width / 2}] [$core yMin] \
+        [expr {$centre + $finger_width / 2}] [$core yMax] STRIPE
+    }
   }
 }
 
@@ -127,13 +133,17 @@ foreach name {VDD VSS} {
       }
     }
 
-    # V8 where an M9 strap of the rail crosses
+    # V8 where an M9 finger of the rail crosses, centred on the overlap; a
+    # finger that only grazes the landing's end gets none, since an array
+    # there left M8 slivers under the minimum area
     foreach upper $m9 {
       lassign $upper mx1 my1 mx2 my2
-      if {$mx2 <= $lx1 || $mx1 >= $lx2 || $my2 <= $uy1 || $my1 >= $uy2} {
+      set ox1 [expr {max($mx1, $lx1)}]
+      set ox2 [expr {min($mx2, $lx2)}]
+      if {$ox2 - $ox1 < $cut_rows * $cut_pitch || $my2 <= $uy1 || $my1 >= $uy2} {
         continue
       }
-      set cx [expr {($mx1 + $mx2) / 2}]
+      set cx [expr {($ox1 + $ox2) / 2}]
       for {set i 0} {$i < $cut_rows} {incr i} {
         for {set j 0} {$j < $cut_rows} {incr j} {
           set vx [expr {$cx + ($i - ($cut_rows - 1) / 2.0) * $cut_pitch}]

@@ -809,10 +809,15 @@ no M4 or M6 straps. The result bus is shared, so no segment carries more than th
 no bus crosses a slice.
 
 The outline follows from these sizes. Its height is two slices, the channel and a row margin at
-each edge, 97.2 + 61.02 + 97.2 + 2.16 = 257.58 um. The channel is 61.02 um rather than 60 so that
-the south slices' supply straps fall on the north slices' 5.4 um grid. Its width is the head, four
-slices, three plain channels and a 3 um margin, 90 + 4 x 119.016 + 3 x 5 + 3 = 584.064 um. That
-is 2.27 to 1. The plain channels between slices are 5 um, within the 10 um limit.
+each edge, 97.2 + 71.82 + 97.2 + 2.16 = 268.38 um. The channel was first laid out at 61.02 um.
+Global routing then overflowed by 7,685 tracks, nearly all horizontal and within about 60 um of
+station E1, where the bus registers' inputs and outputs, the result merge and the wires into
+the slices' pins meet. At 71.82 um the overflow fell to 903 tracks (Top routing, a run record of
+this project). The height is a whole number of rows, and it keeps the south slices' supply
+straps within 16 nm of the north slices' 5.4 um grid. Its width is the head, four slices, three
+plain channels and a 3 um margin, 90 + 4 x 119.016 + 3 x 5 + 3 = 584.064 um. The outline is
+584.064 by 268.38 um (156,751 um2), 2.18 to 1. The plain channels between slices are 5 um, within
+the 10 um limit.
 Pair *p* sits at about x = 90 + 124 *p* um, on the 0.144 um placement grid.
 
 The head was first planned at 50 um. Placed, the spine's 97,000 cells filled it, and global routing
@@ -856,11 +861,16 @@ the 44 SRAMs take 53 mW of about 150 mW. As an estimate, 140 stubs of two 8.2 oh
 costs 3.2 mV, 0.45% of the 0.7 V supply, inside the top's share.
 
 Supply enters from the chip's bumps, one of each rail in every 50 x 50 um tile counted from the
-die's origin. Each bump is a 16 um pad over wide M9 straps, and the points where those straps
-pass under each pad are the top's power sources. The chip's bump map is not yet known, so the
-grid script places the VDD pad at (12.5, 25) um and the VSS pad at (37.5, 25) um within each
-tile, which gives 50 pads of each rail with their centres inside the die. This assumption is to
-be replaced by the chip's map.
+die's origin. Each bump is a 16 um pad over a wide M9 strap of its rail, and the points where the
+strap passes under the pad are the top's power sources. M9 may be at most 2 um wide, so each
+strap is four fingers of 1.8 um, 1 um apart (10.2 um in all), every 25 um for each rail. With a
+single 1.6 um finger, the first whole sign-off run read 5.6% of drop on VDD and 6.1% on VSS at the
+top. M8 lands over every second M6 strap of each rail, 1.6 um wide, and meets each finger through
+a 4 x 4 array of V8 cuts. The chip's bump map is not yet known, so the pad centres are taken at
+(7.33, 12.5) um for VDD and (44.83, 37.5) um for VSS within each tile, each over the middle of a
+strap of its rail. The power sources are each finger's centre under a pad, at the pad's centre
+and 6 um to either side (flow/power_sources.py). This assumption is to be replaced by the
+chip's map.
 
 Sizing parameter
 ================

@@ -2,7 +2,7 @@
 Dushanbe-INR bus plan
 ======================
 
-Every long bus of ``inr_top`` runs in the spine channel, the 61 um strip between the north and
+Every long bus of ``inr_top`` runs in the spine channel, the 71.82 um strip between the north and
 south rows of slices. The head at the west end launches the two broadcast buses and the control
 east, and receives the result bus, the eight response returns and the status from the east. Two
 pipeline stations stand in each direction, in the spine channel where it passes the gap between
@@ -13,7 +13,8 @@ all of its pins on its channel edge, so no bus crosses a slice and none needs a 
 This first draft rests on the routed top and slice. Lengths and repeater counts are taken from
 the routed database and netlist, and the slack tables come from the flat timing of both routed
 levels on the sign-off command's extraction. All of them are generated. The top's routing still
-leaves violations (shorts among them), so the figures stand until it routes clean.
+leaves 129 router violations along the south slices' pin edges, so the figures stand until it
+routes clean.
 
 Buses
 =====
@@ -124,7 +125,9 @@ on a chip track, but no check yet counts top-level wires over the slices.
 
 The plan sizes the channel for 1,325 wires at its west end on M4 and M6, 61% of their tracks, and
 because the result bus is shared, no segment further east carries more (the Dushanbe-INR design
-plan, section Channel and outline).
+plan, section Channel and outline). Routed at that height (61.02 um), the channel overflowed
+around E1, where each station's 36 um of registers add their own inputs and outputs to the
+passing buses, so it is now 71.82 um.
 
 Repeaters
 =========

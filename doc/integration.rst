@@ -58,18 +58,21 @@ mark. The transport engine must resend every child of an operation that is answe
 Physical
 ========
 
-The outline is 584.064 by 257.58 um. Ingress and egress ports are on the west edge, the
+The outline is 584.064 by 268.38 um. Ingress and egress ports are on the west edge, the
 response port on the western third of the south edge, and APB, clocks, resets and scan on the
 north edge. The block routes signals on M1 to M7 and carries its grid on M8 and M9. On M7 the
 block makes signal tracks only on two tracks in three and leaves every track whose index is
 divisible by three (x = 0.016 + 0.064 n um) to the chip's buses. Supply is taken from the chip's
-bumps, one of each rail in every 50 by 50 um tile, over wide M9 straps.
+bumps, one of each rail in every 50 by 50 um tile, over wide M9 straps. The block assumes the VDD
+pad centre at (7.33, 12.5) um and the VSS pad centre at (44.83, 37.5) um within each tile,
+counted from the die's origin, until the chip's bump map is known. Each M9 strap is four 1.8 um
+fingers, 1 um apart, every 25 um for each rail.
 
 Scan
 ====
 
 The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``. Chains 0 to 38 are
-on ``clk`` and hold at most 1,867 flip-flops each; chain 39 holds the 84 flip-flops of the APB
-unit on ``pclk``. Every flip-flop inverts its data along the chain, because the scan flops of
+on ``clk`` and hold at most 1,663 flip-flops each, those of the slices included; chain 39
+holds the 84 flip-flops of the APB unit on ``pclk``. Every flip-flop inverts its data along the chain, because the scan flops of
 the kit have only an inverted output. Synchronizer and reset-synchronizer stages are not on any
 chain. Every clock gate takes ``scan_en`` as its test enable.

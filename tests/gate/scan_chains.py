@@ -39,7 +39,9 @@ drivers, loads = netlist.drivers_and_loads(module, outputs)
 scan_in_port, scan_out_port = arguments.ports.split(",")
 clocks = arguments.clocks.split(",")
 
-PASS_CELLS = ("BUF", "HB", "INV")
+# the routed repair may also put clock inverters (CKINVDC) on a chain
+PASS_CELLS = ("BUF", "HB", "INV", "CKINV")
+INVERTERS = ("INV", "CKINV")
 
 
 def through_buffers(net, inversions):
@@ -52,7 +54,7 @@ def through_buffers(net, inversions):
             return driver, net, inversions
         instance, pin = driver[1], driver[2]
         if instance.cell.startswith(PASS_CELLS):
-            if instance.cell.startswith("INV"):
+            if instance.cell.startswith(INVERTERS):
                 inversions += 1
             net = instance.pins["A"]
             seen += 1

@@ -62,6 +62,16 @@ RTL ties to the top's scan ports; the project's own equivalence check of the rou
 those pins open, proves the rest equal. The 56 unread inputs are the reserved TUSER bits, which
 the configuration now allows.
 
+The run ended after this record was first written, in 10,843 s, with SIGNOFF FAIL. Mutants
+passed (28 of 30, 19 of 20 in control). The last three checks:
+
+::
+
+    OPEN  drc      3 of 6 items passed: M4.S.2 (10), M5.S.2 (2, at x = 33.28 um), M8.A.1 (24)
+                   note: the deck ran on 307 of the die's 1534 windows
+    OPEN  levels   inr_slice: build/signoff/inr_slice/report.json says FAIL
+    OPEN  record   runs/signoff.csv has no row for inr_top
+
 Not checked
 -----------
 

@@ -200,5 +200,23 @@ First full pass
      - 8,286, none short
      - 778
      - 95,554 routed cells, 584.064 x 257.58 um
+   * - Slice clock tree and routing, setup margin
+     - 970ae7e
+     - slice
+     - routed, SETUP_SLACK_MARGIN 10 ps
+     - +1.7
+     - +12.6
+     - 0
+     - 0
+     - 43,200 routed, 65.9%
+   * - Top routing
+     - 2ff0d44
+     - top
+     - routed, crosstalk repair off
+     - +17.7 (extracted)
+     - +12.6
+     - 2,061, none short
+     - 129
+     - 64,567 routed cells, 584.064 x 268.38 um
 
-Records of this pass: Slice clock tree and routing, Top global-route congestion, RTL freeze.
+Records of this pass: Slice clock tree and routing, Top global-route congestion, Top routing, RTL freeze.

@@ -33,12 +33,14 @@ Top
 ---
 
 The top of commit cdbdd68 (the layout of ``runs/top_routing.rst``, final run) was started whole
-with ``--record`` at ten threads. When this record was written, after 80 minutes, it had
-reported every check but drc, mutants, clocks, constrained, exceptions, sdc, levels, goals and
-record. Its DRC deck had finished about 50 of 319 windows.
+with ``--record`` at ten threads. When this record was written, after an hour, it had
+reported every check but drc, clocks, constrained, exceptions, sdc, levels, goals and record.
+Its DRC deck had finished 116 of 319 windows.
 
 Passed: lock, size, structure, placement, design, bench, grid, coverage, crossings, macros,
-parasitics, electrical, slack, corners, power and gatesim. LVS now passes (no short), but was
+parasitics, electrical, slack, corners, power, gatesim and mutants (the same three survivors as
+in the first run: ingress ``other_after[1]`` stuck at 1, reset synchronizer stage 1 stuck at 1,
+and ``force_slot[1]`` stuck at 0). LVS now passes (no short), but was
 reported as failed because its pending row, from the first run, had nothing left under it. The
 row is removed. Setup is met by 111.9 ps at func SS and hold by 12.6 ps at FF, with the slices
 timed by their views.
@@ -66,6 +68,5 @@ next fix; it was not run.
 Not checked
 -----------
 
-The top's drc, mutants, clocks, constrained, exceptions and sdc checks had not reported at
-landing, and the run had not written its row in runs/signoff.csv, so the top still has no
+The top's drc, clocks, constrained, exceptions and sdc checks had not reported at landing, and the run had not written its row in runs/signoff.csv, so the top still has no
 recorded whole run. The first run's results for these checks stand (``runs/first_signoff.rst``).

@@ -58,8 +58,8 @@ from the sign-off command's bench check. `runs/runs.rst` and the records beside 
 | flat timing | met | func setup +9.8 ps at SS, hold +12.6 ps at FF; shift +114.3 and +12.6 ps, every net annotated (sign-off command's extraction of both levels) | met |
 | IR drop | 3% (1% slice, 2% top) | slice 0.97%; top 3.10% on VDD and 3.52% on VSS, worst at the tree-table register files; at the slices' pins 0.27% and 1.2% (whole runs) | open at the top |
 | coverage | 90% of lines and branches | top 99.8% and 99.2%; slice 100% and 100% (sign-off coverage check) | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20 (first whole run); slice 28 of 30 and 18 of 20 | met, in CI |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (whole run of commit 970ae7e, 27 checks, `runs/second_signoff.rst`); top: whole run of commit cdbdd68 misses routing (147 rule violations along the south slices' pin edges), static drop, and the equivalence and RTL checks at the rewired slice scan inputs; LVS, slack, power and gatesim pass; drc, mutants and the record had not reported at landing | open at the top |
+| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20 (both whole runs); slice 28 of 30 and 18 of 20 | met, in CI |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (whole run of commit 970ae7e, 27 checks, `runs/second_signoff.rst`); top: whole run of commit cdbdd68 misses routing (147 rule violations along the south slices' pin edges), static drop, and the equivalence and RTL checks at the rewired slice scan inputs; LVS, slack, power, gatesim and mutants pass; drc and the record had not reported at landing | open at the top |
 
 ## Closed and open
 
@@ -88,7 +88,7 @@ Open, each with its figure in `signoff/pending`:
 - The top's equivalence and RTL checks see the slices' scan inputs rewired by the stitch (32
   macro inputs) and leave 142 dispatch registers undecided beside them; `make equiv-top` proves
   the routed top equal to the RTL with those pins open.
-- The top's second whole run had not finished its DRC deck and mutants at landing, so
+- The top's second whole run had not finished its DRC deck at landing, so
   `runs/signoff.csv` has no row for the top yet.
 - The constraints set no limit on clock-path slew, so no clock-slew script is written; the
   sign-off command's own clock-slew limit (60 ps at TT) passes at both levels.

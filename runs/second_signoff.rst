@@ -32,18 +32,17 @@ of the operation table's key match.
 Top
 ---
 
-The top of commit cdbdd68 (the layout of ``runs/top_routing.rst``, final run) was started whole
-with ``--record`` at ten threads. When this record was written, after an hour, it had
-reported every check but drc, clocks, constrained, exceptions, sdc, levels, goals and record.
-Its DRC deck had finished 116 of 319 windows.
+The top of commit cdbdd68 (the layout of ``runs/top_routing.rst``, final run) was run whole with
+``--record`` at ten threads, in 5,050 s, and ended SIGNOFF FAIL with 22 checks passed. Its row is
+in runs/signoff.csv.
 
 Passed: lock, size, structure, placement, design, bench, grid, coverage, crossings, macros,
-parasitics, electrical, slack, corners, power, gatesim and mutants (the same three survivors as
-in the first run: ingress ``other_after[1]`` stuck at 1, reset synchronizer stage 1 stuck at 1,
-and ``force_slot[1]`` stuck at 0). LVS now passes (no short), but was
-reported as failed because its pending row, from the first run, had nothing left under it. The
-row is removed. Setup is met by 111.9 ps at func SS and hold by 12.6 ps at FF, with the slices
-timed by their views.
+parasitics, electrical, slack, corners, power, gatesim, mutants (the same three survivors as in
+the first run: ingress ``other_after[1]`` stuck at 1, reset synchronizer stage 1 stuck at 1, and
+``force_slot[1]`` stuck at 0), exceptions, clocks, constrained, sdc and goals. Setup is met by
+19.5 ps at func SS (111.9 ps in shift) and hold by 12.6 ps at FF, with the slices timed by their
+views. LVS now passes (no short) but was reported as failed because its pending row, from the
+first run, had nothing left under it; the row is removed.
 
 Missed:
 
@@ -52,12 +51,15 @@ Missed:
     OPEN  routing  5 of 10 items passed: 147 rule violations, all at y = 98.54 to 98.61 um,
                    the north edge of the south slices (Metal_Spacing/M5 51, VSS against the
                    wires into the slices' M5 pins; Lef58EolKeepOut/M4 57; ...)
+    OPEN  drc      rule/M4.S.2: 10, all at y = 98.56 um
+                   note: the deck ran on 319 of the die's 1593 windows
     OPEN  ir       drop/VDD: 3.0974 % (at most 2), 21.7 mV at u_table0.u_low.u_macro
                    drop/VSS: 3.5193 % (at most 2), 24.6 mV at u_table1.u_high.u_macro
     OPEN  equiv    macros: 32 of 6506 macro inputs differ from the synthesised netlist:
                    g_slice[7].u_slice/scan_in[0], ...
     OPEN  rtl      registers: 142 of 13615 registers' next states are undecided, with
                    differences elsewhere: u_dispatch.g_shadow[0].count_q[0], ...
+    FAIL  levels   inr_slice: no run of its own has judged this GDS
 
 The four-finger M9 straps took the drop at the slices' pins to 0.27% on VDD and 1.2% on VSS
 (from ir/NET.voltage.csv). The worst points are now the tree-table register files, which reach
@@ -65,8 +67,12 @@ the grid only through the one or two 0.12 um M5 straps that cross each of them, 
 cells beside them (up to 1.8% and 2.6%). A macro grid of denser M5 straps over the files is the
 next fix; it was not run.
 
+The levels miss is not a layout change. The slice was rebuilt before the top's run (a tools
+change reruns every stage) and came out with the same DEF, netlist and views, but the GDS merge
+writes the date into the file's header, so its bytes differ from the GDS that the slice's whole
+run judged.
+
 Not checked
 -----------
 
-The top's drc, clocks, constrained, exceptions and sdc checks had not reported at landing, and the run had not written its row in runs/signoff.csv, so the top still has no
-recorded whole run. The first run's results for these checks stand (``runs/first_signoff.rst``).
+The slice was not run whole again on its rebuilt GDS, so the top's levels check stays open.

@@ -39,7 +39,7 @@ from the sign-off command's bench check. `runs/runs.rst` and the records beside 
 
 | target | requirement | measured | state |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 833 ps | slice alone: +2.5 ps (whole run); top with the slices' views: +111.9 ps (whole run); flat across both levels: +9.8 ps (`make flat-timing` on the whole runs' extraction) | met |
+| core clock, SS 0.63 V 100 C | 833 ps | slice alone: +2.5 ps (whole run); top with the slices' views: +19.5 ps (whole run); flat across both levels: +9.8 ps (`make flat-timing` on the whole runs' extraction) | met |
 | hold at FF | met | slice +13.1 ps, top +12.6 ps (whole runs); flat +12.6 ps | met |
 | sustained rate | 2.0 contributions a cycle | 2.00 (`FIGURE contributions_per_cycle`, workload run) | met |
 | response latency | at most 14 cycles | 12 at the farthest pair (latency run) | met |
@@ -59,7 +59,7 @@ from the sign-off command's bench check. `runs/runs.rst` and the records beside 
 | IR drop | 3% (1% slice, 2% top) | slice 0.97%; top 3.10% on VDD and 3.52% on VSS, worst at the tree-table register files; at the slices' pins 0.27% and 1.2% (whole runs) | open at the top |
 | coverage | 90% of lines and branches | top 99.8% and 99.2%; slice 100% and 100% (sign-off coverage check) | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20 (both whole runs); slice 28 of 30 and 18 of 20 | met, in CI |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (whole run of commit 970ae7e, 27 checks, `runs/second_signoff.rst`); top: whole run of commit cdbdd68 misses routing (147 rule violations along the south slices' pin edges), static drop, and the equivalence and RTL checks at the rewired slice scan inputs; LVS, slack, power, gatesim and mutants pass; drc and the record had not reported at landing | open at the top |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (whole run of commit 970ae7e, 27 checks); top: whole run of commit cdbdd68 SIGNOFF FAIL with 22 checks passed, recorded in `runs/signoff.csv`; it misses routing and DRC (the router's violations along the south slices' pin edges), static drop, the equivalence and RTL checks at the rewired slice scan inputs, and levels (the slice's GDS was rewritten with a new date since its run); LVS failed only on a stale pending row, since removed (`runs/second_signoff.rst`) | open at the top |
 
 ## Closed and open
 
@@ -88,8 +88,9 @@ Open, each with its figure in `signoff/pending`:
 - The top's equivalence and RTL checks see the slices' scan inputs rewired by the stitch (32
   macro inputs) and leave 142 dispatch registers undecided beside them; `make equiv-top` proves
   the routed top equal to the RTL with those pins open.
-- The top's second whole run had not finished its DRC deck at landing, so
-  `runs/signoff.csv` has no row for the top yet.
+- The top's levels check finds no passing slice run on today's slice GDS: the slice was rebuilt
+  with the same DEF and netlist, but the GDS merge writes the date into the file, so the bytes
+  differ from those its whole run judged.
 - The constraints set no limit on clock-path slew, so no clock-slew script is written; the
   sign-off command's own clock-slew limit (60 ps at TT) passes at both levels.
 - The spine, 47,378 synthesized cells, is 1.6 times its estimate, and the engine as routed is

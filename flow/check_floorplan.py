@@ -157,7 +157,7 @@ class Netlist:
                     sinks.append((component, pin))
                 elif master == "inr_slice" and pin.startswith("scan_in"):
                     sinks.append((component, pin))
-                elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                elif re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A":
                     out = self.net_of.get((component, "Y"))
                     if out:
                         queue.append(out)
@@ -307,7 +307,7 @@ def main():
         check(all(b[4] == "FS" for b in south), "south slices MX")
         if north and south:
             channel = min(box(b)[1] for b in north) - max(box(b)[3] for b in south)
-            check(50.0 <= channel <= 65.0, "spine channel %.1f um, about 60" % channel)
+            check(66.0 <= channel <= 78.0, "spine channel %.1f um, about 72" % channel)
         gaps = []
         for row in (north, south):
             row = sorted(row, key=lambda b: b[2])

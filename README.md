@@ -113,7 +113,9 @@ A clean-clone run of `.ci/run` at commit 50e005f, with an empty HOME and eight t
 passed all 21 steps in 87 minutes and rebuilt the top's routed netlist and timing report
 byte for byte. The layout of commit cdbdd68 was rebuilt in a second checkout with
 `make route-top` at eight threads, and its routed DEF and netlist were byte for byte those of
-the first build; no clean-clone run of `.ci/run` was made on it.
+the first build; no clean-clone run of `.ci/run` was made on it. Commits after cdbdd68 change
+only documents, records, pending rows and two of the project's own checks (the scan-chain
+tracer and the floorplan check), not the layout.
 
 ## Building
 

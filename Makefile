@@ -152,14 +152,31 @@ $(SLICE)/views/inr_slice.lef: $(SLICE)/views.inputs
 	$(call write_views,inr_slice,$(SLICE_VIEW_STAGE),$(SLICE)/views)
 
 # top
+# The top's flow times the slices with copies of their views whose port arcs
+# are held to the slice's budgets; sign-off and the budget check read the
+# views themselves.
+SLICE_FLOW_VIEWS = $(TOP)/slice_flow_views
+SLICE_FLOW_LIBS = $(SLICE_FLOW_VIEWS)/inr_slice_slow.lib $(SLICE_FLOW_VIEWS)/inr_slice_fast.lib
+SLICE_FLOW_VIEW_FILES = flow/slice_flow_view.tcl flow/slice_budgets.tcl constraints/inr_slice.sdc constraints/inr_top.sdc
+
+$(SLICE_FLOW_VIEWS)/inr_slice_slow.lib: $(SLICE)/views/inr_slice.lef $(SLICE_FLOW_VIEW_FILES)
+	@mkdir -p $(@D)
+	tclsh flow/slice_flow_view.tcl constraints/inr_slice.sdc constraints/inr_top.sdc \
+	  $(SLICE)/views/inr_slice_slow.lib $(SLICE)/views/inr_slice_slow.clock "setup hold" $@
+
+$(SLICE_FLOW_VIEWS)/inr_slice_fast.lib: $(SLICE)/views/inr_slice.lef $(SLICE_FLOW_VIEW_FILES)
+	@mkdir -p $(@D)
+	tclsh flow/slice_flow_view.tcl constraints/inr_slice.sdc constraints/inr_top.sdc \
+	  $(SLICE)/views/inr_slice_fast.lib $(SLICE)/views/inr_slice_fast.clock hold $@
+
 $(TOP)/synth.inputs: FORCE
 	$(call stamp,$(RTL_FILES) constraints/inr_top.sdc $(SYNTH_FILES),$(SYNTH_DONT_USE) $(ASAP7_USE_VT) $(TOOL_VERSIONS))
 
 $(TOP)/synth/inr_top.v: $(TOP)/synth.inputs
 	$(call synthesize,inr_top,$@,$(REGFILE_LIB),inr_slice)
 
-$(TOP)/place.inputs: $(TOP)/synth/inr_top.v $(SLICE)/views/inr_slice.lef FORCE
-	$(call stamp,$< $(SLICE)/views/* constraints/inr_top.sdc $(PLACE_FILES) $(wildcard flow/inr_top/*),$(FLOW_DONT_USE) $(TOOL_VERSIONS))
+$(TOP)/place.inputs: $(TOP)/synth/inr_top.v $(SLICE)/views/inr_slice.lef $(SLICE_FLOW_LIBS) FORCE
+	$(call stamp,$< $(SLICE)/views/* $(SLICE_FLOW_LIBS) constraints/inr_top.sdc $(PLACE_FILES) $(wildcard flow/inr_top/*),$(FLOW_DONT_USE) $(TOOL_VERSIONS))
 
 $(TOP)/3_place.def: $(TOP)/place.inputs
 	$(call run_flow,inr_top,$(TOP)/synth/inr_top.v,place)
@@ -167,8 +184,8 @@ $(TOP)/3_place.def: $(TOP)/place.inputs
 	$(call export_def,inr_top,3_place,$(TOP)/3_place.def)
 	$(call picture,$(TOP)/3_place.def,$(TOP)/3_place.png,$(REGFILE_LEF) $(abspath $(SLICE)/views/inr_slice.lef))
 
-$(TOP)/route.inputs: $(TOP)/3_place.def FORCE
-	$(call stamp,$< $(SLICE)/views/* constraints/inr_top.sdc $(ROUTE_FILES) flow/inr_top/config.mk,$(FLOW_DONT_USE) $(TOOL_VERSIONS))
+$(TOP)/route.inputs: $(TOP)/3_place.def $(SLICE_FLOW_LIBS) FORCE
+	$(call stamp,$< $(SLICE)/views/* $(SLICE_FLOW_LIBS) constraints/inr_top.sdc $(ROUTE_FILES) flow/inr_top/config.mk,$(FLOW_DONT_USE) $(TOOL_VERSIONS))
 
 $(TOP)/6_final.def: $(TOP)/route.inputs
 	$(call route_flow,inr_top) || { python3 flow/check_final.py inr_top $(call flow_logs,inr_top)/6_report.log signoff/pending && $(call gds_flow,inr_top); }

@@ -17,75 +17,14 @@ set output_groups {
   status      {sts_result_waiting sts_idle_request sts_busy}
   result      {res_bus*}
 }
-set ungrouped {clk slice_id* scan_*}
 
-# the budgets are the slice's own input and output delays in the functional
-# mode, read from its SDC in an interpreter of their own that records them
-proc sdc_delays {file} {
-  set reader [interp create]
-  $reader eval {
-    set ::SIGNOFF_MODE func
-    set ::delays {}
-    rename source source_file
-    proc source {file} {
-      if {![string match */signoff/sdc.tcl $file]} {
-        uplevel #0 [list source_file $file]
-      }
-    }
-    proc unknown {args} {}
-    proc at_mean_arrival {clock} {
-      list -clock $clock
-    }
-    proc get_ports {patterns} {
-      return $patterns
-    }
-    proc record {direction words} {
-      set sides {}
-      foreach side {max min} {
-        set index [lsearch -exact $words -$side]
-        if {$index >= 0} {
-          lappend sides $side [lindex $words $index+1]
-        }
-      }
-      foreach {side value} $sides {
-        lappend ::delays [list $direction $side $value [lindex $words end]]
-      }
-    }
-    proc set_input_delay {args} {
-      record in $args
-    }
-    proc set_output_delay {args} {
-      record out $args
-    }
-  }
-  $reader eval [list source_file $file]
-  set delays [$reader eval {set ::delays}]
-  interp delete $reader
-  return $delays
-}
-
-# the last delay that names a port sets it, as in the SDC
-proc port_budget {direction side port} {
-  set budget ""
-  foreach entry $::sdc_delays {
-    lassign $entry entry_direction entry_side value patterns
-    if {$entry_direction ne $direction || $entry_side ne $side} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
-        set budget $value
-      }
-    }
-  }
-  return $budget
-}
+source [file join [file dirname [info script]] slice_budgets.tcl]
 
 if {![info exists ::env(BUDGET_SLICE_SDC)] || ![file readable $::env(BUDGET_SLICE_SDC)]} {
   puts "FAIL  no slice SDC to take the budgets from"
   exit 1
 }
-set sdc_delays [sdc_delays $::env(BUDGET_SLICE_SDC)]
+set sdc_delays [dict get [sdc_figures $::env(BUDGET_SLICE_SDC)] delays]
 
 # setup and hold, or hold alone at the fast corner
 set checks {setup hold}
@@ -294,7 +233,7 @@ foreach {direction groups} [list in $input_groups out $output_groups] {
       exit 1
     }
     foreach side {max min} {
-      set values [lsort -unique -real [lmap port $ports { port_budget $direction $side $port }]]
+      set values [lsort -unique -real [lmap port $ports { port_budget $::sdc_delays $direction $side $port }]]
       if {[llength $values] != 1 || [lindex $values 0] eq ""} {
         puts "FAIL  the slice's SDC gives group $group the $side budgets {$values}, one expected"
         exit 1
@@ -313,11 +252,11 @@ foreach {direction groups} [list in $input_groups out $output_groups] {
 foreach pin [get_pins $sample/*] {
   set port [lindex [split [get_full_name $pin] /] end]
   set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
-  if {[dict exists $grouped $port] || [port_budget $direction max $port] eq ""} {
+  if {[dict exists $grouped $port] || [port_budget $::sdc_delays $direction max $port] eq ""} {
     continue
   }
   set left_out 0
-  foreach pattern $ungrouped {
+  foreach pattern $unbudgeted {
     if {[string match $pattern $port]} {
       set left_out 1
     }

@@ -8,12 +8,16 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/inr_top.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # slice views from the slice's own run
+# The timing views are the copies held to the slice's port budgets, which
+# the project's make writes beside the top's flow, so that the top's repair
+# keeps the slice's margin.
 SLICE_VIEWS ?= $(PROJECT_DIR)/build/inr_slice/views
+SLICE_FLOW_VIEWS ?= $(WORK_HOME)/../slice_flow_views
 export ADDITIONAL_LEFS = $(REGFILE_LEF) $(SLICE_VIEWS)/inr_slice.lef
-export ADDITIONAL_LIBS = $(REGFILE_LIB) $(SLICE_VIEWS)/inr_slice_slow.lib
+export ADDITIONAL_LIBS = $(REGFILE_LIB) $(SLICE_FLOW_VIEWS)/inr_slice_slow.lib
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/../6_final.gds
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_VIEWS)/inr_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_VIEWS)/inr_slice_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_FLOW_VIEWS)/inr_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_FLOW_VIEWS)/inr_slice_fast.lib
 
 # floorplan
 # the head at the west end holds the ingress, the tree tables, dispatch and

@@ -163,3 +163,147 @@ uses the top's single extraction, not a minimum one.
 On the rebuilt slice the whole timing group passed (parasitics, electrical, slack, corners,
 exceptions, constrained, clocks and sdc, SIGNOFF PARTIAL with 8 passed). No whole sign-off run
 of the rebuilt slice was made.
+
+Budgets in the top's flow
+-------------------------
+
+The top rebuilt on the slice of commit 8afbee2 missed 9 of 160 groups at SS and 1 of 80 at
+FF, although its flow met setup and hold and flat timing passed on the same paths. The top's
+placement, clock-tree and routed repair timed the slices with their own Liberty views, and a
+view's port arcs carry each pin's own slack inside the slice, not the budget. At 20 ps of clock
+slew the slow view asks a payload bit (``in0_bus[200]``) for a setup time of -33 ps, while the
+payload budget of 495 ps corresponds to +84 ps, so the repair was free to let that input arrive
+117 ps after its budget. The outputs were alike on the hold side, where the fast view's clock
+to output is later than the hold budget promises. Every rebuild of the top could therefore
+move the arrivals by as much as the slice's slack, up to 38 ps between the two builds.
+
+Fix
+~~~
+
+The top's flow now times the slices with copies of their views, written by
+``flow/slice_flow_view.tcl`` from the slice's views, their clock arrival tables and the
+budgets in the slice's SDC, and remade whenever any of these changes. For each budgeted port
+the copy sets the input setup and hold arcs, and the late and early clock-to-output arcs, to
+the value at which the top's timer puts the required time on the budget. The value follows
+the clock slew through the slice's insertion, takes the top's clock uncertainty and cell
+derate into account and keeps 2 ps in hand. An arc of the view that is already tighter is
+kept, so the copy is never looser than the view. The fast copy holds only the hold arcs,
+since the budgets judge setup at SS. The generator fails when a port that the view times from
+the clock has an arc that it did not hold (seen once, on a view whose ``in0_bus[200]`` had
+lost its setup arc). Sign-off, the budget check and the hand-off still read the slice's own
+views, and no constraint or exception changed.
+
+Read with the slow copy on the routed top of commit 8afbee2, the timer's slack at each group's
+worst pin in each slice lay within 2.6 ps of the check's margin on every path between a slice
+and the spine, and was the tighter of the two except at three clock-gate enables with more
+than 90 ps of margin. A path from one slice's ``res_bus`` to the next pair's ``ctl_res_free``
+now meets both budgets at once, the output's 555 ps and the input's 440 ps, as the two budgets
+were derived. The check times each end against the other slice's own view, so it reads these
+paths 65 to 72 ps looser than the flow does.
+
+The top's setup repair after the tree ended at -63.0 ps on those paths (83 ends), the repair
+after global routing at -4.5 ps (4 ends) and the routed top at +0.6 ps. The top's routed cells
+rose from 64,521 to 69,720. Hold buffers went from 4,311 to 9,702, and 4,068 of them sit on
+paths within three cells of a slice output, against 147 before, because the timer now takes
+each output at the earliest time that its hold budget allows.
+
+Results
+~~~~~~~
+
+The top of commit 031dcb6 was rebuilt from placement with the slice of commit 8afbee2 (``make
+route-top check-routed-top``, four threads, 10 min 27 s for placement and routing). Worst
+context of each group in ps, with the margin in parentheses. The before column is the top of
+commit 8afbee2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget, setup / hold
+     - SS setup, before
+     - SS setup, after
+     - FF hold, before
+     - FF hold, after
+   * - select
+     - 333 / 0
+     - 327.2 (5.8)
+     - 273.9 (59.1)
+     - 39.0 (39.0)
+     - 53.5 (53.5)
+   * - slot
+     - 360 / 0
+     - 376.5 (-16.5)
+     - 308.9 (51.1)
+     - 47.5 (47.5)
+     - 50.7 (50.7)
+   * - release
+     - 415 / 0
+     - 426.2 (-11.2)
+     - 312.2 (102.8)
+     - 30.6 (30.6)
+     - 46.4 (46.4)
+   * - payload
+     - 495 / 10
+     - 521.4 (-26.4)
+     - 424.0 (71.0)
+     - 32.6 (22.6)
+     - 49.4 (39.4)
+   * - reset
+     - 333 / 0
+     - 331.9 (1.1)
+     - 255.5 (77.5)
+     - 53.0 (53.0)
+     - 63.1 (63.1)
+   * - control
+     - 540 / 0
+     - 516.4 (23.6)
+     - 433.2 (106.8)
+     - 54.7 (54.7)
+     - 70.1 (70.1)
+   * - result_free
+     - 440 / 0
+     - 408.4 (31.6)
+     - 405.9 (34.1)
+     - 55.2 (55.2)
+     - 63.4 (63.4)
+   * - response
+     - 525 / -10
+     - 512.6 (12.4)
+     - 457.7 (67.3)
+     - -7.2 (2.8)
+     - 29.0 (39.0)
+   * - status
+     - 500 / 0
+     - 378.9 (121.1)
+     - 389.6 (110.4)
+     - -6.5 (-6.5)
+     - 72.0 (72.0)
+   * - result
+     - 555 / -20
+     - 553.2 (1.8)
+     - 527.3 (27.7)
+     - 4.4 (24.4)
+     - 13.3 (33.3)
+
+::
+
+    slice budgets: PASS (160 groups)
+    slice budgets: PASS (80 groups)
+    setup_wns_ps 0.6
+    hold_wns_ps 12.7
+    pass  inr_top: no router violation (24 counts read)
+
+The hold at SS, which the slow run also checks, went from -5.4 ps (status, slice 4) to a least
+margin of 58.4 ps (response, slice 4). The flow's figures are read with the copies. Read with
+the slice's own views on the same extraction, the top's setup is also +0.6 ps (on
+``u_ingress0.skid_data[197]``, a path of the spine alone) and its hold +12.7 ps.
+
+Not checked
+~~~~~~~~~~~
+
+At placement the check reads the outputs with ideal clocks, so they fail there by about the
+slice's insertion before and after (result 920.2 and 813.6 ps against 555). Only one rebuild
+was made, so the spread between builds is not measured, but every figure is now bounded by
+the flow's own timing. The top's spine setup margin fell from +16.2 ps to +0.6 ps, since the
+repair works to zero slack. No whole sign-off run, no flat timing and no scan or equivalence
+run was made on this layout, and the slice and its views were not rebuilt.

@@ -135,3 +135,28 @@ bus-segments:
 	  --fast $(FLAT_DIR)/$(FLAT_SEGMENT_READING)/func_fast.txt.segments \
 	  --def $(FLAT_SEGMENT_DEF) --lef $(FLAT_SEGMENT_LEF) --netlist $(FLAT_SEGMENT_NETLIST) \
 	  --output doc/bus_segments.rst
+
+# the slice's own slack from each input group and to each output group, at
+# its budgets: the routed slice with the sign-off command's extraction,
+# setup and hold at the slow corner and hold at the fast one
+SLICE_GROUP_DIR ?= $(BUILD_DIR)/slice_groups
+SLICE_GROUP_NETLIST ?= $(FLAT_SLICE_NETLIST)
+SLICE_GROUP_SPEF_DIR ?= $(BUILD_DIR)/signoff/inr_slice/parasitics
+SLICE_GROUP_SDC ?= constraints/inr_slice.sdc
+
+# one corner a session: $(1) slow or fast
+define slice_group_session
+GROUP_CORNER=$(1) GROUP_LIBS='$(call flat_libs,$(call flat_corner,$(1)))' \
+GROUP_NETLIST=$(abspath $(SLICE_GROUP_NETLIST)) GROUP_SDC=$(abspath $(SLICE_GROUP_SDC)) \
+GROUP_SPEF=$(abspath $(SLICE_GROUP_SPEF_DIR)/$(call flat_corner,$(1)).spef) GROUP_THREADS=$(FLAT_THREADS) \
+GROUP_REPORT=$(abspath $(SLICE_GROUP_DIR)/$(1).txt) \
+$(LAYPNR) -exit flow/slice_group_timing.tcl > $(SLICE_GROUP_DIR)/$(1).log 2>&1 || \
+  { tail -5 $(SLICE_GROUP_DIR)/$(1).log; exit 1; }
+grep '^group ' $(SLICE_GROUP_DIR)/$(1).txt
+endef
+
+.PHONY: slice-group-timing
+slice-group-timing:
+	@mkdir -p $(SLICE_GROUP_DIR)
+	@$(call slice_group_session,slow)
+	@$(call slice_group_session,fast)

@@ -20,6 +20,7 @@ READINGS = {
     "extracted": "routed netlists with extracted SPEF and propagated clocks",
 }
 REPEATER = re.compile(r"^(BUF|INV|HB)")
+INVERTER = re.compile(r"^INV")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG|TIE|fakeregfile|inr_slice)")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "H", "L", "GCLK"}
 STATIONS = [
@@ -240,10 +241,11 @@ def input_nets(instances, name):
     return [net for pin, net in pins.items() if pin.split("[")[0] not in OUTPUT_PINS]
 
 
-def repeaters(end_from, end_to, instances, driver, loads, slice_outputs):
-    # buffers and inverters on any path between the ends: the logic reached
-    # forward from the near end, met with the logic reached back from the far
-    # end; sequential cells and the slices end both searches
+def cone(end_from, end_to, instances, driver, loads, slice_outputs):
+    # the logic on any path between the ends: the logic reached forward from
+    # the near end, met with the logic reached back from the far end;
+    # sequential cells and the slices end both searches. Returns the cells
+    # with the nets that leave the near end and the nets that enter the far end.
     if end_to[0] == "slices":
         targets = []
         for number in end_to[1]:
@@ -264,28 +266,32 @@ def repeaters(end_from, end_to, instances, driver, loads, slice_outputs):
         backward.add(name)
         nets += input_nets(instances, name)
     if end_from[0] == "any":
-        cone = backward
+        return backward, None, set(targets)
+    if end_from[0] == "slices":
+        sources = [slice_name(number) for number in end_from[1]]
+        nets = []
+        for name in sources:
+            cell, pins = instances[name]
+            nets += [net for pin, net in pins.items() if any(fnmatch.fnmatchcase(pin, glob) for glob in end_from[2])]
     else:
-        if end_from[0] == "slices":
-            sources = [slice_name(number) for number in end_from[1]]
-            nets = []
-            for name in sources:
-                cell, pins = instances[name]
-                nets += [net for pin, net in pins.items() if any(fnmatch.fnmatchcase(pin, glob) for glob in end_from[2])]
-        else:
-            nets = []
-            for name, (cell, pins) in instances.items():
-                if not is_logic(cell) and cell != "inr_slice" and end_from[1].search(name):
-                    nets += output_nets(instances, name, slice_outputs)
-        forward = set()
-        while nets:
-            for name in loads.get(nets.pop(), []):
-                if name in forward or name not in backward:
-                    continue
-                forward.add(name)
+        nets = []
+        for name, (cell, pins) in instances.items():
+            if not is_logic(cell) and cell != "inr_slice" and end_from[1].search(name):
                 nets += output_nets(instances, name, slice_outputs)
-        cone = forward
-    return {name for name in cone if REPEATER.match(instances[name][0])}
+    sources = set(nets)
+    forward = set()
+    while nets:
+        for name in loads.get(nets.pop(), []):
+            if name in forward or name not in backward:
+                continue
+            forward.add(name)
+            nets += output_nets(instances, name, slice_outputs)
+    return forward, sources, set(targets)
+
+
+def repeaters(end_from, end_to, instances, driver, loads, slice_outputs):
+    cells = cone(end_from, end_to, instances, driver, loads, slice_outputs)[0]
+    return {name for name in cells if REPEATER.match(instances[name][0])}
 
 
 def slack_text(values):
@@ -299,6 +305,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
+    parser.add_argument("--shift-slow", help="setup run of the shift mode")
+    parser.add_argument("--shift-fast", help="hold run of the shift mode")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
@@ -313,6 +321,14 @@ def main():
     if fast_header.get("parasitics") != reading or fast_header.get("mode") != slow_header.get("mode"):
         raise SystemExit("bus_segments.py: the two runs differ in reading or mode")
 
+    shift_slow, shift_fast = {}, {}
+    if arguments.shift_slow or arguments.shift_fast:
+        shift_slow_header, shift_slow, _ = read_segments(arguments.shift_slow)
+        shift_fast_header, shift_fast, _ = read_segments(arguments.shift_fast)
+        for header, check in ((shift_slow_header, "setup"), (shift_fast_header, "hold")):
+            if header.get("mode") != "shift" or header.get("check") != check or header.get("parasitics") != reading:
+                raise SystemExit("bus_segments.py: the shift runs must be shift setup and hold of the same reading")
+
     places = read_def(arguments.def_path)
     lef_pins, slice_outputs, height = read_lef(arguments.lef, "inr_slice")
     instances = read_netlist(arguments.netlist)
@@ -322,9 +338,9 @@ def main():
     inputs = [slow_header.get(key) for key in ("top_netlist", "slice_netlist", "top_spef", "slice_spef")]
     lines = [
         ".. Generated by flow/bus_segments.py (make bus-segments) from the flat timing run of",
-        "   mode %s, setup at the %s corner and hold at the %s corner, parasitics %s, clocks %s,"
-        % (slow_header.get("mode"), slow_header.get("corner"), fast_header.get("corner"), reading,
-           slow_header.get("clocks")),
+        "   mode %s%s, setup at the %s corner and hold at the %s corner, parasitics %s, clocks %s,"
+        % (slow_header.get("mode"), " and shift" if shift_slow else "", slow_header.get("corner"),
+           fast_header.get("corner"), reading, slow_header.get("clocks")),
         "   on %s; lengths from %s and repeaters from %s."
         % (", ".join(name for name in inputs if name), arguments.def_path.split("/")[-1],
            arguments.netlist.split("/")[-1]),
@@ -372,26 +388,12 @@ def main():
         if xs:
             lines += ["   * - %s" % title, "     - %d" % len(xs), "     - %.1f to %.1f" % (min(xs), max(xs))]
     found = {}
+    def inverters(cells):
+        return sum(1 for cell in cells if INVERTER.match(instances[cell][0]))
+
     for name in order:
         found[name] = repeaters(parse_end(slow[name]["from"]), parse_end(slow[name]["to"]),
                                 instances, driver, loads, slice_outputs)
-    lines += [
-        "",
-        ".. repeaters",
-        "",
-        ".. list-table:: Buffers and inverters on each bus, every cell counted once",
-        "   :header-rows: 1",
-        "   :widths: 60 40",
-        "",
-        "   * - Bus",
-        "     - Cells",
-    ]
-    for bus, title in BUSES:
-        cells = set()
-        for name in order:
-            if slow[name]["bus"] == bus:
-                cells |= found[name]
-        lines += ["   * - %s" % title, "     - %d" % len(cells)]
     lines += ["", ".. segments", ""]
     for bus, title in BUSES:
         rows = [name for name in order if slow[name]["bus"] == bus]
@@ -400,15 +402,22 @@ def main():
         lines += [
             ".. list-table:: %s, worst flat slack from %s" % (title, READINGS.get(reading, reading)),
             "   :header-rows: 1",
-            "   :widths: 22 22 14 14 14 14",
+            "   :widths: %s" % ("16 18 10 12 11 11 11 11" if shift_slow else "22 22 14 14 14 14"),
             "",
             "   * - From",
             "     - To",
             "     - Length (um)",
-            "     - Buffers and inverters",
-            "     - Setup, SS (ps)",
-            "     - Hold, FF (ps)",
+            "     - Buffers / inverters",
         ]
+        if shift_slow:
+            lines += [
+                "     - Setup, SS, func (ps)",
+                "     - Setup, SS, shift (ps)",
+                "     - Hold, FF, func (ps)",
+                "     - Hold, FF, shift (ps)",
+            ]
+        else:
+            lines += ["     - Setup, SS (ps)", "     - Hold, FF (ps)"]
         for name in rows:
             start = parse_end(slow[name]["from"])
             end = parse_end(slow[name]["to"])
@@ -419,10 +428,14 @@ def main():
                 "   * - %s" % source,
                 "     - %s" % target,
                 "     - %s" % ("%.0f" % distance if distance is not None else "within the pair"),
-                "     - %d" % len(found[name]),
+                "     - %d / %d" % (len(found[name]) - inverters(found[name]), inverters(found[name])),
                 "     - %s" % slack_text(slow.get(name)),
-                "     - %s" % slack_text(fast.get(name)),
             ]
+            if shift_slow:
+                lines.append("     - %s" % slack_text(shift_slow.get(name)))
+            lines.append("     - %s" % slack_text(fast.get(name)))
+            if shift_slow:
+                lines.append("     - %s" % slack_text(shift_fast.get(name)))
         lines.append("")
     with open(arguments.output, "w") as out:
         out.write("\n".join(lines))

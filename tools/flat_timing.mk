@@ -124,7 +124,7 @@ flat-timing-fail-once: $(FLAT_DIR)/estimate/inr_top.spef $(FLAT_DIR)/estimate/in
 	  echo "flat-timing-fail-once: the check passed a clock that is not met"; exit 1; \
 	else echo "flat-timing-fail-once: a clock that is not met fails, as it must"; fi
 
-# tables of the bus plan, from the func sessions of one reading; the routed
+# tables of the bus plan, from the sessions of one reading; the routed
 # DEF and slice abstract are taken where they exist, the placed ones before
 FLAT_SEGMENT_READING ?= extracted
 FLAT_SEGMENT_DEF ?= $(firstword $(wildcard $(FLAT_ROUTED)/inr_top_6_final.def) $(FLAT_PLACED_TOP).def)
@@ -133,6 +133,8 @@ FLAT_SEGMENT_NETLIST ?= $(FLAT_TOP_NETLIST)
 bus-segments:
 	python3 flow/bus_segments.py --slow $(FLAT_DIR)/$(FLAT_SEGMENT_READING)/func_slow.txt.segments \
 	  --fast $(FLAT_DIR)/$(FLAT_SEGMENT_READING)/func_fast.txt.segments \
+	  --shift-slow $(FLAT_DIR)/$(FLAT_SEGMENT_READING)/shift_slow.txt.segments \
+	  --shift-fast $(FLAT_DIR)/$(FLAT_SEGMENT_READING)/shift_fast.txt.segments \
 	  --def $(FLAT_SEGMENT_DEF) --lef $(FLAT_SEGMENT_LEF) --netlist $(FLAT_SEGMENT_NETLIST) \
 	  --output doc/bus_segments.rst
 

@@ -227,3 +227,4 @@ signoff: route-slice views-slice route-top
 	$(MAKE) flat-timing gate-sim equiv-slice equiv-top
 
 include flow/handoff.mk
+include flow/release_docs.mk

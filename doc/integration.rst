@@ -5,7 +5,10 @@ Dushanbe-INR integration notes
 Dushanbe-INR is delivered to chip integration as one hard block, ``inr_top``, which holds the
 spine and eight placed copies of the hardened partition ``inr_slice``. Its ports, registers and
 behaviour are given in the Dushanbe-INR interfaces document, and its floorplan and clocking in
-the Dushanbe-INR design plan, sections Floorplan and Clocks, resets and modes.
+the Dushanbe-INR design plan, sections Floorplan, Clocks and crossings, and Resets. The long buses
+are documented in the Dushanbe-INR bus plan and the slice's budgets in the Dushanbe-INR slice port
+budgets document. Figures below name the run that made them, all on the layout built from commit
+8afbee2 unless stated otherwise.
 
 Hand-off views
 ==============
@@ -92,15 +95,91 @@ says whether the files that the run judged, by the digests that the report keeps
 this build. A manifest that ends with ``INCOMPLETE`` lists a view that is missing or empty,
 and that hand-off must not be used.
 
-Clocks and resets
-=================
+Pins
+====
 
-``clk`` runs at 1.2 GHz and ``pclk`` at 100 MHz, asynchronous to each other. In the ``shift``
-mode both run at 100 MHz with ``scan_en`` high. ``rst_n`` and ``presetn`` may be asserted
-asynchronously; each is released through a two-stage synchronizer in its own domain. Both clocks
-must run while either reset is asserted, for the minimum lengths that the design plan gives.
-After ``rst_n`` is released no ingress beat is taken and every APB access to the core ends with
-``pslverr`` until the 128-cycle tree-table sweep has ended.
+Ingress and egress are on the west edge, the response port on the south edge and APB, clocks,
+resets and scan on the north edge, all within the head's 90 um at the west end. The response
+port lies inside the western third of the south edge, as the requirements ask. The pins are
+rectangles of 0.084 by 0.024 um on M4 and M5 and 0.069 by 0.032 um on M6 at the die's edge. The
+table is generated from the routed DEF by ``make release-docs``.
+
+.. include:: pins.rst
+
+The external delays that the block's constraints assume at these pins (333 ps on the streams,
+417 ps on the response port, 4 ns on APB) are given in the Dushanbe-INR interfaces document,
+section Top-level ports.
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 833 ps (1.2 GHz)
+     - 10 ns (100 MHz)
+     - streams, response port, every register, counter and table, the slices
+   * - ``pclk``
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+     - the APB handshake alone
+
+``clk`` and ``pclk`` are asynchronous to each other, and the chip need not relate them in phase
+or frequency. Every register is on ``clk`` and is reached from APB through a four-phase request
+and acknowledge whose two signals cross through two-stage synchronizers. Each stream and the
+response port are timed to ``clk`` at the pin, and APB to ``pclk``. The clock tree of ``clk``
+inside the block reaches the slices' ``clk`` pins 255 to 343 ps after the port at SS (the
+budget check, layout of commit 8afbee2), and the port budgets of the slices count from that tree.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is active low, may
+be asserted asynchronously and is released through a two-stage synchronizer in its own domain.
+The core reset then follows the broadcast bus east as a synchronous reset, so the slices enter and
+leave reset one to three cycles after the head. Both clocks must run while either reset is
+asserted. The release must keep the synchronizer's recovery and removal times from the first
+rising edge of its clock.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Reset
+     - Minimum assertion
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles (3.3 ns)
+     - The ``clk`` domain returns to its reset state. Every contribution, record and result in
+       flight is lost without an answer, every slot is free, every tree is disabled with epoch,
+       mark and window zero, and the registers and counters return to their reset values.
+       ``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid`` and ``rsp_valid`` fall at the
+       assertion. After the release the tree tables are swept for 128 cycles, and ``tready`` is
+       high from ``clk`` edge 131. An APB transfer that the core had not acknowledged completes
+       with ``pslverr`` within three ``pclk`` cycles after the APB side sees core ready low, and
+       one that it had acknowledged completes with its own response or with ``pslverr``. Its
+       effect is erased in either case, and APB transfers complete with ``pslverr`` until core
+       ready is seen on ``pclk``. The ``pclk`` domain keeps its state.
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns)
+     - The ``pclk`` domain returns to its reset state and ``pready`` is held low. The transfer in
+       flight ends, and a write or table command that the core had started is finished but not
+       acknowledged, so it may or may not have taken effect. No register, counter or table entry
+       is reset, and the streams and the response port are not affected. The first transfer after
+       the release is decided at ``pclk`` edge 5.
+
+Each length covers the distribution of the reset to its last flip-flop and the handshake that it
+must clear in the other domain, as derived in the design plan, section Resets. The ports' figures
+after each reset are given in the interfaces document, section Resets at the ports.
+
+Software rules
+==============
 
 Software must enable a tree with its mark at the first sequence minus one, change a tree's
 epoch before its operation, data type or child set, keep the scanner enabled with a nonzero
@@ -110,114 +189,77 @@ mark. The transport engine must resend every child of an operation that is answe
 Slice port budgets
 ==================
 
-Every port budget of ``inr_slice`` counts from the clock at the slice's registers, taken as
-their mean arrival: for each register clocked on the rising edge of ``clk``, the midpoint of its
-early and late clock arrival, averaged over the registers. The register files and the clock
-gates are not counted. No source latency is set at either level. Within the slice the input and
-output delays are referred to the register nearest that mean, so the slice's own timing reads
-them from the mean arrival of its own tree.
-
-At the top the same reference is the top's propagated clock at the slice's ``clk`` pin plus the
-slice's insertion. The clock at the pin is the one that the timer uses for the check in hand:
-the capture clock for an input and the launch clock for an output, early or late as the check
-requires, with the reconvergence credit of the tree that the two paths share. The insertion is
-the slice's mean arrival with an ideal clock port (no driver), read at the slew that the top
-delivers at the pin. Each session that writes a timing view of the slice also writes this
-arrival for five clock slews (0 to 80 ps), so the insertion always belongs to the view that
-times the top. At SS it is 222 to 247 ps over that range, about 230 ps at the top's 28 to 32 ps.
-
-An input budget bounds the latest arrival (setup) and the earliest arrival (hold) at the pin
-after the reference. An output budget is the time that lies outside the slice: from the pin
-through the top's logic to the capturing register, with that register's setup or hold time and
-the offset of its clock from the reference. A negative hold budget therefore means that the
-capturing register is clocked later than the slice's registers, and the slice's output must not
-change until that many picoseconds after its own clock.
-
-.. list-table:: Slice port budgets in the functional mode (ps)
-   :header-rows: 1
-   :widths: 16 44 10 10 20
-
-   * - Group
-     - Ports
-     - Setup
-     - Hold
-     - Worst routed context
-   * - select
-     - ``in0_bus``, ``in1_bus`` bits 345 to 338 (valid per slice) and 9 to 7 (release slice)
-     - 333
-     - 0
-     - slice 1, 311.7
-   * - slot
-     - bus bits 337 to 331 (slot) and 10 (release valid)
-     - 360
-     - 0
-     - slice 1, 349.7
-   * - release
-     - bus bits 6 to 0 (release slot)
-     - 415
-     - 0
-     - slice 1, 401.9
-   * - payload
-     - bus bits 330 to 11 (header and data)
-     - 495
-     - 10
-     - slice 1, 483.6
-   * - reset
-     - ``rst_n``, ``ctl_res_stop``
-     - 333
-     - 0
-     - slice 1, 300.5
-   * - control
-     - ``ctl_timeout``, ``ctl_scan_enable``, ``ctl_abort_grant``
-     - 540
-     - 0
-     - slice 3, 526.8
-   * - result_free
-     - ``ctl_res_free``
-     - 440
-     - 0
-     - slice 6, 424.8
-   * - response
-     - ``rsp_valid``, ``rsp_record``
-     - 525
-     - -10
-     - slice 0, 513.2; hold slice 4, 3.6
-   * - status
-     - ``sts_result_waiting``, ``sts_idle_request``, ``sts_busy``
-     - 500
-     - 0
-     - slice 3, 359.0
-   * - result
-     - ``res_bus``
-     - 555
-     - -20
-     - slice 0, 540.2; hold slice 6, -9.6
-
-The worst context is the routed top of commit cdbdd68 with the slice views that it was built
-with, at SS. Every group meets its budgets there by at least 10 ps, at SS and for hold at FF.
-``slice_id`` is tied beside each instance and the scan ports are timed only in the ``shift``
-mode, so neither has a functional budget. The project's budget check of the routed top times
-every group in all eight placed slices, mirrored ones included, and names the worst context of
-each.
+Every port of ``inr_slice`` but its clock, ``slice_id`` and its scan ports carries a budget that
+counts from the mean clock arrival at the slice's registers. The budgets, their reference, the
+worst of the eight placed contexts and the slack on both sides of the boundary are given in the
+Dushanbe-INR slice port budgets document. The chip sees none of these ports, and needs the
+budgets only to reuse the slice elsewhere.
 
 Physical
 ========
 
-The outline is 584.064 by 268.38 um. Ingress and egress ports are on the west edge, the
-response port on the western third of the south edge, and APB, clocks, resets and scan on the
-north edge. The block routes signals on M1 to M7 and carries its grid on M8 and M9. On M7 the
-block makes signal tracks only on two tracks in three and leaves every track whose index is
-divisible by three (x = 0.016 + 0.064 n um) to the chip's buses. Supply is taken from the chip's
-bumps, one of each rail in every 50 by 50 um tile, over wide M9 straps. The block assumes the VDD
-pad centre at (7.33, 12.5) um and the VSS pad centre at (44.83, 37.5) um within each tile,
-counted from the die's origin, until the chip's bump map is known. Each M9 strap is four 1.8 um
-fingers, 1 um apart, every 25 um for each rail.
+The outline is 584.064 by 268.38 um (156,751 um2). The block routes signals on M1 to M7 and
+carries its grid on M8 and M9, so the chip may route over it only on the reserved M7 tracks. The
+slices inside use M1 to M6.
+
+Reserved M7 tracks
+------------------
+
+On M7 the block makes signal tracks only on two tracks in three and leaves every track whose
+index is divisible by three (x = 0.016 + 0.064 *n* um from the die's origin) to the chip's buses.
+No shape of the block, supply included, comes within 0.048 um of the centre of such a track, so
+the chip may place a minimum-width (0.032 um) wire on each of them over the whole block. The
+reserved-track check of the routed top passes, and the count of M7 tracks that the top's own
+wires take is given in the Dushanbe-INR bus plan, section Reserved M7 tracks.
+
+Supply
+------
+
+The block has one supply net of each rail, ``VDD`` and ``VSS``, which it takes on its M9 straps.
+Each strap is four fingers of 1.8 um, 1 um apart (10.2 um in all), running north-south from
+y = 1.08 to 267.3 um, and the straps of each rail repeat every 25 um, 23 of each rail across the
+die (routed DEF of commit 8afbee2). M8 runs east-west under them and reaches the slices' M6
+supply pins through single-cut M7 stubs that keep clear of the chip's tracks.
+
+The block assumes one bump of each rail in every 50 by 50 um tile, counted from the die's
+origin, each a 16 um pad over a strap of its rail, with the VDD pad centre at (7.33, 12.5) um and
+the VSS pad centre at (44.83, 37.5) um within each tile. The points where a strap passes under
+the pad are the block's power sources. The chip's bump map is not yet known, and the drop must be
+read again on it.
+
+.. list-table:: Static drop by level, against the 3% per rail of the requirements
+   :header-rows: 1
+   :widths: 16 12 42 30
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - slice
+     - 1%
+     - 0.97% (6.8 mV), each slice at its own 49.9 mW
+     - whole sign-off run of the slice, layout of commit 8afbee2
+   * - top
+     - 2%
+     - 4.01% on VDD and 4.30% on VSS at the slices' pins with each slice drawing its 49.9 mW;
+       1.88% and 1.50% with the slices at no current
+     - whole sign-off run of the top, layout of commit 8afbee2; the record Top grid
+   * - both
+     - 3%
+     - up to 5.27% (4.30% at the top and 0.97% in a slice, added)
+     - the two runs above
+
+The top misses its share: with the slices drawing their power, 39 mW of each slice's 49.9 mW in
+its register files, the engine draws 495 mW (whole sign-off run of the top), not the 150 mW of
+the plan's estimate. The top's grid or a denser bump map must bring the drop at the slices' pins
+under 2% before the block is signed off. Until then the miss stands in the sign-off pending
+list.
 
 Scan
 ====
 
-The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, all on ``clk`` but
-the last.
+The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, with ``scan_en`` high
+in the ``shift`` mode and low in ``func``. Every chain but the last is on ``clk``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -237,6 +279,25 @@ the last.
      - the APB unit's flip-flops on ``pclk``
      - 84
 
-The spine's seven chains are the longest and set the shift time. Every flip-flop inverts its
-data along the chain, because the scan flops of the kit have only an inverted output. Synchronizer and reset-synchronizer stages are not on any
-chain. Every clock gate takes ``scan_en`` as its test enable.
+The spine's seven chains are the longest and set the shift time, 1,932 cycles at 100 MHz. Every
+flip-flop inverts its data along the chain, because the scan flops of the kit have only an
+inverted output. Synchronizer and reset-synchronizer stages are not on any chain. Every clock
+gate takes ``scan_en`` as its test enable. Both resets are held high while shifting.
+
+What the chip must provide
+==========================
+
+* ``clk`` at 1.2 GHz and ``pclk`` at 100 MHz in the functional mode, both at 100 MHz in scan
+  shift, and both running during either reset.
+* ``rst_n`` low for at least 4 ``clk`` cycles and ``presetn`` low for at least 4 ``pclk``
+  cycles, each released clear of its synchronizer's recovery and removal times.
+* ``scan_en`` at 0 in the functional mode and at 1 in shift, with the scan inputs driven and the
+  outputs sampled only while shifting.
+* The stream, response and APB partners with the external delays of the interfaces document at
+  most, on the edges given above.
+* One bump of each rail in every 50 by 50 um tile over the block's M9 straps, or a bump map that
+  the block's drop is read again against.
+* No chip wire over the block except on the reserved M7 tracks, at minimum width, and nothing on
+  M8 or M9 over the block.
+* A chip-level timer that reads the sign-off command's SDC helper with the block's constraints,
+  since they take the mean clock arrival at the registers from it.

@@ -1,0 +1,117 @@
+================================
+Dushanbe-INR slice port budgets
+================================
+
+``inr_slice`` is hardened once and placed eight times in ``inr_top``, four slices upright (R0)
+north of the spine channel and four mirrored (MX) south of it. The slice is closed against its
+own constraints, in which every functional port carries a budget, and the top must deliver each
+input within its budget and use no more than the budget of each output. The budgets are the
+slice's input and output delays in the functional mode, set by port group in its constraints
+file, and a budget must hold in all eight placed contexts.
+
+Reference
+=========
+
+Every port budget of ``inr_slice`` counts from the clock at the slice's registers, taken as their
+mean arrival: for each register clocked on the rising edge of ``clk``, the midpoint of its early
+and late clock arrival, averaged over the registers. The register files and the clock gates are
+not counted. No source latency is set at either level. Within the slice the input and output
+delays are referred to the register nearest that mean, so the slice's own timing reads them from
+the mean arrival of its own tree.
+
+At the top the same reference is the top's propagated clock at the slice's ``clk`` pin plus the
+slice's insertion. The clock at the pin is the one that the timer uses for the check in hand: the
+capture clock for an input and the launch clock for an output, early or late as the check
+requires, with the reconvergence credit of the tree that the two paths share. The insertion is
+the slice's mean arrival with an ideal clock port (no driver), read at the slew that the top
+delivers at the pin. Each session that writes a timing view of the slice also writes this arrival
+for five clock slews (0 to 80 ps), so the insertion always belongs to the view that times the
+top.
+
+An input budget bounds the latest arrival (setup) and the earliest arrival (hold) at the pin
+after the reference. An output budget is the time that lies outside the slice: from the pin
+through the top's logic to the capturing register, with that register's setup or hold time and
+the offset of its clock from the reference. A negative hold budget therefore means that the
+capturing register is clocked later than the slice's registers, and the slice's output must not
+change until that many picoseconds after its own clock.
+
+Port groups
+===========
+
+.. list-table:: Port groups of ``inr_slice`` in the functional mode
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Group
+     - Direction
+     - Ports
+   * - select
+     - in
+     - ``in0_bus`` and ``in1_bus`` bits 345 to 338 (valid per slice) and 9 to 7 (release slice)
+   * - slot
+     - in
+     - bus bits 337 to 331 (slot) and 10 (release valid)
+   * - release
+     - in
+     - bus bits 6 to 0 (release slot)
+   * - payload
+     - in
+     - bus bits 330 to 11 (header and data)
+   * - reset
+     - in
+     - ``rst_n``, ``ctl_res_stop``
+   * - control
+     - in
+     - ``ctl_timeout``, ``ctl_scan_enable``, ``ctl_abort_grant``
+   * - result_free
+     - in
+     - ``ctl_res_free``
+   * - response
+     - out
+     - ``rsp_valid``, ``rsp_record``
+   * - status
+     - out
+     - ``sts_result_waiting``, ``sts_idle_request``, ``sts_busy``
+   * - result
+     - out
+     - ``res_bus``
+
+``slice_id`` is tied beside each instance and the scan ports are timed only in the ``shift``
+mode, so neither has a functional budget. The groups are listed once, in
+``flow/common/slice_port_groups.tcl``, for the budget check and the slice's group timing, and the
+budget check fails when a port with a budget in the slice's constraints belongs to no group or a
+group's ports carry more than one budget.
+
+Budgets and slack on both sides
+===============================
+
+The tables give, for each group, its budget, the worst of the eight placed contexts at the top
+and the slice that gives it, and the slice's own worst slack from the group's inputs or to its
+outputs under its constraints, that is with the budget as its input or output delay. The top side
+is the project's budget check of the routed top (read with the flow's extraction of the top and
+the slice views that the top was built with). Its figure is the latest or earliest arrival for
+an input and the time outside the slice for an output, and its margin is the budget less the
+figure at setup, or the figure less the budget at hold. The slice side is the routed slice alone
+with the sign-off command's extraction, setup and hold at SS and hold at FF.
+
+The two sides are worst cases over different pins, so their margins do not add up to the slack
+of any one path. The timing of record across the boundary is the flat timing of both levels (the
+Dushanbe-INR bus plan, section Segment lengths and slack), which passes where the budget check
+misses.
+
+.. include:: budget_tables.rst
+
+The tables above are from the layout built from commit 8afbee2. On it the top misses the setup
+budget of three input groups, by up to 26.4 ps on the payload (slice 1), 16.5 ps on the slot
+(slice 3) and 11.2 ps on the release slot (slice 7), and the hold budget of the status outputs of
+slice 4 by 5.4 ps at SS and 6.5 ps at FF. The top's repair works to the slice's timing views and
+not to the budgets, so a routed top can take more of a path than its budget allows while the
+path as a whole meets timing. The slice's own slack on those groups is positive at both corners.
+The misses are listed in the sign-off pending list (``inr_top_budgets``) and in the run record
+Closure of the project.
+
+``make release-docs`` runs the budget check at SS and at FF (``make check-budgets-routed
+check-budgets-routed-fast``) and the slice's group timing (``make slice-group-timing``) on the
+build in ``build/``, and ``flow/budgets_doc.py`` writes the tables. A missed budget is shown in
+the tables and does not stop the target. A budget report or group timing that is missing or
+incomplete stops it.

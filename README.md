@@ -83,8 +83,9 @@ the bytes that its run judged; the slice views written one corner a session from
 slice; the project's own checks (floorplan, scan chains, router violations, utilization, SLVT
 share, reserved M7 tracks, power sources against the outline, GDS dates, slice budgets, flat
 timing, equivalence, scan shift and four-state runs, hand-off manifest), each with a bad input
-that fails; `make handoff` for the hand-off views; the bus plan's segment tables from the
-routed top (`doc/bus_plan.rst`).
+that fails; `make handoff` for the hand-off views; the bus plan, the slice budgets and the
+integration notes against the final routes, their tables regenerated from one build by
+`make release-docs`.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -143,6 +144,7 @@ command alone: only its SIGNOFF PASS signs a level off.
 | `make test-layout-checks` | the bad inputs of the layout checks, each of which must fail |
 | `make signoff` | every level to GDS, the whole sign-off run of each, and the checks above |
 | `make handoff` | the hand-off views of one build (GDS, LEF, Liberty, netlists, SPEF, SDC) and their manifest in `build/handoff/` |
+| `make release-docs` | flat timing, the budget check, the slice's group timing and the reserved-track check on `build/`, then every generated table of the bus plan, the slice budgets and the integration notes |
 | `make model` | the Murphi models of the slot protocol and the slice pipeline (outside CI) |
 | `make -f tests/lane.mk test-lane` (likewise `slice`, `apb`, `top`) | unit benches |
 | `signoff run signoff/inr_top.toml` | the sign-off command (slice first: `signoff/inr_slice.toml`) |
@@ -155,5 +157,10 @@ when the content of its inputs changes.
 - `doc/plan.rst`: the specification, with its floorplan, clocking, resets and model checking.
 - `doc/interface.rst`: ports, registers, records and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review of the plan, its fixes and the tests that cover them.
-- `doc/integration.rst`: hand-off views, clocks and resets, software rules, physical and scan.
+- `doc/bus_plan.rst`: every spine bus with its stations, layers, repeaters, wire over the slices
+  and worst flat slack per segment, against the final routes.
+- `doc/budgets.rst`: the slice's port budgets, their reference, the worst placed context and the
+  slack on both sides of the boundary.
+- `doc/integration.rst`: hand-off views, pins, clocks and resets, software rules, reserved M7
+  tracks, supply and drop, scan, and what the chip must provide.
 - `runs/`: the table of runs and a record of each that decided something.

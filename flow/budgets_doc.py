@@ -77,10 +77,6 @@ def slice_number(instance):
     return match.group(1) if match else instance
 
 
-def ports_text(patterns):
-    return ", ".join("``%s``" % pattern for pattern in patterns)
-
-
 def slack_text(entry):
     if entry is None:
         return "not run"

@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from bus_segments import (OUTPUT_PINS, connectivity, cone, is_logic, parse_end, read_lef,  # noqa: E402
+from bus_segments import (OUTPUT_PINS, connectivity, cone, parse_end, read_lef,  # noqa: E402
                           read_segments, unescape)
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -188,7 +188,7 @@ def forward_tree(net, instances, loads):
     while nets:
         for name in loads.get(nets.pop(), []):
             cell, pins = instances[name]
-            if not is_logic(cell) or cell == "inr_slice":
+            if not (BUFFER.match(cell) or INVERTER.match(cell)):
                 continue
             for pin, out in pins.items():
                 if pin.split("[")[0] in OUTPUT_PINS and out not in found:
@@ -280,7 +280,7 @@ def main():
     arguments = parser.parse_args()
 
     die, places, ports, pins, nets = read_layout(arguments.def_path)
-    lef_pins, slice_outputs, height = read_lef(arguments.lef, "inr_slice")
+    _, slice_outputs, height = read_lef(arguments.lef, "inr_slice")
     width = None
     for line in open(arguments.lef):
         fields = line.split()
@@ -329,7 +329,7 @@ def main():
     areas = slice_areas(places, width, height)
     lengths = {group: dict.fromkeys(LAYERS, 0.0) for group, _ in GROUPS}
     over = []
-    m7_tracks = {}
+    m7_tracks = set()
     m7_length = 0.0
     m7_over = 0.0
     off_track = 0
@@ -353,7 +353,7 @@ def main():
                     index = (start[0] - M7_OFFSET) / M7_PITCH
                     if abs(index - round(index)) > 1e-3:
                         off_track += 1
-                    m7_tracks.setdefault(round(index), set()).add(group or "other")
+                    m7_tracks.add(round(index))
 
     track_count = int((die[2] - die[0] - M7_OFFSET) / M7_PITCH) + 1
     allowed = sum(1 for n in range(track_count) if n % M7_EVERY)

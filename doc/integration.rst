@@ -279,7 +279,10 @@ in the ``shift`` mode and low in ``func``. Every chain but the last is on ``clk`
      - the APB unit's flip-flops on ``pclk``
      - 84
 
-The spine's seven chains are the longest and set the shift time, 1,932 cycles at 100 MHz. Every
+The flip-flop counts are those of the routed DEFs of commit 8afbee2 (13,605 scan flip-flops in the
+spine, 6,414 in each slice), and the shift simulation through every chain of both routed netlists
+was last run on the layout of commit 85e23c5. The spine's seven chains are the longest and set the
+shift time, 1,932 cycles at 100 MHz. Every
 flip-flop inverts its data along the chain, because the scan flops of the kit have only an
 inverted output. Synchronizer and reset-synchronizer stages are not on any chain. Every clock
 gate takes ``scan_en`` as its test enable. Both resets are held high while shifting.

@@ -106,9 +106,8 @@ table is generated from the routed DEF by ``make release-docs``.
 
 .. include:: pins.rst
 
-The external delays that the block's constraints assume at these pins (333 ps on the streams,
-417 ps on the response port, 4 ns on APB) are given in the Dushanbe-INR interfaces document,
-section Top-level ports.
+The external delays that the block's constraints assume at these pins are given in the
+Dushanbe-INR interfaces document, section Top-level ports.
 
 Clocks
 ======
@@ -130,8 +129,7 @@ Clocks
      - 10 ns (100 MHz)
      - the APB handshake alone
 
-``clk`` and ``pclk`` are asynchronous to each other, and the chip need not relate them in phase
-or frequency. Every register is on ``clk`` and is reached from APB through a four-phase request
+``clk`` and ``pclk`` are asynchronous to each other, and the chip need not align them. Every register is on ``clk`` and is reached from APB through a four-phase request
 and acknowledge whose two signals cross through two-stage synchronizers. Each stream and the
 response port are timed to ``clk`` at the pin, and APB to ``pclk``. The clock tree of ``clk``
 inside the block reaches the slices' ``clk`` pins 255 to 343 ps after the port at SS (the
@@ -243,7 +241,8 @@ read again on it.
      - 2%
      - 4.01% on VDD and 4.30% on VSS at the slices' pins with each slice drawing its 49.9 mW;
        1.88% and 1.50% with the slices at no current
-     - whole sign-off run of the top, layout of commit 8afbee2; the record Top grid
+     - whole sign-off run of the top, layout of commit 8afbee2; the sign-off drop check alone on
+       that layout, before the slice's whole run (run record Top grid)
    * - both
      - 3%
      - up to 5.27% (4.30% at the top and 0.97% in a slice, added)

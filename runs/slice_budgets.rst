@@ -46,7 +46,7 @@ uses, the credit with its sign, and the insertion from a table of the slice's me
 clock slew that each session writing a slice view now writes beside the view. It reads the
 budgets from the slice's SDC and fails when a group's ports carry more than one budget, when a
 port with a budget has no group, or when the table is missing. A second run at FF checks hold
-with the fast view. The integration notes, section Slice port budgets, define the reference.
+with the fast view. The slice port budgets document, section Reference, defines the reference.
 
 With the reference corrected, the inputs still arrived up to 527 ps after the slice's clock.
 A single figure per bus cannot serve both levels. The header and data arrive up to 484 ps

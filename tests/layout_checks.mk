@@ -145,3 +145,16 @@ test-handoff-manifest:
 	  --level inr_top gds/inr_top.gds > $(LAYOUT_CHECKS)/handoff/report.log
 	grep -q '^FAIL  .*report.json: ' $(LAYOUT_CHECKS)/handoff/report.log
 	@echo "test-handoff-manifest: PASS"
+
+# a wire on M4 across slice 2 must be listed as wire over a slice; not in
+# test-layout-checks, since it needs the routed top and its flat timing
+.PHONY: test-bus-routes
+test-bus-routes:
+	mkdir -p $(LAYOUT_CHECKS)/routes
+	awk '{ print } /^NETS [0-9]+ ;/ { print "    - over_probe ( PIN clk ) + ROUTED M4 ( 350000 200000 ) ( 400000 200000 ) ;" }' \
+	  $(LAYOUT_TOP_ROUTED_DEF) > $(LAYOUT_CHECKS)/routes/inr_top_over_probe.def
+	python3 flow/bus_routes.py --def $(LAYOUT_CHECKS)/routes/inr_top_over_probe.def --lef $(LAYOUT_SLICE_LEF) \
+	  --segments $(FLAT_DIR)/extracted/func_slow.txt.segments --output $(LAYOUT_CHECKS)/routes/bus_routes.rst \
+	  --pins-output $(LAYOUT_CHECKS)/routes/pins.rst
+	grep -A3 '^   \* - port ``clk``' $(LAYOUT_CHECKS)/routes/bus_routes.rst | grep -q '50.0'
+	@echo "test-bus-routes: PASS"

@@ -142,6 +142,7 @@ command alone: only its SIGNOFF PASS signs a level off.
 | `make gate-sim` | scan shift through every chain and the four-state reset run, both levels |
 | `make flat-timing` | flat timing of the top with its eight slices, func and shift, SS and FF |
 | `make test-layout-checks` | the bad inputs of the layout checks, each of which must fail |
+| `make test-bus-routes` | a probe wire across a slice, which the bus plan's routes tables must list (needs the routed top and its flat timing) |
 | `make signoff` | every level to GDS, the whole sign-off run of each, and the checks above |
 | `make handoff` | the hand-off views of one build (GDS, LEF, Liberty, netlists, SPEF, SDC) and their manifest in `build/handoff/` |
 | `make release-docs` | flat timing, the budget check, the slice's group timing and the reserved-track check on `build/`, then every generated table of the bus plan, the slice budgets and the integration notes |

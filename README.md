@@ -63,6 +63,7 @@ picture script, not the layout. `runs/runs.rst` and the records beside it give t
 | four-state reset | no control output unknown after reset | none at either level, routed netlists (`make gate-sim`) | met |
 | equivalence | last netlist equal to the RTL | both routed netlists proved, scan_en held at 0 (`make equiv-slice equiv-top`); the sign-off equivalence and RTL checks pass at both levels (whole runs) | met |
 | slice budgets in eight contexts | met | 9 of 160 groups at SS and 1 of 80 at FF miss on the rebuilt top, by up to 26.4 ps (payload setup) and 6.5 ps (status hold); reference, insertion and check fixed (`runs/slice_budgets.rst`, `runs/closure.rst`) | open |
+| bus plan | every spine bus: stations, layers, repeaters, feedthroughs, worst flat slack per segment | `doc/bus_plan.rst`, tables from `make release-docs` on this layout: no feedthrough and no top wire over a slice below M7; 33 top nets cross slices on M7 (scan and response ports, one result-bus net); least segment slack +69.5 ps setup, +39.6 ps hold | met |
 | flat timing | met | func setup +15.7 ps at SS, hold +8.1 ps at FF; shift +128.1 and +8.1 ps, every net annotated (sign-off command's extraction of both levels) | met |
 | IR drop | 3% (1% slice, 2% top) | slice 0.97%; top 4.01% on VDD and 4.30% on VSS at the slices' pins with each slice at its own 49.9 mW (whole run); 1.88% and 1.50% with the slices at no current (`runs/top_grid.rst`) | open at the top |
 | coverage | 90% of lines and branches | top 99.8% and 99.2%; slice 100% and 100% (sign-off coverage check) | met, in CI |

@@ -102,7 +102,7 @@ Ingress and egress are on the west edge, the response port on the south edge and
 resets and scan on the north edge, all within the head's 90 um at the west end. The response
 port lies inside the western third of the south edge, as the requirements ask. The pins are
 rectangles of 0.084 by 0.024 um on M4 and M5 and 0.069 by 0.032 um on M6 at the die's edge. The
-table is generated from the routed DEF by ``make release-docs``.
+table is generated from the routed DEF by ``make release-docs`` (``flow/bus_routes.py``).
 
 .. include:: pins.rst
 

@@ -92,7 +92,10 @@ is the project's budget check of the routed top (read with the flow's extraction
 the slice views that the top was built with). Its figure is the latest or earliest arrival for
 an input and the time outside the slice for an output, and its margin is the budget less the
 figure at setup, or the figure less the budget at hold. The slice side is the routed slice alone
-with the sign-off command's extraction, setup and hold at SS and hold at FF.
+with the sign-off command's extraction, setup and hold at SS and hold at FF. This reading is the
+project's own. On the layout of commit 8afbee2 it agrees with the sign-off command's timing of the
+slice on the hold at FF (+11.1 ps) and reads the worst setup 0.5 ps lower (+8.1 against +8.6 ps,
+on the same select input into a queue clock gate), a difference that was not traced.
 
 The two sides are worst cases over different pins, so their margins do not add up to the slack
 of any one path. The timing of record across the boundary is the flat timing of both levels (the

@@ -63,6 +63,7 @@ picture script, not the layout. `runs/runs.rst` and the records beside it give t
 | four-state reset | no control output unknown after reset | none at either level, routed netlists (`make gate-sim`) | met |
 | equivalence | last netlist equal to the RTL | both routed netlists proved, scan_en held at 0 (`make equiv-slice equiv-top`); the sign-off equivalence and RTL checks pass at both levels (whole runs) | met |
 | slice budgets in eight contexts | met | 9 of 160 groups at SS and 1 of 80 at FF miss on the rebuilt top, by up to 26.4 ps (payload setup) and 6.5 ps (status hold); reference, insertion and check fixed (`runs/slice_budgets.rst`, `runs/closure.rst`) | open |
+| bus plan | every spine bus: stations, layers, repeaters, feedthroughs, worst flat slack per segment | `doc/bus_plan.rst`, tables from `make release-docs` on this layout: no feedthrough and no top wire over a slice below M7; 33 top nets cross slices on M7 (scan and response ports, one result-bus net); least segment slack +69.5 ps setup, +39.6 ps hold | met |
 | flat timing | met | func setup +15.7 ps at SS, hold +8.1 ps at FF; shift +128.1 and +8.1 ps, every net annotated (sign-off command's extraction of both levels) | met |
 | IR drop | 3% (1% slice, 2% top) | slice 0.97%; top 4.01% on VDD and 4.30% on VSS at the slices' pins with each slice at its own 49.9 mW (whole run); 1.88% and 1.50% with the slices at no current (`runs/top_grid.rst`) | open at the top |
 | coverage | 90% of lines and branches | top 99.8% and 99.2%; slice 100% and 100% (sign-off coverage check) | met, in CI |
@@ -83,8 +84,9 @@ the bytes that its run judged; the slice views written one corner a session from
 slice; the project's own checks (floorplan, scan chains, router violations, utilization, SLVT
 share, reserved M7 tracks, power sources against the outline, GDS dates, slice budgets, flat
 timing, equivalence, scan shift and four-state runs, hand-off manifest), each with a bad input
-that fails; `make handoff` for the hand-off views; the bus plan's segment tables from the
-routed top (`doc/bus_plan.rst`).
+that fails; `make handoff` for the hand-off views; the bus plan, the slice budgets and the
+integration notes against the final routes, their tables regenerated from one build by
+`make release-docs`.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -141,8 +143,10 @@ command alone: only its SIGNOFF PASS signs a level off.
 | `make gate-sim` | scan shift through every chain and the four-state reset run, both levels |
 | `make flat-timing` | flat timing of the top with its eight slices, func and shift, SS and FF |
 | `make test-layout-checks` | the bad inputs of the layout checks, each of which must fail |
+| `make test-bus-routes` | a probe wire across a slice, which the bus plan's routes tables must list (needs the routed top and its flat timing) |
 | `make signoff` | every level to GDS, the whole sign-off run of each, and the checks above |
 | `make handoff` | the hand-off views of one build (GDS, LEF, Liberty, netlists, SPEF, SDC) and their manifest in `build/handoff/` |
+| `make release-docs` | flat timing, the budget check, the slice's group timing and the reserved-track check on `build/`, then every generated table of the bus plan, the slice budgets and the integration notes |
 | `make model` | the Murphi models of the slot protocol and the slice pipeline (outside CI) |
 | `make -f tests/lane.mk test-lane` (likewise `slice`, `apb`, `top`) | unit benches |
 | `signoff run signoff/inr_top.toml` | the sign-off command (slice first: `signoff/inr_slice.toml`) |
@@ -155,5 +159,10 @@ when the content of its inputs changes.
 - `doc/plan.rst`: the specification, with its floorplan, clocking, resets and model checking.
 - `doc/interface.rst`: ports, registers, records and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review of the plan, its fixes and the tests that cover them.
-- `doc/integration.rst`: hand-off views, clocks and resets, software rules, physical and scan.
+- `doc/bus_plan.rst`: every spine bus with its stations, layers, repeaters, wire over the slices
+  and worst flat slack per segment, against the final routes.
+- `doc/budgets.rst`: the slice's port budgets, their reference, the worst placed context and the
+  slack on both sides of the boundary.
+- `doc/integration.rst`: hand-off views, pins, clocks and resets, software rules, reserved M7
+  tracks, supply and drop, scan, and what the chip must provide.
 - `runs/`: the table of runs and a record of each that decided something.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -42,6 +43,48 @@ PIN_GROUPS = [
     ("``sts_*``", ["sts_*"]),
 ]
 LABELS = {"head": "head", "e1": "E1", "e2": "E2", "w1": "W1", "w2": "W2", "pairs23": "pairs 2 and 3"}
+HEADER_KEYS = ["check", "mode", "corner", "parasitics", "clocks", "top_netlist", "slice_netlist",
+               "top_spef", "slice_spef"]
+SEGMENT_KEYS = ["bus", "slack_ps", "from", "to"]
+
+
+def fail(message):
+    raise SystemExit("%s: %s" % (os.path.basename(sys.argv[0]), message))
+
+
+def open_input(path):
+    try:
+        return open(path)
+    except OSError as error:
+        fail("cannot read %s (%s)" % (path, error.strerror))
+
+
+def is_number(text):
+    try:
+        float(text)
+    except ValueError:
+        return False
+    return True
+
+
+def expected_segments():
+    # the segments that flow/flat_timing.tcl times, with their buses
+    names = {}
+    for bus in ("in0", "in1", "ctl"):
+        for ends in ("head_pair0", "head_e1", "e1_pair1", "e1_e2", "e2_pair2", "e2_pair3"):
+            names["%s_%s" % (bus, ends)] = bus
+    for name in ("reset_head_pair0", "reset_e1_pair1", "reset_e2_pairs23"):
+        names[name] = "ctl"
+    for name in ("res_pair3_w2", "res_pair2_w2", "res_free_pairs23", "res_w2_w1", "res_pair1_w1",
+                 "res_free_pair1", "res_w1_head", "res_pair0_head", "res_free_pair0"):
+        names[name] = "res"
+    for number in range(8):
+        names["rsp_slice%d_%s" % (number, ("head", "w1", "w2", "w2")[number % 4])] = "rsp"
+    for name in ("rsp_w2_w1", "rsp_w1_head"):
+        names[name] = "rsp"
+    for name in ("sts_pairs23_w2", "sts_w2_w1", "sts_pair1_w1", "sts_w1_head", "sts_pair0_head"):
+        names[name] = "sts"
+    return names
 
 
 def label(token):
@@ -66,19 +109,40 @@ def read_segments(path):
     header = {}
     segments = {}
     order = []
-    for line in open(path):
+    expected = expected_segments()
+    for number, line in enumerate(open_input(path), 1):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "segment":
+        where = "%s line %d" % (path, number)
+        if fields[0] == "segment" and len(fields) > 2 and all("=" in field for field in fields[2:]):
             values = dict(field.split("=", 1) for field in fields[2:])
-            segments[fields[1]] = values
-            order.append(fields[1])
-        elif fields[0] == "path":
+            name = fields[1]
+            if sorted(values) != sorted(SEGMENT_KEYS):
+                fail("%s: segment %s has the fields %s, not %s"
+                     % (where, name, " ".join(values), " ".join(SEGMENT_KEYS)))
+            if name not in expected or expected[name] != values["bus"]:
+                fail("%s: segment %s on bus %s is not in the bus plan" % (where, name, values["bus"]))
+            if name in segments:
+                fail("%s: segment %s is given twice" % (where, name))
+            if values["slack_ps"] != "none" and not is_number(values["slack_ps"]):
+                fail("%s: segment %s has the slack '%s'" % (where, name, values["slack_ps"]))
+            segments[name] = values
+            order.append(name)
+        elif fields[0] == "path" and len(fields) == 4 and fields[1] in segments:
             segments[fields[1]]["start"] = fields[2]
             segments[fields[1]]["end"] = fields[3]
-        elif len(fields) == 2:
+        elif len(fields) == 2 and fields[0] in HEADER_KEYS:
             header[fields[0]] = fields[1]
+        else:
+            fail("%s cannot be read: %s" % (where, line.strip()))
+
+    missing = [key for key in HEADER_KEYS[:7] if key not in header]
+    if missing:
+        fail("%s has no %s line" % (path, ", ".join(missing)))
+    missing = [name for name in expected if name not in segments]
+    if missing:
+        fail("%s has no slack line for the segments %s" % (path, ", ".join(missing)))
     return header, segments, order
 
 
@@ -86,12 +150,15 @@ def unescape(name):
     return name.replace("\\[", "[").replace("\\]", "]").replace("\\/", "/")
 
 
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
 def read_def(path):
     scale = 1000.0
     places = {}
     in_components = False
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
-    for line in open(path):
+    statement = ""
+    for line in open_input(path):
         if line.startswith("UNITS DISTANCE MICRONS"):
             scale = float(line.split()[3])
         elif line.startswith("COMPONENTS"):
@@ -99,11 +166,24 @@ def read_def(path):
         elif line.startswith("END COMPONENTS"):
             break
         elif in_components:
-            match = pattern.match(line)
-            if match:
-                name, master, x, y, orient = match.groups()
-                places[unescape(name)] = (master, int(x) / scale, int(y) / scale, orient)
+            statement = (statement + " " + line.strip()).strip()
+            if not statement.endswith(";"):
+                continue
+            match = COMPONENT.match(statement)
+            if not match:
+                fail("%s: component not placed or not read: %s" % (path, statement))
+            name, master, x, y, orient = match.groups()
+            places[unescape(name)] = (master, int(x) / scale, int(y) / scale, orient)
+            statement = ""
+    else:
+        fail("%s has no complete COMPONENTS section" % path)
     return places
+
+
+def check_slices(path, names):
+    missing = [slice_name(number) for number in range(8) if slice_name(number) not in names]
+    if missing:
+        fail("%s: the slice instances %s are missing" % (path, ", ".join(missing)))
 
 
 def read_lef(path, macro):
@@ -112,7 +192,7 @@ def read_lef(path, macro):
     height = None
     inside = False
     pin = None
-    for line in open(path):
+    for line in open_input(path):
         fields = line.split()
         if not fields:
             continue
@@ -131,11 +211,13 @@ def read_lef(path, macro):
             pins[pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
         elif fields[0] == "END" and len(fields) > 1 and fields[1] == pin:
             pin = None
+    if height is None or not pins:
+        fail("%s has no macro %s with a size and pins" % (path, macro))
     return pins, outputs, height
 
 
 def read_netlist(path):
-    text = open(path).read()
+    text = open_input(path).read()
     modules = text.split("endmodule")
     top = modules[0]
     instances = {}
@@ -322,7 +404,9 @@ def main():
         raise SystemExit("bus_segments.py: the two runs differ in reading or mode")
 
     shift_slow, shift_fast = {}, {}
-    if arguments.shift_slow or arguments.shift_fast:
+    if bool(arguments.shift_slow) != bool(arguments.shift_fast):
+        fail("--shift-slow and --shift-fast are given together or not at all")
+    if arguments.shift_slow:
         shift_slow_header, shift_slow, _ = read_segments(arguments.shift_slow)
         shift_fast_header, shift_fast, _ = read_segments(arguments.shift_fast)
         for header, check in ((shift_slow_header, "setup"), (shift_fast_header, "hold")):
@@ -332,6 +416,8 @@ def main():
     places = read_def(arguments.def_path)
     lef_pins, slice_outputs, height = read_lef(arguments.lef, "inr_slice")
     instances = read_netlist(arguments.netlist)
+    check_slices(arguments.def_path, {name for name, place in places.items() if place[0] == "inr_slice"})
+    check_slices(arguments.netlist, {name for name, (cell, pins) in instances.items() if cell == "inr_slice"})
     driver, loads = connectivity(instances, slice_outputs)
     names = [name for name, place in places.items() if place[0] != "inr_slice"]
 
@@ -363,7 +449,7 @@ def main():
         points = [(place[1], place[2]) for name, place in places.items()
                   if rule.search(name) and SEQUENTIAL.match(place[0])]
         if not points:
-            continue
+            fail("%s has no placed registers of %s" % (arguments.def_path, title))
         xs = middle_share(point[0] for point in points)
         ys = middle_share(point[1] for point in points)
         lines += [
@@ -385,8 +471,9 @@ def main():
     ]
     for title, globs in PIN_GROUPS:
         xs = [x for pin, (x, y) in lef_pins.items() if any(fnmatch.fnmatchcase(pin, glob) for glob in globs)]
-        if xs:
-            lines += ["   * - %s" % title, "     - %d" % len(xs), "     - %.1f to %.1f" % (min(xs), max(xs))]
+        if not xs:
+            fail("%s has no %s pins" % (arguments.lef, title.strip("`")))
+        lines += ["   * - %s" % title, "     - %d" % len(xs), "     - %.1f to %.1f" % (min(xs), max(xs))]
     found = {}
     def inverters(cells):
         return sum(1 for cell in cells if INVERTER.match(instances[cell][0]))

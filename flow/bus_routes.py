@@ -5,8 +5,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from bus_segments import (OUTPUT_PINS, connectivity, cone, parse_end, read_lef,  # noqa: E402
-                          read_segments, unescape)
+from bus_segments import (COMPONENT, OUTPUT_PINS, check_slices, cone, connectivity, fail,  # noqa: E402
+                          open_input, parse_end, read_lef, read_segments, unescape)
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 GROUPS = [
@@ -29,6 +29,10 @@ M7_OFFSET, M7_PITCH, M7_EVERY = 0.016, 0.064, 3
 # slice's outline from its channel edge (the pins are 0.037 um deep)
 PIN_BAND = 0.2
 
+# lines of flow/check_tracks.py, with the exit status that make adds
+TRACKS_LINE = re.compile(r"^(pass  |FAIL  |note  |      |reserved tracks: (PASS|FAIL)$|exit \d+$"
+                         r"|M7 shapes +count +too close$|[a-z ]+? +\d+ +\d+$)")
+
 
 def group_of(segment, bus):
     return "rst" if segment.startswith("reset_") else bus
@@ -43,8 +47,10 @@ def read_layout(path):
     nets = {}
     section = None
     statement = []
-    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
-    for line in open(path):
+    component = ""
+    read = set()
+    ended = False
+    for line in open_input(path):
         if section is None:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 scale = float(line.split()[3])
@@ -57,19 +63,33 @@ def read_layout(path):
                 section = "nets"
             elif line.startswith("PINS "):
                 section = "pins"
+            elif line.startswith("END DESIGN"):
+                ended = True
             continue
         if line.startswith("END "):
+            if statement or component:
+                fail("%s: %s ends inside a statement" % (path, section.upper()))
+            read.add(section)
             section = None
             continue
         if section == "components":
-            match = component.match(line)
-            if match:
-                name, master, x, y, orient = match.groups()
-                places[unescape(name)] = (master, int(x) / scale, int(y) / scale, orient)
+            component = (component + " " + line.strip()).strip()
+            if not component.endswith(";"):
+                continue
+            match = COMPONENT.match(component)
+            if not match:
+                fail("%s: component not placed or not read: %s" % (path, component))
+            name, master, x, y, orient = match.groups()
+            places[unescape(name)] = (master, int(x) / scale, int(y) / scale, orient)
+            component = ""
             continue
         statement += line.split()
+        if statement and statement[-1] == ";" and statement[0] != "-":
+            fail("%s: %s statement not read: %s" % (path, section.upper(), " ".join(statement)))
         if statement and statement[-1] == ";" and section == "pins":
             pins[statement[1]] = pin_record(statement, scale)
+            if None in pins[statement[1]].values():
+                fail("%s: pin %s has no direction, layer or placement" % (path, statement[1]))
             statement = []
         elif statement and statement[-1] == ";":
             name, record = net_record(statement, scale)
@@ -80,11 +100,15 @@ def read_layout(path):
             statement = []
     if die is None:
         raise SystemExit("bus_routes.py: %s has no DIEAREA" % path)
+    missing = [name.upper() for name in ("components", "pins", "nets") if name not in read]
+    if missing or not ended:
+        fail("%s has no complete %s" % (path, ", ".join(missing) or "END DESIGN"))
     return die, places, ports, pins, nets
 
 
 def pin_record(tokens, scale):
-    record = {"direction": tokens[tokens.index("DIRECTION") + 1].lower(), "layer": None, "place": None}
+    direction = tokens[tokens.index("DIRECTION") + 1].lower() if "DIRECTION" in tokens else None
+    record = {"direction": direction, "layer": None, "place": None}
     for i, word in enumerate(tokens):
         if word == "LAYER" and record["layer"] is None:
             record["layer"] = tokens[i + 1]
@@ -262,11 +286,17 @@ def pin_table(pins, die):
 
 
 def tracks_summary(path):
-    if path is None or not os.path.exists(path):
+    if path is None:
         return ["the reserved-track check did not run"]
-    lines = [line.rstrip() for line in open(path)
-             if line.startswith(("pass", "FAIL", "note", "reserved tracks", "exit", "      "))]
-    return lines or ["the reserved-track check printed no result"]
+    read = [line.rstrip() for line in open_input(path) if line.strip()]
+    for line in read:
+        if not TRACKS_LINE.match(line):
+            fail("%s cannot be read: %s" % (path, line))
+    if not any(line.startswith("reserved tracks: ") for line in read):
+        fail("%s has no verdict line of the reserved-track check" % path)
+    if not re.fullmatch(r"exit \d+", read[-1]):
+        fail("%s does not end with the check's exit status" % path)
+    return [line for line in read if line.startswith(("pass", "FAIL", "note", "reserved tracks", "exit", "      "))]
 
 
 def main():
@@ -282,17 +312,20 @@ def main():
     die, places, ports, pins, nets = read_layout(arguments.def_path)
     _, slice_outputs, height = read_lef(arguments.lef, "inr_slice")
     width = None
-    for line in open(arguments.lef):
+    for line in open_input(arguments.lef):
         fields = line.split()
         if fields[:1] == ["SIZE"]:
             width = float(fields[1])
             break
+    check_slices(arguments.def_path, {name for name, place in places.items() if place[0] == "inr_slice"})
     instances = netlist_from_layout(nets)
     for name in instances:
         if name not in places:
             raise SystemExit("bus_routes.py: %s is connected but not placed" % name)
         instances[name][0] = places[name][0]
     instances = {name: tuple(value) for name, value in instances.items()}
+    check_slices("nets of " + arguments.def_path,
+                 {name for name, (cell, pins) in instances.items() if cell == "inr_slice"})
     driver, loads = connectivity(instances, slice_outputs)
     _, segments, order = read_segments(arguments.segments)
 
@@ -300,26 +333,38 @@ def main():
     # between its ends, and enters such a cell or the far end
     members = {group: set() for group, _ in GROUPS}
     cells = {group: set() for group, _ in GROUPS}
+    segment_nets = {}
     for segment in order:
         values = segments[segment]
         group = group_of(segment, values["bus"])
         between, sources, targets = cone(parse_end(values["from"]), parse_end(values["to"]),
                                          instances, driver, loads, slice_outputs)
         cells[group] |= between
+        found = set()
         for net in list(targets) + [out for name in between for pin, out in instances[name][1].items()
                                     if pin.split("[")[0] in OUTPUT_PINS]:
             source = driver.get(net)
             if sources is None or net in sources or source in between:
                 if net in targets or any(load in between for load in loads.get(net, [])):
-                    members[group].add(net)
+                    found.add(net)
         if sources is None:
             for name in between:
-                members[group] |= {net for pin, net in instances[name][1].items()
-                                   if pin.split("[")[0] not in OUTPUT_PINS and net in driver}
+                found |= {net for pin, net in instances[name][1].items()
+                          if pin.split("[")[0] not in OUTPUT_PINS and net in driver}
+        members[group] |= found
+        segment_nets[segment] = found
     if "scan_en" not in ports:
         raise SystemExit("bus_routes.py: the layout has no scan_en port")
     members["scan_en"] = forward_tree(ports["scan_en"], instances, loads)
     cells["scan_en"] = {driver[net] for net in members["scan_en"] if net in driver}
+    segment_nets["scan_en"] = members["scan_en"]
+
+    # every segment of the plan, and the scan enable, must have routed wire
+    routed = {name for name, record in nets.items()
+              if record["use"] not in ("POWER", "GROUND") and any(wire[0] in LAYERS for wire in record["wires"])}
+    unrouted = [segment for segment, found in segment_nets.items() if not found & routed]
+    if unrouted:
+        fail("%s has no routed wire on the segments %s" % (arguments.def_path, ", ".join(unrouted)))
     owner = {}
     for group, _ in GROUPS:
         for net in members[group]:

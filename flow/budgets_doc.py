@@ -4,72 +4,123 @@ import os
 import re
 import sys
 
+SLICES = ["g_slice[%d].u_slice" % number for number in range(8)]
+SECTIONS = ["group table", "worst-context table", "clock table"]
+SLICE_HEADER_KEYS = ["corner", "netlist", "spef", "sdc", "wns_ps", "whs_ps", "complete"]
+NUMBER = r"-?\d+(\.\d+)?"
+ROW = re.compile(r"^(\S+) +(\S+) +(\w+) +(in|out) +(setup|hold) +\d+ +\d+ +(%s|-) +%s +(%s|-)  (pass|FAIL .+)$"
+                 % (NUMBER, NUMBER, NUMBER))
+WORST = re.compile(r"^\w+ +(in|out) +(setup|hold) +%s +%s +%s  \S+ +\S+ +\S+$" % (NUMBER, NUMBER, NUMBER))
+CONTEXT = re.compile(r"^\S+ +\S+ +%s +%s +%s +%s$" % (NUMBER, NUMBER, NUMBER, NUMBER))
+GROUP = re.compile(r"^group \w+ (in|out) (setup|hold) ports=\d+ (slack_ps=none|slack_ps=%s start=\S+ end=\S+)$"
+                   % NUMBER)
+
+
+def fail(message):
+    raise SystemExit("budgets_doc.py: %s" % message)
+
+
+def open_input(path):
+    try:
+        return open(path)
+    except OSError as error:
+        fail("cannot read %s (%s)" % (path, error.strerror))
+
+
 def read_groups(path):
     groups = []
-    text = open(path).read()
+    text = open_input(path).read()
     for direction, name in (("in", "input_groups"), ("out", "output_groups")):
         match = re.search(r"set %s \{(.*?)\n\}" % name, text, re.S)
         if not match:
             raise SystemExit("budgets_doc.py: %s holds no %s" % (path, name))
         for line in match.group(1).strip().splitlines():
-            group, patterns = re.fullmatch(r"\s*(\w+)\s+\{(.*)\}\s*", line).groups()
+            parsed = re.fullmatch(r"\s*(\w+)\s+\{(.*)\}\s*", line)
+            if not parsed:
+                fail("%s: %s line cannot be read: %s" % (path, name, line.strip()))
+            group, patterns = parsed.groups()
             groups.append((group, direction, patterns.split()))
     return groups
 
 
-def read_budget_report(path):
+def read_budget_report(path, groups, checks):
     rows = {}
     worst = {}
     contexts = []
-    section = "rows"
-    for line in open(path):
+    section = None
+    found = set()
+    for number, line in enumerate(open_input(path), 1):
         fields = line.split()
         if not fields:
             continue
+        text = line.rstrip()
         if fields[0] == "instance" and "verdict" in fields:
-            section = "rows"
+            section = "group table"
         elif fields[0] == "group" and "context" in line:
-            section = "worst"
+            section = "worst-context table"
         elif fields[0] == "instance" and "insertion" in fields:
-            section = "contexts"
-        elif section == "rows":
+            section = "clock table"
+        elif section == "group table" and ROW.match(text):
             rows[(fields[0], fields[2], fields[4])] = fields
-        elif section == "worst":
+        elif section == "worst-context table" and WORST.match(text):
             group, direction, check, figure, budget, margin, instance, orientation, pin = fields[:9]
             worst[(group, check)] = {
                 "figure": float(figure), "budget": float(budget), "margin": float(margin),
                 "instance": instance, "orientation": orientation, "pin": pin,
             }
-        elif section == "contexts":
+        elif section == "clock table" and CONTEXT.match(text):
             instance, orientation, early, late, slew, insertion = fields
             contexts.append((instance, orientation, early, late, slew, insertion))
-    if not worst or not contexts:
-        raise SystemExit("budgets_doc.py: %s has no worst-context or clock table" % path)
+        else:
+            fail("%s line %d cannot be read: %s" % (path, number, text.strip()))
+        found.add(section)
+    missing = [name for name in SECTIONS if name not in found]
+    if missing:
+        fail("%s has no %s" % (path, " or ".join(missing)))
+
+    # every group in every placed slice, and the worst context of each timed one
+    for group, direction, patterns in groups:
+        for check in checks:
+            absent = [instance for instance in SLICES if (instance, group, check) not in rows]
+            if absent:
+                fail("%s has no %s figure of group %s in %s" % (path, check, group, ", ".join(absent)))
+            timed = any(rows[(instance, group, check)][7] != "-" for instance in SLICES)
+            if timed and (group, check) not in worst:
+                fail("%s has no worst context of group %s (%s)" % (path, group, check))
+    absent = [instance for instance in SLICES if instance not in [context[0] for context in contexts]]
+    if absent:
+        fail("%s has no clock reference of %s" % (path, ", ".join(absent)))
     return rows, worst, contexts
 
 
 def read_parasitics(log):
-    for line in open(log):
+    for line in open_input(log):
         if line.startswith("parasitics:"):
             return line.split(":", 1)[1].strip()
-    return "not stated"
+    fail("%s has no parasitics line" % log)
 
 
-def read_slice_timing(path):
+def read_slice_timing(path, groups, checks):
     header = {}
-    groups = {}
-    for line in open(path):
+    found = {}
+    for number, line in enumerate(open_input(path), 1):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "group":
+        if GROUP.match(line.strip()):
             values = dict(field.split("=", 1) for field in fields[4:])
-            groups[(fields[1], fields[3])] = values
-        elif len(fields) == 2:
+            found[(fields[1], fields[3])] = values
+        elif len(fields) == 2 and fields[0] in SLICE_HEADER_KEYS:
             header[fields[0]] = fields[1]
+        else:
+            fail("%s line %d cannot be read: %s" % (path, number, line.strip()))
     if header.get("complete") != "1":
         raise SystemExit("budgets_doc.py: %s is not complete" % path)
-    return header, groups
+    missing = ["%s (%s)" % (group, check) for group, direction, patterns in groups for check in checks
+               if (group, check) not in found]
+    if missing:
+        fail("%s has no slack of the groups %s" % (path, ", ".join(missing)))
+    return header, found
 
 
 def slice_number(instance):
@@ -139,11 +190,11 @@ def main():
     arguments = parser.parse_args()
 
     groups = read_groups(arguments.groups)
-    slow_rows, slow_worst, slow_contexts = read_budget_report(arguments.top_slow)
-    fast_rows, fast_worst, fast_contexts = read_budget_report(arguments.top_fast)
+    slow_rows, slow_worst, slow_contexts = read_budget_report(arguments.top_slow, groups, ["setup", "hold"])
+    fast_rows, fast_worst, fast_contexts = read_budget_report(arguments.top_fast, groups, ["hold"])
     slow_parasitics = read_parasitics(os.path.splitext(arguments.top_slow)[0] + ".log")
-    slice_slow_header, slice_slow = read_slice_timing(arguments.slice_slow)
-    slice_fast_header, slice_fast = read_slice_timing(arguments.slice_fast)
+    slice_slow_header, slice_slow = read_slice_timing(arguments.slice_slow, groups, ["setup", "hold"])
+    slice_fast_header, slice_fast = read_slice_timing(arguments.slice_fast, groups, ["hold"])
 
     slow_fails = sum(1 for row in slow_rows.values() if "FAIL" in row)
     fast_fails = sum(1 for row in fast_rows.values() if "FAIL" in row)

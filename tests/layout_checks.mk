@@ -158,3 +158,12 @@ test-bus-routes:
 	  --pins-output $(LAYOUT_CHECKS)/routes/pins.rst
 	grep -A3 '^   \* - port ``clk``' $(LAYOUT_CHECKS)/routes/bus_routes.rst | grep -q '50.0'
 	@echo "test-bus-routes: PASS"
+
+# the three release table generators on small inputs that the test writes,
+# once complete and then with one part missing or unreadable, which must stop
+# the generator with its reason
+.PHONY: test-release-generators
+test-layout-checks: test-release-generators
+test-release-generators:
+	python3 tests/test_release_generators.py $(LAYOUT_CHECKS)/release_generators
+	@echo "test-release-generators: PASS"

@@ -229,6 +229,66 @@ foreach name {VDD VSS} other {VSS VDD} {
   }
 }
 
+# Each slice's M8 landings end at its own edge, so an M9 strap over the
+# 7 um gap between two slices fed only one of them. Landings of the same
+# strap row in neighbouring slices are joined across the gap, with V8 where
+# a finger of the rail in the gap got none from either side.
+set bridges {}
+set bridge_cuts {}
+set bridge_gap [expr {round(10.0 * $dbu)}]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set m9 [boxes_on $net M9]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set rows {}
+  foreach lower [dict get $landing_sets $name] {
+    lassign $lower lx1 ly1 lx2 ly2 owner
+    if {$owner ne ""} {
+      dict lappend rows [expr {($ly1 + $ly2) / 2}] [list $lx1 $lx2]
+    }
+  }
+  dict for {y spans} $rows {
+    set spans [lsort -integer -index 0 $spans]
+    foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+      lassign $west wx1 wx2
+      lassign $east ex1 ex2
+      if {$ex1 <= $wx2 || $ex1 - $wx2 >= $bridge_gap} {
+        continue
+      }
+      odb::dbSBox_create $swire [$tech findLayer M8] [expr {$wx2 - $join}] [expr {$y - $landing_width / 2}] \
+        [expr {$ex1 + $join}] [expr {$y + $landing_width / 2}] STRIPE
+      dict incr bridges $name
+
+      foreach upper $m9 {
+        lassign $upper mx1 my1 mx2 my2
+        if {$mx2 <= $wx2 || $mx1 >= $ex1 || $my2 <= $y - $landing_width / 2 || $my1 >= $y + $landing_width / 2} {
+          continue
+        }
+        set west_overlap [expr {min($mx2, $wx2) - max($mx1, $wx1)}]
+        set east_overlap [expr {min($mx2, $ex2) - max($mx1, $ex1)}]
+        if {$west_overlap >= $cut_rows * $cut_pitch || $east_overlap >= $cut_rows * $cut_pitch} {
+          continue
+        }
+        set cx [expr {(max($mx1, $wx1) + min($mx2, $ex2)) / 2}]
+        for {set i 0} {$i < $cut_rows} {incr i} {
+          for {set j 0} {$j < $cut_rows} {incr j} {
+            set vx [expr {$cx + ($i - ($cut_rows - 1) / 2.0) * $cut_pitch}]
+            set vy [expr {$y + ($j - ($cut_rows - 1) / 2.0) * $cut_pitch}]
+            odb::dbSBox_create $swire $cut_via [expr {round($vx)}] [expr {round($vy)}] STRIPE
+          }
+        }
+        dict incr bridge_cuts $name
+      }
+    }
+  }
+}
+foreach name {VDD VSS} {
+  if {![dict exists $bridges $name]} {
+    error "stubs.tcl: no M8 bridge between slices on $name"
+  }
+  puts "M8 bridges: $name [dict get $bridges $name], V8 arrays in the gaps [expr {[dict exists $bridge_cuts $name] ? [dict get $bridge_cuts $name] : 0}]"
+}
+
 # at least 140 stubs a rail over each slice
 dict for {key count} $stubs {
   puts "M7 stubs: $key $count"

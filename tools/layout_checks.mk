@@ -70,3 +70,46 @@ test-budgets:
 	  LAYOUT_CHECKS=$(LAYOUT_CHECKS)/no_clock > /dev/null 2>&1
 	grep -q "^FAIL  no clock arrival table of the slice's view" $(LAYOUT_CHECKS)/no_clock/budgets/inr_top_3_place.log
 	@echo "test-budgets: PASS"
+
+# static drop of the top with each slice's current drawn at the stubs over
+# its own cells, from the whole sign-off runs' power of both levels; openroad
+# reads the routed top as DEF, laypnr dumps the slice's cells from its database
+IR_DIR ?= $(LAYOUT_CHECKS)/ir_spread
+IR_MODE ?= spread
+IR_TOP_DEF ?= $(LAYOUT_TOP_ROUTED_DEF)
+IR_SLICE_DB ?= build/inr_slice/flow/results/asap7/inr_slice/base/6_final.odb
+IR_TOP_POWER ?= build/signoff/inr_top/power/instances.tsv
+IR_SLICE_POWER ?= build/signoff/inr_slice/power/instances.tsv
+IR_TOOL ?= openroad
+IR_VOLTS = 0.7
+IR_TOP_PCT = 2
+IR_TOTAL_PCT = 3
+IR_SLICE_REPORT ?= build/signoff/inr_slice/report.json
+
+.PHONY: ir-spread test-ir-spread
+
+$(IR_DIR)/slice_cells.tsv: $(IR_SLICE_DB)
+	mkdir -p $(@D)
+	IR_SLICE_DB=$< IR_SLICE_CELLS=$@ $(LAYPNR) -exit flow/ir_slice_cells.tcl > $(@D)/slice_cells.log 2>&1 || \
+	  { tail -5 $(@D)/slice_cells.log; exit 1; }
+
+# $(1) net
+define ir_spread
+	IR_LEFS='$(LAYOUT_BUDGET_LEFS)' IR_DEF=$(IR_TOP_DEF) IR_NET=$(1) IR_VOLTS=$(IR_VOLTS) IR_OUT=$(IR_DIR) \
+	IR_TOP_POWER=$(IR_TOP_POWER) IR_SLICE_POWER=$(IR_SLICE_POWER) IR_SLICE_CELLS=$(IR_DIR)/slice_cells.tsv \
+	IR_LIMITS=signoff/inr_top.limits.toml IR_CONFIG=signoff/inr_top.toml IR_MODE=$(IR_MODE) \
+	IR_TOP_PCT=$(IR_TOP_PCT) IR_TOTAL_PCT=$(IR_TOTAL_PCT) IR_SLICE_REPORT=$(IR_SLICE_REPORT) \
+	IR_REPORT=$(IR_DIR)/$(1).rpt $(IR_TOOL) -threads 1 -exit flow/ir_spread.tcl > $(IR_DIR)/$(1).log 2>&1; \
+	status=$$?; grep -v '^\(\[\|read \|Notice\)' $(IR_DIR)/$(1).log | grep -v '^$$'; exit $$status
+endef
+
+ir-spread: $(IR_DIR)/slice_cells.tsv
+	rm -f $(IR_DIR)/VDD.rpt $(IR_DIR)/VSS.rpt
+	status=0; for net in VDD VSS; do ( $(call ir_spread,$$net) ) || status=1; done; exit $$status
+
+# with each slice's whole current at one node, as the sign-off solver
+# models a hardened block, the drop at the slices' pins must fail
+test-ir-spread: $(IR_DIR)/slice_cells.tsv
+	! $(MAKE) --no-print-directory ir-spread IR_MODE=lumped IR_DIR=$(IR_DIR)/lumped > /dev/null 2>&1
+	grep -q 'VDD spread drop: FAIL (lumped)' $(IR_DIR)/lumped/VDD.rpt
+	@echo "test-ir-spread: PASS"

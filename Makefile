@@ -236,12 +236,16 @@ check-routed-top: $(TOP)/6_final.timing
 	  grep -q '^inr_top_budgets ' signoff/pending && echo "open  slice budgets missed, listed as inr_top_budgets"; }
 
 # every level from its sources to GDS, each whole sign-off run, slice first,
-# and the project's own checks beside them
+# and the project's own checks beside them; a failing run does not stop the
+# rest, and the target fails at the end
+SIGNOFF_FLAGS ?=
 signoff: route-slice views-slice route-top
 	$(MAKE) check-routed-slice check-routed-top
-	signoff run signoff/inr_slice.toml -j $(NUM_CORES)
-	signoff run signoff/inr_top.toml -j $(NUM_CORES)
-	$(MAKE) flat-timing gate-sim equiv-slice equiv-top
+	status=0; \
+	signoff run signoff/inr_slice.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/inr_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k flat-timing gate-sim equiv-slice equiv-top ir-spread || status=1; \
+	exit $$status
 
 include flow/handoff.mk
 include flow/release_docs.mk

@@ -866,11 +866,14 @@ strap passes under the pad are the top's power sources. M9 may be at most 2 um w
 strap is four fingers of 1.8 um, 1 um apart (10.2 um in all), every 25 um for each rail. With a
 single 1.6 um finger, the first whole sign-off run read 5.6% of drop on VDD and 6.1% on VSS at the
 top. M8 lands over every second M6 strap of each rail, 1.8 um wide (the widest that a single
-cut may meet from below), and meets each finger through a 4 x 4 array of V8 cuts. The chip's bump map is not yet known, so the pad centres are taken at
-(7.33, 12.5) um for VDD and (44.83, 37.5) um for VSS within each tile, each over the middle of a
-strap of its rail. The power sources are each finger's centre under a pad, at the pad's centre
-and 6 um to either side (flow/power_sources.py). This assumption is to be replaced by the
-chip's map.
+cut may meet from below), and meets each finger through a 4 x 4 array of V8 cuts. The landings
+of one strap row in neighbouring slices are joined on M8 across the 7 um gap between them, so
+that an M9 strap over a gap feeds both slices. The chip's bump map is not yet known, so the pad
+centres are taken at (7.33, 9.19) um for VDD and (19.83, 34.19) um for VSS within each tile,
+each over the middle of a strap of its rail. Six VDD rows then fit on the 268.38 um die, and
+the VSS rows lie halfway between them, since pads of the two rails 12.5 um apart cannot share a
+row. The power sources are each finger's centre under a pad, at the pad's centre and 6 um to
+either side (flow/power_sources.py). This assumption is to be replaced by the chip's map.
 
 The four tree-table register files draw about 9.4 mA a rail each, a third of the head's current,
 in one column at the head's east edge. Each file has a macro grid of its own, M5 strap pairs

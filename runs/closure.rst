@@ -145,7 +145,7 @@ followed. Its DRC deck, LVS, levels, equivalence and RTL checks pass, so only th
 
 The project's own checks on the same layout: flat timing passes (func +15.7 ps SS and +8.1 ps
 FF, shift +128.1 and +8.1 ps, on both runs' extraction), the scan shift through all 40 top
-chains and the slice's 4 and the four-state runs pass, eqcheck proves both routed netlists equal
+chains and the slice's 4 and the four-state runs pass, the equivalence check proves both routed netlists equal
 to the RTL, and utilization, SLVT share, reserved M7 tracks and power sources pass. The slice
 budgets fail as given above. The remaining survivor at the top, the ingress order compare, is
 equivalent (Mutants at the top).

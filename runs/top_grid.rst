@@ -139,3 +139,98 @@ register files, and each bump of the 50 um tile feeds about 15 mA. The M7 stubs 
 limit (2,736 a rail over each slice). The next attempt has to add upper metal over the slices:
 a second M8 strap in the 3.98 um gap that one side of each landing leaves, and larger V8 arrays
 under the pads. The chip's bump map is the other lever. The drop stays open.
+
+Second attempt: block current, bridges and bump rows
+----------------------------------------------------
+
+The sign-off drop check models a hardened slice as one node, at the slice's centre, tied to the
+middle of each of its M6 supply pin shapes. On the layout of commit 8afbee2 its current table
+shows the current of every fed M6 pin rising from both ends of the pin to the slice's centre,
+and the sum of current times resistance along the 0.288 um pins alone gives 27 to 31 mV of the
+28.1 and 30.1 mV that the check reported. A slice's cells do not draw their current there: each
+cell takes it from the rails of its own row, and the stubs along each pin (one every 0.384 um)
+feed those rails where the cells are.
+
+``flow/ir_spread.tcl`` (``make ir-spread``) solves the top's grid with that current in place.
+Each slice cell's sign-off power (the slice's whole run, SRAMs with the specification's
+1.2 mW added) goes to the stubs over its own columns in the fed straps that it spans, or in the
+nearest one, through a small load on M6 at each stub. The top's own cells take their sign-off
+power, and the bumps are the configuration's source points. Its lumped mode gives each slice its
+whole power at one node instead; on the layout of commit 8afbee2 it read 28.07 mV (4.01%) on
+VDD at slice 1 and 30.11 mV (4.30%) on VSS at slice 7, the sign-off check's figures. The spread
+model read 6.32% on VDD, worst at slice 3's north rows, and 3.98% on VSS.
+
+Two causes remained in the grid. Only every second M6 strap of a slice has an M8 landing, and
+the landings of each slice end at its own edge, so an M9 strap over the 7 um gap between two
+slices fed only one side. The VDD bump row at y = 262.5 um did not fit on the 268.38 um die, so
+the north band from y = 212.5 um was fed from one side. The fixes:
+
+- The landings of one strap row in neighbouring slices are joined across each gap on M8 (54
+  VDD and 51 VSS bridges), with a 4 x 4 V8 array wherever a finger of the rail in the gap met
+  neither landing (108 on VDD, none needed on VSS).
+- The VDD rows start at y = 9.19 um, so six fit on the die, and the VSS pads take the first
+  column of their straps and the rows halfway between: VDD at (7.33 + 50k, 9.19 + 50j) um and
+  VSS at (19.83 + 50k, 34.19 + 50j) um. Pads of the two rails cannot share a row, since their
+  straps are 12.5 um apart and a pad is 16 um wide.
+
+The top was rebuilt with both fixes from the slice of the same commit (eight threads, routed
+with no router violation). The drop below is from ``make ir-spread`` with the powers of
+``--only power,ir`` runs of both levels on that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Model
+     - VDD, slices' pins
+     - VSS, slices' pins
+     - Top's own cells
+   * - commit 8afbee2
+     - lumped (sign-off)
+     - 4.01%
+     - 4.30%
+     - 1.92%, 1.78%
+   * - commit 8afbee2
+     - spread
+     - 6.32%
+     - 3.98%
+     -
+   * - bridges and bump rows
+     - lumped
+     - 3.51% (slices 1 and 5)
+     - 4.26% (slice 6)
+     - 1.77%, 1.78%
+   * - bridges and bump rows
+     - spread
+     - 2.71% (slice 3)
+     - 3.05% (slice 0)
+     - 1.77%, 1.79%
+
+With the slice's own 0.97% on VDD and 0.93% on VSS the worst totals are 3.68% and 3.98%
+against 3%. The worst VDD point is the east end of slices 3 and 7, beyond the last VDD column
+at x = 557.33 um. The worst VSS points are the slices' outer rows, 29 um beyond the last VSS row
+in the north and 24 um below the first in the south. Halving the resistance of one part of the
+grid at a time in the spread model gives where the VSS drop lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resistance halved
+     - Worst VSS
+   * - none
+     - 3.05%
+   * - M9
+     - 2.31%
+   * - M8 and V8
+     - 2.41%
+   * - M6, V6, M7 and V7
+     - 2.68%
+   * - M1 to M5 and their vias
+     - 3.05%
+
+The drop lies in the upper grid: about half in M9, a third in M8 and the rest in the stubs and
+the slices' M6 pins. M9 is already at 58% of its width, four 1.8 um fingers of each rail in
+every 25 um. A third attempt has to land M8 on all eighteen M6 straps of each rail (M8 at
+1.7 um on a 5.4 um pair pitch with 1 um M7 jogs for VSS, a stub in every group), add M9 fingers
+east of the last column, and bring bumps of both rails to the edge bands, which the 16 um pads
+allow only with a strap pitch of 50 um per rail and both rails in each row. The drop stays open.

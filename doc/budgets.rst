@@ -89,12 +89,12 @@ The tables give, for each group, its budget, the worst of the eight placed conte
 and the slice that gives it, and the slice's own worst slack from the group's inputs or to its
 outputs under its constraints, that is with the budget as its input or output delay. The top side
 is the project's budget check of the routed top (read with the flow's extraction of the top and
-the slice views that the top was built with). Its figure is the latest or earliest arrival for
+the slice's own timing views). Its figure is the latest or earliest arrival for
 an input and the time outside the slice for an output, and its margin is the budget less the
 figure at setup, or the figure less the budget at hold. The slice side is the routed slice alone
 with the sign-off command's extraction, setup and hold at SS and hold at FF. This reading is the
-project's own. On the layout of commit 8afbee2 it agrees with the sign-off command's timing of the
-slice on the hold at FF (+11.1 ps) and reads the worst setup 0.5 ps lower (+8.1 against +8.6 ps,
+project's own. In the release build of commit d7ff075, as on the layout of commit 8afbee2, it
+agrees with the sign-off command's timing of the slice on the hold at FF (+11.1 ps) and reads the worst setup 0.5 ps lower (+8.1 against +8.6 ps,
 on the same select input into a queue clock gate), a difference that was not traced.
 
 The two sides are worst cases over different pins, so their margins do not add up to the slack
@@ -104,14 +104,13 @@ misses.
 
 .. include:: budget_tables.rst
 
-The tables above are from the layout built from commit 8afbee2. On it the top misses the setup
-budget of three input groups, by up to 26.4 ps on the payload (slice 1), 16.5 ps on the slot
-(slice 3) and 11.2 ps on the release slot (slice 7), and the hold budget of the status outputs of
-slice 4 by 5.4 ps at SS and 6.5 ps at FF. The top's repair works to the slice's timing views and
-not to the budgets, so a routed top can take more of a path than its budget allows while the
-path as a whole meets timing. The slice's own slack on those groups is positive at both corners.
-The misses are listed in the sign-off pending list (``inr_top_budgets``) and in the run record
-Closure of the project.
+The tables above are from the release build of commit d7ff075. Every group meets its budget in
+all eight contexts at SS and at FF. The least margin at SS is 27.7 ps on the result outputs
+(setup, slice 0), and at FF 33.3 ps on the result outputs (hold, slice 4). The top's flow times
+each slice with a copy of its timing views in which every budgeted port's arcs are held to its
+budget, so the top's repair works to the budgets and not to the slice's own slack. Sign-off,
+this check and the hand-off read the slice's own views. The run record Slice port budgets gives
+the cause of the earlier misses and the fix.
 
 ``make release-docs`` runs the budget check at SS and at FF (``make check-budgets-routed
 check-budgets-routed-fast``) and the slice's group timing (``make slice-group-timing``) on the

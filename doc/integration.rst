@@ -7,8 +7,8 @@ spine and eight placed copies of the hardened partition ``inr_slice``. Its ports
 behaviour are given in the Dushanbe-INR interfaces document, and its floorplan and clocking in
 the Dushanbe-INR design plan, sections Floorplan, Clocks and crossings, and Resets. The long buses
 are documented in the Dushanbe-INR bus plan and the slice's budgets in the Dushanbe-INR slice port
-budgets document. Figures below name the run that made them, all on the layout built from commit
-8afbee2 unless stated otherwise.
+budgets document. Figures below name the run that made them, all from release 1.0, the build of
+commit d7ff075 from a clean checkout, unless stated otherwise.
 
 Hand-off views
 ==============
@@ -85,7 +85,9 @@ sign-off configurations set it. The constraints take the mean clock arrival at t
 from the sign-off command's SDC helper, which the chip's timer must also read. The timing
 models are written one corner a session from the routed database and the flow's extraction,
 with the functional clocks, ``scan_en`` left free and no drivers on the input ports, so that the
-chip's own drivers apply. Note that a timing model leaves out path exceptions given with
+chip's own drivers apply. The top's models are written with the slices timed by the copies of
+their views that hold each port to its budget, as the top was built, so paths through a slice
+read its budget rather than its own slack. Note that a timing model leaves out path exceptions given with
 ``-through`` or ``-to``, so it can be tighter than the block. The timing of record is flat
 timing with the netlists, the SPEF of each corner and the SDC of each mode.
 
@@ -132,8 +134,8 @@ Clocks
 ``clk`` and ``pclk`` are asynchronous to each other, and the chip need not align them. Every register is on ``clk`` and is reached from APB through a four-phase request
 and acknowledge whose two signals cross through two-stage synchronizers. Each stream and the
 response port are timed to ``clk`` at the pin, and APB to ``pclk``. The clock tree of ``clk``
-inside the block reaches the slices' ``clk`` pins 255 to 343 ps after the port at SS (the
-budget check, layout of commit 8afbee2), and the port budgets of the slices count from that tree.
+inside the block reaches the slices' ``clk`` pins 278 to 338 ps after the port at SS (the
+budget check of the release build), and the port budgets of the slices count from that tree.
 
 Resets
 ======
@@ -216,14 +218,15 @@ Supply
 The block has one supply net of each rail, ``VDD`` and ``VSS``, which it takes on its M9 straps.
 Each strap is four fingers of 1.8 um, 1 um apart (10.2 um in all), running north-south from
 y = 1.08 to 267.3 um, and the straps of each rail repeat every 25 um, 23 of each rail across the
-die (routed DEF of commit 8afbee2). M8 runs east-west under them and reaches the slices' M6
-supply pins through single-cut M7 stubs that keep clear of the chip's tracks.
+die (routed DEF of commit d7ff075). M8 runs east-west under them, joined across the gaps between
+slices, and reaches the slices' M6 supply pins through single-cut M7 stubs that keep clear of the
+chip's tracks.
 
 The block assumes one bump of each rail in every 50 by 50 um tile, counted from the die's
-origin, each a 16 um pad over a strap of its rail, with the VDD pad centre at (7.33, 12.5) um and
-the VSS pad centre at (44.83, 37.5) um within each tile. The points where a strap passes under
-the pad are the block's power sources. The chip's bump map is not yet known, and the drop must be
-read again on it.
+origin, each a 16 um pad over a strap of its rail, with the VDD pad centre at (7.33, 9.19) um and
+the VSS pad centre at (19.83, 34.19) um within each tile, so that six rows of VDD bumps and five
+of VSS bumps lie on the die. The points where a strap passes under the pad are the block's power
+sources. The chip's bump map is not yet known, and the drop must be read again on it.
 
 .. list-table:: Static drop by level, against the 3% per rail of the requirements
    :header-rows: 1
@@ -235,24 +238,29 @@ read again on it.
      - Run
    * - slice
      - 1%
-     - 0.97% (6.8 mV), each slice at its own 49.9 mW
-     - whole sign-off run of the slice, layout of commit 8afbee2
+     - 0.97% on VDD (6.8 mV) and 0.93% on VSS, each slice at its own 49.9 mW
+     - whole sign-off run of the slice
    * - top
      - 2%
-     - 4.01% on VDD and 4.30% on VSS at the slices' pins with each slice drawing its 49.9 mW;
-       1.88% and 1.50% with the slices at no current
-     - whole sign-off run of the top, layout of commit 8afbee2; the sign-off drop check alone on
-       that layout, before the slice's whole run (run record Top grid)
+     - 3.51% on VDD and 4.27% on VSS at the slices' pins, each slice's power at one node;
+       2.71% and 3.05% with each slice's current at its own stubs; 1.77% and 1.90% at the top's
+       own cells
+     - whole sign-off run of the top; ``make ir-spread`` on the powers of both whole runs (run
+       record Top grid)
    * - both
      - 3%
-     - up to 5.27% (4.30% at the top and 0.97% in a slice, added)
-     - the two runs above
+     - up to 5.20% (4.27% and 0.93%, added) as the sign-off check reads it, 3.98% (3.05% and
+       0.93%) with the current at the stubs
+     - the runs above
 
 The top misses its share: with the slices drawing their power, 39 mW of each slice's 49.9 mW in
-its register files, the engine draws 495 mW (whole sign-off run of the top), not the 150 mW of
-the plan's estimate. The top's grid or a denser bump map must bring the drop at the slices' pins
-under 2% before the block is signed off. Until then the miss stands in the sign-off pending
-list.
+its register files, the engine draws 493.5 mW (whole sign-off run of the top), not the 150 mW
+of the plan's estimate. The sign-off check draws each slice's current at one node tied to the
+middle of the slice's M6 pins, which puts part of the drop along the pins, but with the current
+at the stubs the slices' pins still read over 2%, worst at the east end of slices 3 and 7 and at
+the outer rows, which one row of bumps feeds from one side. More M8 over the slices, M9 east of
+the last column and bumps at the die's north and south edges are needed before the block is
+signed off. Until then the miss stands in the sign-off pending list.
 
 Scan
 ====
@@ -278,9 +286,9 @@ in the ``shift`` mode and low in ``func``. Every chain but the last is on ``clk`
      - the APB unit's flip-flops on ``pclk``
      - 84
 
-The flip-flop counts are those of the routed DEFs of commit 8afbee2 (13,605 scan flip-flops in the
-spine, 6,414 in each slice), and the shift simulation through every chain of both routed netlists
-was last run on the layout of commit 85e23c5. The spine's seven chains are the longest and set the
+The flip-flop counts are those of the routed DEFs (13,605 scan flip-flops in the spine, 6,414 in
+each slice), and the shift simulation through every chain of both routed netlists passed in the
+release run. The spine's seven chains are the longest and set the
 shift time, 1,932 cycles at 100 MHz. Every
 flip-flop inverts its data along the chain, because the scan flops of the kit have only an
 inverted output. Synchronizer and reset-synchronizer stages are not on any chain. Every clock

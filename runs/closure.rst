@@ -149,3 +149,44 @@ chains and the slice's 4 and the four-state runs pass, the equivalence check pro
 to the RTL, and utilization, SLVT share, reserved M7 tracks and power sources pass. The slice
 budgets fail as given above. The remaining survivor at the top, the ingress order compare, is
 equivalent (Mutants at the top).
+
+Second pass
+-----------
+
+Two classes were worked again on the layout above, and both levels were then built and signed
+off once from a clean checkout of commit d7ff075 (the record Release 1.0).
+
+The slice budgets now hold in all eight contexts. The top's flow times each slice with copies of
+its views in which every budgeted port's arcs are held to the budget, so the top's repair works
+to the budgets (the record Slice port budgets). The budgets themselves did not change. In the
+release build the least margin is 27.7 ps at SS and 33.3 ps at FF, both on the result outputs::
+
+    slice budgets: PASS (160 groups)
+    slice budgets: PASS (80 groups)
+
+The static drop at the top had its second attempt (the record Top grid): M8 joined across the
+gaps between slices and bump rows that fit six VDD rows on the die. The sign-off check went from
+4.01% and 4.30% to 3.51% and 4.27%, and with each slice's current at its own stubs the slices'
+pins read 2.71% and 3.05%, so the drop stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup SS
+     - Hold FF
+     - Drop
+     - Time
+   * - slice (-j 8)
+     - SIGNOFF PASS, 27 checks
+     - +8.6 ps
+     - +11.1 ps
+     - 0.97%, 0.93%
+     - 17 min
+   * - top (-j 8)
+     - SIGNOFF OPEN, 27 checks passed, ir open
+     - +6.5 ps
+     - +12.5 ps
+     - 3.51% VDD, 4.27% VSS
+     - 58 min

@@ -245,7 +245,43 @@ First full pass
      - 1,753
      - 0
      - 64,521 routed cells, 584.064 x 268.38 um
+   * - Slice port budgets (budget-held views)
+     - 031dcb6
+     - top
+     - routed, slices timed with views held to the budgets
+     - +0.6 (flow)
+     - +12.7 (flow)
+     - not read
+     - 0
+     - 69,720 routed cells
+   * - Slice port budgets (setup margin trial)
+     - 4f0e988, setup margin 5 ps
+     - top
+     - routed, not kept
+     - -22.7 (flow)
+     - +8.8 (flow)
+     - 469
+     -
+     - not counted
+   * - Release 1.0
+     - d7ff075
+     - slice
+     - routed, clean checkout
+     - +8.4 (flow), +8.6 (sign-off)
+     - +11.2 (flow), +11.1 (sign-off)
+     - 1
+     - 0
+     - 43,522 routed cells
+   * - Release 1.0, Top grid
+     - d7ff075
+     - top
+     - routed, clean checkout, M8 bridges and bump rows
+     - +0.6 (flow), +6.5 (sign-off)
+     - +12.7 (flow), +12.5 (sign-off)
+     - 261
+     - 0
+     - 69,720 routed cells, 584.064 x 268.38 um
 
 Records of this pass: Slice clock tree and routing, Top global-route congestion, Top routing, RTL freeze,
 Slice scan inputs as the RTL connects them, Top grid, Slice port budgets in the eight placed
-contexts, Closure of both levels.
+contexts, Closure of both levels, Release 1.0.

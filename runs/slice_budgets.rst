@@ -307,3 +307,11 @@ was made, so the spread between builds is not measured, but every figure is now 
 the flow's own timing. The top's spine setup margin fell from +16.2 ps to +0.6 ps, since the
 repair works to zero slack. No whole sign-off run, no flat timing and no scan or equivalence
 run was made on this layout, and the slice and its views were not rebuilt.
+
+The top of commit d7ff075, whose grid joins the slices' M8 landings and whose flow is otherwise
+that of commit 031dcb6, was built from a clean checkout at eight threads for the release. Its
+flow reads setup +0.6 ps and hold +12.7 ps as before, and every group passes at SS and FF with
+the margins of the table above (``make check-routed-top`` in ``make signoff``). A setup margin
+of 5 ps in the top's repair was tried first on the same netlist and ended at -22.7 ps on the
+routed top, since the repair then took the target as out of reach after the tree and made fewer
+steps; the margin was taken out again.

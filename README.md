@@ -10,8 +10,9 @@ with eight copies of the hardened partition `inr_slice`, and 45 SRAMs.
 
 ![inr_top placement](doc/images/inr_top_placement.png)
 
-The picture is the placement of the routed top level built from commit 8afbee2, slices included
-(drawn by `make picture` from the final DEF, wires and grid hidden). The head at
+The picture is the placement of the routed top level of release 1.0, the build of commit d7ff075
+from a clean checkout, slices included (drawn by `make picture` from the final DEF, wires and
+grid hidden). The head at
 the west holds the ingress, dispatch and both merges, with its five register files: the two
 tree-table pairs against its east edge and the copy of the marks west of port 1's pair. Four
 slices lie north (R0) and four south (MX) of the spine channel, whose standard cells thin out to
@@ -19,11 +20,16 @@ the east. Stations E1 and W1 sit in the channel between pairs 0 and 1, E2 and W2
 and 2. `doc/images/inr_top_grid.png` shows the same layout's M5 to M9 supply, and
 `doc/images/inr_slice_placement.png` the slice's cells and its five register files.
 
-The design is **not signed off**. Both levels are routed at full size from committed files, with
-GDS, and neither has a router violation. The slice is signed off: its whole sign-off run on the
-layout built from commit 8afbee2 ends SIGNOFF PASS. The top's whole run on that layout passes
-every check but the static drop (SIGNOFF FAIL with 28 checks passed): with the slices drawing their own power, the
-drop at the slices' pins is 4.01% on VDD and 4.30% on VSS against the top's 2%.
+This is **release 1.0**, and it is **not signed off**. Release 1.0 is one run of `make signoff`
+from a clean checkout of commit d7ff075 (`runs/release_1_0.rst`, 91 minutes at eight threads):
+both levels from synthesis to GDS, the whole sign-off run of each and the project's own checks.
+The slice is signed off: its whole run ends SIGNOFF PASS, and a second run with the release bars
+(`--release`) ends SIGNOFF PASS too. The top's whole run passes every check but the static drop
+(SIGNOFF OPEN, 27 checks passed, `ir` open): with the slices drawing their own power, the drop at
+the slices' pins is 3.51% on VDD and 4.27% on VSS against the top's 2%. The top was therefore not
+run with `--release`, which fails on an open item. Every figure below comes from that run unless
+it names another; later commits change only documents, records, the pictures and the pending
+list.
 
 ## RTL freeze
 
@@ -32,43 +38,40 @@ commit 3ab3e48. From here an RTL change needs a reason from a report, a review o
 test, written in its commit and in `runs/`. The outline at the freeze was 584.064 by 257.58 um;
 the spine channel has since grown from 61.02 to 71.82 um for routing (`runs/top_routing.rst`),
 so the die outline is now 584.064 by 268.38 um (156,751 um2, 2.18:1). Each slice is 119.016 by
-97.2 um; routed, its standard cells fill 65.9% of its rows (5,944.0 um2 of 9,021.4 um2,
-`flow/check_utilization.py`). The spine's cells fill 12.4% of the head's rows and 21.3% of the
-spine channel's. `runs/rtl_freeze.rst` gives the record of the freeze.
+97.2 um; routed, its standard cells fill 66.0% of its rows (`flow/check_utilization.py`). The
+spine's cells fill 11.9% of the head's rows and 22.4% of the spine channel's. `runs/rtl_freeze.rst` gives the record of the freeze.
 
 ## Targets and results
 
-Layout figures come from the layout built from commit 8afbee2 (`make route-slice views-slice
-route-top` at eight threads) and from the whole sign-off runs of both levels on it (`--record`,
-the slice at commit 8afbee2, the top at commit 81326bd, which changes only the sign-off
-configuration's crossing list and the pending list); testbench figures from the sign-off
-command's bench check. Later commits change documents, records, the hand-off target and the
-picture script, not the layout. `runs/runs.rst` and the records beside it give the runs.
+Figures come from release 1.0, the clean-checkout `make signoff` of commit d7ff075 at eight
+threads, whose whole sign-off runs of both levels were made with `--record` (`runs/signoff.csv`);
+testbench figures from the sign-off command's bench check in those runs. `runs/runs.rst` and the
+records beside it give the runs.
 
 | target | requirement | measured | state |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 833 ps | slice alone: +8.6 ps (whole run); top with the slices' views: +17.8 ps (whole run); flat across both levels: +15.7 ps (`make flat-timing` on the whole runs' extraction) | met |
-| hold at FF | met | slice +11.1 ps, top +12.6 ps (whole runs); flat +8.1 ps | met |
+| core clock, SS 0.63 V 100 C | 833 ps | slice alone: +8.6 ps (whole run); top with the slices' views: +6.5 ps (whole run); flat across both levels: +18.6 ps (`make flat-timing` on the whole runs' extraction) | met |
+| hold at FF | met | slice +11.1 ps, top +12.5 ps (whole runs); flat +3.4 ps | met |
 | sustained rate | 2.0 contributions a cycle | 2.00 (`FIGURE contributions_per_cycle`, workload run) | met |
 | response latency | at most 14 cycles | 12 at the farthest pair (latency run) | met |
 | result latency | at most 17 cycles | 15 at the farthest pair (latency run) | met |
 | rate per slice | one a cycle | 1.000 for distinct slots, 0.500 for a stream to one slot (rate run) | met, as the plan states |
-| size | about 300,000 cells and 44 SRAMs as placed | standard cells synthesized: 8 x 35,518 + 47,365 = 331,509; routed: 8 x 43,522 + 64,521 = 412,697 (fill, decap and taps aside); 45 SRAMs | over; growth by class and reasons in `doc/plan.rst` (Size) |
+| size | about 300,000 cells and 44 SRAMs as placed | standard cells synthesized: 8 x 35,518 + 47,365 = 331,509; routed: 8 x 43,522 + 69,720 = 417,896 (fill, decap and taps aside); 45 SRAMs | over; growth by class and reasons in `doc/plan.rst` (Size) |
 | outline | about 2.2:1 | 584.064 x 268.38 um, 2.18:1 | met |
-| slice utilization | starts at 63% | 62.9% placed, 66.0% routed | met |
+| slice utilization | starts at 63% | 62.7% placed, 66.0% routed | met |
 | plain channels | at most 10 um | 5 um | met |
-| SLVT share | at most 35% | 10.7% in a slice, 10.9% in the top's own cells, 10.8% over the engine (`flow/check_vt.py`, routed, fill and taps counted) | met |
-| scan | full scan, chains within one clock domain, at most 2,500 flops | slice 4 chains of 1,603 to 1,604; top: the slices' 32 chains wired port to pin as in the RTL, 7 spine chains on `clk` of 1,931 to 1,932 and one on `pclk` (84); shift simulated through every chain of both routed netlists (layout of commit 85e23c5, `runs/scan_slice_inputs.rst`) | met |
+| SLVT share | at most 35% | 10.7% in a slice, 11.5% in the top's own cells, 10.9% over the engine (`flow/check_vt.py`, routed, fill and taps counted) | met |
+| scan | full scan, chains within one clock domain, at most 2,500 flops | slice 4 chains of 1,603 to 1,604; top: the slices' 32 chains wired port to pin as in the RTL, 7 spine chains on `clk` of 1,931 to 1,932 and one on `pclk` (84); shift simulated through every chain of both routed netlists (`make gate-sim`) | met |
 | reserved M7 tracks | no top-level shape within 0.048 um of a chip track | none of the routed top's M7 shapes (`flow/check_tracks.py`) | met |
 | four-state reset | no control output unknown after reset | none at either level, routed netlists (`make gate-sim`) | met |
 | equivalence | last netlist equal to the RTL | both routed netlists proved, scan_en held at 0 (`make equiv-slice equiv-top`); the sign-off equivalence and RTL checks pass at both levels (whole runs) | met |
-| slice budgets in eight contexts | met | 9 of 160 groups at SS and 1 of 80 at FF miss on the rebuilt top, by up to 26.4 ps (payload setup) and 6.5 ps (status hold); reference, insertion and check fixed (`runs/slice_budgets.rst`, `runs/closure.rst`) | open |
-| bus plan | every spine bus: stations, layers, repeaters, feedthroughs, worst flat slack per segment | `doc/bus_plan.rst`, tables from `make release-docs` on this layout: no feedthrough and no top wire over a slice below M7; 33 top nets cross slices on M7 (scan and response ports, one result-bus net); least segment slack +69.5 ps setup, +39.6 ps hold | met |
-| flat timing | met | func setup +15.7 ps at SS, hold +8.1 ps at FF; shift +128.1 and +8.1 ps, every net annotated (sign-off command's extraction of both levels) | met |
-| IR drop | 3% (1% slice, 2% top) | slice 0.97%; top 4.01% on VDD and 4.30% on VSS at the slices' pins with each slice at its own 49.9 mW (whole run); 1.88% and 1.50% with the slices at no current (`runs/top_grid.rst`) | open at the top |
+| slice budgets in eight contexts | met | all 160 groups at SS and 80 at FF pass, least margin 27.7 ps (result setup, slice 0) and 33.3 ps (result hold at FF, slice 4); the top's flow times the slices with views held to the budgets (`doc/budgets.rst`, `runs/slice_budgets.rst`) | met |
+| bus plan | every spine bus: stations, layers, repeaters, feedthroughs, worst flat slack per segment | `doc/bus_plan.rst`, tables from `make release-docs` on the release build: no feedthrough and no top wire over a slice below M7; 37 top nets cross slices on M7 (28 scan outputs, one scan input, 8 response data outputs), no bus net; 4,737 of the 6,084 M7 tracks that the top may use, none of the chip's; least segment slack +47.0 ps setup, +27.5 ps hold | met |
+| flat timing | met | func setup +18.6 ps at SS, hold +3.4 ps at FF; shift +136.9 and +3.4 ps, every net annotated (sign-off command's extraction of both levels) | met |
+| IR drop | 3% (1% slice, 2% top) | slice 0.97% VDD, 0.93% VSS; top 3.51% on VDD and 4.27% on VSS at the slices' pins with each slice at its own 49.9 mW (whole run, each slice's current at one node); 2.71% and 3.05% with each slice's current at its own stubs, 1.77% and 1.90% at the top's own cells (`make ir-spread`, `runs/top_grid.rst`) | open at the top |
 | coverage | 90% of lines and branches | top 99.8% and 99.2%; slice 100% and 100% (sign-off coverage check) | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; slice 29 of 30 and 19 of 20 (whole runs; the survivors are shown equivalent in `runs/mutants.rst`) | met, in CI |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF FAIL with 28 checks passed, the drop check alone failing; both recorded in `runs/signoff.csv` (`runs/closure.rst`) | open at the top |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (27 checks), and SIGNOFF PASS with `--release` (28 checks); top: SIGNOFF OPEN with 27 checks passed, the drop check alone open; both recorded in `runs/signoff.csv` (`runs/release_1_0.rst`) | open at the top |
 
 ## Closed and open
 
@@ -78,34 +81,44 @@ at the top and mutant checks passing at both levels, with a directed case for ev
 that can be observed; constraints by mode with a reason on every exception; both levels from
 synthesis to GDS on the designed floorplan with full scan, the slices' chains wired port to pin
 as in the RTL, clock trees with the register files on the register tree, both levels routed with
-no router violation; the slice signed off (SIGNOFF PASS); at the top every sign-off check but
-the static drop, DRC and LVS included; GDS written without dates, so that a rebuilt layout has
-the bytes that its run judged; the slice views written one corner a session from the routed
-slice; the project's own checks (floorplan, scan chains, router violations, utilization, SLVT
-share, reserved M7 tracks, power sources against the outline, GDS dates, slice budgets, flat
-timing, equivalence, scan shift and four-state runs, hand-off manifest), each with a bad input
-that fails; `make handoff` for the hand-off views; the bus plan, the slice budgets and the
-integration notes against the final routes, their tables regenerated from one build by
-`make release-docs`.
+no router violation; the slice signed off (SIGNOFF PASS, also with the release bars); at the top
+every sign-off check but the static drop, DRC and LVS included; the slice budgets in all eight
+placed contexts; GDS written without dates, so that a rebuilt layout has the bytes that its run
+judged; the slice views written one corner a session from the routed slice; the project's own
+checks (floorplan, scan chains, router violations, utilization, SLVT share, reserved M7 tracks,
+power sources against the outline, GDS dates, slice budgets, flat timing, equivalence, scan shift
+and four-state runs, hand-off manifest, release table generators), each with a bad input that
+fails; `make handoff`, whose 18 views and manifest were written from the release build; the bus
+plan, the slice budgets and the integration notes against the release build's routes, their
+tables regenerated by `make release-docs`; release 1.0 from a clean checkout.
 
 Open, each with its figure in `signoff/pending`:
 
-- Static drop at the top: with each slice drawing its own sign-off power (49.9 mW, 4.3 W/mm2),
-  the slices' pins read 4.01% on VDD and 4.30% on VSS against the top's 2%. The register files'
-  grid and the head's straps brought the top's own drop to 1.88% and 1.50%; the slices' current
-  needs more upper metal over them or a denser bump map (`runs/top_grid.rst`).
-- Slice budgets: 9 of 160 groups at SS and 1 of 80 at FF miss on the rebuilt top, since the
-  top's repair works to the slice's Liberty and not to the budgets; flat timing passes on those
-  paths (`runs/closure.rst`).
-- Placed-stage rows: slice hold -12.1 ps, top setup -16.8 ps, both met after the tree.
+- Static drop at the top, after two attempts (`runs/top_grid.rst`). With each slice drawing its
+  own sign-off power (49.9 mW, 4.3 W/mm2) the sign-off check reads 3.51% on VDD and 4.27% on VSS
+  at the slices' pins against 2%. That check draws a hardened slice's whole current at one node
+  tied to the middle of its M6 pins, which puts part of the drop along the pins. The project's
+  own analysis, `make ir-spread`, draws each slice cell's current at the stubs over it and still
+  reads 2.71% and 3.05% (3.68% and 3.98% with the slice's own drop, against 3%). It does not
+  replace the sign-off check, and it fails as well (`inr_top_ir_spread`). The drop lies in M9, M8 and the stubs, worst at the east end and at the
+  edge bands that one row of bumps feeds from one side; a third attempt needs M8 on every slice
+  strap, M9 east of the last column and bumps of both rails at the die's edges. The bump rows
+  assumed here (VDD at 7.33 + 50k, 9.19 + 50j um; VSS at 19.83 + 50k, 34.19 + 50j um) are the
+  block's assumption until the chip's bump map is known.
+- Placed-stage rows: slice hold -12.1 ps, top setup -41.1 ps (the slices timed with views held to
+  their budgets), both met after the tree.
 - The constraints set no limit on clock-path slew, so no clock-slew script is written; the
   sign-off command's own clock-slew limit (60 ps at TT) passes at both levels.
 - Size: the engine as routed is about 1.4 times the planned 300,000 cells, hold buffers being
-  48% of the growth, most of them on scan links between clock-tree leaves; ordering the chains by
-  leaf after the tree would take out about 5%, and is not done. The spine is 47,365 synthesized
-  cells against its 30,000 estimate, and the engine has 45 SRAMs, one more than the
-  requirements' 44, for the copy of the marks. `doc/plan.rst` (Size) gives the reasons and the
-  growth by class (`flow/size_report.py`). The head at 90 um is 12% full and can shrink.
+  52% of the growth; the spine's hold buffers doubled to 9,702 once its flow timed each slice
+  output at the earliest time that its hold budget allows. Ordering the scan chains by clock leaf
+  after the tree would take out about 5%, and is not done. The spine is 47,365 synthesized cells
+  against its 30,000 estimate, and the engine has 45 SRAMs, one more than the requirements' 44,
+  for the copy of the marks. `doc/plan.rst` (Size) gives the reasons and the growth by class
+  (`flow/size_report.py`). The head at 90 um is 12% full and can shrink.
+- The top's timing views are written with the slices' budget-held copies, so paths through a
+  slice read its budget; its typical view reads the slow copy. The hand-off takes only the slow
+  and fast views.
 
 ## Running CI and sign-off
 
@@ -119,9 +132,12 @@ every level and runs the whole sign-off command at both levels, slice first, wit
 own checks.
 
 A clean-clone run of `.ci/run` at commit 93a2973, with an empty HOME, no inherited environment
-beyond PATH and eight threads, passed all 21 steps in 63 minutes, and its slice and top GDS were
-byte for byte those that the whole sign-off runs judged. No clean-clone run of `make signoff`
-was made; the whole runs were made in the checkout that built the layout.
+beyond PATH and eight threads, passed all 21 steps in 63 minutes. Release 1.0 is a clean-clone
+run of `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` at commit d7ff075 (`runs/release_1_0.rst`):
+91 minutes, the slice SIGNOFF PASS, the top SIGNOFF OPEN on the drop alone, and every project
+check passing but the spread drop analysis. Its layout was byte for byte that of an earlier
+rebuild of the same files. `make signoff` runs every step even after a failing one and fails at
+the end.
 
 ## Building
 
@@ -143,6 +159,8 @@ command alone: only its SIGNOFF PASS signs a level off.
 | `make gate-sim` | scan shift through every chain and the four-state reset run, both levels |
 | `make flat-timing` | flat timing of the top with its eight slices, func and shift, SS and FF |
 | `make test-layout-checks` | the bad inputs of the layout checks, each of which must fail |
+| `make ir-spread`, `make test-ir-spread` | the top's static drop with each slice's current at its own stubs, from the whole runs' power, and its lumped mode, which must fail |
+| `make test-release-generators` | the release table generators on small complete and incomplete inputs, each incomplete one of which must fail |
 | `make test-bus-routes` | a probe wire across a slice, which the bus plan's routes tables must list (needs the routed top and its flat timing) |
 | `make signoff` | every level to GDS, the whole sign-off run of each, and the checks above |
 | `make handoff` | the hand-off views of one build (GDS, LEF, Liberty, netlists, SPEF, SDC) and their manifest in `build/handoff/` |

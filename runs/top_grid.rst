@@ -206,8 +206,10 @@ with no router violation). The drop below is from ``make ir-spread`` with the po
      - 3.05% (slice 0)
      - 1.77%, 1.79%
 
-With the slice's own 0.97% on VDD and 0.93% on VSS the worst totals are 3.68% and 3.98%
-against 3%. The worst VDD point is the east end of slices 3 and 7, beyond the last VDD column
+The release build of commit d7ff075 has the same layout. On its whole runs the sign-off check
+read 3.51% on VDD at slice 1 and 4.27% on VSS at slice 6, as the lumped mode did, and ``make
+ir-spread`` gave the spread figures of the table again. With the slice's own 0.97% on VDD and
+0.93% on VSS the worst totals are 3.68% and 3.98% against 3%. The worst VDD point is the east end of slices 3 and 7, beyond the last VDD column
 at x = 557.33 um. The worst VSS points are the slices' outer rows, 29 um beyond the last VSS row
 in the north and 24 um below the first in the south. Halving the resistance of one part of the
 grid at a time in the spread model gives where the VSS drop lies:

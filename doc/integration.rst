@@ -305,8 +305,9 @@ What the chip must provide
   outputs sampled only while shifting.
 * The stream, response and APB partners with the external delays of the interfaces document at
   most, on the edges given above.
-* One bump of each rail in every 50 by 50 um tile over the block's M9 straps, or a bump map that
-  the block's drop is read again against.
+* One bump of each rail in every 50 by 50 um tile over the block's M9 straps, VDD centred at
+  (7.33, 9.19) um and VSS at (19.83, 34.19) um within each tile, or a bump map that the block's
+  drop is read again against. The block does not meet its drop share on this map.
 * No chip wire over the block except on the reserved M7 tracks, at minimum width, and nothing on
   M8 or M9 over the block.
 * A chip-level timer that reads the sign-off command's SDC helper with the block's constraints,

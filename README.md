@@ -131,8 +131,9 @@ checks' bad inputs, and flat timing on the layout checks' extraction. `make sign
 every level and runs the whole sign-off command at both levels, slice first, with the project's
 own checks.
 
-A clean-clone run of `.ci/run` at commit 93a2973, with an empty HOME, no inherited environment
-beyond PATH and eight threads, passed all 21 steps in 63 minutes. Release 1.0 is a clean-clone
+A clean-clone run of `.ci/run` at commit f0c84ee, with an empty HOME, no inherited environment
+beyond PATH and eight threads, passed all 21 steps in 38 minutes; the commits after it change
+documents and records only. Release 1.0 is a clean-clone
 run of `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` at commit d7ff075 (`runs/release_1_0.rst`):
 91 minutes, the slice SIGNOFF PASS, the top SIGNOFF OPEN on the drop alone, and every project
 check passing but the spread drop analysis. Its layout was byte for byte that of an earlier

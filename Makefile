@@ -235,11 +235,23 @@ check-routed-top: $(TOP)/6_final.timing
 	  { grep -q '^slice budgets: FAIL' $(LAYOUT_CHECKS)/budgets/inr_top_6_final.log $(LAYOUT_CHECKS)/budgets/inr_top_6_final_fast.log && \
 	  grep -q '^inr_top_budgets ' signoff/pending && echo "open  slice budgets missed, listed as inr_top_budgets"; }
 
+# power view of the register file for sign-off's power and drop checks
+REGFILE_POWER_VIEW = $(BUILD_DIR)/macros/$(REGFILE).lib
+
+$(BUILD_DIR)/macros/view.inputs: FORCE
+	$(call stamp,flow/macro_power_view.py $(REGFILE_LIB),)
+
+$(REGFILE_POWER_VIEW): $(BUILD_DIR)/macros/view.inputs
+	python3 flow/macro_power_view.py $(REGFILE_LIB) $@
+
+.PHONY: macro-views
+macro-views: $(REGFILE_POWER_VIEW)
+
 # every level from its sources to GDS, each whole sign-off run, slice first,
 # and the project's own checks beside them; a failing run does not stop the
 # rest, and the target fails at the end
 SIGNOFF_FLAGS ?=
-signoff: route-slice views-slice route-top
+signoff: route-slice views-slice route-top macro-views
 	$(MAKE) check-routed-slice check-routed-top
 	status=0; \
 	signoff run signoff/inr_slice.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \

@@ -84,6 +84,24 @@ test-power-sources:
 	grep -q '^FAIL' $(LAYOUT_CHECKS)/power/wide.log
 	@echo "test-power-sources: PASS"
 
+# the register file's power view keeps every timing group and no power; a
+# view that has no power left, and one cut short, must stop the generator
+.PHONY: test-macro-power-view
+test-layout-checks: test-macro-power-view
+test-macro-power-view:
+	mkdir -p $(LAYOUT_CHECKS)/macro_view
+	python3 flow/macro_power_view.py $(REGFILE_LIB) $(LAYOUT_CHECKS)/macro_view/view.lib
+	! grep -q 'internal_power\|^ *cell_leakage_power' $(LAYOUT_CHECKS)/macro_view/view.lib
+	test "$$(grep -c 'timing()' $(LAYOUT_CHECKS)/macro_view/view.lib)" = "$$(grep -c 'timing()' $(REGFILE_LIB))"
+	! python3 flow/macro_power_view.py $(LAYOUT_CHECKS)/macro_view/view.lib $(LAYOUT_CHECKS)/macro_view/again.lib \
+	  > $(LAYOUT_CHECKS)/macro_view/again.log
+	grep -q '^FAIL  .*no internal_power group' $(LAYOUT_CHECKS)/macro_view/again.log
+	head -c 4000 $(REGFILE_LIB) > $(LAYOUT_CHECKS)/macro_view/short.lib
+	! python3 flow/macro_power_view.py $(LAYOUT_CHECKS)/macro_view/short.lib $(LAYOUT_CHECKS)/macro_view/short_view.lib \
+	  > $(LAYOUT_CHECKS)/macro_view/short.log
+	grep -q '^FAIL' $(LAYOUT_CHECKS)/macro_view/short.log
+	@echo "test-macro-power-view: PASS"
+
 # the slice's GDS with its dates cleared twice gives the same bytes, and a
 # GDS cut short fails
 .PHONY: test-gds-dates

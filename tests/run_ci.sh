@@ -74,6 +74,7 @@ flow_lane() {
 }
 
 rm -f "$log_dir/function.result" "$log_dir/flow.result"
+step flow macro-views make macro-views
 function_lane &
 function_pid=$!
 flow_lane
@@ -85,4 +86,4 @@ if [ "$failed" -ne 0 ]; then
   echo "failed steps: $(grep -h '^FAIL' "$log_dir/function.result" "$log_dir/flow.result" | awk '{ print $2 }' | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 22 ]

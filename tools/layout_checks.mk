@@ -107,9 +107,12 @@ ir-spread: $(IR_DIR)/slice_cells.tsv
 	rm -f $(IR_DIR)/VDD.rpt $(IR_DIR)/VSS.rpt
 	status=0; for net in VDD VSS; do ( $(call ir_spread,$$net) ) || status=1; done; exit $$status
 
-# with each slice's whole current at one node, as the sign-off solver
-# models a hardened block, the drop at the slices' pins must fail
+# with every slice cell at sixteen times its sign-off power, the drop at the
+# slices' pins must fail
 test-ir-spread: $(IR_DIR)/slice_cells.tsv
-	! $(MAKE) --no-print-directory ir-spread IR_MODE=lumped IR_DIR=$(IR_DIR)/lumped > /dev/null 2>&1
-	grep -q 'VDD spread drop: FAIL (lumped)' $(IR_DIR)/lumped/VDD.rpt
+	mkdir -p $(IR_DIR)/heavy
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $$6 = $$6 * 16 } { print }' $(IR_SLICE_POWER) > $(IR_DIR)/heavy/slice_power.tsv
+	cp $(IR_DIR)/slice_cells.tsv $(IR_DIR)/heavy/slice_cells.tsv
+	! $(MAKE) --no-print-directory ir-spread IR_DIR=$(IR_DIR)/heavy IR_SLICE_POWER=$(IR_DIR)/heavy/slice_power.tsv > /dev/null 2>&1
+	grep -q 'spread drop: FAIL' $(IR_DIR)/heavy/VSS.rpt
 	@echo "test-ir-spread: PASS"

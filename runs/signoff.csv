@@ -12,7 +12,7 @@ inr_slice,exceptions,6
 inr_slice,hold_slack_ns,0.01108
 inr_slice,multicycles,7
 inr_slice,period_ns,0.833
-inr_slice,power_mw,49.9084
+inr_slice,power_mw,16.9228
 inr_slice,setup_slack_ns,0.008575
 inr_slice,synth_cells,35518
 inr_slice,timed_endpoints,27204
@@ -30,7 +30,7 @@ inr_top,exceptions,12
 inr_top,hold_slack_ns,0.012473
 inr_top,max_delays_ns,0.8
 inr_top,period_ns,0.833
-inr_top,power_mw,493.532
+inr_top,power_mw,196.669
 inr_top,setup_slack_ns,0.006519
 inr_top,synth_cells,47365
 inr_top,timed_endpoints,54513

@@ -104,7 +104,8 @@ misses.
 
 .. include:: budget_tables.rst
 
-The tables above are from the release build of commit d7ff075. Every group meets its budget in
+The tables above are from the release build of commit dff7b6c (release 1.1), whose layout has
+the bytes of release 1.0. Every group meets its budget in
 all eight contexts at SS and at FF. The least margin at SS is 27.7 ps on the result outputs
 (setup, slice 0), and at FF 33.3 ps on the result outputs (hold, slice 4). The top's flow times
 each slice with a copy of its timing views in which every budgeted port's arcs are held to its

@@ -875,8 +875,8 @@ the VSS rows lie halfway between them, since pads of the two rails 12.5 um apart
 row. The power sources are each finger's centre under a pad, at the pad's centre and 6 um to
 either side (flow/power_sources.py). This assumption is to be replaced by the chip's map.
 
-The four tree-table register files draw about 9.4 mA a rail each, a third of the head's current,
-in one column at the head's east edge. Each file has a macro grid of its own, M5 strap pairs
+With the kit's power tables counted, the four tree-table register files drew about 9.4 mA a rail
+each, a third of the head's current, in one column at the head's east edge. Each file has a macro grid of its own, M5 strap pairs
 every 0.54 um over its M4 supply pins, tied to the M6 straps above. The head's M6 and M8 straps
 end west of the slices, while the nearest bumps of both rails stand over slices 0 and 4, so each
 head strap on M8 runs on over the slice to the east edge of the first M9 finger of its rail,
@@ -884,12 +884,19 @@ keeping 1 um from the slices' own M8 wherever the two run side by side for 1.8 u
 top's M5 straps end at least 0.456 um from a slice's pin edge: one M4 track for each of the six
 M5 tracks that a strap shadows, two more for the end-of-line keep-out, and the wide-metal
 spacing of 0.072 um. With no current drawn by the slices (the sign-off drop check alone, on a
-build with the same grid), the top then reads 1.77% on VDD and 1.73% on VSS, worst at the files. With each slice drawing its own sign-off power (49.9 mW, 71 mA
-a rail), the slices' pins read up to 3.51% on VDD and 4.27% on VSS in the sign-off check, which
-draws each slice's current at one node, and 2.71% and 3.05% with the current at the slices'
-stubs, so the top misses its 2% share (release 1.0, the build of commit d7ff075; the record Top
-grid gives the runs). The slices draw 4.3 W/mm2, 39 mW of each slice's 49.9 mW in its register
-files, so the plan's estimate of 150 mW for the engine is to be replaced by about 500 mW.
+build with the same grid and the kit's tables), the top read 1.77% on VDD and 1.73% on VSS,
+worst at the files.
+
+Each SRAM is taken at the estimate of 1.2 mW. The kit's register file view carries placeholder
+power tables (1.345 pJ on every edge of both clocks, 6.6 mW a file at 1.2 GHz, accessed or not),
+and the sign-off power check adds the estimate to the view's own power, so sign-off reads the
+file's power from a view without those tables (``make macro-views``). A slice then draws
+16.9 mW, and the engine about 197 mW. The slices' pins read 1.21% on VDD in the sign-off check,
+which draws each slice's current at one node, and the top's own cells 1.86% on VSS, against the
+top's 2% share; with each slice's current at its stubs the slices' pins read 0.50% and 0.59%.
+With the slice's own 0.72% the block stays within 3% a rail. These are estimates that rest on
+the SRAM estimate. With the kit's tables counted as well, each slice drew 49.9 mW and the top read
+3.51% and 4.27% (release 1.0). The record Top grid gives the runs.
 
 Size
 ====

@@ -190,3 +190,37 @@ pins read 2.71% and 3.05%, so the drop stays open.
      - +12.5 ps
      - 3.51% VDD, 4.27% VSS
      - 58 min
+
+Third pass
+----------
+
+The drop had its third attempt (the record Top grid, Third attempt). The kit's register file
+view carries placeholder power tables that sign-off added to the specification's 1.2 mW
+estimate, so each file counted 7.8 mW. Sign-off now reads the file's power from a view without
+those tables, and the layout is unchanged. Both levels were built and signed off from a clean
+checkout of commit dff7b6c (the record Release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup SS
+     - Hold FF
+     - Drop
+     - Time
+   * - slice (-j 8)
+     - SIGNOFF PASS, 28 checks
+     - +8.6 ps
+     - +11.1 ps
+     - 0.71%, 0.72%
+     - 13 min
+   * - top (-j 8)
+     - SIGNOFF PASS, 29 checks
+     - +6.5 ps
+     - +12.5 ps
+     - 1.21% VDD, 1.86% VSS
+     - 47 min
+
+Every class of this record is closed, with the project's own checks passing in the same run.
+The pending list keeps only the two placed-stage rows, which the routed levels meet.

@@ -281,7 +281,16 @@ First full pass
      - 261
      - 0
      - 69,720 routed cells, 584.064 x 268.38 um
+   * - Release 1.1, Top grid (third attempt)
+     - dff7b6c
+     - slice and top
+     - routed, clean checkout, register files at 1.2 mW; layout of release 1.0
+     - +8.6 and +6.5 (sign-off)
+     - +11.1 and +12.5 (sign-off)
+     - 261 (top)
+     - 0
+     - 43,522 and 69,720 routed cells
 
 Records of this pass: Slice clock tree and routing, Top global-route congestion, Top routing, RTL freeze,
 Slice scan inputs as the RTL connects them, Top grid, Slice port budgets in the eight placed
-contexts, Closure of both levels, Release 1.0.
+contexts, Closure of both levels, Release 1.0, Release 1.1.

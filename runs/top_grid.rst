@@ -236,3 +236,66 @@ every 25 um. A third attempt has to land M8 on all eighteen M6 straps of each ra
 1.7 um on a 5.4 um pair pitch with 1 um M7 jogs for VSS, a stub in every group), add M9 fingers
 east of the last column, and bring bumps of both rails to the edge bands, which the 16 um pads
 allow only with a strap pitch of 50 um per rail and both rails in each row. The drop stays open.
+
+Third attempt: the register files' power
+----------------------------------------
+
+The specification takes each SRAM at an estimate of 1.2 mW, and the limits give the sign-off
+power check that figure for the register file. The check adds it to the power that the file's
+Liberty view gives, and the kit's view carries placeholder tables: 1.345 pJ on each rising and
+falling edge of both clock pins, whether the file is read, written or idle. At 1.2 GHz that is
+6.47 mW of internal power and 0.13 mW of leakage a file, so each file counted 7.8 mW, six and a
+half times the estimate. The slice's power report of release 1.0 shows it::
+
+    g_acc[0].u_acc.u_macro  fakeregfile_128x64  internal 6.469e-3 W  leakage 1.289e-4 W
+    power_mw 49.908, macro_power_mw 39.047
+
+So 39 mW of each slice's 49.9 mW, and 36 mW of the head's, came from the tables, and the engine
+counted 493.5 mW where the plan's estimate is about 150 mW. The drop follows the current, and the
+files' current is drawn where the files stand, which is also why the spread analysis read its
+worst VSS point beside them.
+
+``flow/macro_power_view.py`` (``make macro-views``) writes a view of the file under ``build/``
+with every timing group of the kit's view and without its power groups and leakage. Both
+configurations take the typical corner's view of the file from it, and power is taken at the
+typical corner, so each file now counts the estimate alone. The slow and fast views, which
+timing reads, stay the kit's. The layout does not change.
+
+The figures below were taken on a copy of the release 1.0 build: ``--only power,ir`` of the
+slice, ``--only power`` of the top, then ``make ir-spread`` in both modes. The lumped mode gave
+the sign-off check's own figures on the release build to 0.01%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Register files at 1.2 mW
+   * - slice power
+     - 49.9 mW
+     - 16.9 mW
+   * - slice drop (sign-off)
+     - 0.97% VDD, 0.93% VSS
+     - 0.72% (VSS)
+   * - engine power (drop analysis)
+     - 493.5 mW
+     - 197 mW
+   * - top drop, lumped (as the sign-off check models a slice)
+     - 3.51% VDD, 4.27% VSS
+     - 1.21% VDD (slice 1), 1.86% VSS (the top's own cells)
+   * - top drop at the slices' pins, spread
+     - 2.71% VDD, 3.05% VSS
+     - 0.50% VDD (slice 3), 0.59% VSS (slice 0)
+   * - spread with the slice's own drop
+     - 3.68%, 3.98%
+     - 1.22%, 1.31%
+
+The worst point is now the top's own cells along the channel's north edge under slice 1
+(x = 220 to 270 um, y = 165 to 168.9 um), 13.2 mV on VSS. There the channel's top rows have VDD
+stubs and an M8 VDD landing, but no VSS landing on M8 within the band, so their VSS current
+runs along M5 to the next landing. That leaves 0.14% to the top's 2%, and it is the first place
+to strengthen if the power grows.
+
+The clean-checkout build of the same files (release 1.1, commit dff7b6c) gave the same figures
+in its whole runs: the slice 0.71% on VDD and 0.72% on VSS, the top 1.21% and 1.86%, both
+passing, and ``make ir-spread`` the figures of the table. The drop is closed.

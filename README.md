@@ -128,7 +128,9 @@ checks' bad inputs, and flat timing on the layout checks' extraction. `make sign
 every level and runs the whole sign-off command at both levels, slice first, with the project's
 own checks.
 
-Release 1.1 is a clean-clone run of `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` at commit
+A clean-clone run of `.ci/run` at commit a47611f, with an empty HOME, no inherited environment
+beyond PATH and eight threads, passed all 22 steps in 43 minutes; the commits after it change
+documents only. Release 1.1 is a clean-clone run of `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` at commit
 dff7b6c (`runs/release_1_1.rst`): 73 minutes, both levels SIGNOFF PASS and every project
 check passing, on a layout byte for byte that of release 1.0 (`runs/release_1_0.rst`). `make
 signoff` runs every step even after a failing one and fails at the end. `make macro-views`

@@ -117,7 +117,7 @@ endef
 # each stage's own scripts; settings.mk and the tool files reach every stage
 SYNTH_FILES = flow/common/settings.mk $(TOOL_FILES)
 PLACE_FILES = $(SYNTH_FILES) $(addprefix flow/common/,floorplan_setup.tcl scan_swap.tcl scan_stitch.tcl set_rc.tcl)
-ROUTE_FILES = $(SYNTH_FILES) $(addprefix flow/common/,set_rc.tcl pre_cts.tcl post_cts.tcl regfile_clocks.tcl)
+ROUTE_FILES = $(SYNTH_FILES) $(addprefix flow/common/,set_rc.tcl pre_cts.tcl post_cts.tcl regfile_clocks.tcl scan_reorder.tcl route_cleanup.tcl)
 VIEW_FILES = $(SYNTH_FILES) flow/common/views.tcl
 
 # slice

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] regfile_clocks.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # the port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before timing repair

@@ -1,5 +1,10 @@
 # routed repair on extracted parasitics, both corners, ahead of fill; the
-# delay cells are free for hold as after the tree
+# delay cells are free for hold as after the tree. Nets left in violation
+# are routed again before the repair extracts and after it has rerouted.
+source [file join [file dirname [info script]] .. flow common route_cleanup.tcl]
+route_cleanup
+
 unset_dont_use [get_lib_cells */HB*_ASAP7*]
-repair_routed_timing -setup_margin 0 -hold_margin 10 \
+repair_routed_timing -setup_margin 0 -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+route_cleanup

@@ -34,7 +34,7 @@ export SCAN_CHAINS = clk:0-3
 
 # placement
 export PLACE_DENSITY = 0.68
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # timing repair after the tree aims 10 ps past zero, since the clock gates'
 # enables from the input ports see a clock 180 ps earlier than the flops and

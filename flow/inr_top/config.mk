@@ -70,7 +70,7 @@ export SCAN_BLOCK_REPORT = $(SLICE_VIEWS)/../flow/reports/asap7/inr_slice/base/s
 export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/anchor.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # routing: signals up to M7, on two tracks in three; M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2

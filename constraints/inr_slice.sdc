@@ -57,9 +57,10 @@ set outside [at_mean_arrival clk]
 # Each field of bcast_bus_t gets its own budget, since the routed top
 # delivers the header and data up to 484 ps after the clock at the slice's
 # registers while the slice's select bits feed its queue's clock gates and
-# must come by 333 ps. Every figure is the latest arrival over the eight
-# placed slices plus at least 10 ps. The payload's hold budget of 10 ps
-# leaves the slice room to trade hold delay for setup on its input paths.
+# must come by 333 ps. Every setup figure is the latest arrival over the
+# eight placed slices plus at least 10 ps. Every hold figure is the routed
+# top's earliest arrival at FF over the eight slices less 15 ps, so that
+# the slice adds no hold delay that the top already gives.
 proc bus_ports {ranges} {
   set names {}
   foreach bus {in0_bus in1_bus} {
@@ -75,22 +76,22 @@ proc bus_ports {ranges} {
 # valid per slice and release slice
 set select_inputs [bus_ports {345 338 9 7}]
 set_input_delay {*}$outside -max 333 $select_inputs
-set_input_delay {*}$outside -min 0 $select_inputs
+set_input_delay {*}$outside -min 35 $select_inputs
 
 # slot and release valid
 set slot_inputs [bus_ports {337 331 10 10}]
 set_input_delay {*}$outside -max 360 $slot_inputs
-set_input_delay {*}$outside -min 0 $slot_inputs
+set_input_delay {*}$outside -min 35 $slot_inputs
 
 # release slot
 set release_inputs [bus_ports {6 0}]
 set_input_delay {*}$outside -max 415 $release_inputs
-set_input_delay {*}$outside -min 0 $release_inputs
+set_input_delay {*}$outside -min 30 $release_inputs
 
 # header and data
 set payload_inputs [bus_ports {330 11}]
 set_input_delay {*}$outside -max 495 $payload_inputs
-set_input_delay {*}$outside -min 10 $payload_inputs
+set_input_delay {*}$outside -min 30 $payload_inputs
 
 # slice control
 # reset and result-bus stop come from the head's and the station's own
@@ -98,10 +99,10 @@ set_input_delay {*}$outside -min 10 $payload_inputs
 # the channel and arrive late
 set reset_inputs [get_ports {rst_n ctl_res_stop}]
 set_input_delay {*}$outside -max 333 $reset_inputs
-set_input_delay {*}$outside -min 0 $reset_inputs
+set_input_delay {*}$outside -min 45 $reset_inputs
 set control_inputs [get_ports {ctl_timeout* ctl_scan_enable ctl_abort_grant}]
 set_input_delay {*}$outside -max 540 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min 55 $control_inputs
 
 # slice number
 set_input_delay {*}$outside -max 333 [get_ports slice_id*]
@@ -118,27 +119,29 @@ set_multicycle_path 3 -hold -from [get_ports slice_id*]
 # the east, so it arrives late (440 ps, 53%) and may feed only the result
 # FIFO's read pointer
 set_input_delay {*}$outside -max 440 [get_ports ctl_res_free]
-set_input_delay {*}$outside -min 0 [get_ports ctl_res_free]
+set_input_delay {*}$outside -min 45 [get_ports ctl_res_free]
 
 # response and status
 # driven from registers to a west station or the head up to about 250 um
-# away. The head's capture clock can come later than the slice's registers,
-# so a response must not change until 10 ps after the slice's clock.
+# away. The head's capture clock can come later than the slice's registers.
+# Each hold figure is the routed slice's earliest change at FF less 15 ps,
+# so that the top times the outputs as late as the slice holds them.
 set response_outputs [get_ports {rsp_valid rsp_record*}]
 set_output_delay {*}$outside -max 525 $response_outputs
-set_output_delay {*}$outside -min -10 $response_outputs
+set_output_delay {*}$outside -min -35 $response_outputs
 set status_outputs [get_ports {sts_result_waiting sts_idle_request sts_busy}]
 set_output_delay {*}$outside -max 500 $status_outputs
-set_output_delay {*}$outside -min 0 $status_outputs
+set_output_delay {*}$outside -min -45 $status_outputs
 
 # result bus
 # the FIFO head crosses the insertion gates of this pair and the next before
 # a west station or the next pair's ctl_res_free, so 555 ps (67%) lie outside
 # and the head of the FIFO must reach the pins in the rest. The stations
 # clock the bus behind a clock gate up to 120 ps after the slice's
-# registers, so the bus must not change until 20 ps after the slice's clock.
+# registers, so the bus must not change until 30 ps after the slice's
+# clock, the routed slice's earliest change at FF less 15 ps.
 set_output_delay {*}$outside -max 555 [get_ports res_bus*]
-set_output_delay {*}$outside -min -20 [get_ports res_bus*]
+set_output_delay {*}$outside -min -30 [get_ports res_bus*]
 
 # scan
 # the tester drives and samples the chains only while shifting; the flow

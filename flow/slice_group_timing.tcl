@@ -82,6 +82,30 @@ foreach {direction groups} [list in $input_groups out $output_groups] {
     }
   }
 }
+# earliest change of each output group from the slice's own registers,
+# counted from the reference register's clock: the hold slack plus the
+# uncertainty and less the budget that the check adds
+if {$corner eq "fast"} {
+  source [file join [file dirname [info script]] slice_budgets.tcl]
+  set figures [sdc_figures $::env(GROUP_SDC)]
+  set hold_uncertainty [dict get $figures hold_uncertainty clk]
+  foreach {group patterns} $output_groups {
+    set ports [group_ports $patterns]
+    set path [lindex [find_timing_paths -from [all_registers -clock_pins] -to $ports \
+      -path_delay min -group_path_count 1] 0]
+    if {$path eq ""} {
+      puts $out "earliest $group out ps=none"
+      puts "FAIL  no timed path from a register to group $group"
+      incr failures
+      continue
+    }
+    set end [get_full_name [get_property $path endpoint]]
+    set budget [port_budget [dict get $figures delays] out min $end]
+    puts $out [format "earliest %s out ps=%.1f budget_ps=%s start=%s end=%s" $group \
+      [expr {[get_property $path slack] + $hold_uncertainty - $budget}] $budget \
+      [get_full_name [get_property $path startpoint]] $end]
+  }
+}
 puts $out "complete [expr {$failures == 0}]"
 close $out
 exit [expr {$failures != 0}]

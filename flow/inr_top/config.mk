@@ -18,6 +18,9 @@ export ADDITIONAL_LIBS = $(REGFILE_LIB) $(SLICE_FLOW_VIEWS)/inr_slice_slow.lib
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/../6_final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_FLOW_VIEWS)/inr_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_FLOW_VIEWS)/inr_slice_fast.lib
+# no budget-held copy exists at typical, so the top's typical view reads the
+# slice's own
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(REGFILE_LIB) $(SLICE_VIEWS)/inr_slice_typical.lib
 
 # floorplan
 # the head at the west end holds the ingress, the tree tables, dispatch and

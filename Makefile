@@ -261,3 +261,4 @@ signoff: route-slice views-slice route-top macro-views
 
 include flow/handoff.mk
 include flow/release_docs.mk
+include flow/regfile_timing.mk

@@ -185,3 +185,34 @@ test-layout-checks: test-release-generators
 test-release-generators:
 	python3 tests/test_release_generators.py $(LAYOUT_CHECKS)/release_generators
 	@echo "test-release-generators: PASS"
+
+# the hold cell report adds up on both routed levels, and a netlist cut
+# short or with a hold cell that drives nothing fails
+.PHONY: test-hold-report
+test-layout-checks: test-hold-report
+test-hold-report:
+	mkdir -p $(LAYOUT_CHECKS)/hold
+	python3 flow/hold_report.py --csv > $(LAYOUT_CHECKS)/hold/counts.csv
+	grep -q '^inr_top,total,' $(LAYOUT_CHECKS)/hold/counts.csv
+	head -c 2000000 build/inr_slice/6_final.v > $(LAYOUT_CHECKS)/hold/short.v
+	! python3 flow/hold_report.py --csv --slice $(LAYOUT_CHECKS)/hold/short.v \
+	  > $(LAYOUT_CHECKS)/hold/short.log 2>&1
+	grep -q 'netlist ends' $(LAYOUT_CHECKS)/hold/short.log
+	awk '/^ *[A-Za-z0-9_]+ +hold[0-9]+ *\(/ { found = 1 } found && /\.Y\(/ { sub(/\.Y\([^)]*\)/, ".Y()"); found = 0; done = 1 } { print }' \
+	  build/inr_slice/6_final.v > $(LAYOUT_CHECKS)/hold/noload.v
+	! python3 flow/hold_report.py --csv --slice $(LAYOUT_CHECKS)/hold/noload.v \
+	  > $(LAYOUT_CHECKS)/hold/noload.log 2>&1
+	grep -q 'drives no load\|undriven\|no load' $(LAYOUT_CHECKS)/hold/noload.log
+	@echo "test-hold-report: PASS"
+
+# the register file's derate comes from the kit's libraries, and a library
+# folder without the cells it reads fails
+.PHONY: test-regfile-derate
+test-layout-checks: test-regfile-derate
+test-regfile-derate:
+	mkdir -p $(LAYOUT_CHECKS)/derate/empty
+	python3 flow/regfile_derate.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM > $(LAYOUT_CHECKS)/derate/derate.txt
+	grep -q '^regfile_derate ' $(LAYOUT_CHECKS)/derate/derate.txt
+	! python3 flow/regfile_derate.py --lib-dir $(LAYOUT_CHECKS)/derate/empty > $(LAYOUT_CHECKS)/derate/empty.log 2>&1
+	grep -q 'FAIL' $(LAYOUT_CHECKS)/derate/empty.log
+	@echo "test-regfile-derate: PASS"

@@ -68,7 +68,8 @@ foreach flop $flops {
   }
 }
 
-# input of the first buffer from the chain's last flop to scan_out
+# the pin nearest scan_out whose net reaches back only to the chain's last
+# flop: a buffer or inverter that also feeds logic stays where it is
 proc tail_pin {block number} {
   set port [$block findBTerm "scan_out\[$number\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -82,11 +83,11 @@ proc tail_pin {block number} {
       error "scan_reorder: scan_out\[$number\] has no driver"
     }
     set inst [$driver getInst]
-    if {[scan_flop $inst]} {
-      if {$pin eq ""} {
-        error "scan_reorder: a flop drives scan_out\[$number\] directly"
-      }
+    if {$pin ne "" && ([scan_flop $inst] || [llength [$net getITerms]] > 2 || [llength [$net getBTerms]])} {
       return $pin
+    }
+    if {[scan_flop $inst]} {
+      error "scan_reorder: a flop drives scan_out\[$number\] directly"
     }
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       error "scan_reorder: [$inst getName] between chain $number and its port"
@@ -94,6 +95,24 @@ proc tail_pin {block number} {
     set pin [$inst findITerm A]
     set net [$pin getNet]
   }
+}
+
+# buffers and inverters behind a net, back to a flop or a shared net
+proc feeding_buffers {net} {
+  set found {}
+  while {$net ne "NULL" && [llength [$net getITerms]] <= 2} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend found $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $found
 }
 
 proc leaf_net {flop} {
@@ -237,8 +256,10 @@ foreach spec $::env(SCAN_CHAINS) {
       }
     }
     set tail [tail_pin $block $number]
+    set old_net [$tail getNet]
     $tail disconnect
     $tail connect $previous
+    lappend stale_buffers {*}[feeding_buffers $old_net]
   }
   puts "scan_reorder: $clock chains $first-$last, [llength $pool] flops on [dict size $members] leaves,\
     [cross_links $old] links across leaves before, [cross_links $new] after"

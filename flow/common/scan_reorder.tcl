@@ -35,7 +35,7 @@ proc scan_source {flop} {
     if {[scan_flop $inst] && [[$driver getMTerm] getName] eq "QN"} {
       return [list flop $inst $buffers]
     }
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       return [list other $net $buffers]
     }
     lappend buffers $inst
@@ -89,7 +89,7 @@ proc tail_pin {block number} {
     if {[scan_flop $inst]} {
       error "scan_reorder: a flop drives scan_out\[$number\] directly"
     }
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       error "scan_reorder: [$inst getName] between chain $number and its port"
     }
     set pin [$inst findITerm A]
@@ -106,7 +106,7 @@ proc feeding_buffers {net} {
       break
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       break
     }
     lappend found $inst

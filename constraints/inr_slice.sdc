@@ -47,9 +47,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the register file has a single typical view, so it takes twice the derate
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# the register file has only a typical view, so its delays take the kit's
+# worst cell delay ratio to TT (1.52 at SS, 0.71 at FF) times the 5% derate
+set_timing_derate -early -cell_delay 0.67 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.60 [get_lib_cells */fakeregfile_128x64]
 
 set outside [at_mean_arrival clk]
 
@@ -57,8 +58,10 @@ set outside [at_mean_arrival clk]
 # Each field of bcast_bus_t gets its own budget, since the routed top
 # delivers the header and data up to 484 ps after the clock at the slice's
 # registers while the slice's select bits feed its queue's clock gates and
-# must come by 333 ps. Every setup figure is the latest arrival over the
-# eight placed slices plus at least 10 ps. Every hold figure is the routed
+# must come by 290 ps. Every setup figure is the latest arrival over the
+# eight placed slices plus at least 10 ps; select and slot, at 16 ps over
+# release 1.1's 273.9 and 308.9 ps, leave the queue's clock gates the time
+# that the register files' derate takes. Every hold figure is the routed
 # top's earliest arrival at FF over the eight slices less 15 ps, so that
 # the slice adds no hold delay that the top already gives.
 proc bus_ports {ranges} {
@@ -75,12 +78,12 @@ proc bus_ports {ranges} {
 
 # valid per slice and release slice
 set select_inputs [bus_ports {345 338 9 7}]
-set_input_delay {*}$outside -max 333 $select_inputs
+set_input_delay {*}$outside -max 290 $select_inputs
 set_input_delay {*}$outside -min 35 $select_inputs
 
 # slot and release valid
 set slot_inputs [bus_ports {337 331 10 10}]
-set_input_delay {*}$outside -max 360 $slot_inputs
+set_input_delay {*}$outside -max 325 $slot_inputs
 set_input_delay {*}$outside -min 35 $slot_inputs
 
 # release slot

@@ -45,9 +45,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the register file has a single typical view, so it takes twice the derate
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# the register file has only a typical view, so its delays take the kit's
+# worst cell delay ratio to TT (1.52 at SS, 0.71 at FF) times the 5% derate
+set_timing_derate -early -cell_delay 0.67 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.60 [get_lib_cells */fakeregfile_128x64]
 
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]

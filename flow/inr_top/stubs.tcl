@@ -1,7 +1,7 @@
 # M8 straps, M7 stubs and V8
 # M8 lands over every second M6 strap of each rail, the top's own straps in
 # the head and the channel and the slices' supply pins alike, so that VDD and
-# VSS straps on M8 stand 5.4 um apart and never touch. They are 1.8 um wide,
+# VSS straps on M8 mostly stand 5.4 um apart and never touch. They are 1.8 um wide,
 # the widest that a single cut may meet from below. M8 reaches M6 through
 # single-cut stacked vias whose M7 part is 0.032 um wide and sits on the
 # first free track of a group of three (track 3g + 1), every second group; no
@@ -26,6 +26,7 @@ set track_pitch [expr {round(0.064 * $dbu)}]
 set stride 2
 set reach [expr {round(0.027 * $dbu)}]
 set landing_width [expr {round(1.8 * $dbu)}]
+set wide_spacing [expr {round(1.0 * $dbu)}]
 set cut_via [$tech findVia VIA89]
 set cut_pitch [expr {round(0.114 * $dbu)}]
 set cut_rows 4
@@ -96,6 +97,11 @@ foreach name {VDD VSS} {
     }
   }
   # VSS lands on the straps whose VDD neighbour got no M8
+  # A VSS strap goes without M8 only where its landing would break the
+  # wide-metal spacing to a VDD landing. The channel's north VSS strap lies
+  # 3.08 um from the north slices' first VDD landing (1.28 um of metal
+  # apart), and without its own landing the channel's top rows had no VSS
+  # on M8 within 10 um.
   if {$name eq "VDD"} {
     set landings [every_second $m6]
     set kept $landings
@@ -106,7 +112,7 @@ foreach name {VDD VSS} {
       set clash 0
       foreach other $kept {
         lassign $other ox1 oy1 ox2 oy2
-        if {$x1 < $ox2 && $ox1 < $x2 && abs(($y1 + $y2) - ($oy1 + $oy2)) < 4 * $landing_width} {
+        if {$x1 < $ox2 && $ox1 < $x2 && abs(($y1 + $y2) - ($oy1 + $oy2)) < 2 * ($landing_width + $wide_spacing)} {
           set clash 1
           break
         }
@@ -128,7 +134,6 @@ foreach name {VDD VSS} {
 # 2 um width), and else ends within 1.7 um of the first strap beside it.
 set slice_west [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] xMin}]]
 set wide_run [expr {round(1.7 * $dbu)}]
-set wide_spacing [expr {round(1.0 * $dbu)}]
 set join [expr {round(0.5 * $dbu)}]
 set jog_limit [expr {round(0.19 * $dbu)}]
 foreach name {VDD VSS} other {VSS VDD} {

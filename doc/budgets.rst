@@ -82,6 +82,88 @@ mode, so neither has a functional budget. The groups are listed once, in
 budget check fails when a port with a budget in the slice's constraints belongs to no group or a
 group's ports carry more than one budget.
 
+Hold budgets
+============
+
+The hold side of each budget is derived from the routed layouts of release 1.1 (commit dff7b6c),
+so that neither level adds hold delay for a change that the other cannot make. An output group's
+earliest change is the shortest path from the slice's own registers to its pins at FF with the
+early derate: clock insertion, clock to output and the port buffer, counted from the reference.
+``make slice-group-timing`` prints it as the ``earliest`` line of each output group at FF. An
+input group's earliest arrival is the budget check's worst figure at FF over the eight placed
+contexts. Each hold budget is that figure less a margin of 15 ps, rounded down to 5 ps.
+
+The margin covers the hold uncertainty of 8 ps, which the check adds at the pin, the 5 ps hold
+margin that both levels' flows repair to, and 2 ps for a layout that comes out slightly faster.
+With it, the slice's own hold slack at an output is about 7 ps where the path is as fast as in
+release 1.1, and the top keeps about 15 ps at an input. The slice's sign-off holds the slice to the
+output budgets. The top's flow times the slice outputs with them, and the budget check holds the
+top to the input budgets in all eight contexts.
+
+.. list-table:: Hold budgets, from the routed layouts of release 1.1
+   :header-rows: 1
+   :widths: 16 10 24 16 16
+
+   * - Group
+     - Direction
+     - Earliest at FF (ps)
+     - Budget before (ps)
+     - Budget (ps)
+   * - select
+     - in
+     - 53.5 (top, slice 4)
+     - 0
+     - 35
+   * - slot
+     - in
+     - 50.7 (top, slice 0)
+     - 0
+     - 35
+   * - release
+     - in
+     - 46.4 (top, slice 6)
+     - 0
+     - 30
+   * - payload
+     - in
+     - 49.4 (top, slice 0)
+     - 10
+     - 30
+   * - reset
+     - in
+     - 63.1 (top, slice 2)
+     - 0
+     - 45
+   * - control
+     - in
+     - 70.1 (top, slice 5)
+     - 0
+     - 55
+   * - result_free
+     - in
+     - 63.4 (top, slice 7)
+     - 0
+     - 45
+   * - response
+     - out
+     - 50.5 (slice, ``rsp_record[27]``)
+     - -10
+     - -35
+   * - status
+     - out
+     - 64.9 (slice, ``sts_result_waiting``)
+     - 0
+     - -45
+   * - result
+     - out
+     - 46.1 (slice, ``res_bus[280]``)
+     - -20
+     - -30
+
+An output's figure is counted from the reference, and its budget is the time outside the slice,
+so the budget is the earliest change less the margin, with its sign turned. The paths from
+``slice_id`` to ``res_bus`` are not counted, since ``slice_id`` is tied at the top.
+
 Budgets and slack on both sides
 ===============================
 

@@ -15,35 +15,40 @@ name = "shift"
 sdc = ["constraints/inr_slice.sdc"]
 
 # the slice's own port budgets, derived in constraints/inr_slice.sdc; the
-# broadcast buses are split there by field, from 333 ps for the select bits
-# to 495 ps for header and data, with a 10 ps hold budget on the latter
+# broadcast buses are split there by field, from 290 ps for the select bits
+# to 495 ps for header and data, and from 30 to 35 ps of hold, so the buses
+# carry the latest hold figure and the earliest setup figure here
 [[timing.port]]
 name = ["in0_bus*", "in1_bus*"]
-input_ns = [0.01, 0.333]
+input_ns = [0.035, 0.29]
 
 [[timing.port]]
-name = ["rst_n", "ctl_res_stop", "slice_id*"]
+name = ["rst_n", "ctl_res_stop"]
+input_ns = [0.045, 0.333]
+
+[[timing.port]]
+name = ["slice_id*"]
 input_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = ["ctl_timeout*", "ctl_scan_enable", "ctl_abort_grant"]
-input_ns = [0.0, 0.54]
+input_ns = [0.055, 0.54]
 
 [[timing.port]]
 name = ["ctl_res_free"]
-input_ns = [0.0, 0.44]
+input_ns = [0.045, 0.44]
 
 [[timing.port]]
 name = ["rsp_*"]
-output_ns = [-0.01, 0.525]
+output_ns = [-0.035, 0.525]
 
 [[timing.port]]
 name = ["sts_*"]
-output_ns = [0.0, 0.5]
+output_ns = [-0.045, 0.5]
 
 [[timing.port]]
 name = ["res_bus*"]
-output_ns = [-0.02, 0.555]
+output_ns = [-0.03, 0.555]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -49,6 +49,9 @@ SLICE_HEIGHT = 97.2
 # timing repair after the tree runs from POST_CTS_TCL, once the port
 # budgets can count from the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# the flow keeps SETUP_SLACK_MARGIN from the routing stage, whose repair
+# hook takes the same margin under a name of its own
+export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/floorplan_setup.tcl

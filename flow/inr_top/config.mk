@@ -75,6 +75,13 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/anchor.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release.tcl
 export HOLD_SLACK_MARGIN = 5
 
+# the routed repair aims 10 ps past zero, since the port budgets count from
+# the register nearest the mean clock arrival, which the flow and sign-off
+# each pick on their own extraction; on one layout m_axis_tready read
+# +2.5 ps in the flow and -6.2 ps at sign-off. The same margin after the
+# tree moved the whole layout and left ctl_res_free 5.7 ps short.
+export ROUTED_SETUP_MARGIN = 10
+
 # routing: signals up to M7, on two tracks in three; M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -13,6 +13,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 source $::env(FLOW_SDC_FILE)
 
 unset_dont_use [get_lib_cells */HB*_ASAP7*]
-repair_routed_timing -setup_margin 0 -hold_margin 5 \
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 route_cleanup

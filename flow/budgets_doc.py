@@ -112,6 +112,9 @@ def read_slice_timing(path, groups, checks):
             found[(fields[1], fields[3])] = values
         elif len(fields) == 2 and fields[0] in SLICE_HEADER_KEYS:
             header[fields[0]] = fields[1]
+        elif fields[0] == "earliest" and len(fields) >= 4 and fields[3].startswith("ps="):
+            header.setdefault("earliest", []).append(
+                (fields[1], fields[3][3:], dict(field.split("=", 1) for field in fields[4:])))
         else:
             fail("%s line %d cannot be read: %s" % (path, number, line.strip()))
     if header.get("complete") != "1":
@@ -216,6 +219,14 @@ def main():
         % (slice_slow_header.get("wns_ps", "?"), slice_fast_header.get("whs_ps", "?")),
         "",
     ]
+    earliest = slice_fast_header.get("earliest", [])
+    if earliest:
+        lines += [
+            "From its own registers the slice's outputs change at FF no earlier than %s after"
+            % ", ".join("%s ps (%s)" % (value, group) for group, value, fields in earliest),
+            "the reference (section Hold budgets).",
+            "",
+        ]
     lines += table("Setup at SS: latest arrival after the reference (inputs) and time outside the slice (outputs)",
                    groups, "setup", slow_worst, slice_slow)
     lines += table("Hold at FF: earliest arrival (inputs) and shortest time outside the slice (outputs)",

@@ -22,7 +22,7 @@ REGFILE_SLICE_VIEWS ?= $(BUILD_DIR)/inr_slice/views
 REGFILE_SLICE_SDC ?= constraints/inr_slice.sdc
 REGFILE_TOP_SDC ?= constraints/inr_top.sdc
 
-# the constraints' own pair, late then early
+# the pair of release 1.1, late then early; the derived pair is the constraints' own
 REGFILE_PRESENT_DERATE = 1.10 0.90
 
 # kit libraries of a corner for every threshold voltage in use, then the

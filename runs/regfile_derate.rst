@@ -188,17 +188,17 @@ The derived pair went into both levels' constraints, and the flow built the slic
 at four threads. It routed with no violation, and every path launched from a file met setup at SS
 (+25.4 ps by the flow's extraction, ``u_optable.u_table.u_macro/rdata_out[49]`` to
 ``u_optable.slot_done[11]``, 15 cells after the file). The slice still missed by 14.3 ps, on 46
-endpoints, all but five of them fed by the select inputs::
+endpoints, all but five of them fed by the select inputs (the routed repair itself read
+-7.0 ps)::
 
-    RCX-0911 Round 1 kept: setup slack -6.966, total -18.271, hold slack 12.929
     in1_bus[345] -> u_queue.g_entry[0].u_gate.u_cell/ENA   -14.3 ps
     in1_bus[345] -> u_queue.order[1][3]                    -8.8 ps
 
 That clock gate enable was the slice's tightest path already (+0.7 ps by the flow, +6.2 ps at
 sign-off in the working build). With the new constraints synthesis ended the enable logic on a
 rising NAND output, and ICGx1's setup for a rising enable is 66.4 ps against 49.5 ps for a
-falling one. A second routed repair that takes every gain (``-all_gains``) halved the total but
-left the worst path where it was.
+falling one. A second routed repair that took every gain halved the total but left the worst path
+where it was.
 
 The select inputs' budget of 333 ps lay 59 ps above the latest arrival that the routed top of
 release 1.1 delivers in any of the eight contexts (273.9 ps), and the slot inputs' 360 ps lay 51 ps

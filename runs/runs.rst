@@ -290,7 +290,63 @@ First full pass
      - 261 (top)
      - 0
      - 43,522 and 69,720 routed cells
+   * - Scan chain order after the clock tree
+     - e712533
+     - slice
+     - routed, working build on the placement of release 1.1
+     - +1.1 (flow)
+     - +12.9 (flow)
+     - not read
+     - 3, then 0 after the route cleanup
+     - 1,797 hold cells (4,366 in release 1.1)
+   * - Slice hold budgets, Hold repair margin
+     - 92e3e72
+     - slice and top
+     - routed, working build
+     - +0.7 and +2.8 (flow)
+     - +11.8 and +8.8 (flow)
+     - not read
+     - 0
+     - 1,273 and 5,791 hold cells
+   * - Register file derate, first layout
+     - 92e3e72 with the derived pair
+     - slice
+     - routed, four threads
+     - -14.3 (flow)
+     - +12.9 (flow)
+     - not read
+     - 0
+     - 1,213 hold cells
+   * - Register file derate, select and slot budgets
+     - d0dc05e with the pair and budgets
+     - slice and top
+     - routed, four threads
+     - +11.4 and +1.9 (flow); +31.3 and +7.0 (sign-off timing)
+     - +10.0 and +9.3 (flow); +9.3 and +9.2 (sign-off timing)
+     - not read
+     - 0
+     - 1,072 hold cells in the slice
+   * - Release 1.2, first attempt
+     - c38c6af
+     - slice and top
+     - routed, clean checkout
+     - +31.3 and -6.2 (sign-off)
+     - +9.3 and +4.9 (sign-off)
+     - 1 and 468
+     - 0
+     - slice sdc and top slack failed
+   * - Release 1.2
+     - b8b5897
+     - slice and top
+     - routed, clean checkout
+     - +31.3 and +1.7 (sign-off); flat -2.5
+     - +9.3 and +8.5 (sign-off)
+     - 1 and 468
+     - 0
+     - 40,626 and 65,251 routed cells, 12,316 hold cells in the engine
 
 Records of this pass: Slice clock tree and routing, Top global-route congestion, Top routing, RTL freeze,
 Slice scan inputs as the RTL connects them, Top grid, Slice port budgets in the eight placed
-contexts, Closure of both levels, Release 1.0, Release 1.1.
+contexts, Closure of both levels, Release 1.0, Release 1.1, Scan chain order after the clock tree, Slice
+hold budgets from the routed layouts, Hold repair margin and the remaining hold cells, Register
+file derate, Release 1.2.

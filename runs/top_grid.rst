@@ -299,3 +299,49 @@ to strengthen if the power grows.
 The clean-checkout build of the same files (release 1.1, commit dff7b6c) gave the same figures
 in its whole runs: the slice 0.71% on VDD and 0.72% on VSS, the top 1.21% and 1.86%, both
 passing, and ``make ir-spread`` the figures of the table. The drop is closed.
+
+VSS landing over the channel's north strap
+------------------------------------------
+
+The drop map of release 1.1 put the worst VSS point at ``_052711_`` (257.58, 166.86), 13.0 mV,
+among the top's own cells in the channel's top rows under slice 1. Those rows have VSS on the M6
+strap at y = 168.993 um, but the grid gave that strap no M8 landing. The stub script leaves a
+VSS strap without M8 wherever a VDD landing stands within four landing widths, centre to centre,
+and the north slices' first VDD landing at y = 172.077 um lies 3.084 um away, so the channel's
+whole north strap (x = 1.32 to 579.24 um) went without. The nearest VSS on M8 was 10.8 um south,
+and the band's current ran down the 0.12 um M5 straps, about 0.3 mA each.
+
+The clash test now uses the landing width and the wide-metal spacing of M8 (1.8 and 1 um). The
+two landings keep 1.28 um of metal between them, and the strap gets its landing with 1,505 stubs
+on M7 and 92 V8 arrays, on the tracks and cut pitch of the others. On the layout of release 1.1
+with only this change, the sign-off drop check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - With the landing
+   * - VDD, worst
+     - 1.21%, slice 1
+     - 1.21%, slice 1
+   * - VSS, worst
+     - 1.86%, the top's cells at (257.58, 166.86)
+     - 1.46%, slice 6 (lumped)
+   * - VSS, the top's own cells
+     - 1.86%
+     - 0.91%
+   * - VSS, band at x = 220 to 270 um
+     - 1.86%
+     - 0.88%
+
+That trial routed with no router violation and passed the reserved-track, utilization and budget
+checks. Its setup missed by 1.3 ps at sign-off on one endpoint away from the band, against
++6.5 ps before, since the new stubs moved the routing of a top with little margin; its sign-off
+DRC was stopped unfinished. The landing went into release 1.2 with the rest of its changes.
+
+In release 1.2 (commit b8b5897, its own layout), the whole sign-off run of the top read 1.21% on
+VDD at slice 1 and 1.46% on VSS at slice 4, both at a slice's lumped node, and the top's own
+cells 0.93% and 0.92%, worst at clock leaf buffers in the channel near x = 231 um. DRC passed.
+The spread analysis read 0.49% and 0.59% at the slices' pins and 0.95% on both rails at the
+top's own cells. The top's margin to its 2% share is now 0.54% on VSS, at the slices.

@@ -7,9 +7,8 @@ spine and eight placed copies of the hardened partition ``inr_slice``. Its ports
 behaviour are given in the Dushanbe-INR interfaces document, and its floorplan and clocking in
 the Dushanbe-INR design plan, sections Floorplan, Clocks and crossings, and Resets. The long buses
 are documented in the Dushanbe-INR bus plan and the slice's budgets in the Dushanbe-INR slice port
-budgets document. Figures below name the run that made them, all from release 1.1, the build of
-commit dff7b6c from a clean checkout, unless stated otherwise. Its layout has the bytes of
-release 1.0 (commit d7ff075).
+budgets document. Figures below name the run that made them, all from release 1.2, the build of
+commit b8b5897 from a clean checkout, unless stated otherwise.
 
 Hand-off views
 ==============
@@ -88,7 +87,10 @@ models are written one corner a session from the routed database and the flow's 
 with the functional clocks, ``scan_en`` left free and no drivers on the input ports, so that the
 chip's own drivers apply. The top's models are written with the slices timed by the copies of
 their views that hold each port to its budget, as the top was built, so paths through a slice
-read its budget rather than its own slack. Note that a timing model leaves out path exceptions given with
+read its budget rather than its own slack. Each level's typical model is written as well, the
+top's from the slice's own typical model, since no budget-held copy exists at typical; sign-off
+judges timing only at SS and FF, so the typical models stay in the build and are not handed off.
+Note that a timing model leaves out path exceptions given with
 ``-through`` or ``-to``, so it can be tighter than the block. The timing of record is flat
 timing with the netlists, the SPEF of each corner and the SDC of each mode.
 
@@ -219,7 +221,7 @@ Supply
 The block has one supply net of each rail, ``VDD`` and ``VSS``, which it takes on its M9 straps.
 Each strap is four fingers of 1.8 um, 1 um apart (10.2 um in all), running north-south from
 y = 1.08 to 267.3 um, and the straps of each rail repeat every 25 um, 23 of each rail across the
-die (routed DEF of release 1.1). M8 runs east-west under them, joined across the gaps between
+die (routed DEF of release 1.2). M8 runs east-west under them, joined across the gaps between
 slices, and reaches the slices' M6 supply pins through single-cut M7 stubs that keep clear of the
 chip's tracks.
 
@@ -239,26 +241,62 @@ sources. The chip's bump map is not yet known, and the drop must be read again o
      - Run
    * - slice
      - 1%
-     - 0.71% on VDD (5.0 mV) and 0.72% on VSS, each slice at its own 16.9 mW
+     - 0.79% on VDD (5.5 mV) and 0.73% on VSS, each slice at its own 16.9 mW
      - whole sign-off run of the slice
    * - top
      - 2%
-     - 1.21% on VDD at slice 1 and 1.86% on VSS at the top's own cells, each slice's power at
-       one node; 0.50% and 0.59% at the slices' pins with each slice's current at its own stubs
+     - 1.21% on VDD at slice 1 and 1.46% on VSS at slice 4, each slice's power at one node, the
+       top's own cells 0.93% and 0.92%; 0.49% and 0.59% at the slices' pins with each slice's
+       current at its own stubs
      - whole sign-off run of the top; ``make ir-spread`` on the powers of both whole runs
    * - both
      - 3%
-     - up to 2.58% (1.86% and 0.72%, added) as the sign-off check reads it, 1.31% (0.59% and
-       0.72%) at the slices with the current at the stubs
+     - up to 2.19% (1.46% and 0.73%, added) as the sign-off check reads it, 1.32% (0.59% and
+       0.73%) at the slices with the current at the stubs
      - the runs above
 
 The figures are estimates. Each of the 45 SRAMs is taken at the specification's 1.2 mW, since
 the kit's register file model carries only placeholder power tables. Sign-off reads the file's
 power from a view without those tables (``make macro-views``) and adds the estimate. The engine
-then draws about 197 mW. With the kit's tables it drew 493.5 mW and missed the top's share
-(release 1.0). The worst point is the top's own cells along the channel's north edge under
-slice 1, whose VSS current runs along M5 to the nearest M8 landing. If the SRAMs' real power is
+then draws about 195 mW. With the kit's tables it drew 493.5 mW and missed the top's share
+(release 1.0). The worst point is slice 4's supply node on VSS, with 0.54% left to the top's
+share; the channel's north VSS strap now has its own M8 landing. If the SRAMs' real power is
 higher than the estimate, the drop must be read again with it.
+
+Register files
+==============
+
+The 45 SRAMs are the kit's ``fakeregfile_128x64``, whose only timing view is typical: 218 ps from
+clock to read data, and 50 ps of setup and 50 ps of hold at every pin, slew and load. The block
+scales the view's delays by the kit's own spread between corners, taken from its standard
+cells: 1.60 at SS and 0.67 at FF, each with the 5% derate included (Register file derate, in the
+project's run records). The block therefore closes with the timing below, which the chip's
+memory must meet. Every timing figure that a path to or from a register file sets is an estimate
+that rests on the typical view.
+
+.. list-table:: Register file timing that the block closes with
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Corner
+   * - clock to read data, latest
+     - 348.8 ps
+     - SS, 0.63 V, 100 C
+   * - clock to read data, earliest
+     - 146.1 ps
+     - FF
+   * - setup of address, data and enables
+     - 50 ps
+     - SS
+   * - hold of address, data and enables
+     - 50 ps
+     - FF
+
+With this timing the paths launched from a file meet setup at SS by 38.2 ps in the slice and
+10.6 ps at the top, and the paths captured at a file meet hold at FF by 18.0 and 24.3 ps
+(``make regfile-timing`` on the release build, sign-off extraction).
 
 Scan
 ====

@@ -10,7 +10,7 @@ with eight copies of the hardened partition `inr_slice`, and 45 SRAMs.
 
 ![inr_top placement](doc/images/inr_top_placement.png)
 
-The picture is the placement of the routed top level of release 1.1, the build of commit dff7b6c
+The picture is the placement of the routed top level of release 1.2, the build of commit b8b5897
 from a clean checkout, slices included (drawn by `make picture` from the final DEF, wires and
 grid hidden). The head at
 the west holds the ingress, dispatch and both merges, with its five register files: the two
@@ -20,15 +20,17 @@ the east. Stations E1 and W1 sit in the channel between pairs 0 and 1, E2 and W2
 and 2. `doc/images/inr_top_grid.png` shows the same layout's M5 to M9 supply, and
 `doc/images/inr_slice_placement.png` the slice's cells and its five register files.
 
-This is **release 1.1**, and it is **signed off** at both levels. Release 1.1 is one run of
-`make signoff` from a clean checkout of commit dff7b6c (`runs/release_1_1.rst`, 73 minutes
-at eight threads): both levels from synthesis to GDS, the whole sign-off run of each and the
-project's own checks. Both whole runs end SIGNOFF PASS, and so do the runs of both levels with
-the release bars (`--release`) on the same build. Release 1.0 (commit d7ff075) had the same
-layout and missed the top's drop share, because each register file counted the kit model's
-placeholder power on top of the specification's 1.2 mW estimate; release 1.1 takes each file at
-the estimate (`runs/top_grid.rst`, Third attempt). Every figure below comes from the release 1.1
-run unless it names another; later commits change only documents, records and the pictures.
+This is **release 1.2**, and it is **signed off** at both levels, with one project check listed
+as a miss. Release 1.2 is one run of `make signoff` from a clean checkout of commit b8b5897
+(`runs/release_1_2.rst`, 91 minutes at eight threads): both levels from synthesis to GDS, the
+whole sign-off run of each and the project's own checks. Both whole runs end SIGNOFF PASS. Flat timing
+misses setup by 2.5 ps on one top input port and stands in `signoff/pending`. Release 1.2 takes
+out hold repair that the design did not need: the scan chains are ordered again after the clock
+tree, the slice's hold budgets follow the routed layouts, and both levels repair hold to 5 ps.
+Hold cells fell from 44,630 to 12,316 over the engine and routed standard cells from 417,896 to
+390,259. It also times the register files at a derate derived from the kit's corners and gives
+the top's channel a VSS landing on M8. Every figure below comes from the release 1.2 run unless
+it names another; later commits change only documents, records and the pictures.
 
 ## RTL freeze
 
@@ -37,40 +39,42 @@ commit 3ab3e48. From here an RTL change needs a reason from a report, a review o
 test, written in its commit and in `runs/`. The outline at the freeze was 584.064 by 257.58 um;
 the spine channel has since grown from 61.02 to 71.82 um for routing (`runs/top_routing.rst`),
 so the die outline is now 584.064 by 268.38 um (156,751 um2, 2.18:1). Each slice is 119.016 by
-97.2 um; routed, its standard cells fill 66.0% of its rows (`flow/check_utilization.py`). The
-spine's cells fill 11.9% of the head's rows and 22.4% of the spine channel's. `runs/rtl_freeze.rst` gives the record of the freeze.
+97.2 um; routed, its standard cells fill 64.5% of its rows (`flow/check_utilization.py`). The
+spine's cells fill 12.6% of the head's rows and 20.6% of the spine channel's. `runs/rtl_freeze.rst` gives the record of the freeze.
 
 ## Targets and results
 
-Figures come from release 1.1, the clean-checkout `make signoff` of commit dff7b6c at eight
+Figures come from release 1.2, the clean-checkout `make signoff` of commit b8b5897 at eight
 threads, whose whole sign-off runs of both levels were made with `--record` (`runs/signoff.csv`);
 testbench figures from the sign-off command's bench check in those runs. `runs/runs.rst` and the
 records beside it give the runs.
 
 | target | requirement | measured | state |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 833 ps | slice alone: +8.6 ps (whole run); top with the slices' views: +6.5 ps (whole run); flat across both levels: +18.6 ps (`make flat-timing` on the whole runs' extraction) | met |
-| hold at FF | met | slice +11.1 ps, top +12.5 ps (whole runs); flat +3.4 ps | met |
+| core clock, SS 0.63 V 100 C | 833 ps | slice alone: +31.3 ps (whole run); top with the slices' views: +1.7 ps (whole run); flat across both levels: -2.5 ps on 4 endpoints from `s0_axis_tvalid` (`make flat-timing` on the whole runs' extraction) | met at sign-off; flat listed as a miss |
+| hold at FF | met | slice +9.3 ps, top +8.5 ps (whole runs); flat +8.5 ps | met |
 | sustained rate | 2.0 contributions a cycle | 2.00 (`FIGURE contributions_per_cycle`, workload run) | met |
 | response latency | at most 14 cycles | 12 at the farthest pair (latency run) | met |
 | result latency | at most 17 cycles | 15 at the farthest pair (latency run) | met |
 | rate per slice | one a cycle | 1.000 for distinct slots, 0.500 for a stream to one slot (rate run) | met, as the plan states |
-| size | about 300,000 cells and 44 SRAMs as placed | standard cells synthesized: 8 x 35,518 + 47,365 = 331,509; routed: 8 x 43,522 + 69,720 = 417,896 (fill, decap and taps aside); 45 SRAMs | over; growth by class and reasons in `doc/plan.rst` (Size) |
+| size | about 300,000 cells and 44 SRAMs as placed | standard cells synthesized: 8 x 35,444 + 47,783 = 331,335; routed: 8 x 40,626 + 65,251 = 390,259 (fill, decap and taps aside); 45 SRAMs | over; growth by class and reasons in `doc/plan.rst` (Size) |
+| hold repair | at most 22,300 hold buffers and delay cells (half of release 1.1) | 8 x 1,072 + 3,740 = 12,316, against 8 x 4,366 + 9,702 = 44,630 in release 1.1 (`flow/hold_report.py`, classes in `runs/hold_margin.rst`) | met |
 | outline | about 2.2:1 | 584.064 x 268.38 um, 2.18:1 | met |
-| slice utilization | starts at 63% | 62.7% placed, 66.0% routed | met |
+| slice utilization | starts at 63% | 62.2% placed, 64.5% routed (62.7% and 66.0% in release 1.1) | met |
 | plain channels | at most 10 um | 5 um | met |
-| SLVT share | at most 35% | 10.7% in a slice, 11.5% in the top's own cells, 10.9% over the engine (`flow/check_vt.py`, routed, fill and taps counted) | met |
+| SLVT share | at most 35% | 14.1% in a slice, 13.0% in the top's own cells, 13.8% over the engine (`flow/check_vt.py`, routed, fill and taps counted) | met |
 | scan | full scan, chains within one clock domain, at most 2,500 flops | slice 4 chains of 1,603 to 1,604; top: the slices' 32 chains wired port to pin as in the RTL, 7 spine chains on `clk` of 1,931 to 1,932 and one on `pclk` (84); shift simulated through every chain of both routed netlists (`make gate-sim`) | met |
 | reserved M7 tracks | no top-level shape within 0.048 um of a chip track | none of the routed top's M7 shapes (`flow/check_tracks.py`) | met |
 | four-state reset | no control output unknown after reset | none at either level, routed netlists (`make gate-sim`) | met |
 | equivalence | last netlist equal to the RTL | both routed netlists proved, scan_en held at 0 (`make equiv-slice equiv-top`); the sign-off equivalence and RTL checks pass at both levels (whole runs) | met |
-| slice budgets in eight contexts | met | all 160 groups at SS and 80 at FF pass, least margin 27.7 ps (result setup, slice 0) and 33.3 ps (result hold at FF, slice 4); the top's flow times the slices with views held to the budgets (`doc/budgets.rst`, `runs/slice_budgets.rst`) | met |
-| bus plan | every spine bus: stations, layers, repeaters, feedthroughs, worst flat slack per segment | `doc/bus_plan.rst`, tables from `make release-docs` on the release build: no feedthrough and no top wire over a slice below M7; 37 top nets cross slices on M7 (28 scan outputs, one scan input, 8 response data outputs), no bus net; 4,737 of the 6,084 M7 tracks that the top may use, none of the chip's; least segment slack +47.0 ps setup, +27.5 ps hold | met |
-| flat timing | met | func setup +18.6 ps at SS, hold +3.4 ps at FF; shift +136.9 and +3.4 ps, every net annotated (sign-off command's extraction of both levels) | met |
-| IR drop | 3% (1% slice, 2% top), each SRAM at 1.2 mW | slice 0.71% VDD, 0.72% VSS; top 1.21% VDD at slice 1 and 1.86% VSS at the top's own cells, each slice at its own 16.9 mW (whole runs, each slice's current at one node); 0.50% and 0.59% at the slices' pins with each slice's current at its own stubs (`make ir-spread`); estimates, resting on the SRAM estimate (`runs/top_grid.rst`) | met |
+| slice budgets in eight contexts | met | all 160 groups at SS and 80 at FF pass, least margin 15.8 ps (select setup, slice 7) and 26.7 ps (payload hold at FF, slice 2); hold budgets from the routed layouts of release 1.1; the top's flow times the slices with views held to the budgets (`doc/budgets.rst`, `runs/hold_budgets.rst`) | met |
+| bus plan | every spine bus: stations, layers, repeaters, feedthroughs, worst flat slack per segment | `doc/bus_plan.rst`, tables from `make release-docs` on the release build: no feedthrough and no top wire over a slice below M7; 34 top nets cross slices on M7 (24 scan outputs, 7 scan input nets, 3 response data nets), no bus net; 4,184 of the 6,084 M7 tracks that the top may use, none of the chip's; least segment slack +77.8 ps setup, +24.0 ps hold | met |
+| flat timing | met | func setup -2.5 ps at SS (4 endpoints, `s0_axis_tvalid` into ingress 0's skid registers), hold +8.5 ps at FF; shift +148.0 and +8.5 ps, every net annotated (sign-off command's extraction of both levels) | missed by 2.5 ps, listed in `signoff/pending` |
+| IR drop | 3% (1% slice, 2% top), each SRAM at 1.2 mW | slice 0.79% VDD, 0.73% VSS; top 1.21% VDD at slice 1 and 1.46% VSS at slice 4, each slice at its own 16.9 mW (whole runs, each slice's current at one node), the top's own cells 0.93% and 0.92% (1.86% VSS in release 1.1); 0.49% and 0.59% at the slices' pins with each slice's current at its own stubs, 1.32% at most with the slice's own drop (`make ir-spread`); estimates, resting on the SRAM estimate (`runs/top_grid.rst`) | met |
+| power, typical corner, workload | reported | slice 16.92 mW, top 195.2 mW (16.92 and 196.7 mW in release 1.1); leakage 0.065 and 0.105 mW (0.052 and 0.107) | reported |
 | coverage | 90% of lines and branches | top 99.8% and 99.2%; slice 100% and 100% (sign-off coverage check) | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; slice 29 of 30 and 19 of 20 (whole runs; the survivors are shown equivalent in `runs/mutants.rst`) | met, in CI |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks), and with `--release` (29); top: SIGNOFF PASS (29 checks), and with `--release` (30); both whole runs recorded in `runs/signoff.csv` (`runs/release_1_1.rst`) | met |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks); both whole runs recorded in `runs/signoff.csv` (`runs/release_1_2.rst`); the runs with `--release` on the same build are recorded there | met |
 
 ## Closed and open
 
@@ -79,43 +83,56 @@ full size, now frozen; the testbench with eleven runs, coverage above 99% of lin
 at the top and mutant checks passing at both levels, with a directed case for every survivor
 that can be observed; constraints by mode with a reason on every exception; both levels from
 synthesis to GDS on the designed floorplan with full scan, the slices' chains wired port to pin
-as in the RTL, clock trees with the register files on the register tree, both levels routed with
-no router violation; both levels signed off from one clean checkout (SIGNOFF PASS, also with
+as in the RTL and ordered again after the clock tree by clock leaf, clock trees with the register
+files on the register tree, both levels routed with no router violation; hold repair cut to
+12,316 cells by the scan order, hold budgets from the routed layouts and a 5 ps repair margin;
+the register files timed at a derate derived from the kit's corners; the top's channel with its
+VSS landing on M8; both levels signed off from one clean checkout (SIGNOFF PASS, also with
 the release bars), DRC, LVS and the static drop included; the slice budgets in all eight placed
 contexts; GDS written without dates, so that a rebuilt layout has the bytes that its run judged;
 the slice views written one corner a session from the routed slice; the project's own checks
 (floorplan, scan chains, router violations, utilization, SLVT share, reserved M7 tracks, power
 sources against the outline, GDS dates, slice budgets, flat timing, equivalence, scan shift and
 four-state runs, spread drop, hand-off manifest, release table generators, register file power
-view), each with a bad input that fails; `make handoff`, whose 18 views and manifest were written
+view, hold cell report, register file derate), each with a bad input that fails; `make handoff`, whose 18 views and manifest were written
 from the release build; the bus plan, the slice budgets and the integration notes against the
-release build's routes, their tables regenerated by `make release-docs`; release 1.1 from a
+release build's routes, their tables regenerated by `make release-docs`; release 1.2 from a
 clean checkout.
 
 Open or noted:
 
-- The drop figures are estimates. Each SRAM is taken at the specification's 1.2 mW: the kit's
-  register file view carries only placeholder power tables (6.6 mW a file at 1.2 GHz, accessed
-  or not), which sign-off adds to the estimate, so sign-off reads power from a view of the file
-  without them (`make macro-views`, `runs/top_grid.rst`, Third attempt). With those tables
-  counted as well, the top read 3.51% and 4.27% (release 1.0). The worst point, 1.86% on VSS
-  against 2%, is the top's own cells along the channel's north edge under slice 1, which have no
-  VSS landing on M8 within the band. The bump rows (VDD at 7.33 + 50k, 9.19 + 50j um; VSS at
-  19.83 + 50k, 34.19 + 50j um) are the block's assumption until the chip's bump map is known.
-- Placed-stage rows in `signoff/pending`: slice hold -12.1 ps, top setup -41.1 ps (the slices
+- Flat timing misses setup at SS by 2.5 ps on 4 endpoints, from `s0_axis_tvalid` into ingress
+  0's skid registers (`inr_top_flat_func_setup` in `signoff/pending`). Flat timing takes the port
+  budgets from the mean clock arrival over every register of the engine, 88 ps after the head's
+  input registers, and the path carries three hold cells at the register's D pin for the stream
+  data's hold budget of 0 ps. The top alone reads +1.7 ps at sign-off. A routed repair margin of
+  10 ps and one of 20 ps did not lift it (`runs/release_1_2.rst`).
+- The top's setup at sign-off is +1.7 ps, where its flow reads +11.8 ps: the port budgets count
+  from the register nearest the mean clock arrival, which the flow and sign-off pick on their own
+  extraction.
+- The register files' timing is an estimate that rests on the kit's typical view, scaled by the
+  kit's own spread between corners (1.60 at SS, 0.67 at FF). The block closes with a memory of at
+  most 348.8 ps from clock to data at SS, at least 146.1 ps at FF, and 50 ps of setup and hold
+  (`doc/integration.rst`, Register files).
+- The drop figures are estimates. Each SRAM is taken at the specification's 1.2 mW, since the
+  kit's register file view carries only placeholder power tables (`make macro-views`,
+  `runs/top_grid.rst`). The bump rows (VDD at 7.33 + 50k, 9.19 + 50j um; VSS at 19.83 + 50k,
+  34.19 + 50j um) are the block's assumption until the chip's bump map is known.
+- Placed-stage rows in `signoff/pending`: slice hold -9.3 ps, top setup -63.7 ps (the slices
   timed with views held to their budgets), both met after the tree.
+- Hold cells left (`runs/hold_margin.rst`): 539 a slice at the register files' pins, whose
+  typical view asks 50 ps of hold; 1,305 behind the top's stream inputs, whose hold budget is
+  0 ps; 945 at the top on the slices' inputs and 128 a slice at its outputs, where a layout is
+  faster than the worst context of release 1.1.
 - The constraints set no limit on clock-path slew, so no clock-slew script is written; the
   sign-off command's own clock-slew limit (60 ps at TT) passes at both levels.
-- Size: the engine as routed is about 1.4 times the planned 300,000 cells, hold buffers being
-  52% of the growth; the spine's hold buffers doubled to 9,702 once its flow timed each slice
-  output at the earliest time that its hold budget allows. Ordering the scan chains by clock leaf
-  after the tree would take out about 5%, and is not done. The spine is 47,365 synthesized cells
-  against its 30,000 estimate, and the engine has 45 SRAMs, one more than the requirements' 44,
-  for the copy of the marks. `doc/plan.rst` (Size) gives the reasons and the growth by class
-  (`flow/size_report.py`). The head at 90 um is 12% full and can shrink.
-- The top's timing views are written with the slices' budget-held copies, so paths through a
-  slice read its budget; its typical view reads the slow copy. The hand-off takes only the slow
-  and fast views.
+- Size: the engine as routed is about 1.3 times the planned 300,000 cells. The spine is 47,783
+  synthesized cells against its 30,000 estimate, and the engine has 45 SRAMs, one more than the
+  requirements' 44, for the copy of the marks. `doc/plan.rst` (Size) gives the reasons and the
+  growth by class (`flow/size_report.py`). The head at 90 um is 13% full and can shrink.
+- The top's slow and fast timing views are written with the slices' budget-held copies, so paths
+  through a slice read its budget. Its typical view reads the slice's own typical view and is
+  not handed off, since sign-off judges timing at SS and FF only.
 
 ## Running CI and sign-off
 
@@ -128,11 +145,12 @@ checks' bad inputs, and flat timing on the layout checks' extraction. `make sign
 every level and runs the whole sign-off command at both levels, slice first, with the project's
 own checks.
 
-A clean-clone run of `.ci/run` at commit a47611f, with an empty HOME, no inherited environment
-beyond PATH and eight threads, passed all 22 steps in 43 minutes; the commits after it change
-documents only. Release 1.1 is a clean-clone run of `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` at commit
-dff7b6c (`runs/release_1_1.rst`): 73 minutes, both levels SIGNOFF PASS and every project
-check passing, on a layout byte for byte that of release 1.0 (`runs/release_1_0.rst`). `make
+A clean-clone run of `.ci/run` at commit b8b5897, with an empty HOME, no inherited environment
+beyond PATH and eight threads, passed all 22 steps in 47 minutes, beside the release run; the
+commits after it change documents, records, the pictures and the budget tables' generator.
+Release 1.2 is a clean-clone run of `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` at commit
+b8b5897 (`runs/release_1_2.rst`): 91 minutes, both levels SIGNOFF PASS and every project check
+passing but the flat timing miss that `signoff/pending` lists. `make
 signoff` runs every step even after a failing one and fails at the end. `make macro-views`
 writes the register file's power view that both sign-off configurations read; `make signoff` and
 CI run it first.
@@ -160,6 +178,8 @@ command alone: only its SIGNOFF PASS signs a level off.
 | `make ir-spread`, `make test-ir-spread` | the top's static drop with each slice's current at its own stubs, from the whole runs' power, and the same with the slices at sixteen times their power, which must fail |
 | `make test-release-generators` | the release table generators on small complete and incomplete inputs, each incomplete one of which must fail |
 | `make test-bus-routes` | a probe wire across a slice, which the bus plan's routes tables must list (needs the routed top and its flat timing) |
+| `make regfile-timing` | worst setup at SS and hold at FF of the paths launched from and captured at the register files, with release 1.1's derate and the derived one |
+| `python3 flow/hold_report.py --run NAME` | hold buffers and delay cells of both routed levels by where their chains start and end |
 | `make macro-views` | the register file's view without its placeholder power tables, for sign-off's power at the typical corner |
 | `make signoff` | every level to GDS, the whole sign-off run of each, and the checks above |
 | `make handoff` | the hand-off views of one build (GDS, LEF, Liberty, netlists, SPEF, SDC) and their manifest in `build/handoff/` |

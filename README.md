@@ -30,7 +30,8 @@ tree, the slice's hold budgets follow the routed layouts, and both levels repair
 Hold cells fell from 44,630 to 12,316 over the engine and routed standard cells from 417,896 to
 390,259. It also times the register files at a derate derived from the kit's corners and gives
 the top's channel a VSS landing on M8. Every figure below comes from the release 1.2 run unless
-it names another; later commits change only documents, records and the pictures.
+it names another; later commits change only documents, records, the pictures and the budget
+tables' generator.
 
 ## RTL freeze
 

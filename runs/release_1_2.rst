@@ -35,9 +35,13 @@ Verdicts
     SIGNOFF PASS inr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     open  flat func slow setup: WNS -2.5 ps, TNS -4.6 ps, 4 violating endpoints, listed as inr_top_flat_func_setup
 
-The lock check ran, since the clone stood beside the locked limits. The runs of both levels with
-the release bars (``--release``) were started on the same build after it, each with its own
-output folder; their verdicts are given below once they end.
+The lock check ran, since the clone stood beside the locked limits. Run after it on the same
+build, each with its own output folder:
+
+::
+
+    signoff run signoff/inr_slice.toml -j 2 --release   SIGNOFF PASS inr_slice: 29 passed
+    signoff run signoff/inr_top.toml -j 5 --release     still running when this record was written
 
 Figures
 -------

@@ -75,7 +75,7 @@ records beside it give the runs.
 | power, typical corner, workload | reported | slice 16.92 mW, top 195.2 mW (16.92 and 196.7 mW in release 1.1); leakage 0.065 and 0.105 mW (0.052 and 0.107) | reported |
 | coverage | 90% of lines and branches | top 99.8% and 99.2%; slice 100% and 100% (sign-off coverage check) | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; slice 29 of 30 and 19 of 20 (whole runs; the survivors are shown equivalent in `runs/mutants.rst`) | met, in CI |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks); both whole runs recorded in `runs/signoff.csv` (`runs/release_1_2.rst`); the runs with `--release` on the same build are recorded there | met |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks); both whole runs recorded in `runs/signoff.csv` (`runs/release_1_2.rst`); with `--release` on the same build the slice passed (29 checks); the top's run had not ended when this was written | met (top's release-bar run open) |
 
 ## Closed and open
 

@@ -23,7 +23,8 @@ and 2. `doc/images/inr_top_grid.png` shows the same layout's M5 to M9 supply, an
 This is **release 1.2**, and it is **signed off** at both levels, with one project check listed
 as a miss. Release 1.2 is one run of `make signoff` from a clean checkout of commit b8b5897
 (`runs/release_1_2.rst`, 91 minutes at eight threads): both levels from synthesis to GDS, the
-whole sign-off run of each and the project's own checks. Both whole runs end SIGNOFF PASS. Flat timing
+whole sign-off run of each and the project's own checks. Both whole runs end SIGNOFF PASS, and so do the runs of both levels
+with the release bars (`--release`) on the same build. Flat timing
 misses setup by 2.5 ps on one top input port and stands in `signoff/pending`. Release 1.2 takes
 out hold repair that the design did not need: the scan chains are ordered again after the clock
 tree, the slice's hold budgets follow the routed layouts, and both levels repair hold to 5 ps.
@@ -75,7 +76,7 @@ records beside it give the runs.
 | power, typical corner, workload | reported | slice 16.92 mW, top 195.2 mW (16.92 and 196.7 mW in release 1.1); leakage 0.065 and 0.105 mW (0.052 and 0.107) | reported |
 | coverage | 90% of lines and branches | top 99.8% and 99.2%; slice 100% and 100% (sign-off coverage check) | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; slice 29 of 30 and 19 of 20 (whole runs; the survivors are shown equivalent in `runs/mutants.rst`) | met, in CI |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks); both whole runs recorded in `runs/signoff.csv` (`runs/release_1_2.rst`); with `--release` on the same build the slice passed (29 checks); the top's run had not ended when this was written | met (top's release-bar run open) |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks); both whole runs recorded in `runs/signoff.csv` (`runs/release_1_2.rst`); with `--release` on the same build both pass (slice 29 checks, top 30) | met |
 
 ## Closed and open
 

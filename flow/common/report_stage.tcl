@@ -6,7 +6,6 @@ read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
 if {[string index $::env(REPORT_STAGE) 0] >= 4} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(FLOW_SDC_FILE)
 source $::env(SET_RC_TCL)
 # a final database without SPEF (extraction refused its shorts) is read with
 # the global route's estimate, and the report says so
@@ -20,6 +19,10 @@ if {$::env(REPORT_STAGE) eq "6_final" && [file exists $::env(RESULTS_DIR)/6_fina
   estimate_parasitics -placement
   set parasitics placement_estimate
 }
+# the port budgets count from the register nearest the mean clock arrival,
+# so the constraints are read on these wires; read before them, the routed
+# top's stream inputs read 13 ps better than at sign-off
+read_sdc $::env(FLOW_SDC_FILE)
 
 set report $::env(REPORT_FILE)
 set out [open $report w]

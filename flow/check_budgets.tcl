@@ -30,15 +30,10 @@ if {[info exists ::env(BUDGET_DB)] && $::env(BUDGET_DB) ne ""} {
   read_def $::env(BUDGET_DEF)
 }
 
-# constraints and parasitics
+# parasitics and constraints
 set clock_tree [expr {[info exists ::env(BUDGET_CLOCK_TREE)] && $::env(BUDGET_CLOCK_TREE)}]
 if {$clock_tree} {
   set ::clock_tree_built 1
-}
-set ::SIGNOFF_MODE func
-read_sdc $::env(BUDGET_SDC)
-if {$clock_tree} {
-  set_propagated_clock [all_clocks]
 }
 # a routed top without SPEF (extraction refused its shorts) is read with the
 # global route's estimate, and the report says so
@@ -52,6 +47,13 @@ if {[info exists ::env(BUDGET_SPEF)] && $::env(BUDGET_SPEF) ne "" && [file exist
 } else {
   estimate_parasitics -placement
   puts "parasitics: placement estimate"
+}
+# the port budgets count from the register nearest the mean clock arrival,
+# so the constraints are read on these wires
+set ::SIGNOFF_MODE func
+read_sdc $::env(BUDGET_SDC)
+if {$clock_tree} {
+  set_propagated_clock [all_clocks]
 }
 
 # the slice's own mean clock arrival at its registers, by the slew at its

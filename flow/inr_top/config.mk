@@ -73,13 +73,21 @@ export SCAN_BLOCK_REPORT = $(SLICE_VIEWS)/../flow/reports/asap7/inr_slice/base/s
 export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/anchor.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release.tcl
-export HOLD_SLACK_MARGIN = 5
 
-# the routed repair aims 10 ps past zero, since the port budgets count from
-# the register nearest the mean clock arrival, which the flow and sign-off
-# each pick on their own extraction; on one layout m_axis_tready read
-# +2.5 ps in the flow and -6.2 ps at sign-off. The same margin after the
-# tree moved the whole layout and left ctl_res_free 5.7 ps short.
+# Hold repair before routing leaves misses of up to 30 ps for the routed
+# repair, which reads the extracted wires and keeps 5 ps. Repaired to 5 ps
+# at every stage, the routed top held its stream inputs 34 to 54 ps past
+# hold at FF, with hold cells on the paths that bound setup at SS (+5.8 ps
+# at sign-off, +0.2 ps in flat timing); with this margin it read +13.2 and
+# +10.6 ps, and kept 2,285 hold cells against 3,378. A margin of -15 ps ended
+# at +5.3 ps in the flow and was not kept.
+export HOLD_SLACK_MARGIN = -30
+
+# the routed repair aims 10 ps past zero: the flow's extraction and sign-off's
+# differ by up to 6 ps on the stream inputs, and flat timing counts the port
+# budgets from a mean that takes in the slices' registers, about 5 ps later.
+# The same margin after the tree moved the whole layout and left ctl_res_free
+# 5.7 ps short; 15 and 20 ps ended at +10.3 and +10.1 ps in the flow.
 export ROUTED_SETUP_MARGIN = 10
 
 # routing: signals up to M7, on two tracks in three; M8 and M9 carry power

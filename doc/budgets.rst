@@ -186,9 +186,9 @@ misses.
 
 .. include:: budget_tables.rst
 
-The tables above are from the release build of commit b8b5897 (release 1.2). Every group meets
-its budget in all eight contexts at SS and at FF. The least margin at SS is 15.8 ps on the select
-inputs (setup, slice 7), and at FF 26.7 ps on the payload inputs (hold, slice 2). The top's flow times
+The tables above are from the release build of commit 678d21d (release 1.2). Every group meets
+its budget in all eight contexts at SS and at FF. The least margin at SS is 14.6 ps on the select
+inputs (setup, slice 5), and at FF 15.8 ps on the payload inputs (hold, slice 4). The top's flow times
 each slice with a copy of its timing views in which every budgeted port's arcs are held to its
 budget, so the top's repair works to the budgets and not to the slice's own slack. Sign-off,
 this check and the hand-off read the slice's own views. The run record Slice port budgets gives

@@ -8,7 +8,7 @@ behaviour are given in the Dushanbe-INR interfaces document, and its floorplan a
 the Dushanbe-INR design plan, sections Floorplan, Clocks and crossings, and Resets. The long buses
 are documented in the Dushanbe-INR bus plan and the slice's budgets in the Dushanbe-INR slice port
 budgets document. Figures below name the run that made them, all from release 1.2, the build of
-commit b8b5897 from a clean checkout, unless stated otherwise.
+commit 678d21d from a clean checkout, unless stated otherwise.
 
 Hand-off views
 ==============
@@ -246,7 +246,7 @@ sources. The chip's bump map is not yet known, and the drop must be read again o
    * - top
      - 2%
      - 1.21% on VDD at slice 1 and 1.46% on VSS at slice 4, each slice's power at one node, the
-       top's own cells 0.93% and 0.92%; 0.49% and 0.59% at the slices' pins with each slice's
+       top's own cells 0.92% and 0.92%; 0.49% and 0.59% at the slices' pins with each slice's
        current at its own stubs
      - whole sign-off run of the top; ``make ir-spread`` on the powers of both whole runs
    * - both
@@ -295,7 +295,7 @@ that rests on the typical view.
      - FF
 
 With this timing the paths launched from a file meet setup at SS by 38.2 ps in the slice and
-10.6 ps at the top, and the paths captured at a file meet hold at FF by 18.0 and 24.3 ps
+13.2 ps at the top, and the paths captured at a file meet hold at FF by 18.0 and 17.3 ps
 (``make regfile-timing`` on the release build, sign-off extraction).
 
 Scan

@@ -26,14 +26,19 @@ partition 4 to 6 ps worse than the partition alone (the sign-off command's notes
 again on the extracted wires. The port budgets count from the register nearest the tree's mean
 arrival, and the register chosen on the placement estimate put the repair's reading of the top's
 stream inputs 8 ps above the routed report's (+5.8 against -2.2 ps); read again, the repair saw
--2.25 ps and ended at +8.7 ps.
+-2.25 ps and ended at +8.7 ps. That re-read still picked its register without the routed wires,
+since the flow's timer takes an extraction only once it is read back as SPEF; the repair now
+reads it back first, and the top repairs hold to -30 ps before routing and to 5 ps in the routed
+repair (Port budget reference on the routed top).
 
 Results
 -------
 
 Hold cells by class (``flow/hold_report.py``, each chain traced through buffers and inverters
 to the pins that launch and capture it), on the release 1.1 build (commit dff7b6c) and the release
-1.2 build. The first three changes of this release act together, so the table gives the sum.
+1.2 build (commit 678d21d). The changes of this release act together, so the table gives the sum;
+the spine's column includes the routed repair's reference register and the top's hold margin
+before routing (Port budget reference on the routed top).
 
 .. list-table::
    :header-rows: 1
@@ -49,16 +54,16 @@ to the pins that launch and capture it), on the release 1.1 build (commit dff7b6
      - 2,686
      - 137
      - 1,290
-     - 130
+     - 105
      - 22,778
-     - 1,226
+     - 1,201
    * - register-file pins
      - 585
      - 539
      - 89
-     - 128
+     - 87
      - 4,769
-     - 4,440
+     - 4,399
    * - paths from a slice output
      - 0
      - 0
@@ -70,16 +75,16 @@ to the pins that launch and capture it), on the release 1.1 build (commit dff7b6
      - 0
      - 0
      - 0
-     - 945
+     - 627
      - 0
-     - 945
+     - 627
    * - behind the level's input ports
      - 485
      - 101
      - 673
-     - 1,305
+     - 687
      - 4,553
-     - 2,113
+     - 1,495
    * - at the level's output ports
      - 4
      - 128
@@ -98,26 +103,26 @@ to the pins that launch and capture it), on the release 1.1 build (commit dff7b6
      - 606
      - 167
      - 5,134
-     - 1,232
+     - 779
      - 9,982
-     - 2,568
+     - 2,115
    * - all hold cells
      - 4,366
      - 1,072
      - 9,702
-     - 3,740
+     - 2,285
      - 44,630
-     - 12,316
+     - 10,861
 
 What stays, by class:
 
-- Register-file pins (539 in each slice, 128 in the spine). The kit's view asks 50 ps of hold at
+- Register-file pins (539 in each slice, 87 in the spine). The kit's view asks 50 ps of hold at
   every pin, against about 38 ps from a flop's clock to output at FF, so each write data and
   address pin takes about one delay cell. A memory with a real hold time would need fewer.
-- The top's stream inputs (1,305). Their hold budget of 0 ps at the ingress registers is the
-  interface's, set in the Dushanbe-INR interfaces document.
-- The slices' inputs at the top (945), which now pad to the raised input budgets where a context
+- The top's stream and response inputs (687). Their hold budget of 0 ps at the ingress
+  registers is the interface's, set in the Dushanbe-INR interfaces document.
+- The slices' inputs at the top (627), which now pad to the raised input budgets where a context
   delivers earlier than the worst one, and the slice's outputs (128 in each slice), which pad to
   the raised output budgets where a pin changes earlier than in release 1.1.
-- Register to register (167 in each slice, 1,232 in the spine), nearly all through logic, where
+- Register to register (167 in each slice, 779 in the spine), nearly all through logic, where
   two leaves of the tree differ in latency by more than the path's delay.

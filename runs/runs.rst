@@ -335,7 +335,7 @@ First full pass
      - 1 and 468
      - 0
      - slice sdc and top slack failed
-   * - Release 1.2
+   * - Release 1.2, second attempt
      - b8b5897
      - slice and top
      - routed, clean checkout
@@ -344,9 +344,36 @@ First full pass
      - 1 and 468
      - 0
      - 40,626 and 65,251 routed cells, 12,316 hold cells in the engine
+   * - Port budget reference on the routed top
+     - e772eab
+     - top
+     - routed, working build, repair reads its extraction back
+     - +11.5 (flow), +5.8 (sign-off slack check); flat +0.2
+     - +8.7 (flow), +8.5 (sign-off slack check)
+     - not read
+     - 0
+     - 3,378 hold cells in the spine
+   * - Port budget reference on the routed top, hold margin
+     - 678d21d
+     - top
+     - routed, working build, hold margin -30 ps before routing
+     - +11.2 (flow), +13.2 (sign-off slack check); flat +10.6
+     - +8.6 (flow), +8.3 (sign-off slack check)
+     - not read
+     - 0
+     - 2,285 hold cells in the spine
+   * - Release 1.2
+     - 678d21d
+     - slice and top
+     - routed, clean checkout
+     - +31.3 and +13.2 (sign-off); flat +10.6
+     - +9.3 and +8.3 (sign-off); flat +8.3
+     - 1 and 386 over the adjusted capacity (global route log), all with free tracks
+     - 0
+     - 40,626 and 63,778 routed cells, 10,861 hold cells in the engine
 
 Records of this pass: Slice clock tree and routing, Top global-route congestion, Top routing, RTL freeze,
 Slice scan inputs as the RTL connects them, Top grid, Slice port budgets in the eight placed
 contexts, Closure of both levels, Release 1.0, Release 1.1, Scan chain order after the clock tree, Slice
 hold budgets from the routed layouts, Hold repair margin and the remaining hold cells, Register
-file derate, Release 1.2.
+file derate, Port budget reference on the routed top, Release 1.2.

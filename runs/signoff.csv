@@ -22,16 +22,16 @@ inr_top,bench_response_latency,12
 inr_top,bench_result_latency,15
 inr_top,bench_slice_contributions_per_cycle,1
 inr_top,bench_slot_stream_contributions_per_cycle,0.5
-inr_top,cell_area_um2,9641.29
+inr_top,cell_area_um2,9536.54
 inr_top,core_area_um2,154914
 inr_top,die_area_um2,156751
 inr_top,excepted_endpoints,14393
 inr_top,exceptions,12
-inr_top,hold_slack_ns,0.008537
+inr_top,hold_slack_ns,0.008263
 inr_top,max_delays_ns,0.8
 inr_top,period_ns,0.833
-inr_top,power_mw,195.173
-inr_top,setup_slack_ns,0.001703
+inr_top,power_mw,195.191
+inr_top,setup_slack_ns,0.013219
 inr_top,synth_cells,47783
 inr_top,timed_endpoints,54513
-inr_top,wire_length_um,1.31523e+06
+inr_top,wire_length_um,1.30926e+06

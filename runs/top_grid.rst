@@ -345,3 +345,7 @@ VDD at slice 1 and 1.46% on VSS at slice 4, both at a slice's lumped node, and t
 cells 0.93% and 0.92%, worst at clock leaf buffers in the channel near x = 231 um. DRC passed.
 The spread analysis read 0.49% and 0.59% at the slices' pins and 0.95% on both rails at the
 top's own cells. The top's margin to its 2% share is now 0.54% on VSS, at the slices.
+
+The release build of commit 678d21d, whose top differs from b8b5897 from the clock tree on, read
+the same 1.21% and 1.46% at the slices in its whole sign-off run, 0.92% on both rails at the top's
+own cells, and 0.94% and 0.95% there in the spread analysis.

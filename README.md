@@ -10,7 +10,7 @@ with eight copies of the hardened partition `inr_slice`, and 45 SRAMs.
 
 ![inr_top placement](doc/images/inr_top_placement.png)
 
-The picture is the placement of the routed top level of release 1.2, the build of commit b8b5897
+The picture is the placement of the routed top level of release 1.2, the build of commit 678d21d
 from a clean checkout, slices included (drawn by `make picture` from the final DEF, wires and
 grid hidden). The head at
 the west holds the ingress, dispatch and both merges, with its five register files: the two
@@ -20,19 +20,19 @@ the east. Stations E1 and W1 sit in the channel between pairs 0 and 1, E2 and W2
 and 2. `doc/images/inr_top_grid.png` shows the same layout's M5 to M9 supply, and
 `doc/images/inr_slice_placement.png` the slice's cells and its five register files.
 
-This is **release 1.2**, and it is **signed off** at both levels, with one project check listed
-as a miss. Release 1.2 is one run of `make signoff` from a clean checkout of commit b8b5897
-(`runs/release_1_2.rst`, 91 minutes at eight threads): both levels from synthesis to GDS, the
-whole sign-off run of each and the project's own checks. Both whole runs end SIGNOFF PASS, and so do the runs of both levels
-with the release bars (`--release`) on the same build. Flat timing
-misses setup by 2.5 ps on one top input port and stands in `signoff/pending`. Release 1.2 takes
-out hold repair that the design did not need: the scan chains are ordered again after the clock
-tree, the slice's hold budgets follow the routed layouts, and both levels repair hold to 5 ps.
-Hold cells fell from 44,630 to 12,316 over the engine and routed standard cells from 417,896 to
-390,259. It also times the register files at a derate derived from the kit's corners and gives
-the top's channel a VSS landing on M8. Every figure below comes from the release 1.2 run unless
-it names another; later commits change only documents, records, the pictures and the budget
-tables' generator.
+This is **release 1.2**, and it is **signed off** at both levels with every project check
+passing. Release 1.2 is one run of `make signoff` from a clean checkout of commit 678d21d
+(`runs/release_1_2.rst`, 75 minutes at eight threads): both levels from synthesis to GDS, the
+whole sign-off run of each and the project's own checks. Both whole runs end SIGNOFF PASS, and so
+do the runs of both levels with the release bars (`--release`) on the same build. Release 1.2
+takes out hold repair that the design did not need: the scan chains are ordered again after the
+clock tree, the slice's hold budgets follow the routed layouts, both levels repair hold to 5 ps
+on the routed wires, and the routed repair counts the port budgets from the register that
+sign-off uses. Hold cells fell from 44,630 to 10,861 over the engine and routed standard cells
+from 417,896 to 388,786. It also times the register files at a derate derived from the kit's
+corners and gives the top's channel a VSS landing on M8. Every figure below comes from the
+release 1.2 run unless it names another; later commits change only documents, records and the
+pictures.
 
 ## RTL freeze
 
@@ -42,38 +42,38 @@ test, written in its commit and in `runs/`. The outline at the freeze was 584.06
 the spine channel has since grown from 61.02 to 71.82 um for routing (`runs/top_routing.rst`),
 so the die outline is now 584.064 by 268.38 um (156,751 um2, 2.18:1). Each slice is 119.016 by
 97.2 um; routed, its standard cells fill 64.5% of its rows (`flow/check_utilization.py`). The
-spine's cells fill 12.6% of the head's rows and 20.6% of the spine channel's. `runs/rtl_freeze.rst` gives the record of the freeze.
+spine's cells fill 12.2% of the head's rows and 20.5% of the spine channel's. `runs/rtl_freeze.rst` gives the record of the freeze.
 
 ## Targets and results
 
-Figures come from release 1.2, the clean-checkout `make signoff` of commit b8b5897 at eight
+Figures come from release 1.2, the clean-checkout `make signoff` of commit 678d21d at eight
 threads, whose whole sign-off runs of both levels were made with `--record` (`runs/signoff.csv`);
 testbench figures from the sign-off command's bench check in those runs. `runs/runs.rst` and the
 records beside it give the runs.
 
 | target | requirement | measured | state |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 833 ps | slice alone: +31.3 ps (whole run); top with the slices' views: +1.7 ps (whole run); flat across both levels: -2.5 ps on 4 endpoints from `s0_axis_tvalid` (`make flat-timing` on the whole runs' extraction) | met at sign-off; flat listed as a miss |
-| hold at FF | met | slice +9.3 ps, top +8.5 ps (whole runs); flat +8.5 ps | met |
+| core clock, SS 0.63 V 100 C | 833 ps | slice alone: +31.3 ps (whole run); top with the slices' views: +13.2 ps (whole run); flat across both levels: +10.6 ps, from `s1_axis_tuser[3]` (`make flat-timing` on the whole runs' extraction) | met |
+| hold at FF | met | slice +9.3 ps, top +8.3 ps (whole runs); flat +8.3 ps | met |
 | sustained rate | 2.0 contributions a cycle | 2.00 (`FIGURE contributions_per_cycle`, workload run) | met |
 | response latency | at most 14 cycles | 12 at the farthest pair (latency run) | met |
 | result latency | at most 17 cycles | 15 at the farthest pair (latency run) | met |
 | rate per slice | one a cycle | 1.000 for distinct slots, 0.500 for a stream to one slot (rate run) | met, as the plan states |
-| size | about 300,000 cells and 44 SRAMs as placed | standard cells synthesized: 8 x 35,444 + 47,783 = 331,335; routed: 8 x 40,626 + 65,251 = 390,259 (fill, decap and taps aside); 45 SRAMs | over; growth by class and reasons in `doc/plan.rst` (Size) |
-| hold repair | at most 22,300 hold buffers and delay cells (half of release 1.1) | 8 x 1,072 + 3,740 = 12,316, against 8 x 4,366 + 9,702 = 44,630 in release 1.1 (`flow/hold_report.py`, classes in `runs/hold_margin.rst`) | met |
+| size | about 300,000 cells and 44 SRAMs as placed | standard cells synthesized: 8 x 35,444 + 47,783 = 331,335; routed: 8 x 40,626 + 63,778 = 388,786 (fill, decap and taps aside); 45 SRAMs | over; growth by class and reasons in `doc/plan.rst` (Size) |
+| hold repair | at most 22,300 hold buffers and delay cells (half of release 1.1) | 8 x 1,072 + 2,285 = 10,861, against 8 x 4,366 + 9,702 = 44,630 in release 1.1 (`flow/hold_report.py`, classes in `runs/hold_margin.rst` and `runs/port_reference.rst`) | met |
 | outline | about 2.2:1 | 584.064 x 268.38 um, 2.18:1 | met |
 | slice utilization | starts at 63% | 62.2% placed, 64.5% routed (62.7% and 66.0% in release 1.1) | met |
 | plain channels | at most 10 um | 5 um | met |
-| SLVT share | at most 35% | 14.1% in a slice, 13.0% in the top's own cells, 13.8% over the engine (`flow/check_vt.py`, routed, fill and taps counted) | met |
+| SLVT share | at most 35% | 14.1% in a slice, 14.4% in the top's own cells, 14.2% over the engine (`flow/check_vt.py`, routed, fill and taps counted) | met |
 | scan | full scan, chains within one clock domain, at most 2,500 flops | slice 4 chains of 1,603 to 1,604; top: the slices' 32 chains wired port to pin as in the RTL, 7 spine chains on `clk` of 1,931 to 1,932 and one on `pclk` (84); shift simulated through every chain of both routed netlists (`make gate-sim`) | met |
 | reserved M7 tracks | no top-level shape within 0.048 um of a chip track | none of the routed top's M7 shapes (`flow/check_tracks.py`) | met |
 | four-state reset | no control output unknown after reset | none at either level, routed netlists (`make gate-sim`) | met |
 | equivalence | last netlist equal to the RTL | both routed netlists proved, scan_en held at 0 (`make equiv-slice equiv-top`); the sign-off equivalence and RTL checks pass at both levels (whole runs) | met |
-| slice budgets in eight contexts | met | all 160 groups at SS and 80 at FF pass, least margin 15.8 ps (select setup, slice 7) and 26.7 ps (payload hold at FF, slice 2); hold budgets from the routed layouts of release 1.1; the top's flow times the slices with views held to the budgets (`doc/budgets.rst`, `runs/hold_budgets.rst`) | met |
-| bus plan | every spine bus: stations, layers, repeaters, feedthroughs, worst flat slack per segment | `doc/bus_plan.rst`, tables from `make release-docs` on the release build: no feedthrough and no top wire over a slice below M7; 34 top nets cross slices on M7 (24 scan outputs, 7 scan input nets, 3 response data nets), no bus net; 4,184 of the 6,084 M7 tracks that the top may use, none of the chip's; least segment slack +77.8 ps setup, +24.0 ps hold | met |
-| flat timing | met | func setup -2.5 ps at SS (4 endpoints, `s0_axis_tvalid` into ingress 0's skid registers), hold +8.5 ps at FF; shift +148.0 and +8.5 ps, every net annotated (sign-off command's extraction of both levels) | missed by 2.5 ps, listed in `signoff/pending` |
-| IR drop | 3% (1% slice, 2% top), each SRAM at 1.2 mW | slice 0.79% VDD, 0.73% VSS; top 1.21% VDD at slice 1 and 1.46% VSS at slice 4, each slice at its own 16.9 mW (whole runs, each slice's current at one node), the top's own cells 0.93% and 0.92% (1.86% VSS in release 1.1); 0.49% and 0.59% at the slices' pins with each slice's current at its own stubs, 1.32% at most with the slice's own drop (`make ir-spread`); estimates, resting on the SRAM estimate (`runs/top_grid.rst`) | met |
-| power, typical corner, workload | reported | slice 16.92 mW, top 195.2 mW (16.92 and 196.7 mW in release 1.1); leakage 0.065 and 0.105 mW (0.052 and 0.107) | reported |
+| slice budgets in eight contexts | met | all 160 groups at SS and 80 at FF pass, least margin 14.6 ps (select setup, slice 5) and 15.8 ps (payload hold at FF, slice 4); hold budgets from the routed layouts of release 1.1; the top's flow times the slices with views held to the budgets (`doc/budgets.rst`, `runs/hold_budgets.rst`) | met |
+| bus plan | every spine bus: stations, layers, repeaters, feedthroughs, worst flat slack per segment | `doc/bus_plan.rst`, tables from `make release-docs` on the release build: no feedthrough and no top wire over a slice below M7; 30 top nets cross slices on M7 (23 scan outputs, 5 scan input nets, 2 response data nets), no bus net; 4,035 of the 6,084 M7 tracks that the top may use, none of the chip's; least segment slack +99.0 ps setup, +25.9 ps hold | met |
+| flat timing | met | func setup +10.6 ps at SS (`s1_axis_tuser[3]` into ingress 1's skid registers), hold +8.3 ps at FF; shift +132.0 and +8.3 ps, every net annotated (sign-off command's extraction of both levels) | met |
+| IR drop | 3% (1% slice, 2% top), each SRAM at 1.2 mW | slice 0.79% VDD, 0.73% VSS; top 1.21% VDD at slice 1 and 1.46% VSS at slice 4, each slice at its own 16.9 mW (whole runs, each slice's current at one node), the top's own cells 0.92% and 0.92% (1.86% VSS in release 1.1); 0.49% and 0.59% at the slices' pins with each slice's current at its own stubs, 1.32% at most with the slice's own drop (`make ir-spread`); estimates, resting on the SRAM estimate (`runs/top_grid.rst`) | met |
+| power, typical corner, workload | reported | slice 16.92 mW, top 195.2 mW (16.92 and 196.7 mW in release 1.1); leakage 0.065 and 0.119 mW (0.052 and 0.107) | reported |
 | coverage | 90% of lines and branches | top 99.8% and 99.2%; slice 100% and 100% (sign-off coverage check) | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; slice 29 of 30 and 19 of 20 (whole runs; the survivors are shown equivalent in `runs/mutants.rst`) | met, in CI |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks); both whole runs recorded in `runs/signoff.csv` (`runs/release_1_2.rst`); with `--release` on the same build both pass (slice 29 checks, top 30) | met |
@@ -87,7 +87,8 @@ that can be observed; constraints by mode with a reason on every exception; both
 synthesis to GDS on the designed floorplan with full scan, the slices' chains wired port to pin
 as in the RTL and ordered again after the clock tree by clock leaf, clock trees with the register
 files on the register tree, both levels routed with no router violation; hold repair cut to
-12,316 cells by the scan order, hold budgets from the routed layouts and a 5 ps repair margin;
+10,861 cells by the scan order, hold budgets from the routed layouts, a 5 ps repair margin on the
+routed wires and the routed repair's reference register;
 the register files timed at a derate derived from the kit's corners; the top's channel with its
 VSS landing on M8; both levels signed off from one clean checkout (SIGNOFF PASS, also with
 the release bars), DRC, LVS and the static drop included; the slice budgets in all eight placed
@@ -103,15 +104,6 @@ clean checkout.
 
 Open or noted:
 
-- Flat timing misses setup at SS by 2.5 ps on 4 endpoints, from `s0_axis_tvalid` into ingress
-  0's skid registers (`inr_top_flat_func_setup` in `signoff/pending`). Flat timing takes the port
-  budgets from the mean clock arrival over every register of the engine, 88 ps after the head's
-  input registers, and the path carries three hold cells at the register's D pin for the stream
-  data's hold budget of 0 ps. The top alone reads +1.7 ps at sign-off. A routed repair margin of
-  10 ps and one of 20 ps did not lift it (`runs/release_1_2.rst`).
-- The top's setup at sign-off is +1.7 ps, where its flow reads +11.8 ps: the port budgets count
-  from the register nearest the mean clock arrival, which the flow and sign-off pick on their own
-  extraction.
 - The register files' timing is an estimate that rests on the kit's typical view, scaled by the
   kit's own spread between corners (1.60 at SS, 0.67 at FF). The block closes with a memory of at
   most 348.8 ps from clock to data at SS, at least 146.1 ps at FF, and 50 ps of setup and hold
@@ -122,10 +114,17 @@ Open or noted:
   34.19 + 50j um) are the block's assumption until the chip's bump map is known.
 - Placed-stage rows in `signoff/pending`: slice hold -9.3 ps, top setup -63.7 ps (the slices
   timed with views held to their budgets), both met after the tree.
-- Hold cells left (`runs/hold_margin.rst`): 539 a slice at the register files' pins, whose
-  typical view asks 50 ps of hold; 1,305 behind the top's stream inputs, whose hold budget is
-  0 ps; 945 at the top on the slices' inputs and 128 a slice at its outputs, where a layout is
-  faster than the worst context of release 1.1.
+- The top's thinnest setup margins are the stream and response inputs: +13.2 ps at sign-off,
+  +10.6 ps flat, where the flow reads +11.2 ps. The flow's extraction and sign-off's differ by up
+  to 6 ps on those inputs, and flat timing counts the budgets from a mean clock arrival that takes
+  in the slices' registers (`runs/port_reference.rst`).
+- The top's hold repair leaves misses of up to 30 ps before routing to the routed repair; the
+  slice keeps 5 ps at every stage, since its routed reading already had room (+10.0 ps hold).
+- Hold cells left (`runs/hold_margin.rst`, `runs/port_reference.rst`): 539 a slice at the
+  register files' pins, whose typical view asks 50 ps of hold; 687 behind the top's stream and
+  response inputs, whose hold budget is 0 ps; 627 at the top on the slices' inputs and 128 a
+  slice at its outputs, where a layout is faster than the worst context of release 1.1; 779
+  register to register in the spine and 167 in each slice.
 - The constraints set no limit on clock-path slew, so no clock-slew script is written; the
   sign-off command's own clock-slew limit (60 ps at TT) passes at both levels.
 - Size: the engine as routed is about 1.3 times the planned 300,000 cells. The spine is 47,783
@@ -147,12 +146,11 @@ checks' bad inputs, and flat timing on the layout checks' extraction. `make sign
 every level and runs the whole sign-off command at both levels, slice first, with the project's
 own checks.
 
-A clean-clone run of `.ci/run` at commit b8b5897, with an empty HOME, no inherited environment
-beyond PATH and eight threads, passed all 22 steps in 47 minutes, beside the release run; the
-commits after it change documents, records, the pictures and the budget tables' generator.
-Release 1.2 is a clean-clone run of `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` at commit
-b8b5897 (`runs/release_1_2.rst`): 91 minutes, both levels SIGNOFF PASS and every project check
-passing but the flat timing miss that `signoff/pending` lists. `make
+A clean-clone run of `.ci/run` at commit 678d21d, with HOME set to a new empty folder, no
+inherited environment beyond PATH and eight threads, passed all 22 steps in 36 minutes, beside the
+release run; the commits after it change documents, records and the pictures. Release 1.2 is a
+clean-clone run of `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` at commit 678d21d
+(`runs/release_1_2.rst`): 75 minutes, both levels SIGNOFF PASS and every project check passing. `make
 signoff` runs every step even after a failing one and fails at the end. `make macro-views`
 writes the register file's power view that both sign-off configurations read; `make signoff` and
 CI run it first.

@@ -49,8 +49,8 @@ build, each with its own output folder:
 
 ::
 
-    signoff run signoff/inr_slice.toml -j 2 --release   SIGNOFF PASS inr_slice: 29 passed
-    signoff run signoff/inr_top.toml -j 5 --release     SIGNOFF PASS inr_top: 30 passed
+    signoff run signoff/inr_slice.toml -j 3 --release   SIGNOFF PASS inr_slice: 29 passed
+    signoff run signoff/inr_top.toml -j 8 --release     SIGNOFF PASS inr_top: 30 passed
 
 The record check of each passed against the figures that the whole runs had just recorded.
 

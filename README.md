@@ -59,7 +59,7 @@ records beside it give the runs.
 | response latency | at most 14 cycles | 12 at the farthest pair (latency run) | met |
 | result latency | at most 17 cycles | 15 at the farthest pair (latency run) | met |
 | rate per slice | one a cycle | 1.000 for distinct slots, 0.500 for a stream to one slot (rate run) | met, as the plan states |
-| size | about 300,000 cells and 44 SRAMs as placed | standard cells synthesized: 8 x 35,444 + 47,783 = 331,335; routed: 8 x 40,626 + 63,778 = 388,786 (fill, decap and taps aside); 45 SRAMs | over; growth by class and reasons in `doc/plan.rst` (Size) |
+| size | about 300,000 cells and 44 SRAMs as placed | standard cells synthesized: 8 x 35,444 + 47,783 = 331,335; routed: 8 x 40,626 + 63,778 = 388,786, against 8 x 43,522 + 69,720 = 417,896 in release 1.1 (fill, decap and taps aside); 45 SRAMs | over; growth by class and reasons in `doc/plan.rst` (Size) |
 | hold repair | at most 22,300 hold buffers and delay cells (half of release 1.1) | 8 x 1,072 + 2,285 = 10,861, against 8 x 4,366 + 9,702 = 44,630 in release 1.1 (`flow/hold_report.py`, classes in `runs/hold_margin.rst` and `runs/port_reference.rst`) | met |
 | outline | about 2.2:1 | 584.064 x 268.38 um, 2.18:1 | met |
 | slice utilization | starts at 63% | 62.2% placed, 64.5% routed (62.7% and 66.0% in release 1.1) | met |

@@ -73,6 +73,17 @@ flow_lane() {
   step flow gate-sim-faults make gate-sim-bad
 }
 
+# a whole run holds about 7.5 GB under build/ at its peak; with less free
+# space the layout steps stop part way with "No space left on device"
+disk_need_gb="${CI_DISK_NEED_GB:-10}"
+disk_free_gb=$(df -Pk "$log_dir" | awk 'NR == 2 { print int($4 / 1048576) }')
+if [ -z "$disk_free_gb" ] || [ "$disk_free_gb" -lt "$disk_need_gb" ]; then
+  echo "FAIL  disk: ${disk_free_gb:-unknown} GB free under build/, $disk_need_gb GB needed; no step was run"
+  echo "ci: 0 passed, 22 not run"
+  exit 1
+fi
+echo "disk: $disk_free_gb GB free under build/, $disk_need_gb GB needed"
+
 rm -f "$log_dir/function.result" "$log_dir/flow.result"
 step flow macro-views make macro-views
 function_lane &

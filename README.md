@@ -148,7 +148,11 @@ own checks.
 
 A clean-clone run of `.ci/run` at commit 678d21d, with HOME set to a new empty folder, no
 inherited environment beyond PATH and eight threads, passed all 22 steps in 36 minutes, beside the
-release run; the commits after it change documents, records and the pictures. Release 1.2 is a
+release run; the commits after it change documents, records and the pictures. A second one, at
+commit 3105f08, passed all 22 steps in 31 minutes, with at most 7.4 GB under the checkout (sampled
+every 30 s). CI now checks for 10 GB of free disk before the first step and fails at once with
+less (`CI_DISK_NEED_GB` sets the figure; with 100000 it failed, as it should): a run on a host
+with too little free disk had stopped in the top's flow with no space left on the device. Release 1.2 is a
 clean-clone run of `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` at commit 678d21d
 (`runs/release_1_2.rst`): 75 minutes, both levels SIGNOFF PASS and every project check passing. `make
 signoff` runs every step even after a failing one and fails at the end. `make macro-views`

@@ -477,6 +477,8 @@ class inr_bench;
   `include "inr_tb_traffic.sv"
   `include "inr_tb_tests.sv"
   `include "inr_tb_contention.sv"
+  `include "inr_tb_table_cases.sv"
+  `include "inr_tb_load_cases.sv"
 
   // resets
   task drop_traffic();
@@ -708,6 +710,9 @@ class inr_bench;
       "resets": test_resets();
       "arith": test_arith();
       "contention": test_contention();
+      "repairs": test_repairs();
+      "timeout_limit": test_timeout_limit();
+      "rate_windows": test_rate_windows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -42,6 +42,7 @@ function_lane() {
   step function test-slice make -f tests/slice.mk test-slice
   step function test-apb make -f tests/apb.mk test-apb
   step function test-top make -f tests/top.mk test-top
+  step function bench-long make -f tests/bench_long.mk test-bench-long
   step function function-top signoff run signoff/inr_top.toml \
     --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j "$function_cores" --out "$log_dir/function-top"
   step function function-slice signoff run signoff/inr_slice.toml \
@@ -79,7 +80,7 @@ disk_need_gb="${CI_DISK_NEED_GB:-10}"
 disk_free_gb=$(df -Pk "$log_dir" | awk 'NR == 2 { print int($4 / 1048576) }')
 if [ -z "$disk_free_gb" ] || [ "$disk_free_gb" -lt "$disk_need_gb" ]; then
   echo "FAIL  disk: ${disk_free_gb:-unknown} GB free under build/, $disk_need_gb GB needed; no step was run"
-  echo "ci: 0 passed, 22 not run"
+  echo "ci: 0 passed, 23 not run"
   exit 1
 fi
 echo "disk: $disk_free_gb GB free under build/, $disk_need_gb GB needed"
@@ -97,4 +98,4 @@ if [ "$failed" -ne 0 ]; then
   echo "failed steps: $(grep -h '^FAIL' "$log_dir/function.result" "$log_dir/flow.result" | awk '{ print $2 }' | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 22 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]

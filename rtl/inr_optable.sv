@@ -74,6 +74,13 @@ module inr_optable
     return index;
   endfunction
 
+  // the first flag at or after start, else the lowest
+  function automatic logic [6:0] next_slot(input logic [SLOTS-1:0] flags, input logic [6:0] start);
+    logic [SLOTS-1:0] ahead;
+    ahead = flags & ({SLOTS{1'b1}} << start);
+    return (ahead != '0) ? lowest_slot(ahead) : lowest_slot(flags);
+  endfunction
+
   // control inputs
   logic [15:0] timeout;
   logic scanner_enable;
@@ -91,9 +98,10 @@ module inr_optable
     end
   end
 
-  // age clock, one tick every 16 cycles
+  // age clock, one tick every 16 cycles. Ages are 17 bits, so that a timeout of up to
+  // 2^16 - 1 ticks leaves a due slot due for 2^16 ticks, longer than any scanner pass.
   logic [3:0] prescale;
-  logic [15:0] now;
+  logic [16:0] now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,15 +110,16 @@ module inr_optable
     end else begin
       prescale <= prescale + 4'd1;
       if (prescale == 4'hf) begin
-        now <= now + 16'd1;
+        now <= now + 17'd1;
       end
     end
   end
 
-  // slot state
+  // slot state, and the top bit of each age beside the table word's 16
   logic [SLOTS-1:0] slot_active;
   logic [SLOTS-1:0] slot_done;
   logic [SLOTS-1:0] slot_held;
+  logic [SLOTS-1:0] slot_age_top;
 
   // pipeline registers
   item_e lookup_kind;
@@ -160,24 +169,32 @@ module inr_optable
   // abort grants and held results
   logic [1:0] grants;
   logic held_any;
+  logic held_recent;
+  logic holding;
   logic [6:0] held_first;
+  logic [6:0] reread_pointer;
   logic [6:0] scan_pointer;
 
   // queue stage issue
   logic empty_cycle;
   logic [2:0] results_reserved;
+  logic reread_room;
   logic reread_issue;
+  logic scanner_on;
   logic scan_issue;
   logic table_read_enable;
 
+  // completions in flight are held while a re-read is, so only re-reads reserve fifo room
   assign empty_cycle = !pop;
   assign results_reserved = {1'b0, result_count}
-                          + {2'b00, (lookup_kind == ITEM_CONTRIBUTION) || (lookup_kind == ITEM_REREAD)}
-                          + {2'b00, decision_complete || decision_reread}
-                          + {2'b00, align_complete || align_reread}
-                          + {2'b00, write_complete || write_reread};
-  assign reread_issue = empty_cycle && held_any && !lookup_reread[0] && (results_reserved < 3'd2);
-  assign scan_issue = empty_cycle && !reread_issue && scanner_enable && (timeout != 16'd0) && (grants != 2'd0);
+                          + {2'b00, lookup_kind == ITEM_REREAD}
+                          + {2'b00, decision_reread}
+                          + {2'b00, align_reread}
+                          + {2'b00, write_reread};
+  assign reread_room = (results_reserved < 3'd2);
+  assign reread_issue = empty_cycle && held_any && !lookup_reread[0] && reread_room;
+  assign scanner_on = scanner_enable && (timeout != 16'd0);
+  assign scan_issue = empty_cycle && !reread_issue && scanner_on && (grants != 2'd0);
 
   // read addresses, one select per memory
   logic [6:0] other_address;
@@ -309,15 +326,17 @@ module inr_optable
   assign finish_allocate = ((lookup_child_set & ~child_bit) == 16'd0);
   assign done_fields = {4'b0000, lookup_dtype, lookup_op, lookup_parent};
 
-  // (now - age) mod 2^16 > timeout, as one adder on the memory word: with
-  // sum = now + ~timeout + 1 + ~age, it holds when sum reaches 2^16 times (1 + (now >= age))
-  logic [16:0] limit;
+  // (now - age) mod 2^17 > timeout, as one adder on the memory word: with
+  // sum = now + ~timeout + 1 + ~age, it holds when sum reaches 2^17 times (1 + (now >= age))
+  logic [16:0] age;
+  logic [17:0] limit;
   logic [1:0] age_carry;
   logic age_behind;
 
-  assign limit = {1'b0, now} + {1'b0, ~timeout} + 17'd1;
-  assign age_carry = 2'(({1'b0, limit} + {2'b00, ~current.age}) >> 16);
-  assign age_behind = (now >= current.age);
+  assign age = {slot_age_top[lookup_slot], current.age};
+  assign limit = {1'b0, now} + {1'b0, ~{1'b0, timeout}} + 18'd1;
+  assign age_carry = 2'(({1'b0, limit} + {2'b00, ~age}) >> 17);
+  assign age_behind = (now >= age);
   assign expired = age_behind ? age_carry[1] : (age_carry != 2'b00);
 
   // decision
@@ -350,7 +369,7 @@ module inr_optable
     word_next.tree = lookup_tree;
     word_next.seq = lookup_seq;
     word_next.epoch = lookup_epoch;
-    word_next.age = now;
+    word_next.age = now[15:0];
     word_next.arrival = child_bit;
     lane_next = 1'b0;
     first_next = 1'b0;
@@ -429,10 +448,12 @@ module inr_optable
     endcase
   end
 
-  // slot state and held flags
+  // slot state and held flags. While a result is held or re-read, later completions are
+  // held too, so that fifo room goes to the held results in their order.
   logic held_set;
 
-  assign held_set = write_complete && (result_count == 2'd2);
+  assign holding = held_any || held_recent || (lookup_kind == ITEM_REREAD) || decision_reread || align_reread;
+  assign held_set = write_complete && ((result_count == 2'd2) || holding);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -453,14 +474,27 @@ module inr_optable
     end
   end
 
-  // the candidate lags the flags by a cycle, so a re-read waits one cycle after another
+  always_ff @(posedge clk) begin
+    if (table_write) begin
+      slot_age_top[lookup_slot] <= now[16];
+    end
+  end
+
+  // held results go round robin by slot. The candidate lags the flags by a cycle, so a
+  // re-read waits one cycle after another.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_any <= 1'b0;
+      held_recent <= 1'b0;
       held_first <= '0;
+      reread_pointer <= '0;
     end else begin
       held_any <= |slot_held;
-      held_first <= lowest_slot(slot_held);
+      held_recent <= held_set;
+      held_first <= next_slot(slot_held, reread_pointer);
+      if (reread_issue) begin
+        reread_pointer <= held_first + 7'd1;
+      end
     end
   end
 
@@ -553,8 +587,8 @@ module inr_optable
     write_dtype <= align_dtype;
   end
 
-  // a completion that meets a full fifo stays in the accumulator
-  assign result_write = write_reread || (write_complete && (result_count != 2'd2));
+  // a completion that meets a full fifo or a held result stays in the accumulator
+  assign result_write = write_reread || (write_complete && !held_set);
   assign result_slot = write_slot;
   assign result_tree = write_tree;
   assign result_epoch = write_epoch;
@@ -563,36 +597,58 @@ module inr_optable
   assign result_op = write_op;
   assign result_dtype = write_dtype;
 
-  reread_room : assert property (@(posedge clk) disable iff (!rst_n) !(write_reread && (result_count == 2'd2)))
+  reread_fits : assert property (@(posedge clk) disable iff (!rst_n) !(write_reread && (result_count == 2'd2)))
     else $error("re-read result found the fifo full");
 
   release_held : assert property (@(posedge clk) disable iff (!rst_n)
                                   !((lookup_kind == ITEM_RELEASE) && slot_held[lookup_slot]))
     else $error("release of a slot whose result is held");
 
-  // idle-cycle request
-  logic [9:0] busy_run;
+  // idle-cycle request: after a period of 1,024 cycles with fewer than eight empty cycles
+  // for the scanner, or after 32 cycles in which a held result could have been re-read but
+  // found no empty cycle
+  logic [9:0] period;
+  logic [3:0] period_scans;
+  logic [4:0] reread_wait;
   logic [2:0] drain;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_run <= '0;
+      period <= '0;
+      period_scans <= '0;
+      reread_wait <= '0;
       drain <= '0;
       sts_idle_request <= 1'b0;
     end else if (sts_idle_request) begin
+      period <= '0;
+      period_scans <= '0;
+      reread_wait <= '0;
       if (empty_cycle) begin
         drain <= drain + 3'd1;
         if (drain == 3'd7) begin
           sts_idle_request <= 1'b0;
         end
       end
-    end else if (empty_cycle || !(scanner_enable || held_any)) begin
-      busy_run <= '0;
-    end else if (busy_run == 10'd1023) begin
-      busy_run <= '0;
-      sts_idle_request <= 1'b1;
     end else begin
-      busy_run <= busy_run + 10'd1;
+      if (!scanner_on) begin
+        period <= '0;
+        period_scans <= '0;
+      end else begin
+        period <= period + 10'd1;
+        if (period == 10'd1023) begin
+          period_scans <= '0;
+        end else if (empty_cycle && !reread_issue && !period_scans[3]) begin
+          period_scans <= period_scans + 4'd1;
+        end
+      end
+      if (!held_any || reread_issue || !reread_room) begin
+        reread_wait <= '0;
+      end else begin
+        reread_wait <= reread_wait + 5'd1;
+      end
+      if ((scanner_on && (period == 10'd1023) && !period_scans[3]) || (reread_wait == 5'd31)) begin
+        sts_idle_request <= 1'b1;
+      end
     end
   end
 

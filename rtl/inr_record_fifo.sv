@@ -8,8 +8,11 @@ module inr_record_fifo #(
   input  logic [31:0] write_record,
 
   input  logic pop,
+  input  logic pop_second,
   output logic [31:0] head_record,
+  output logic [31:0] second_record,
   output logic not_empty,
+  output logic two_waiting,
   output logic not_full
 );
 
@@ -36,14 +39,12 @@ module inr_record_fifo #(
       if (write) begin
         write_pointer <= advance(write_pointer);
       end
-      if (pop) begin
+      if (pop_second) begin
+        read_pointer <= advance(advance(read_pointer));
+      end else if (pop) begin
         read_pointer <= advance(read_pointer);
       end
-      if (write && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !write) begin
-        count <= count - 1'b1;
-      end
+      count <= count + COUNT_BITS'(write) - COUNT_BITS'(pop) - COUNT_BITS'(pop_second);
     end
   end
 
@@ -54,10 +55,15 @@ module inr_record_fifo #(
   end
 
   assign head_record = entries[read_pointer];
+  assign second_record = entries[advance(read_pointer)];
   assign not_empty = (count != '0);
+  assign two_waiting = (count > COUNT_BITS'(1));
   assign not_full = (count != COUNT_BITS'(DEPTH));
 
   fifo_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(write && !pop && !not_full))
     else $error("record fifo overflow");
+
+  second_pop : assert property (@(posedge clk) disable iff (!rst_n) !(pop_second && !(pop && two_waiting)))
+    else $error("second record popped without the first");
 
 endmodule

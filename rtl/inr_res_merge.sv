@@ -150,11 +150,15 @@ module inr_res_merge
   assign count_result = m_axis_tvalid && m_axis_tready;
 
   // copy of valid, epoch, mark and window of every tree: the valid bits in
-  // flops, the rest in an sram of its own, two trees a word
+  // flops, the rest in an sram of its own, two trees a word. A tree is live
+  // from a commit that enables it until one that changes its epoch and
+  // disables it.
   logic [TREES-1:0] copy_valid;
+  logic [TREES-1:0] copy_live;
   logic [7:0] copy_read_address;
   logic [7:0] copy_read_tree;
   logic copy_read_valid;
+  logic copy_read_live;
   logic [7:0] copy_read_epoch;
   logic [15:0] copy_read_mark;
   logic [7:0] copy_read_window;
@@ -168,6 +172,7 @@ module inr_res_merge
   end
 
   assign copy_read_valid = copy_valid[copy_read_tree];
+  assign copy_read_live = copy_live[copy_read_tree];
 
   // mark update, stage 0: read the copy
   logic update0_valid;
@@ -235,7 +240,7 @@ module inr_res_merge
       update1_before_less <= update0_seq[15:3] - 13'd1 - 13'(update0_seq[2:0] == 3'd0);
       update1_slice <= update0_slice;
       update1_slot <= update0_slot;
-      update1_match <= copy_read_valid && (copy_read_epoch == update0_epoch);
+      update1_match <= (copy_read_epoch == update0_epoch);
       update1_mark <= copy_read_mark;
       update1_window <= copy_read_window;
       update1_near <= update1_valid && (update1_tree == update0_tree);
@@ -332,6 +337,8 @@ module inr_res_merge
   logic commit_starved;
   tree_entry_t committed;
   logic commit_read_valid;
+  logic commit_read_live;
+  logic commit_keep;
   logic [7:0] commit_read_epoch;
   logic [15:0] commit_read_mark;
   logic [15:0] mark_step;
@@ -351,10 +358,15 @@ module inr_res_merge
   always_ff @(posedge clk) begin
     if (!update0_valid) begin
       commit_read_valid <= copy_read_valid;
+      commit_read_live <= copy_read_live;
       commit_read_epoch <= copy_read_epoch;
       commit_read_mark <= copy_read_mark;
     end
   end
+
+  // a commit that keeps the epoch of a live tree keeps its mark and window,
+  // so that a staged copy read before a completion cannot undo it
+  assign commit_keep = commit_read_live && (committed.epoch == commit_read_epoch);
 
   assign mark_step = committed.mark - commit_read_mark;
 
@@ -403,8 +415,10 @@ module inr_res_merge
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         copy_valid[t] <= 1'b0;
+        copy_live[t] <= 1'b0;
       end else if (commit_write && (table_tree == 8'(t))) begin
         copy_valid[t] <= committed.valid;
+        copy_live[t] <= committed.valid || commit_keep;
       end
     end
   end
@@ -422,7 +436,15 @@ module inr_res_merge
 
   assign copy_write_tree = commit_write ? table_tree : update2_tree;
   assign copy_write_word = {copy_new_epoch, copy_new_mark, copy_new_window};
-  assign copy_write_fields = commit_write ? 32'hFFFF_FFFF : 32'h00FF_FFFF;
+  always_comb begin
+    if (!commit_write) begin
+      copy_write_fields = 32'h00FF_FFFF;
+    end else if (commit_keep) begin
+      copy_write_fields = 32'hFF00_0000;
+    end else begin
+      copy_write_fields = 32'hFFFF_FFFF;
+    end
+  end
   assign copy_write_mask = copy_write_tree[0] ? {copy_write_fields, 32'd0} : {32'd0, copy_write_fields};
 
   inr_sram_1r1w u_copy (
@@ -484,7 +506,7 @@ module inr_res_merge
       if (commit_now) begin
         write_tree <= table_tree;
         write_data <= committed;
-        write_mask <= {64{1'b1}};
+        write_mask <= commit_keep ? ~MARK_MASK : {64{1'b1}};
       end else begin
         write_tree <= update2_tree;
         write_data <= {3'b000, update2_window, update2_mark, 37'd0};

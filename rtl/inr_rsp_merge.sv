@@ -28,27 +28,34 @@ module inr_rsp_merge
   output logic [2:0] count_record_kind [2]
 );
 
+  // a slice's fifo keeps two entries for abort records beside those of its contributions
   localparam int SLICE_DEPTH = 12;
+  localparam int ABORT_DEPTH = 2;
   localparam int HEAD_DEPTH = 4;
   localparam int SOURCES = SLICES + 2;
-  localparam int GRANTS = 2;
 
   // source fifos, slices first, then the two head queues
   logic [SOURCES-1:0] not_empty;
+  logic [SOURCES-1:0] two_waiting;
   logic [SOURCES-1:0] pop;
+  logic [SOURCES-1:0] pop_second;
   logic [31:0] head_of [SOURCES];
+  logic [31:0] second_of [SOURCES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice_fifo
     logic unused_not_full;
 
-    inr_record_fifo #(.DEPTH(SLICE_DEPTH)) u_fifo (
+    inr_record_fifo #(.DEPTH(SLICE_DEPTH + ABORT_DEPTH)) u_fifo (
       .clk(clk),
       .rst_n(rst_n),
       .write(slice_valid[s]),
       .write_record(slice_record[s]),
       .pop(pop[s]),
+      .pop_second(pop_second[s]),
       .head_record(head_of[s]),
+      .second_record(second_of[s]),
       .not_empty(not_empty[s]),
+      .two_waiting(two_waiting[s]),
       .not_full(unused_not_full)
     );
   end
@@ -60,8 +67,11 @@ module inr_rsp_merge
       .write(head_valid[p]),
       .write_record(head_record[p]),
       .pop(pop[SLICES + p]),
+      .pop_second(pop_second[SLICES + p]),
       .head_record(head_of[SLICES + p]),
+      .second_record(second_of[SLICES + p]),
       .not_empty(not_empty[SLICES + p]),
+      .two_waiting(two_waiting[SLICES + p]),
       .not_full(unused_not_full)
     );
 
@@ -74,14 +84,15 @@ module inr_rsp_merge
       if (!rst_n) begin
         fill <= '0;
       end else begin
-        fill <= fill + 3'(head_valid[p]) - 3'(pop[SLICES + p]);
+        fill <= fill + 3'(head_valid[p]) - 3'(pop[SLICES + p]) - 3'(pop_second[SLICES + p]);
       end
     end
 
     assign head_room[p] = head_valid[p] ? (fill < 3'(HEAD_DEPTH - 1)) : (fill < 3'(HEAD_DEPTH));
   end
 
-  // two records a beat, round robin over the sources
+  // two records a beat, round robin over the sources: one from each of the first two
+  // sources waiting, or two from one source when no other waits
   localparam int INDEX_BITS = $clog2(SOURCES);
 
   logic [INDEX_BITS-1:0] pointer;
@@ -89,6 +100,7 @@ module inr_rsp_merge
   logic [INDEX_BITS-1:0] second;
   logic first_found;
   logic second_found;
+  logic first_twice;
   logic load;
 
   always_comb begin
@@ -122,16 +134,30 @@ module inr_rsp_merge
   logic [63:0] beat;
 
   assign load = !spare_valid;
+  assign first_twice = first_found && !second_found && two_waiting[first];
   assign beat[31:0] = first_found ? head_of[first] : 32'd0;
-  assign beat[63:32] = second_found ? head_of[second] : 32'd0;
+
+  always_comb begin
+    if (second_found) begin
+      beat[63:32] = head_of[second];
+    end else if (first_twice) begin
+      beat[63:32] = second_of[first];
+    end else begin
+      beat[63:32] = 32'd0;
+    end
+  end
 
   always_comb begin
     pop = '0;
+    pop_second = '0;
     if (load && first_found) begin
       pop[first] = 1'b1;
     end
     if (load && second_found) begin
       pop[second] = 1'b1;
+    end
+    if (load && first_twice) begin
+      pop_second[first] = 1'b1;
     end
   end
 
@@ -170,19 +196,21 @@ module inr_rsp_merge
     end
   end
 
-  // reservation and abort grants per slice
+  // entries reserved per slice: contributions from launch until their records leave, and
+  // abort grants from the grant until the abort record leaves
   logic [3:0] reserved [SLICES];
-  logic [1:0] grants [SLICES];
+  logic [1:0] abort_reserved [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
     logic grant;
-    logic abort_seen;
+    logic first_abort;
+    logic second_abort;
+    logic [1:0] aborts_left;
+    logic [1:0] records_left;
     logic [3:0] reserved_base;
     logic [3:0] reserved_next;
     logic [1:0] booking;
-    logic [5:1] fits;
-
-    assign abort_seen = slice_valid[s] && (rsp_kind_e'(slice_record[s][2:0]) == RSP_ABORT);
+    logic [4:1] fits;
 
     // launches of the last cycle are booked in this one, so every credit
     // counts them on top of the register. fits[k] says k more entries fit.
@@ -190,24 +218,27 @@ module inr_rsp_merge
     assign credit_one[s] = fits[1 + booking];
     assign credit_two[s] = fits[2 + booking];
 
-    // a grant keeps two entries free for the dispatch of the same cycle
-    assign grant = scanner_enable && (grants[s] != 2'(GRANTS)) && fits[3 + booking];
+    assign grant = scanner_enable && (abort_reserved[s] < 2'(ABORT_DEPTH));
 
-    // the pop comes from registers alone, so it only picks between finished sums
-    assign reserved_base = reserved[s] + 4'(grant) + 4'(booking);
-    assign reserved_next = pop[s] ? reserved_base - 4'd1 : reserved_base;
+    // the pops come from registers alone, so they only pick between finished sums
+    assign first_abort = (rsp_kind_e'(head_of[s][2:0]) == RSP_ABORT);
+    assign second_abort = (rsp_kind_e'(second_of[s][2:0]) == RSP_ABORT);
+    assign aborts_left = 2'(pop[s] && first_abort) + 2'(pop_second[s] && second_abort);
+    assign records_left = 2'(pop[s]) + 2'(pop_second[s]) - aborts_left;
+    assign reserved_base = reserved[s] + 4'(booking);
+    assign reserved_next = reserved_base - 4'(records_left);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         reserved[s] <= '0;
-        grants[s] <= '0;
+        abort_reserved[s] <= '0;
         abort_grant[s] <= 1'b0;
         fits <= '1;
       end else begin
         reserved[s] <= reserved_next;
-        grants[s] <= grants[s] + 2'(grant) - 2'(abort_seen);
+        abort_reserved[s] <= abort_reserved[s] + 2'(grant) - aborts_left;
         abort_grant[s] <= grant;
-        for (int k = 1; k <= 5; k++) begin
+        for (int k = 1; k <= 4; k++) begin
           fits[k] <= ({1'b0, reserved_next} + 5'(k)) <= 5'(SLICE_DEPTH);
         end
       end

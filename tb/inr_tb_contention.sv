@@ -20,7 +20,9 @@
   endtask
 
   // the backstop of one slice: both ports repeat a child of two open operations in the slice,
-  // so its queue pops in every cycle until the slice asks for empty cycles
+  // so its queue pops in every cycle until the slice asks for empty cycles. The period that is
+  // running when the load starts may already hold eight scans, so the request can take two
+  // periods of 1,024 cycles.
   task idle_request_round(int slice, bit [7:0] tree_a, bit [7:0] tree_b);
     bit [15:0] seq_a;
     bit [15:0] seq_b;
@@ -35,7 +37,7 @@
     start = cycle;
     withholds = 0;
     gap_start = 0;
-    while (cycle < start + 1400 && !(withholds > 0 && last_accept_edge > gap_start)) begin
+    while (cycle < start + 2100 && !(withholds > 0 && last_accept_edge > gap_start)) begin
       if (send_queue[0].size() < 4) begin
         void'(queue_beat(1'b0, tree_a, tree_epoch[tree_a], seq_a, 4'd0, random_data(tree_dtype[tree_a]), KIND_DUP));
       end
@@ -133,8 +135,10 @@
                        random_data(tree_dtype[stream]), -1));
     end
     wait_quiet(3000);
-    tree_setup(probe, OP_SUM, TYPE_INT32, tree_epoch[probe], 16'h0001,
-               mark_on_block(probe, block, 6'(random_range(0, 63))));
+    // a new epoch, since a commit that keeps the epoch keeps the mark; the new mark is two
+    // pages on, within the epoch change's distance
+    tree_setup(probe, OP_SUM, TYPE_INT32, tree_epoch[probe] + 8'd1, 16'h0001,
+               mark_on_block(probe, block, 6'(model.mark(probe) >> 10) + 6'd2));
     send_block(probe, KIND_ACK);
     wait_quiet(1000);
     send_child(1'b0, stream, seq_stream, 15, KIND_ACK);

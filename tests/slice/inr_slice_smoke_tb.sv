@@ -633,29 +633,40 @@ module inr_slice_smoke_tb;
     cycles(400);
     check(aborts_checked == 2, "refreshed slot was not aborted later");
 
-    // no empty cycle for 1,024 cycles raises the idle request
+    // a period of 1,024 cycles with fewer than eight empty cycles raises the idle request; the
+    // period running when the load starts may already hold eight, so the first request can take
+    // two periods, and the next comes one period after the drop
     scan_enable = 1'b1;
     timeout = 16'hffff;
     seq_a = seq_for_slice(8'd70, 16'd9000);
     seq_b = seq_for_slice(8'd70, seq_a + 16'd1);
-    for (int i = 0; i < 700; i++) begin
+    for (int i = 0; i < 1700; i++) begin
       pending0.push_back(make(8'd70, 8'd1, seq_a, i % 16, 16'hffff, 8'd3, OP_SUM, 30));
       pending0.push_back(make(8'd70, 8'd1, seq_b, i % 16, 16'hffff, 8'd3, OP_SUM, 31));
     end
     busy_start = cycle;
-    while (!idle_request && cycle - busy_start < 1200) begin
+    while (!idle_request && cycle - busy_start < 2100) begin
       cycles(1);
     end
     check(idle_request == 1'b1, "idle request did not rise");
-    check(cycle - busy_start >= 1024, "idle request rose early");
-    withhold = 1'b1;
-    busy_start = cycle;
-    while (idle_request && cycle - busy_start < 40) begin
-      cycles(1);
+    for (int round = 0; round < 2; round++) begin
+      withhold = 1'b1;
+      busy_start = cycle;
+      while (idle_request && cycle - busy_start < 40) begin
+        cycles(1);
+      end
+      check(idle_request == 1'b0, "idle request did not drop");
+      check(cycle - busy_start >= 8, "idle request dropped before 8 empty cycles");
+      withhold = 1'b0;
+      if (round == 0) begin
+        busy_start = cycle;
+        while (!idle_request && cycle - busy_start < 1100) begin
+          cycles(1);
+        end
+        check(idle_request == 1'b1, "idle request did not rise one period after the drop");
+        check(cycle - busy_start >= 1024, "idle request rose early");
+      end
     end
-    check(idle_request == 1'b0, "idle request did not drop");
-    check(cycle - busy_start >= 8, "idle request dropped before 8 empty cycles");
-    withhold = 1'b0;
     drain();
     check(idle_request == 1'b0, "idle request rose again");
     pending_release.push_back(slot_of(make(8'd70, 8'd1, seq_a, 0, 16'hffff, 8'd3, OP_SUM, 0)));

@@ -194,7 +194,9 @@ module inr_optable
   assign reread_room = (results_reserved < 3'd2);
   assign reread_issue = empty_cycle && held_any && !lookup_reread[0] && reread_room;
   assign scanner_on = scanner_enable && (timeout != 16'd0);
-  assign scan_issue = empty_cycle && !reread_issue && scanner_on && (grants != 2'd0);
+  // a scan at R may take the last grant, so the next scan needs a second one
+  assign scan_issue = empty_cycle && !reread_issue && scanner_on
+                   && (grants > {1'b0, lookup_kind == ITEM_SCAN});
 
   // read addresses, one select per memory
   logic [6:0] other_address;
@@ -604,41 +606,51 @@ module inr_optable
                                   !((lookup_kind == ITEM_RELEASE) && slot_held[lookup_slot]))
     else $error("release of a slot whose result is held");
 
-  // idle-cycle request: after a period of 1,024 cycles with fewer than eight empty cycles
-  // for the scanner, or after 32 cycles in which a held result could have been re-read but
-  // found no empty cycle
+  // idle-cycle request: after a period of 1,024 cycles with fewer than eight scans, until
+  // eight empty cycles have passed and eight scans have been issued; or after 32 cycles in
+  // which a held result could have been re-read but found no empty cycle, until eight empty
+  // cycles have passed
   logic [9:0] period;
-  logic [3:0] period_scans;
+  logic [3:0] scans;
   logic [4:0] reread_wait;
-  logic [2:0] drain;
+  logic [3:0] drain;
+  logic request_for_scans;
+  logic trigger_scans;
+  logic trigger_reread;
+
+  assign trigger_scans = scanner_on && (period == 10'd1023) && !scans[3];
+  assign trigger_reread = (reread_wait == 5'd31);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period <= '0;
-      period_scans <= '0;
+      scans <= '0;
       reread_wait <= '0;
       drain <= '0;
+      request_for_scans <= 1'b0;
       sts_idle_request <= 1'b0;
     end else if (sts_idle_request) begin
       period <= '0;
-      period_scans <= '0;
       reread_wait <= '0;
-      if (empty_cycle) begin
-        drain <= drain + 3'd1;
-        if (drain == 3'd7) begin
-          sts_idle_request <= 1'b0;
-        end
+      if (empty_cycle && !drain[3]) begin
+        drain <= drain + 4'd1;
+      end
+      if (scan_issue && !scans[3]) begin
+        scans <= scans + 4'd1;
+      end
+      if (drain[3] && (scans[3] || !request_for_scans || !scanner_on)) begin
+        sts_idle_request <= 1'b0;
+        scans <= '0;
       end
     end else begin
-      if (!scanner_on) begin
+      drain <= '0;
+      if (!scanner_on || (period == 10'd1023)) begin
         period <= '0;
-        period_scans <= '0;
+        scans <= '0;
       end else begin
         period <= period + 10'd1;
-        if (period == 10'd1023) begin
-          period_scans <= '0;
-        end else if (empty_cycle && !reread_issue && !period_scans[3]) begin
-          period_scans <= period_scans + 4'd1;
+        if (scan_issue && !scans[3]) begin
+          scans <= scans + 4'd1;
         end
       end
       if (!held_any || reread_issue || !reread_room) begin
@@ -646,8 +658,10 @@ module inr_optable
       end else begin
         reread_wait <= reread_wait + 5'd1;
       end
-      if ((scanner_on && (period == 10'd1023) && !period_scans[3]) || (reread_wait == 5'd31)) begin
+      if (trigger_scans || trigger_reread) begin
         sts_idle_request <= 1'b1;
+        request_for_scans <= trigger_scans;
+        scans <= '0;
       end
     end
   end

@@ -149,15 +149,12 @@ module inr_res_merge
 
   assign count_result = m_axis_tvalid && m_axis_tready;
 
-  // copy of valid, epoch, mark and window of every tree: the valid bits in
-  // flops, the rest in an sram of its own, two trees a word. A tree is live
-  // from a commit that enables it until one that changes its epoch and
-  // disables it.
-  logic [TREES-1:0] copy_valid;
+  // copy of epoch, mark and window of every tree in an sram of its own, two
+  // trees a word, with a live bit per tree in flops. A tree is live from the
+  // first commit that enables it until a core reset.
   logic [TREES-1:0] copy_live;
   logic [7:0] copy_read_address;
   logic [7:0] copy_read_tree;
-  logic copy_read_valid;
   logic copy_read_live;
   logic [7:0] copy_read_epoch;
   logic [15:0] copy_read_mark;
@@ -171,7 +168,6 @@ module inr_res_merge
     copy_read_tree <= copy_read_address;
   end
 
-  assign copy_read_valid = copy_valid[copy_read_tree];
   assign copy_read_live = copy_live[copy_read_tree];
 
   // mark update, stage 0: read the copy
@@ -336,7 +332,6 @@ module inr_res_merge
   logic [4:0] commit_wait;
   logic commit_starved;
   tree_entry_t committed;
-  logic commit_read_valid;
   logic commit_read_live;
   logic commit_keep;
   logic [7:0] commit_read_epoch;
@@ -357,7 +352,6 @@ module inr_res_merge
   // write of the copy
   always_ff @(posedge clk) begin
     if (!update0_valid) begin
-      commit_read_valid <= copy_read_valid;
       commit_read_live <= copy_read_live;
       commit_read_epoch <= copy_read_epoch;
       commit_read_mark <= copy_read_mark;
@@ -371,7 +365,7 @@ module inr_res_merge
   assign mark_step = committed.mark - commit_read_mark;
 
   always_ff @(posedge clk) begin
-    commit_refused <= commit_read_valid && (committed.epoch != commit_read_epoch) && (mark_step[15] || (mark_step < 16'd8));
+    commit_refused <= commit_read_live && (committed.epoch != commit_read_epoch) && (mark_step[15] || (mark_step < 16'd8));
   end
 
   always_ff @(posedge clk) begin
@@ -414,11 +408,9 @@ module inr_res_merge
   for (genvar t = 0; t < TREES; t++) begin : g_copy
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        copy_valid[t] <= 1'b0;
         copy_live[t] <= 1'b0;
-      end else if (commit_write && (table_tree == 8'(t))) begin
-        copy_valid[t] <= committed.valid;
-        copy_live[t] <= committed.valid || commit_keep;
+      end else if (commit_write && committed.valid && (table_tree == 8'(t))) begin
+        copy_live[t] <= 1'b1;
       end
     end
   end

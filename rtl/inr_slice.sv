@@ -52,7 +52,7 @@ module inr_slice
   assign bus0 = in0_bus;
   assign bus1 = in1_bus;
 
-  // slice_id is tied at the top and its paths are not timed
+  // tied at the top, which the multicycle path on slice_id rests on
   slice_id_constant : assert property (@(posedge clk) disable iff (!rst_n) $stable(slice_id))
     else $error("slice_id changed");
   assign bus0_valid = bus0.valid[slice_id];

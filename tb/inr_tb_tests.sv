@@ -380,7 +380,8 @@
     next_seq[tree] = next_seq[tree] + 16'd1;
     wait_quiet(500);
 
-    // an active slot of the old epoch answers the new epoch busy
+    // an active slot of the old epoch answers the new epoch busy: the new epoch's first
+    // sequence is a page on, where it hashes to the same slot
     tree = 8'd22;
     tree_setup(tree, OP_MIN, TYPE_BF16, 8'd30, 16'h0003, claim_mark(tree, 2, 16'd0, 1'b0));
     seq = next_seq[tree];
@@ -389,10 +390,11 @@
     word = model.table_state.word(tree);
     word[0] = 1'b0;
     tree_commit(tree, word);
-    tree_commit(tree, make_entry(1'b1, OP_MIN, TYPE_BF16, 8'd31, 16'h0003, word[36:29], seq - 16'd1, 8'd0));
+    seq_other = {seq[15:10] + 6'd1, seq[9:0] ^ {4'd0, seq[15:10] ^ (seq[15:10] + 6'd1)}};
+    tree_commit(tree, make_entry(1'b1, OP_MIN, TYPE_BF16, 8'd31, 16'h0003, word[36:29], seq_other - 16'd1, 8'd0));
     tree_epoch[tree] = 8'd31;
-    send_child(1'b1, tree, seq, 1, KIND_NACK_BUSY);
-    send_child(1'b0, tree, seq, 0, KIND_NACK_BUSY);
+    send_child(1'b1, tree, seq_other, 1, KIND_NACK_BUSY);
+    send_child(1'b0, tree, seq_other, 0, KIND_NACK_BUSY);
     wait_quiet(500);
 
     // R1: a busy-NACKed operation overtaken by a later sequence

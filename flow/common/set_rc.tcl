@@ -1,7 +1,7 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # the platform's clock wire value is a thin-layer average; clock nets are
-# routed on M5 and above
+# routed on M4 and above, and M5's value stands for them
 set_wire_rc -clock -layer M5
 
 # the platform leaves M8 and M9 without values, which stops the flow's drop

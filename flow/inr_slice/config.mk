@@ -22,7 +22,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
-# pins: about 1,070 on one 108 um edge, so both vertical layers below M6
+# pins: about 1,070 on one 119 um edge, so both vertical layers below M6
 # take pins, two tracks apart; one track apart, the top's router found more
 # nets than tracks along the edge
 export IO_PLACER_H = M4

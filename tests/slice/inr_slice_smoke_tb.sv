@@ -633,11 +633,19 @@ module inr_slice_smoke_tb;
     cycles(400);
     check(aborts_checked == 2, "refreshed slot was not aborted later");
 
-    // a period of 1,024 cycles with fewer than eight empty cycles raises the idle request; the
-    // period running when the load starts may already hold eight, so the first request can take
-    // two periods, and the next comes one period after the drop
+    // a period of 1,024 cycles with fewer than eight scans raises the idle request; the period
+    // running when the load starts may already hold eight, so the first request can take two
+    // periods, and the next comes one period after the drop
     scan_enable = 1'b1;
     timeout = 16'hffff;
+    // two grants, since the request waits for eight scans
+    for (int k = 0; k < 2; k++) begin
+      abort_grant = 1'b1;
+      aborts_allowed++;
+      grants_outstanding++;
+      cycles(1);
+      abort_grant = 1'b0;
+    end
     seq_a = seq_for_slice(8'd70, 16'd9000);
     seq_b = seq_for_slice(8'd70, seq_a + 16'd1);
     for (int i = 0; i < 1700; i++) begin

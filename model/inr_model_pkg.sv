@@ -320,6 +320,10 @@ package inr_model_pkg;
   class tree_table;
     tree_entry_t entries[256];
 
+    // set by a commit with valid set, cleared by a reset or a commit that changes the epoch
+    // with valid clear
+    bit live[256];
+
     function new();
       clear();
     endfunction
@@ -327,6 +331,7 @@ package inr_model_pkg;
     function void clear();
       for (int tree = 0; tree < 256; tree++) begin
         entries[tree] = '0;
+        live[tree] = 1'b0;
       end
     endfunction
 
@@ -374,6 +379,17 @@ package inr_model_pkg;
       old = entries[tree];
       if (old.valid && update.epoch != old.epoch && serial_distance(update.mark, old.mark) < WINDOW) begin
         return 1'b1;
+      end
+
+      // a live tree keeps its mark and window through a commit of its own epoch
+      if (live[tree] && update.epoch == old.epoch) begin
+        update.mark = old.mark;
+        update.window = old.window;
+      end
+      if (update.valid) begin
+        live[tree] = 1'b1;
+      end else if (update.epoch != old.epoch) begin
+        live[tree] = 1'b0;
       end
       entries[tree] = update;
       return 1'b0;

@@ -139,6 +139,9 @@ class inr_bench;
   longint ready_pclk_edge;
   bit first_beat_check[2];
 
+  // beat edge of the last ABORT record of each slot
+  longint abort_edge_of[1024];
+
   // figures
   longint worst_response_latency;
   longint worst_result_latency;
@@ -177,13 +180,21 @@ class inr_bench;
     sample_step();
   endtask
 
-  // 0 always ready, 1 held low, 2 random bursts, long and short
+  // 0 always ready, 1 held low, 2 random bursts, long and short, 3 high one cycle in 2 to 5
   function bit next_level(int mode, ref int burst, ref bit level);
     if (mode == 0) begin
       return 1'b1;
     end
     if (mode == 1) begin
       return 1'b0;
+    end
+    if (mode == 3) begin
+      if (burst <= 0) begin
+        level = !level;
+        burst = level ? 1 : random_range(1, 4);
+      end
+      burst--;
+      return level;
     end
     if (burst <= 0) begin
       level = chance(50);
@@ -299,7 +310,15 @@ class inr_bench;
         if (core_reset_active) begin
           continue;
         end
-        kind = model.contribute(port[0], current[port].user, current[port].data, edge_next);
+        if (replay_tree[current[port].user[7:0]]) begin
+          replay_accept(port[0], current[port].user, edge_next);
+          kind = current[port].expect_kind;
+        end else begin
+          kind = model.contribute(port[0], current[port].user, current[port].data, edge_next);
+        end
+        if (held_watch_on) begin
+          held_beat_taken(current[port].user);
+        end
         if (trace) begin
           $display("%0d: port %0d tuser %h, expect %s", edge_next, port, current[port].user, kind_name(kind));
         end
@@ -344,6 +363,13 @@ class inr_bench;
       $display("%0d: record %s port %0d tree %0d seq %0d child %0d", beat_edge, kind_name(int'(record[2:0])),
                record[3], record[11:4], record[31:16], record[15:12]);
     end
+    if (record[2:0] == 3'(KIND_ABORT)) begin
+      abort_edge_of[slot_index(record[11:4], record[31:16])] = beat_edge;
+    end
+    if (replay_tree[record[11:4]]) begin
+      replay_record(record, beat_edge);
+      return;
+    end
     latency = model.record_seen(record, beat_edge);
     if (latency > last_record_latency) begin
       last_record_latency = latency;
@@ -367,6 +393,9 @@ class inr_bench;
       worst_result_latency = latency;
     end
     traffic_result(user);
+    if (held_watch_on) begin
+      held_result_left(user, latency, beat_edge);
+    end
     if (result_order_on) begin
       result_slices.push_back(int'(slot_index(user[7:0], user[31:16]) & 10'd7));
       result_edges.push_back(beat_edge);
@@ -490,6 +519,8 @@ class inr_bench;
     first_beat_check[0] = 1'b0;
     first_beat_check[1] = 1'b0;
     traffic_clear();
+    replay_clear();
+    held_watch_on = 1'b0;
   endtask
 
   task assert_core_reset();
@@ -549,10 +580,8 @@ class inr_bench;
   endtask
 
   task power_on_reset();
-    bus.rst_n = 1'b0;
     bus.presetn = 1'b0;
-    core_reset_active = 1'b1;
-    core_reset_edge = 0;
+    assert_core_reset();
     #(apb_reset_min_ns + 5.0 * apb_period_ns * (next_random() % 100) / 100.0);
     release_apb_reset();
     #(next_random() % 20000 * 0.001);

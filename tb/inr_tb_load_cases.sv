@@ -1,9 +1,675 @@
   // the scanner and held results on a busy slice
+
+  // ABORT of a due slot on a slice that takes a beat in nearly every cycle, beyond 16 (T + 1)
+  localparam int BUSY_ABORT_LIMIT = 18500;
+  localparam int BUSY_TIMEOUT = 2;
+
+  // 127 results ahead in the slice's round robin and 16 past the re-read, each beside one result of every other pair, 5 cycles a result
+  localparam int HELD_OVERTAKE_LIMIT = 127 + 16;
+  localparam int HELD_RESULT_LIMIT = (HELD_OVERTAKE_LIMIT + 1) * 4 * 5;
+
+  localparam int HELD_TREES = 110;
+  localparam int HOLD_CYCLES = 4000;
+
+  // beats whose records the bench replays in the slice's decision order instead of the model:
+  // the scanner aborts their slots while they still arrive, and the slice's own order of
+  // contribution and abort decides each answer
+  typedef struct {
+    bit port;
+    bit [7:0] tree;
+    bit [15:0] seq;
+    bit [3:0] child;
+    longint accepted;
+  } replay_beat_t;
+
+  bit replay_tree[256];
+  replay_beat_t replay_expected[$];
+  bit replay_active[1024];
+  bit [7:0] replay_slot_tree[1024];
+  bit [15:0] replay_slot_seq[1024];
+  bit [15:0] replay_arrival[1024];
+  longint replay_last_ack[1024];
+  bit replay_overdue[1024];
+  bit [9:0] replay_last_slot;
+  longint replay_beats;
+  longint replay_neighbours;
+  longint replay_aborts;
+  longint replay_longest;
+
+  function void replay_clear();
+    for (int tree = 0; tree < 256; tree++) begin
+      replay_tree[tree] = 1'b0;
+    end
+    for (int index = 0; index < 1024; index++) begin
+      replay_active[index] = 1'b0;
+      replay_overdue[index] = 1'b0;
+    end
+    replay_expected.delete();
+    replay_beats = 0;
+    replay_neighbours = 0;
+    replay_aborts = 0;
+    replay_longest = 0;
+  endfunction
+
+  function longint busy_abort_bound();
+    return longint'(16 * (BUSY_TIMEOUT + 1) + BUSY_ABORT_LIMIT);
+  endfunction
+
+  function void replay_accept(bit port, bit [63:0] user, longint accepted);
+    replay_beat_t beat;
+    bit [9:0] index;
+    beat.port = port;
+    beat.tree = user[7:0];
+    beat.seq = user[31:16];
+    beat.child = user[35:32];
+    beat.accepted = accepted;
+    replay_expected.push_back(beat);
+    index = slot_index(beat.tree, beat.seq);
+    if (replay_beats > 0 && index == replay_last_slot) begin
+      replay_neighbours++;
+    end
+    replay_last_slot = index;
+    replay_beats++;
+  endfunction
+
+  function void replay_record(bit [31:0] record, longint beat_edge);
+    int kind;
+    int expected;
+    bit [9:0] index;
+    longint idle;
+    replay_beat_t beat;
+    kind = int'(record[2:0]);
+
+    // abort: the slot must be active with that key, and due
+    if (kind == KIND_ABORT) begin
+      index = slot_index(record[11:4], record[31:16]);
+      if (!replay_active[index] || replay_slot_tree[index] != record[11:4]
+          || replay_slot_seq[index] != record[31:16]) begin
+        fail($sformatf("ABORT for tree %0d seq %0d, which holds no active slot", record[11:4], record[31:16]));
+        return;
+      end
+      idle = beat_edge - replay_last_ack[index];
+      if (idle < longint'(16 * BUSY_TIMEOUT)) begin
+        fail($sformatf("ABORT for tree %0d seq %0d %0d cycles after its last ACK, timeout %0d cycles",
+                       record[11:4], record[31:16], idle, 16 * BUSY_TIMEOUT));
+      end else if (idle > busy_abort_bound() && !replay_overdue[index]) begin
+        fail($sformatf("ABORT for tree %0d seq %0d %0d cycles after its last ACK, bound %0d",
+                       record[11:4], record[31:16], idle, busy_abort_bound()));
+      end
+      if (idle > replay_longest) begin
+        replay_longest = idle;
+      end
+      replay_aborts++;
+      replay_active[index] = 1'b0;
+      replay_overdue[index] = 1'b0;
+      return;
+    end
+
+    // contribution: the oldest unanswered beat, decided on the slot as the records left it
+    if (replay_expected.size() == 0) begin
+      fail($sformatf("record %s port %0d tree %0d seq %0d child %0d matches no contribution",
+                     kind_name(kind), record[3], record[11:4], record[31:16], record[15:12]));
+      return;
+    end
+    beat = replay_expected.pop_front();
+    if (beat.port != record[3] || beat.tree != record[11:4] || beat.seq != record[31:16]
+        || beat.child != record[15:12]) begin
+      fail($sformatf("record %s port %0d tree %0d seq %0d child %0d out of decision order, expected port %0d tree %0d seq %0d child %0d",
+                     kind_name(kind), record[3], record[11:4], record[31:16], record[15:12],
+                     beat.port, beat.tree, beat.seq, beat.child));
+      return;
+    end
+    index = slot_index(beat.tree, beat.seq);
+    if (!replay_active[index]) begin
+      expected = KIND_ACK;
+      replay_active[index] = 1'b1;
+      replay_slot_tree[index] = beat.tree;
+      replay_slot_seq[index] = beat.seq;
+      replay_arrival[index] = 16'd1 << beat.child;
+      replay_last_ack[index] = beat.accepted;
+    end else if (replay_slot_tree[index] != beat.tree || replay_slot_seq[index] != beat.seq) begin
+      expected = KIND_NACK_BUSY;
+    end else if (replay_arrival[index][beat.child]) begin
+      expected = KIND_DUP;
+    end else begin
+      expected = KIND_ACK;
+      replay_arrival[index][beat.child] = 1'b1;
+      replay_last_ack[index] = beat.accepted;
+    end
+    if (replay_arrival[index] == tree_child_set[beat.tree]) begin
+      fail($sformatf("bench: replayed tree %0d seq %0d completes", beat.tree, beat.seq));
+    end
+    if (kind != expected) begin
+      fail($sformatf("record %s port %0d tree %0d seq %0d child %0d, expected %s", kind_name(kind),
+                     beat.port, beat.tree, beat.seq, beat.child, kind_name(expected)));
+    end
+  endfunction
+
+  // replayed slots past the bound; the margin covers the record's way out
+  function void replay_check_overdue();
+    for (int index = 0; index < 1024; index++) begin
+      if (replay_active[index] && !replay_overdue[index]
+          && cycle - replay_last_ack[index] > busy_abort_bound() + 64) begin
+        replay_overdue[index] = 1'b1;
+        fail($sformatf("no ABORT for tree %0d seq %0d, %0d cycles after its last ACK, bound %0d",
+                       replay_slot_tree[index], replay_slot_seq[index], cycle - replay_last_ack[index],
+                       busy_abort_bound()));
+      end
+    end
+  endfunction
+
+  function int replay_open();
+    int count;
+    count = 0;
+    for (int index = 0; index < 1024; index++) begin
+      count += int'(replay_active[index]);
+    end
+    return count;
+  endfunction
+
+  // a due operation on a slice that both ports feed in every cycle, in a rotation over eight
+  // keys of the slice whose child is soon in. With the bubble, a contribution of another tree to
+  // the first key's slot follows that key, so the slice pops in every cycle but one of nine.
+  task busy_slice_abort(int slice, bit bubble, int first_tree);
+    bit [7:0] victim;
+    bit [15:0] victim_seq;
+    bit [9:0] victim_index;
+    bit [7:0] rotation_tree[8];
+    bit [15:0] rotation_seq[8];
+    bit [7:0] blocker;
+    bit [7:0] tree;
+    int keys;
+    int position;
+    int tag;
+    int next_beat[2];
+    longint victim_edge;
+    longint abort_after;
+    longint start_cycle;
+    longint start_beats;
+    longint saved_slack;
+    string pattern;
+    if (bubble) begin
+      pattern = "one interlock bubble in nine cycles";
+    end else begin
+      pattern = "no empty cycle";
+    end
+
+    victim = 8'(first_tree);
+    tree_setup(victim, OP_SUM, TYPE_INT32, 8'd1, 16'h0003, claim_mark(victim, 8, 16'd0, 1'b0));
+    victim_seq = seq_in_slice(victim, slice);
+    victim_index = slot_index(victim, victim_seq);
+    keys = bubble ? 7 : 8;
+    position = 0;
+    for (int key = 0; key < keys; key++) begin
+      tree = 8'(first_tree + 1 + key);
+      tree_setup(tree, key % 3, (key / 3) % 3, 8'd1, 16'h0003, claim_mark(tree, 8, 16'd0, 1'b0));
+      rotation_tree[position] = tree;
+      rotation_seq[position] = seq_in_slice(tree, slice);
+      replay_tree[tree] = 1'b1;
+      position++;
+      if (bubble && key == 0) begin
+        blocker = 8'(first_tree + 1 + keys);
+        rotation_seq[position] = seq_for_index(blocker, slot_index(rotation_tree[0], rotation_seq[0]));
+        tree_setup(blocker, OP_MAX, TYPE_FP32, 8'd1, 16'h0003, rotation_seq[position] - 16'd1);
+        rotation_tree[position] = blocker;
+        replay_tree[blocker] = 1'b1;
+        position++;
+      end
+    end
+
+    set_scanner(1'b1, BUSY_TIMEOUT);
+    saved_slack = model.abort_slack;
+    model.abort_slack = BUSY_ABORT_LIMIT + 2000;
+
+    // even positions of the rotation on port 0 and odd ones on port 1. The due operation opens
+    // among them once the slice's queue and response entries have filled, so that the scanner
+    // cannot reach it in the first empty cycles.
+    next_beat[0] = 0;
+    next_beat[1] = 1;
+    start_cycle = cycle;
+    start_beats = replay_beats;
+    abort_after = -1;
+    tag = -1;
+    victim_edge = 0;
+    while (victim_edge == 0 || cycle <= victim_edge + busy_abort_bound()) begin
+      if (tag < 0 && cycle >= start_cycle + 256) begin
+        tag = queue_beat(1'b0, victim, 8'd1, victim_seq, 4'd0, random_data(TYPE_INT32), KIND_ACK);
+      end
+      if (victim_edge == 0 && tag >= 0 && tag_accepted.exists(tag)) begin
+        victim_edge = tag_edge[tag];
+      end
+      if (cycle > start_cycle + 2000 && victim_edge == 0) begin
+        fail("the due operation's beat was never taken");
+        break;
+      end
+      for (int port = 0; port < 2; port++) begin
+        while (send_queue[port].size() < 4) begin
+          position = next_beat[port] % 8;
+          void'(queue_beat(port[0], rotation_tree[position], 8'd1, rotation_seq[position], 4'd0,
+                           random_data(tree_dtype[rotation_tree[position]]), -1));
+          next_beat[port] += 2;
+        end
+      end
+      @(posedge bus.clk);
+      if (victim_edge != 0 && abort_edge_of[victim_index] > victim_edge) begin
+        abort_after = abort_edge_of[victim_index] - victim_edge;
+        break;
+      end
+      if (cycle % 64 == 0) begin
+        replay_check_overdue();
+      end
+    end
+    $display("load: slice %0d with %s took %0d beats in %0d cycles, %0d of them on the slot before",
+             slice, pattern, replay_beats - start_beats, cycle - start_cycle, replay_neighbours);
+    if (abort_after < 0 || abort_after > busy_abort_bound()) begin
+      fail($sformatf("no ABORT for tree %0d seq %0d (slot %0d of slice %0d) within %0d cycles of its last ACK, with %s",
+                     victim, victim_seq, victim_index >> 3, slice, busy_abort_bound(), pattern));
+    end
+    if (abort_after >= 0) begin
+      $display("load: ABORT of slot %0d of slice %0d came %0d cycles after its last ACK, with %s, bound %0d",
+               victim_index >> 3, slice, abort_after, pattern, busy_abort_bound());
+    end
+
+    // the slice runs empty, and the scanner aborts every slot left
+    send_queue[0].delete();
+    send_queue[1].delete();
+    start_cycle = cycle;
+    while ((replay_expected.size() > 0 || replay_open() > 0 || model.active_slots() > 0 || !ports_idle())
+           && cycle < start_cycle + 16 * (BUSY_TIMEOUT + 1) + 2000) begin
+      @(posedge bus.clk);
+      if (cycle % 64 == 0) begin
+        replay_check_overdue();
+      end
+    end
+    if (replay_expected.size() > 0 || replay_open() > 0 || model.active_slots() > 0) begin
+      fail($sformatf("%0d records and %0d slots of the load still open once it stopped",
+                     replay_expected.size(), replay_open() + model.active_slots()));
+    end
+    $display("load: %0d ABORT records of the rotation's slots, the latest %0d cycles after the last ACK",
+             replay_aborts, replay_longest);
+    wait_quiet(2000);
+    model.abort_slack = saved_slack;
+    replay_clear();
+  endtask
+
+  // held results of one slice: new single-child operations go to the hot slice when one is open
+  // in a tree's window, and late retries of its completed operations keep its queue busy
+  bit [7:0] held_trees[$];
+  bit held_issued[bit [23:0]];
+  bit [23:0] held_retries[$];
+  int held_slice;
+  bit [9:0] held_reserved;
+  bit held_watch_on;
+  longint held_start;
+  longint held_departures[8];
+  longint held_ahead[bit [31:0]];
+  bit held_reported[bit [31:0]];
+  longint held_longest[8];
+  longint held_most_ahead[8];
+  longint held_count[8];
+  longint held_overdue[8];
+  longint held_overtaken[8];
+  string held_example[8];
+  bit [31:0] held_target;
+  longint held_target_wait;
+  longint held_target_ahead;
+
+  function bit slot_queued(bit [9:0] index);
+    for (int port = 0; port < 2; port++) begin
+      if (present[port] && slot_index(current[port].user[7:0], current[port].user[31:16]) == index) begin
+        return 1'b1;
+      end
+      foreach (send_queue[port][i]) begin
+        if (slot_index(send_queue[port][i].user[7:0], send_queue[port][i].user[31:16]) == index) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // an unused sequence in the window of one of a few trees tried at random, on the hot slice or
+  // off it
+  function bit held_pick(bit hot, output bit [7:0] tree, output bit [15:0] seq);
+    bit [9:0] index;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      tree = held_trees[random_range(0, held_trees.size() - 1)];
+      for (int step = 1; step <= WINDOW; step++) begin
+        seq = model.mark(tree) + 16'(step);
+        index = slot_index(tree, seq);
+        if ((int'(index & 10'd7) == held_slice) == hot && !held_issued.exists({tree, seq})
+            && !model.table_state.entries[tree].window[step-1] && index != held_reserved
+            && model.slot_quiet(index, cycle + 1) && !slot_queued(index)) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a late retry of a hot-slice operation whose result has not left, which only the slice can
+  // answer, so the retries keep the hot slice's queue busy
+  function bit held_pick_retry(output bit [7:0] tree, output bit [15:0] seq);
+    int pick;
+    bit [23:0] key;
+    for (int attempt = 0; attempt < 8 && held_retries.size() > 0; attempt++) begin
+      pick = random_range(0, held_retries.size() - 1);
+      key = held_retries[pick];
+      tree = key[23:16];
+      seq = key[15:0];
+      if (model.results.exists(inr_model::result_key(tree, tree_epoch[tree], seq))) begin
+        return 1'b1;
+      end
+      held_retries.delete(pick);
+    end
+    return 1'b0;
+  endfunction
+
+  task held_queue_beat(bit port);
+    bit [7:0] tree;
+    bit [15:0] seq;
+    bit hot;
+    bit found;
+    hot = chance(95);
+    found = held_pick(hot, tree, seq);
+    if (!found && !held_pick_retry(tree, seq)) begin
+      hot = !hot;
+      found = held_pick(hot, tree, seq);
+      if (!found) begin
+        return;
+      end
+    end
+    if (found) begin
+      held_issued[{tree, seq}] = 1'b1;
+      if (hot) begin
+        held_retries.push_back({tree, seq});
+      end
+    end
+    void'(queue_beat(port, tree, tree_epoch[tree], seq, 4'd0, random_data(tree_dtype[tree]), -1));
+  endtask
+
+  task held_traffic_cycle();
+    for (int port = 0; port < 2; port++) begin
+      if (send_queue[port].size() < 2) begin
+        held_queue_beat(port[0]);
+      end
+    end
+    @(posedge bus.clk);
+  endtask
+
+  // a completion starts the count of the results of its slice that leave before it
+  function void held_beat_taken(bit [63:0] user);
+    bit [31:0] key;
+    key = inr_model::result_key(user[7:0], user[15:8], user[31:16]);
+    if (model.results.exists(key) && !held_ahead.exists(key)) begin
+      held_ahead[key] = held_departures[slot_index(user[7:0], user[31:16]) & 10'd7];
+    end
+  endfunction
+
+  function void held_result_left(bit [63:0] user, longint latency, longint beat_edge);
+    bit [31:0] key;
+    int slice;
+    longint waited;
+    longint ahead;
+    key = inr_model::result_key(user[7:0], user[15:8], user[31:16]);
+    slice = int'(slot_index(user[7:0], user[31:16]) & 10'd7);
+    if (latency < 0) begin
+      return;
+    end
+    waited = beat_edge - ((beat_edge - latency) > held_start ? (beat_edge - latency) : held_start);
+    ahead = held_ahead.exists(key) ? held_departures[slice] - held_ahead[key] : 0;
+    held_departures[slice]++;
+    held_ahead.delete(key);
+    held_count[slice]++;
+    if (waited > held_longest[slice]) begin
+      held_longest[slice] = waited;
+    end
+    if (ahead > held_most_ahead[slice]) begin
+      held_most_ahead[slice] = ahead;
+    end
+    if (ahead > HELD_OVERTAKE_LIMIT) begin
+      held_overtaken[slice]++;
+    end
+    if (key == held_target) begin
+      held_target_wait = waited;
+      held_target_ahead = ahead;
+    end
+  endfunction
+
+  // results still waiting past the bound, counted from their completion or from the first
+  // cycle in which m_axis takes results
+  function void held_check_waiting();
+    longint since;
+    foreach (model.results[key]) begin
+      since = model.results[key].accepted > held_start ? model.results[key].accepted : held_start;
+      if (cycle - since > HELD_RESULT_LIMIT && !held_reported.exists(key)) begin
+        int slice;
+        slice = int'(slot_index(model.results[key].tree, model.results[key].seq) & 10'd7);
+        held_reported[key] = 1'b1;
+        if (held_overdue[slice] == 0) begin
+          held_example[slice] = $sformatf("tree %0d seq %0d at cycle %0d", model.results[key].tree,
+                                          model.results[key].seq, cycle);
+        end
+        held_overdue[slice]++;
+      end
+    end
+  endfunction
+
+  task held_result_order(int slice);
+    bit [63:0] word;
+    bit [15:0] mark;
+    bit [7:0] target_tree;
+    bit [15:0] target_seq;
+    bit slot_used[128];
+    bit [9:0] index;
+    int order[$];
+    int tree;
+    int tag;
+    int held_at_start;
+    longint target_edge;
+    longint ended;
+    bit waiting;
+
+    // one entry for every tree, so that each commit needs only the index and the command. The
+    // window of an aligned mark holds one sequence of each tree in the slice, and the trees
+    // reach distinct slots.
+    held_slice = slice;
+    held_trees.delete();
+    held_issued.delete();
+    held_retries.delete();
+    held_reserved = {7'd127, 3'(slice)};
+    target_tree = 8'(random_range(0, 255));
+    target_seq = seq_for_index(target_tree, held_reserved);
+    tree_setup(target_tree, OP_SUM, TYPE_FP32, 8'd3, 16'h0001, target_seq - 16'd1);
+    mark = {13'(next_random()), 3'b111};
+    word = make_entry(1'b1, OP_SUM, TYPE_FP32, 8'd3, 16'h0001, 8'(random_range(0, 255)), mark, 8'd0);
+    apb_write(ADDRESS_TREE_LO, word[31:0]);
+    apb_write(ADDRESS_TREE_HI, word[63:32]);
+    for (int i = 0; i < 128; i++) begin
+      slot_used[i] = 1'b0;
+    end
+    slot_used[127] = 1'b1;
+    for (int i = 0; i < 256; i++) begin
+      order.push_back(i);
+    end
+    while (held_trees.size() < HELD_TREES && order.size() > 0) begin
+      int pick;
+      pick = random_range(0, order.size() - 1);
+      tree = order[pick];
+      order.delete(pick);
+      if (8'(tree) == target_tree) begin
+        continue;
+      end
+      for (int step = 1; step <= WINDOW; step++) begin
+        index = slot_index(8'(tree), mark + 16'(step));
+        if (int'(index & 10'd7) == slice) begin
+          break;
+        end
+      end
+      if (slot_used[index >> 3]) begin
+        continue;
+      end
+      slot_used[index >> 3] = 1'b1;
+      apb_write(ADDRESS_TREE_INDEX, 32'(tree));
+      apb_write(ADDRESS_TREE_CMD, 32'd1);
+      @(posedge bus.clk);
+      void'(model.commit(8'(tree), word));
+      tree_child_set[tree] = 16'h0001;
+      tree_op[tree] = OP_SUM;
+      tree_dtype[tree] = TYPE_FP32;
+      tree_epoch[tree] = 8'd3;
+      next_seq[tree] = mark + 16'd1;
+      held_trees.push_back(8'(tree));
+    end
+
+    // results held while m_axis_tready is low
+    for (int s = 0; s < 8; s++) begin
+      held_departures[s] = 0;
+      held_longest[s] = 0;
+      held_most_ahead[s] = 0;
+      held_count[s] = 0;
+      held_overdue[s] = 0;
+      held_overtaken[s] = 0;
+    end
+    held_ahead.delete();
+    held_reported.delete();
+    held_target = inr_model::result_key(target_tree, 8'd3, target_seq);
+    held_target_wait = -1;
+    held_target_ahead = -1;
+    held_start = cycle + 1000000;
+    held_watch_on = 1'b1;
+    result_ready_mode = 1;
+    repeat (HOLD_CYCLES) begin
+      held_traffic_cycle();
+    end
+
+    // slot 127 completes, then m_axis takes a result one cycle in 2 to 5 while the traffic goes on
+    tag = queue_beat(1'b0, target_tree, 8'd3, target_seq, 4'd0, random_data(TYPE_FP32), KIND_ACK);
+    send_queue[0].push_front(send_queue[0].pop_back());
+    while (!tag_accepted.exists(tag)) begin
+      held_traffic_cycle();
+    end
+    target_edge = tag_edge[tag];
+    repeat (20) begin
+      held_traffic_cycle();
+    end
+    held_at_start = 0;
+    foreach (model.results[key]) begin
+      held_at_start += int'((slot_index(model.results[key].tree, model.results[key].seq) & 10'd7) == slice);
+    end
+    held_start = cycle;
+    result_ready_mode = 3;
+    waiting = 1'b1;
+    while (waiting && cycle < held_start + HELD_RESULT_LIMIT + 500) begin
+      held_traffic_cycle();
+      if (cycle % 16 == 0) begin
+        held_check_waiting();
+        waiting = 1'b0;
+        foreach (model.results[key]) begin
+          waiting = waiting || model.results[key].accepted <= target_edge;
+        end
+      end
+    end
+    ended = cycle;
+    send_queue[0].delete();
+    send_queue[1].delete();
+    result_ready_mode = 0;
+    wait_quiet(10000);
+    held_watch_on = 1'b0;
+
+    if (waiting) begin
+      $display("held: slice %0d held %0d results when m_axis began to take one cycle in 2 to 5; those and slot 127's had not all left %0d cycles later",
+               slice, held_at_start, ended - held_start);
+    end else begin
+      $display("held: slice %0d held %0d results when m_axis began to take one cycle in 2 to 5; those and slot 127's had all left %0d cycles later",
+               slice, held_at_start, ended - held_start);
+    end
+    $display("held: slot 127 result left %0d cycles after that, with %0d other results of its slice ahead of it",
+             held_target_wait, held_target_ahead);
+    for (int s = 0; s < 8; s++) begin
+      if (held_count[s] > 0) begin
+        $display("held: slice %0d sent %0d results, longest wait %0d cycles, at most %0d other results of the slice ahead",
+                 s, held_count[s], held_longest[s], held_most_ahead[s]);
+      end
+    end
+    if (held_target_wait < 0 || held_target_wait > HELD_RESULT_LIMIT) begin
+      fail($sformatf("the result of slot 127 of slice %0d left %0d cycles after m_axis began to take results, bound %0d",
+                     slice, held_target_wait, HELD_RESULT_LIMIT));
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (held_overdue[s] > 0) begin
+        fail($sformatf("%0d results of slice %0d were still held %0d cycles after m_axis began to take results, the first %s",
+                       held_overdue[s], s, HELD_RESULT_LIMIT, held_example[s]));
+      end
+      if (held_overtaken[s] > 0) begin
+        fail($sformatf("%0d results of slice %0d left after more than %0d other results of the slice, at most %0d",
+                       held_overtaken[s], s, HELD_OVERTAKE_LIMIT, held_most_ahead[s]));
+      end
+    end
+  endtask
+
   task test_load_cases();
+    int slice;
+    wait_quiet(5000);
+    power_on_reset();
+
+    // defect pattern first, on a slice beyond the nearest pair
+    busy_slice_abort(2, 1'b1, 40);
+    busy_slice_abort(random_range(0, 7), 1'b0, 60);
+
+    power_on_reset();
+    slice = random_range(0, 7);
+    held_result_order(slice);
+  endtask
+
+  // the workload in four windows after the warm-up, with the scanner enabled and then disabled
+  task rate_windows(bit scanner);
+    longint start_cycle;
+    longint start_beats;
+    longint start_stalls[2];
+    longint start_starved;
+    longint beats;
+    longint cycles;
+    string state;
+    if (scanner) begin
+      state = "enabled";
+    end else begin
+      state = "disabled";
+    end
+    set_scanner(scanner, 4000);
+    generator_on = 1'b1;
+    traffic_setup(24, 0, 255);
+    wait_cycles(1000);
+    for (int window = 0; window < 4; window++) begin
+      start_cycle = cycle;
+      start_beats = total_beats();
+      start_stalls[0] = stall_cycles[0];
+      start_stalls[1] = stall_cycles[1];
+      start_starved = starved_cycles;
+      wait_cycles(8000);
+      beats = total_beats() - start_beats;
+      cycles = cycle - start_cycle;
+      $display("rate window %0d, scanner %s: %0d beats in %0d cycles, stalled port cycles %0d and %0d, %0.6f contributions a cycle",
+               window, state, beats, cycles, stall_cycles[0] - start_stalls[0],
+               stall_cycles[1] - start_stalls[1], rate_of(beats, cycles));
+      if (starved_cycles != start_starved) begin
+        fail($sformatf("the generator had no beat to offer in %0d port cycles", starved_cycles - start_starved));
+      end
+      if (beats < 2 * cycles) begin
+        fail($sformatf("window %0d with the scanner %s: %0d beats in %0d cycles, %0d expected",
+                       window, state, beats, cycles, 2 * cycles));
+      end
+    end
+    stop_traffic();
+    wait_quiet(5000);
+    check_counters();
   endtask
 
   task test_rate_windows();
     power_on_reset();
+    rate_windows(1'b1);
+    power_on_reset();
+    rate_windows(1'b0);
   endtask
 
   task test_repairs();

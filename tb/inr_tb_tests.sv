@@ -95,7 +95,8 @@
     end
     $display("stalled port cycles: %0d and %0d in %0d cycles", stall_cycles[0] - start_stalls[0],
              stall_cycles[1] - start_stalls[1], cycle - start_cycle);
-    $display("FIGURE contributions_per_cycle %0.2f", rate);
+    $display("window: %0d beats in %0d cycles", total_beats() - start_beats, cycle - start_cycle);
+    $display("FIGURE contributions_per_cycle %0.6f", rate);
     stop_traffic();
     wait_quiet(5000);
     check_counters();

@@ -320,8 +320,7 @@ package inr_model_pkg;
   class tree_table;
     tree_entry_t entries[256];
 
-    // set by a commit with valid set, cleared by a reset or a commit that changes the epoch
-    // with valid clear
+    // set by a commit with valid set, cleared only by a reset
     bit live[256];
 
     function new();
@@ -377,7 +376,7 @@ package inr_model_pkg;
       tree_entry_t old;
       update = tree_entry_t'(word);
       old = entries[tree];
-      if (old.valid && update.epoch != old.epoch && serial_distance(update.mark, old.mark) < WINDOW) begin
+      if (live[tree] && update.epoch != old.epoch && serial_distance(update.mark, old.mark) < WINDOW) begin
         return 1'b1;
       end
 
@@ -388,8 +387,6 @@ package inr_model_pkg;
       end
       if (update.valid) begin
         live[tree] = 1'b1;
-      end else if (update.epoch != old.epoch) begin
-        live[tree] = 1'b0;
       end
       entries[tree] = update;
       return 1'b0;

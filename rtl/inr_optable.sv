@@ -328,18 +328,33 @@ module inr_optable
   assign finish_allocate = ((lookup_child_set & ~child_bit) == 16'd0);
   assign done_fields = {4'b0000, lookup_dtype, lookup_op, lookup_parent};
 
-  // (now - age) mod 2^17 > timeout, as one adder on the memory word: with
-  // sum = now + ~timeout + 1 + ~age, it holds when sum reaches 2^17 times (1 + (now >= age))
+  // (now - age) mod 2^17 > timeout holds for the ages in the circular interval from
+  // now + 1 to now - timeout - 1. Its ends are registered, so that the memory word meets two
+  // comparators and no adder; in the cycle after a tick they still hold the old now, which
+  // makes a slot due one cycle late and never early.
   logic [16:0] age;
-  logic [17:0] limit;
-  logic [1:0] age_carry;
-  logic age_behind;
+  logic [16:0] due_first;
+  logic [16:0] due_last;
+  logic due_wraps;
+  logic after_first;
+  logic before_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_first <= 17'd1;
+      due_last <= '1;
+      due_wraps <= 1'b0;
+    end else begin
+      due_first <= now + 17'd1;
+      due_last <= now - {1'b0, timeout} - 17'd1;
+      due_wraps <= (now + 17'd1) > (now - {1'b0, timeout} - 17'd1);
+    end
+  end
 
   assign age = {slot_age_top[lookup_slot], current.age};
-  assign limit = {1'b0, now} + {1'b0, ~{1'b0, timeout}} + 18'd1;
-  assign age_carry = 2'(({1'b0, limit} + {2'b00, ~age}) >> 17);
-  assign age_behind = (now >= age);
-  assign expired = age_behind ? age_carry[1] : (age_carry != 2'b00);
+  assign after_first = (age >= due_first);
+  assign before_last = (age <= due_last);
+  assign expired = due_wraps ? (after_first || before_last) : (after_first && before_last);
 
   // decision
   logic state_write;

@@ -29,7 +29,7 @@ module inr_rsp_merge
 );
 
   // a slice's fifo keeps two entries for abort records beside those of its contributions
-  localparam int SLICE_DEPTH = 12;
+  localparam int SLICE_DEPTH = 16;
   localparam int ABORT_DEPTH = 2;
   localparam int HEAD_DEPTH = 4;
   localparam int SOURCES = SLICES + 2;
@@ -198,7 +198,7 @@ module inr_rsp_merge
 
   // entries reserved per slice: contributions from launch until their records leave, and
   // abort grants from the grant until the abort record leaves
-  logic [3:0] reserved [SLICES];
+  logic [4:0] reserved [SLICES];
   logic [1:0] abort_reserved [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
@@ -207,8 +207,8 @@ module inr_rsp_merge
     logic second_abort;
     logic [1:0] aborts_left;
     logic [1:0] records_left;
-    logic [3:0] reserved_base;
-    logic [3:0] reserved_next;
+    logic [4:0] reserved_base;
+    logic [4:0] reserved_next;
     logic [1:0] booking;
     logic [4:1] fits;
 
@@ -225,8 +225,8 @@ module inr_rsp_merge
     assign second_abort = (rsp_kind_e'(second_of[s][2:0]) == RSP_ABORT);
     assign aborts_left = 2'(pop[s] && first_abort) + 2'(pop_second[s] && second_abort);
     assign records_left = 2'(pop[s]) + 2'(pop_second[s]) - aborts_left;
-    assign reserved_base = reserved[s] + 4'(booking);
-    assign reserved_next = reserved_base - 4'(records_left);
+    assign reserved_base = reserved[s] + 5'(booking);
+    assign reserved_next = reserved_base - 5'(records_left);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -239,12 +239,12 @@ module inr_rsp_merge
         abort_reserved[s] <= abort_reserved[s] + 2'(grant) - aborts_left;
         abort_grant[s] <= grant;
         for (int k = 1; k <= 4; k++) begin
-          fits[k] <= ({1'b0, reserved_next} + 5'(k)) <= 5'(SLICE_DEPTH);
+          fits[k] <= ({1'b0, reserved_next} + 6'(k)) <= 6'(SLICE_DEPTH);
         end
       end
     end
 
-    reservation_kept : assert property (@(posedge clk) disable iff (!rst_n) reserved_next <= 4'(SLICE_DEPTH))
+    reservation_kept : assert property (@(posedge clk) disable iff (!rst_n) reserved_next <= 5'(SLICE_DEPTH))
       else $error("response entries over-reserved");
   end
 

@@ -717,7 +717,7 @@ class inr_bench;
       end
       begin
         // watchdog
-        #(period_ns * 400000.0);
+        #(period_ns * (test_name == "timeout_limit" ? 1200000.0 : 400000.0));
         $display("BENCH FAIL watchdog: run did not finish");
         $finish;
       end

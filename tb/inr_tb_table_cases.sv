@@ -95,7 +95,9 @@
     send_child(1'b0, tree, mark, 0, KIND_LATE);
     wait_quiet(500);
 
-    // an epoch change takes the staged mark, and so does an enable after a disabling epoch change
+    // an epoch change takes the staged mark; a tree stays live when it is disabled, so an enable
+    // in the same epoch keeps the mark of the epoch change, and a second epoch change with a mark
+    // less than eight on is refused though the tree is disabled
     tree = 8'd236;
     tree_setup(tree, OP_SUM, TYPE_BF16, 8'd7, 16'h0001, claim_mark(tree, 8, 16'd0, 1'b0));
     send_child(1'b0, tree, model.mark(tree) + 16'd1, 0, KIND_ACK);
@@ -120,6 +122,13 @@
     send_child(1'b0, tree, mark + 16'd1, 0, KIND_ACK);
     send_child(1'b1, tree, mark, 0, KIND_LATE);
     wait_quiet(500);
+    entry = tree_entry_t'(model.table_state.word(tree));
+    entry.valid = 1'b0;
+    tree_commit(tree, 64'(entry));
+    entry.epoch = 8'd10;
+    entry.mark = entry.mark + 16'd3;
+    tree_commit(tree, 64'(entry));
+    tree_check(tree);
   endtask
 
   // one slot for each tree, with one of its two children missing

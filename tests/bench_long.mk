@@ -9,7 +9,7 @@ LONG_RUNS := timeout_limit rate_windows
 
 $(LONG_BUILD)/Vinr_tb: $(LONG_RTL) $(LONG_BENCH) $(wildcard tb/*.sv)
 	mkdir -p $(LONG_BUILD)
-	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Itb -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Itb -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O2 \
 		--top-module inr_tb --Mdir $(LONG_BUILD)/obj -o ../Vinr_tb \
 		$(LONG_BENCH) $(LONG_RTL)
 

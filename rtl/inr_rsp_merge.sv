@@ -209,6 +209,8 @@ module inr_rsp_merge
     logic [1:0] records_left;
     logic [4:0] reserved_base;
     logic [4:0] reserved_next;
+    logic [4:0] reserved_less [3];
+    logic [4:1] fits_less [3];
     logic [1:0] booking;
     logic [4:1] fits;
 
@@ -225,8 +227,18 @@ module inr_rsp_merge
     assign second_abort = (rsp_kind_e'(second_of[s][2:0]) == RSP_ABORT);
     assign aborts_left = 2'(pop[s] && first_abort) + 2'(pop_second[s] && second_abort);
     assign records_left = 2'(pop[s]) + 2'(pop_second[s]) - aborts_left;
+    // the sums for none, one and two records leaving are formed beside the merge, which
+    // then only picks one
     assign reserved_base = reserved[s] + 5'(booking);
-    assign reserved_next = reserved_base - 5'(records_left);
+
+    for (genvar d = 0; d < 3; d++) begin : g_less
+      assign reserved_less[d] = reserved_base - 5'(d);
+      for (genvar k = 1; k <= 4; k++) begin : g_fits
+        assign fits_less[d][k] = ({1'b0, reserved_less[d]} + 6'(k)) <= 6'(SLICE_DEPTH);
+      end
+    end
+
+    assign reserved_next = reserved_less[records_left];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -238,9 +250,7 @@ module inr_rsp_merge
         reserved[s] <= reserved_next;
         abort_reserved[s] <= abort_reserved[s] + 2'(grant) - aborts_left;
         abort_grant[s] <= grant;
-        for (int k = 1; k <= 4; k++) begin
-          fits[k] <= ({1'b0, reserved_next} + 6'(k)) <= 6'(SLICE_DEPTH);
-        end
+        fits <= fits_less[records_left];
       end
     end
 

@@ -20,6 +20,13 @@ source $::env(FLOW_SDC_FILE)
 puts "routed_repair: port budgets count from [get_full_name [lindex [at_mean_arrival clk] 3]]"
 
 unset_dont_use [get_lib_cells */HB*_ASAP7*]
+
+# The top's repair stopped 3 ps short on ctl_res_free, weighing each step's
+# area against the period (RSZ-9933) with most of the head's rows free; at the
+# top area counts for little, so it is weighed as the repair's message advises.
+if {$::env(DESIGN_NAME) eq "inr_top"} {
+  set_opt_config -area_per_period 20
+}
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 route_cleanup

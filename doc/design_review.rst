@@ -206,6 +206,101 @@ Second review
          (P5)
        * Murphi slot-protocol model, run ``slot_protocol_epoch_reuses_sequences``
 
+Review of the slot and table repairs
+====================================
+
+The plan's sections on empty cycles, responses, held results, aborts, the completed mark, releases
+and tree configuration were changed to mend five defects seen at the ports (a same-epoch commit
+that moved a mark back, no abort at a timeout of 65,535, no abort on a slice fed one beat a
+cycle, a held result that never left, and a sustained rate below two). The changed sections were
+reviewed in the same way before the layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 27 10 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Status
+     - Covered by
+   * - V1
+     - serious
+     - The epoch-change mark check covered only valid entries. A tree disabled with valid 0 could
+       change its epoch with an old mark, or be committed valid 0 with a new epoch and a good
+       mark and then enabled with an old one, so a new-epoch key met an old-epoch slot and was
+       answered LATE.
+     - A tree is live from its first enabling commit until a core reset, and the check applies
+       to every live tree, valid or not.
+     - fixed
+     - * bench run repairs, case of a disabled live tree whose epoch change with a mark three on
+         is refused
+       * bench run idempotency, case of an active slot of the old epoch that answers the new
+         epoch busy (its new mark is a page on)
+   * - V2
+     - moderate
+     - Two scans at R could count on one grant. With two slots aborted just before it, a due
+       slot found no grant and was passed over for a whole pass, again on every pass.
+     - A scan is issued only with a grant that the scan at R cannot take.
+     - fixed
+     - * bench run repairs, case of a busy slice with no empty cycle (seeds 1 to 12)
+   * - V3
+     - moderate
+     - The idle request dropped after eight empty cycles, of which re-reads and scans without a
+       grant could take several, so a round gave the scanner fewer than eight visits.
+     - The period counts scans issued, and a request raised for the scanner drops after eight
+       empty cycles and eight scans.
+     - fixed
+     - * bench run repairs, cases of a busy slice with one bubble in nine cycles and with none
+   * - V4
+     - moderate
+     - The abort bounds ignored the grant rate: several slots of one slice due together are
+       aborted two per grant round trip.
+     - The bounds are stated for a slot that is the only one of its slice due, with about 5
+       cycles for each other slot due in the same pass.
+     - specified
+     - * no bench case holds several slots of one slice due in one pass to the tighter bound
+   * - V5
+     - moderate
+     - As written, a beat could go while its port's head-answer FIFO held three records and the
+       previous answer was still on its way, so a record could be lost with ``rsp_ready`` low.
+     - The plan's dispatch condition states the RTL's rule: room beside the answer of the
+       previous cycle.
+     - text fixed
+     - * bench run backpressure
+   * - V6
+     - minor
+     - A result held while the output FIFO held two waits for those two as well as for 127
+       re-reads, 129 results in all.
+     - The plan and the interfaces state 129.
+     - text fixed
+     - * bench run repairs, held-result case (at most 143 results ahead, a looser check)
+   * - V7
+     - minor
+     - The empty cycle for a re-read comes 32 cycles after room plus the drain of the queue, not
+       within 32 cycles.
+     - The plan states the drain, up to 11 cycles.
+     - text fixed
+     - * bench run repairs, held-result case
+   * - V8
+     - minor
+     - A pause of at least 14 cycles holds only for pairs 2 and 3; pair 0 pauses for 10.
+     - The plan states the figure by pair.
+     - text fixed
+     - * bench runs abort and contention
+   * - V9
+     - minor
+     - A result held while its slice's FIFO still had room can raise the request after
+       ``m_axis_tready`` falls.
+     - The interfaces say that held results stall no port once the result FIFOs are full.
+     - text fixed
+     - * bench run repairs, held-result case
+
+The review also found three places where the documents disagreed (the response FIFO size in the
+plan's section Size, the copy named a flop copy, and the grant rule of the slice ports), now
+stated alike.
+
 Model checking
 ==============
 

@@ -187,7 +187,8 @@ Software rules
 Software must enable a tree with its mark at the first sequence minus one, change a tree's
 epoch before its operation, data type or child set, keep the scanner enabled with a nonzero
 timeout across an epoch change, and start the new epoch's sequences at least 8 past the old
-mark. The transport engine must resend every child of an operation that is answered ABORT.
+mark. A commit that keeps the epoch of a tree that has been enabled in it keeps the tree's mark
+and window (interfaces, section APB), so a new mark takes a new epoch. The transport engine must resend every child of an operation that is answered ABORT.
 
 Slice port budgets
 ==================

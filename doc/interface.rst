@@ -264,7 +264,8 @@ Response port
 
 A beat is taken at a rising edge at which ``rsp_valid`` and ``rsp_ready`` are both high. Once
 ``rsp_valid`` is high, it stays high and ``rsp_data`` holds until the beat is taken, except at a
-core reset. A beat carries one or two records, from two different sources when it carries two.
+core reset. A beat carries one or two records. Two records come from two different sources, or
+from one source when no other has a record waiting, the earlier of them in [31:0].
 The record in [31:0] is never empty while ``rsp_valid`` is high, and a beat with one record has
 kind 0 in [63:32].
 
@@ -410,7 +411,8 @@ Accesses are 32 bits at addresses that are multiples of four, and the address is
      - WO
      -
      - 1 commits TREE_HI and TREE_LO to tree TREE_INDEX. 2 reads tree TREE_INDEX into TREE_LO
-       and TREE_HI. The transfer completes when the table access is done.
+       and TREE_HI. The transfer completes when the table access is done. A commit that keeps
+       the epoch of a live tree leaves its mark and window as they are (below).
    * - 0x040
      - COUNT_BEAT0
      - RO
@@ -470,8 +472,8 @@ idle.
      - none
    * - a read of TREE_CMD, or a write of a value other than 1 or 2 to it
      - none
-   * - a commit to a valid entry that changes its epoch with a mark less than 8 past the entry's
-       current mark, or more than 32,767 past it, modulo 2\ :sup:`16`
+   * - a commit to a live entry, valid or not, that changes its epoch with a mark less than 8
+       past the entry's current mark, or more than 32,767 past it, modulo 2\ :sup:`16`
      - none, the entry is unchanged
 
 .. list-table:: Tree-table entry
@@ -508,6 +510,12 @@ idle.
    * - [63:61]
      - reserved
      - written as zero, ignored
+
+A tree is live from the first commit that enables it until a core reset. A commit that keeps the
+epoch of a live tree writes every field but mark and window, which keep the values that the
+completions of that epoch gave them, so a read-modify-write of an entry never moves its mark
+back. Any other commit writes the staged entry whole. Software therefore sets a new mark by
+changing the epoch, which a live tree accepts only with a mark 8 to 32,767 past its own.
 
 Slice ports
 ===========
@@ -648,9 +656,10 @@ release when ``release_valid`` is set and ``release_slice`` equals its ``slice_i
 it queues bus 0's contribution, then bus 1's, then the release. Releases are carried on ``in0_bus``
 only, and the release fields of ``in1_bus`` are always zero. It pops its result FIFO at the edge of
 a cycle in which ``res_bus`` is valid, ``ctl_res_free`` is high and ``ctl_res_stop`` is low, and
-the result is then on the bus. The head never sends a third grant while two are unused, and it
-reserves a response-FIFO entry for every contribution it launches and every grant it gives. Each
-launched contribution yields exactly one record, a release none.
+the result is then on the bus. The head reserves one of the sixteen entries that a slice's
+response FIFO keeps for contributions for every contribution it launches, and one of the two that
+it keeps for abort records for every grant it gives. It gives a grant only while the slice's
+unused grants and its abort records not yet sent number fewer than two. Each launched contribution yields exactly one record, a release none.
 
 .. list-table:: Broadcast bus word
    :header-rows: 1
@@ -782,9 +791,10 @@ Where requests meet
    * - a contribution and the release of one slot
      - A contribution accepted after the one that completed the operation and before the
        handshake of its result on ``m_axis`` meets the slot done (LATE for the operation's key,
-       NACK_BUSY for another) or released. One accepted at or after that handshake meets the slot
-       released. A retry of the completed key is answered LATE in every case, by the slice or by
-       the head.
+       NACK_BUSY for another) or released. One accepted at that handshake, or later while the
+       release waits for room in the slice's queue, can still meet the slot done. With the block
+       otherwise idle, one accepted a cycle after the handshake meets it released. A retry of the
+       completed key is answered LATE in every case, by the slice or by the head.
    * - a contribution and an abort of one slot
      - The slice decides them in some order, and the records of the slice show it. A contribution
        whose record precedes the ABORT record belonged to the aborted operation. One whose record
@@ -792,11 +802,12 @@ Where requests meet
    * - completion and abort of one slot in one cycle
      - Completion wins. The result is sent and no ABORT record is sent for the operation.
    * - a mark update and an APB commit of one tree
-     - An update that has started writes first, then the commit writes the staged entry whole.
-       Results that reach the head after the commit update the committed entry if their epoch
-       matches it and are dropped otherwise. Their slots are released in both cases.
+     - An update that has started writes first, then the commit writes the staged entry, whole
+       or without mark and window as the section APB gives. Results that reach the head after the
+       commit update the committed entry if their epoch matches it, whether it is valid or not,
+       and are dropped otherwise. Their slots are released in both cases.
    * - a mark update and a lookup of one tree
-     - A lookup sees every update whose flop-copy write came in an earlier cycle. A contribution
+     - A lookup sees every update whose copy write came in an earlier cycle. A contribution
        accepted at or after the handshake of a result on ``m_axis`` sees that result's update.
    * - an APB commit and a lookup of one tree
      - A lookup sees the old or the new entry whole, never a mix. A contribution accepted after
@@ -818,12 +829,18 @@ Where requests meet
        one port leave in the order of acceptance. Records of different sources may interleave in
        any order.
    * - two records in one beat
-     - They come from different sources, and their order is free.
+     - The order of two records of different sources is free. Two records of one source are in
+       the order of its decisions.
 
 Backpressure never loses a record or a result. With ``rsp_ready`` low, launches and abort grants
 stop as the response FIFOs fill, and then the ingress ports stall. With ``m_axis_tready`` low, the
 egress FIFO fills, the result bus stops, the slices' result FIFOs fill, and further completions
 stay in their accumulators with their slots done until they can leave, while the ingress goes on.
+Once the slices' result FIFOs are full, held results stall no port, since a slice asks for empty
+cycles for them only while its result FIFO has room. While ``m_axis`` takes results, a busy slice
+with a held result pauses its input through its idle request, after each 32 cycles of room
+without a re-read and for about 30 cycles at a time (design plan, section Empty cycles). Its held results leave round robin by slot, each after at most 129 other results of its
+slice.
 
 Resets at the ports
 ===================
@@ -849,9 +866,9 @@ testbench applies each reset at that length. Both clocks run during either reset
        ``rst_n`` alone, and the core's registers, counters and tree table are reset.
      - Transfers complete with ``pslverr`` until core ready is seen on ``pclk`` (table below).
 
-After a core reset every tree is disabled with epoch, mark and window zero, every slot is free,
-and every register and counter holds its reset value. A transfer that completed without error is
-never undone except by a later core reset.
+After a core reset every tree is disabled and not live with epoch, mark and window zero, every
+slot is free, and every register and counter holds its reset value. A transfer that completed
+without error is never undone except by a later core reset.
 
 .. list-table:: Ports around an APB reset (``presetn``)
    :header-rows: 1
@@ -941,13 +958,14 @@ happens.
        ``m_axis`` beat, under the same conditions and over the same slices, reporting the
        worst.
    * - sustained rate
-     - at least 2.00
+     - at least 2, 16,000 beats
      - Both ports hold ``tvalid`` high with contributions whose keys hash uniformly, to trees
        with child sets of 3 to 16, 64 operations open over 24 trees and the slices chosen
-       uniformly, and ``rsp_ready`` and ``m_axis_tready`` are held high. After 1,000 cycles of
-       warm-up, the beats taken on both ports in a window of 8,000 cycles, divided by its
-       length and printed with two decimals. Every beat counts, whatever its answer, and the
-       run also prints the stalled port cycles and the share of each kind.
+       uniformly, with the scanner enabled and no operation due, and ``rsp_ready`` and
+       ``m_axis_tready`` are held high. After 1,000 cycles of warm-up, the beats taken on both
+       ports in a window of 8,000 cycles, divided by its length, printed exactly to four
+       decimals with the beats and cycles beside it. Every beat counts, whatever its answer, and
+       the run also prints the stalled port cycles and the share of each kind.
    * - slice rate, distinct slots
      - 1.00
      - The scanner is disabled, both ports hold ``tvalid`` high, and every contribution passes
@@ -965,4 +983,9 @@ happens.
        record's beat comes within 16 (T + 1) + 160 cycles of that beat. With the slot's slice
        taking one contribution every second cycle and the block otherwise idle, it comes within
        16 (T + 1) + 400 cycles, because the scanner then reads one slot in every second
-       cycle.
+       cycle. With the slot's slice taking a contribution in nearly every cycle, whatever the
+       pattern of its empty cycles, and ``rsp_ready`` high, it comes within 16 (T + 1) + 18,500
+       cycles (design plan, section Empty cycles). These bounds hold for every T from 1 to
+       65,535, for a slot that is the only one of its slice due. Each other slot of the slice
+       due in the same pass can add about 5 cycles, the share of one grant round trip (design
+       plan, section Aborts).

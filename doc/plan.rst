@@ -62,14 +62,14 @@ There it updates the tree's completed mark, and the head then sends the release 
      - 1,500 each
    * - ``inr_rsp_merge``
      - top
-     - eight slice response FIFOs of 12 records and two head-answer FIFOs of 4 (one per
-       ingress port), two records a beat, abort grants
+     - eight slice response FIFOs of 18 records (16 for contributions, 2 for aborts) and two
+       head-answer FIFOs of 4 (one per ingress port), two records a beat, abort grants
      - 5,000
    * - ``inr_res_merge``
      - top
      - egress FIFO of eight results, copy of valid, epoch, mark and window of all 256 trees
-       (valid in 256 flops, the rest in one SRAM, two trees a word), three-stage mark update,
-       release request, result-bus stop
+       (valid and live in 512 flops, the rest in one SRAM, two trees a word), three-stage mark
+       update, release request, result-bus stop
      - 4,500, and about 1,000 for the copy
    * - ``inr_apb``, ``inr_csr``
      - top
@@ -280,7 +280,7 @@ lookup cycle is the cycle in which it leaves. The beat goes, on its bus or as a 
 only when all of these hold:
 
 * its table read was made in this cycle, and not taken by a register read
-* its port's head-answer FIFO is not full
+* its port's head-answer FIFO has room for it beside the answer of the previous cycle
 * its slice does not assert ``sts_idle_request``
 * no older beat of the other port, still in the ingress register or its skid entry, targets the
   same slice
@@ -309,38 +309,61 @@ Empty cycles
 ------------
 
 The scanner and the re-read of a held result use only cycles in which the slice pops nothing,
-three in four at the uniform load, so they take nothing from the ingress. A slice raises
-``sts_idle_request`` after 1,024 consecutive cycles with a pop while its scanner is enabled or a
-result is held. The head then withholds dispatch to it, and the slice drops the request after
-eight empty cycles, which need not be consecutive. On a slice whose queue never runs empty, the
-scanner therefore visits eight slots in about 1,032 cycles, and a slot that is due can wait 16
-such rounds, about 16,500 cycles, before it is aborted. Because the request is dropped only after
-eight empty cycles, a full queue of six must drain first, and the withheld dispatch then resumes
-through the pipeline, a busy slice's input pauses for at least 14 cycles each round. The
-testbench's abort run checks that bound at the slice's input.
+three in four at the uniform load, so they take nothing from the ingress. While its scanner is
+enabled with a nonzero timeout, a slice counts its scans in periods of 1,024 cycles. A period that
+ends with fewer than eight scans raises ``sts_idle_request``, and the request drops once eight
+empty cycles have passed and eight scans have been issued. A held result that has had room in the
+output FIFO for 32 cycles without a re-read also raises the request, which then drops after
+eight empty cycles. The head withholds dispatch to the slice while it sees the request, and the
+next period starts when the request drops. The empty cycles need not be consecutive.
+
+A full queue of six must drain before the empty cycles come, and the withheld dispatch then
+resumes through the pipeline, so a busy slice's input pauses for at least 10 cycles at pair 0 and
+14 at pairs 2 and 3 each time. The pause also takes in the trip of the request to the head and
+back, the releases that the slice pops meanwhile and the scans that wait for a grant. The head
+withheld dispatch for at most 29 cycles at a time in the bench runs repairs (seeds 1 to 8),
+abort and contention.
+
+Whatever the pattern of its empty cycles, the scanner of a busy slice therefore visits at least
+eight slots in every period and its request, about 1,060 cycles, and reaches a due slot within 17
+such rounds, about 18,000 cycles (interfaces, abort time). A slice at the uniform load has far
+more than eight empty cycles a period and never asks, so the scanner costs the workload nothing.
 
 Responses
 ---------
 
 Every accepted contribution yields exactly one record, and the response port carries two
 records a beat, which matches two contributions a cycle. The merge serves its ten sources (eight
-slices and the two head-answer FIFOs) round robin, takes at most one record from a source in a
-beat and puts the first in [31:0]. Records reach the merge at fixed latencies that differ by
-source, so the merge backlog is bounded by twice the spread of those latencies, about 14
-records, provided that the merge sends two records in every beat in which two sources are
-waiting.
+slices and the two head-answer FIFOs) round robin and sends two records in every beat in which
+two are waiting: one from each of the first two sources that have one, or two from one source
+when no other has a record waiting, the older in [31:0]. A beat with one record while a second
+waits would be capacity lost for good, because the records arrive at the rate that the port
+carries. Records reach the merge at fixed latencies that differ by source, so the merge backlog is
+bounded by twice the spread of those latencies, about 14 records.
 
 The head launches a contribution to a slice only with a reserved entry in that slice's response
-FIFO. The reserved count of a slice is its launched contributions still in flight, plus the
-records in its FIFO, plus its unused abort grants. A reservation lasts from launch until the
-record leaves, about 10 cycles for the farthest pair, and up to 7 cycles more of backlog under
-full load. A slice fed alone at one a cycle therefore holds about 10 reservations, and a slice
-under the uniform load about 4 on average, so twelve entries cover both. The head gives a grant
-only while the scanner is enabled, fewer than two grants are unused and at most nine entries are
-reserved, so aborts take only entries that contributions are not using. A head answer is
-registered at stage 3 and written into its port's FIFO one cycle later, and can leave in the next
-beat, so the head-answer FIFOs hold four records each and a head answer leaves 5 cycles after
-its beat is taken. The merge registers ``rsp_ready`` before it reaches the FIFOs and credits.
+FIFO. The reserved count of a slice is its launched contributions still in flight plus their
+records in its FIFO. A reservation lasts from launch until the record leaves, about 10 cycles for
+the farthest pair, and up to 7 cycles more of backlog under full load. A slice fed alone at one a
+cycle therefore holds about 10 reservations, and a slice under the uniform load about 4 on
+average, with bursts of up to 16 launches in 24 cycles, so a slice's FIFO has sixteen entries for
+contributions. It has two more for abort records. The head gives a grant while the scanner is
+enabled and the slice's unused grants and its abort records not yet sent number fewer than two,
+so aborts never take an entry from the contributions and a busy slice holds a grant for its
+scanner except for a round trip after each abort. A head answer is registered at stage 3 and
+written into its port's FIFO one cycle later, and can leave in the next beat, so the head-answer
+FIFOs hold four records each and a head answer leaves 5 cycles after its beat is taken. The merge
+registers ``rsp_ready`` before it reaches the FIFOs and credits.
+
+The workload run (interfaces, sustained rate) takes 16,000 beats in its window of 8,000 cycles
+with no stalled port cycle, and so does each of the eight windows of the long run rate_windows,
+four with the scanner enabled and four with it disabled. Over that run's seeds 1 to 6, 46 of the
+48 windows took 16,000 beats and two took 15,998 (1.99975 a cycle). In those two a run of
+contributions to one operation met the slot interlock, so the slice popped every second cycle,
+its queue of six filled and each port stalled for one cycle. No port stalled for a response
+entry in these runs: with sixteen entries for contributions and two for aborts, a slice's
+reservations stay below its FIFO through the bursts of the uniform load. With twelve entries for
+contributions, 9 of the 40 windows of seeds 1 to 4 fell short, mostly for a response entry.
 
 Results
 -------
@@ -466,8 +489,9 @@ third writes the copy and loads the table write register, which writes both SRAM
 tree with the write mask in the next cycle. An update of a tree forwards its result to the next
 update of the same tree from its registers, so each update is atomic for its tree.
 
-The update applies only when the copy is valid, the result's epoch equals the entry's and the
-result's distance *d* from the mark is from 1 to 8. It then sets window bit *d* - 1 and, while
+The update applies when the result's epoch equals the entry's, whether the entry is valid or
+not, and the result's distance *d* from the mark is from 1 to 8, so the completions of a tree
+that software has disabled for a while still count when it is enabled again. It then sets window bit *d* - 1 and, while
 window bit 0 is set, increments the mark and shifts the window down by one. In every other case
 nothing changes, and the update counts as dropped. A lookup that decides after the cycle of the
 copy write sees the new entry, and one that decides in that cycle may see either.
@@ -477,11 +501,11 @@ Releases
 
 Every result that reaches the head, including one whose update is dropped, makes the head issue the
 release of its slot. The release is dated at the cycle of the copy write or of the drop and waits
-in the release FIFO. Dispatch is oldest first per slice, each contribution being dated by its
-lookup cycle, so a release goes after every contribution that may have read the old mark. It enters
-the launch register no earlier than the end of its own cycle, when the contributions that looked up
-in that cycle enter it too, and the slice writes it behind both buses' contributions of that cycle
-and pops it in order, subject to the interlock like a contribution. Every contribution that read
+in the release FIFO. A release is launched no earlier than the cycle after its date, together with
+the contributions that look up in that cycle, which the slice queues ahead of it. Those, and any
+contribution that goes while a release waits, looked up after the copy write and see the new mark.
+Contributions that looked up earlier were launched before the release, and the slice pops them in
+order, the release subject to the interlock like a contribution. Every contribution that read
 the entry before the update therefore meets the done slot and is answered LATE, and no retry can
 allocate a phantom operation. A release frees a done slot and does nothing to a slot in any other
 state.
@@ -489,35 +513,46 @@ state.
 Held results
 ------------
 
-A completion is held when it reaches W while the output FIFO holds two results. Its slot is done,
-its held flag is set and the result stays in the accumulator. New completions take FIFO room
-before held ones, and no order is kept between them. A re-read is issued in a cycle without a
-pop when a result is held, none was issued in the previous cycle, and the FIFO count plus the
-results already on their way into the FIFO is below two, so the re-read word and a completion
-never write the FIFO in one cycle. The lowest held slot goes first. The held flag clears when the
-re-read is issued, not when its word returns, because a flag still set would let the next empty
-cycle issue a second re-read and send the result twice. The re-read passes the lanes as a first
-contribution, with the operation, type and parent taken from the done slot's table word.
+A completion is held when it reaches W while the output FIFO holds two results, or while another
+result of the slice is held or being re-read. Its slot is done, its held flag is set and the
+result stays in the accumulator, so once a result is held, output-FIFO room goes to re-reads
+alone until none is held. A re-read is issued in a cycle without a pop when a result is held,
+none was issued in the previous cycle, and the FIFO count plus the re-reads on their way into the
+FIFO is below two. Held results are re-read round robin by slot, from the slot after the one last
+re-read. A held result therefore waits for the two results in the FIFO when it was held and for
+at most 127 re-reads of other slots, 129 results of its slice in all. Each re-read needs FIFO room
+and an empty cycle, and a busy slice asks for the empty cycle after 32 cycles of room, which it
+gets once its queue has drained, up to 11 cycles later (section Empty cycles). The held flag clears when the re-read is issued, not
+when its word returns, because a flag still set would let the next empty cycle issue a second
+re-read and send the result twice. The re-read passes the lanes as a first contribution, with the
+operation, type and parent taken from the done slot's table word.
 
 Aborts
 ------
 
-Each slice has a 16-bit age counter that advances once every 16 cycles, and ``ctl_timeout`` is
-counted in the same unit. A scan is issued in a cycle without a pop that the re-read does not
-take, while ``ctl_scan_enable`` is set, the timeout is not zero and the slice holds an unused
-abort grant. The scanner visits slots 0 to 127 in order, one per scan, and advances past free and
-done slots too. At R it aborts the slot when it is active, (now - age) modulo 2\ :sup:`16` exceeds
-the timeout and a grant is still unused. A slot that is due but finds no grant is left until the
-next pass. An abort frees the slot, uses one grant and sends an ABORT record with port 0, child 0
-and the tree and sequence of the slot's table word. A scan and a contribution never decide in
+Each slice has a 17-bit age counter that advances once every 16 cycles, and ``ctl_timeout`` is
+counted in the same unit. A slot's age stamp has 17 bits too, 16 in its table word and the top
+bit in a flop beside the slot state. A scan is issued in a cycle without a pop that the re-read
+does not take, while ``ctl_scan_enable`` is set and the timeout is not zero, and only when the
+slice holds an unused abort grant that the scan at R cannot take, so every scan reaches R with a
+grant in hand. The scanner visits slots 0 to 127 in order, one per scan, and advances past free
+and done slots too. At R it aborts the slot when it is active and (now - age) modulo
+2\ :sup:`17` exceeds the timeout. A due slot therefore stays due for at least 2\ :sup:`16`
+ticks, far longer than a pass of the scanner, for every timeout up to 65,535. An abort frees the
+slot, uses one grant and sends an ABORT record with port 0, child 0 and the tree and sequence of
+the slot's table word. A scan and a contribution never decide in
 one cycle, and a slot completed at the previous R is already done, so completion takes priority
 over abort. DUP and NACK answers do not renew the age.
 
 A grant is a one-cycle pulse on ``ctl_abort_grant``. The slice registers it and counts at most
-two unused grants, and the head gives one only with a response-FIFO entry reserved for it, so
-abort records never overflow a FIFO while ``rsp_ready`` is low.
+two unused grants, and the head gives one only with one of the two abort entries of the slice's
+response FIFO reserved for it (section Responses), so abort records never overflow a FIFO while
+``rsp_ready`` is low. An entry comes free when its ABORT record leaves, and the new grant then
+reaches the slice through the stations, a round trip of about 10 cycles at the farthest pair.
+Several slots of one slice that fall due together are therefore aborted two per round trip, about
+one every 5 cycles.
 
-A slot that has not changed for 2\ :sup:`20` cycles or more while the scanner was disabled may
+A slot that has not changed for 2\ :sup:`21` cycles or more while the scanner was disabled may
 look young again, because the age wraps. Slots of an abandoned epoch never complete, since the
 head NACKs their contributions, so they are freed only by the scanner.
 
@@ -527,12 +562,16 @@ Tree configuration and epoch change
 APB writes to a tree entry are staged in two registers and committed by one command, so a
 lookup never sees half an entry. A commit is served after three quiet cycles, with no update
 reading the copy or writing it. It writes the copy at once, with bits 63 to 61 as zero,
-and both SRAM copies in the next cycle. A commit that has waited 16 cycles stops insertion at
+and both SRAM copies in the next cycle. A tree is live from the first commit that enables it until a
+core reset, and the live bits sit in flops beside the copy. A commit that keeps the epoch of a
+live tree leaves mark and window out of both writes, so that an entry read by software before a
+completion and written back cannot move the mark back and make the completed key launchable
+again. Any other commit, such as the first after reset, writes the staged mark and window. A commit that has waited 16 cycles stops insertion at
 every pair (section Results), so that the updates drain. The reset sweep leaves every tree
 disabled. Software enables a tree with its mark at the first sequence minus one and a clear
 window.
 
-A commit to a valid entry that changes its epoch must set a mark at least 8 past the entry's
+A commit to a live entry, valid or not, that changes its epoch must set a mark at least 8 past the entry's
 current mark in serial arithmetic ((new - old) modulo 2\ :sup:`16` from 8 to 32,767), checked
 against the copy. Otherwise the commit completes with ``pslverr`` and writes nothing. Every
 sequence that the old epoch can still have outstanding is then at or before the new mark, so a
@@ -937,7 +976,7 @@ a cycle in each slice.
 
 The spine is about 47,000 cells against the 30,000 planned. Its 13,615 registers are nearly all
 storage that the first estimate counted too low: the response merge holds 3,674 of them (eight
-slice FIFOs of 12 records and two head-answer FIFOs of 4), the result merge 3,489 (the egress
+slice FIFOs of 12 records and two head-answer FIFOs of 4, in release 1.2), the result merge 3,489 (the egress
 FIFO of eight results, the valid bits of the copy of the marks and the mark-update pipeline),
 dispatch 2,005 (eight queue shadows and the release FIFO), the four stations 2,411 (both
 broadcast buses, the result bus and the response wires) and the two ingress ports 1,222. Each

@@ -53,7 +53,14 @@ $(eval $(call model_run,pipeline_no_after_write_bypass,$(MODEL_PIPELINE),BYPASS_
 $(eval $(call model_run,pipeline_no_table_after_write_bypass,$(MODEL_PIPELINE),BYPASS_TABLE_AFTER,,contribution applied twice))
 $(eval $(call model_run,pipeline_release_first,$(MODEL_PIPELINE),RELEASE_LAST,,phantom operation allocated))
 $(eval $(call model_run,pipeline_release_before_write,$(MODEL_PIPELINE),RELEASE_AT_WRITE,,phantom operation allocated))
-$(eval $(call model_run,pipeline_held_clear_at_return,$(MODEL_PIPELINE),HELD_CLEAR_AT_ISSUE COLLIDE,,result fifo overflow))
+
+# a third operation in a slot of its own: with a fifo of one, two results are held at once,
+# and with the slice's fifo of two, a result is held behind two
+$(eval $(call model_run,pipeline_held,$(MODEL_PIPELINE),COLLIDE,THIRD,))
+$(eval $(call model_run,pipeline_held_deep,$(MODEL_PIPELINE),COLLIDE,THIRD DEEP_RESULT,))
+$(eval $(call model_run,pipeline_completion_passes_held,$(MODEL_PIPELINE),COLLIDE HOLD_BEHIND_HELD,THIRD,result fifo overflow))
+$(eval $(call model_run,pipeline_held_without_recent,$(MODEL_PIPELINE),COLLIDE HELD_RECENT,THIRD,completion passes a held result))
+$(eval $(call model_run,pipeline_held_clear_at_return,$(MODEL_PIPELINE),COLLIDE HELD_CLEAR_AT_ISSUE,THIRD DEEP_RESULT,result sent twice))
 
 # the table's write-stage bypass only serves back-to-back reads of one slot, which the
 # interlock never lets through, so removing it must not change the result
@@ -65,7 +72,8 @@ MODEL_RUNS := slot_protocol slot_protocol_collide slot_protocol_no_flop_copy \
   pipeline pipeline_slots pipeline_short_queue pipeline_slots_short_queue pipeline_no_interlock pipeline_shadow_without_interlock \
   pipeline_no_lane_bypass pipeline_no_write_bypass pipeline_no_after_write_bypass \
   pipeline_no_table_after_write_bypass pipeline_release_first pipeline_release_before_write \
-  pipeline_held_clear_at_return pipeline_no_table_write_bypass
+  pipeline_no_table_write_bypass pipeline_held pipeline_held_deep \
+  pipeline_completion_passes_held pipeline_held_without_recent pipeline_held_clear_at_return
 
 .PHONY: model
 model: $(foreach r,$(MODEL_RUNS),$(MODEL_DIR)/$(r).ok)

@@ -1,17 +1,24 @@
 -- head dispatch and one slice, cycle by cycle
 
 const
-  OPS: 2;
-  CHILDREN: 2;
-  SLOTS: 2;
-  SHORT_QUEUE: false;
-  QUEUE_DEPTH: SHORT_QUEUE ? 2 : 6;
-  RESULT_DEPTH: 1;
-  RETRIES: 1;
-  ABORTS: 1;
-
   -- the first two sequences hash to one slot
   COLLIDE: true;
+
+  -- a third operation in a slot of its own, so that two results can be held at once
+  THIRD: false;
+
+  -- a result fifo of two, as in the slice, which needs the third operation to fill
+  DEEP_RESULT: false;
+
+  SHORT_QUEUE: false;
+
+  OPS: THIRD ? 3 : 2;
+  CHILDREN: 2;
+  SLOTS: THIRD & !COLLIDE ? 3 : 2;
+  QUEUE_DEPTH: SHORT_QUEUE ? 2 : 6;
+  RESULT_DEPTH: DEEP_RESULT ? 2 : 1;
+  RETRIES: THIRD ? 0 : 1;
+  ABORTS: THIRD ? 0 : 1;
 
   -- stalls, bypasses and ordering, each can be turned off to show that it matters
   INTERLOCK: true;
@@ -24,6 +31,8 @@ const
   RELEASE_LAST: true;
   RELEASE_AT_WRITE: true;
   HELD_CLEAR_AT_ISSUE: true;
+  HOLD_BEHIND_HELD: true;
+  HELD_RECENT: true;
 
 type
   op_t: 0..OPS-1;
@@ -74,6 +83,7 @@ type
   lane_t: record
     valid: boolean;
     slot: slot_t;
+    reread: boolean;
     first: boolean;
     child: child_t;
     value: value_t;
@@ -125,6 +135,10 @@ var
   result_count: 0..RESULT_DEPTH;
   result: array [0..RESULT_DEPTH-1] of value_t;
   held: array [slot_t] of boolean;
+  held_any: boolean;
+  held_recent: boolean;
+  held_first: slot_t;
+  reread_pointer: slot_t;
 
   -- checks and bounds
   sent: array [op_t] of array [child_t] of boolean;
@@ -140,7 +154,42 @@ begin
   if o = 0 | (o = 1 & COLLIDE) then
     return 0;
   end;
-  return 1;
+  if o = 1 then
+    return 1;
+  end;
+  return SLOTS-1;
+end;
+
+-- the first held slot at or after start, else the lowest
+function next_held(start: slot_t): slot_t;
+begin
+  for s: slot_t do
+    if held[s] & s >= start then
+      return s;
+    end;
+  end;
+  for s: slot_t do
+    if held[s] then
+      return s;
+    end;
+  end;
+  error "no held slot";
+end;
+
+function any_held(): boolean;
+begin
+  return exists s: slot_t do held[s] endexists;
+end;
+
+-- an add stage that writes the accumulator, and so may serve a bypass
+function writes(l: lane_t): boolean;
+begin
+  return l.valid & !l.reread;
+end;
+
+function rereads(l: lane_t): boolean;
+begin
+  return l.valid & l.reread;
 end;
 
 function append(l: list_t; c: child_t): list_t;
@@ -282,6 +331,10 @@ begin
     undefine owner[s];
     undefine applied[s];
   end;
+  held_any := false;
+  held_recent := false;
+  undefine held_first;
+  reread_pointer := 0;
   result_count := 0;
   undefine result;
 
@@ -314,9 +367,14 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     word: word_t;
     value: value_t;
     lane_in: value_t;
-    reread: boolean;
-    h: slot_t;
+    holding: boolean;
+    reserved: 0..RESULT_DEPTH+4;
+    reread_issue: boolean;
+    held_set: boolean;
+    next_held_any: boolean;
+    next_held_first: slot_t;
     full_set: boolean;
+    fifo_count: 0..RESULT_DEPTH;
     taken: value_t;
     next_merge: beat_t;
     new_release: release_t;
@@ -328,8 +386,35 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     in: array [child_t] of input_t;
     k: 0..RESULT_DEPTH;
     busy: boolean;
+    late: boolean;
+    aborted: boolean;
+    head_late: boolean;
   begin
     busy := false;
+    late := false;
+    aborted := false;
+    head_late := false;
+
+    -- held flags as the registers sample them, before this cycle's changes
+    next_held_any := any_held();
+    if next_held_any then
+      next_held_first := next_held(reread_pointer);
+    else
+      undefine next_held_first;
+    end;
+
+    -- while a result is held or re-read, a completion at the write stage is held too;
+    -- held_any lags the flags by a cycle, and held_recent covers that cycle
+    holding := held_any | (HELD_RECENT & held_recent) |
+               read.kind = REREAD | rereads(decision) | rereads(align);
+
+    -- only re-reads reserve fifo room
+    reserved := result_count +
+                (read.kind = REREAD ? 1 : 0) +
+                (rereads(decision) ? 1 : 0) +
+                (rereads(align) ? 1 : 0) +
+                (rereads(sum) ? 1 : 0);
+
     -- queue stage: pop, or use the empty cycle for a re-read or a scan
     undefine next_read;
     next_read.kind := NONE;
@@ -337,6 +422,10 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     cover "interlock bubble" queue.count > 0 & !pop;
     cover "queue holds four" queue.count >= 4 | SHORT_QUEUE;
     cover "queue full" queue.count = QUEUE_DEPTH | !SHORT_QUEUE;
+    reread_issue := !pop & held_any & read.kind != REREAD & reserved < RESULT_DEPTH;
+    cover "re-read passes a lower held slot"
+      (reread_issue & exists s: slot_t do held[s] & s < held_first endexists) |
+      !THIRD | COLLIDE | DEEP_RESULT;
     if pop then
       e := queue.entry[0];
       next_read.slot := e.slot;
@@ -347,33 +436,20 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
         next_read.op := e.op;
         next_read.child := e.child;
       end;
-    else
-      -- a re-read is issued only when its word cannot meet a completion at the fifo
-      reread := false;
-      for s: slot_t do
-        if held[s] & !reread then
-          reread := true;
-          h := s;
-        end;
+    elsif reread_issue then
+      next_read.kind := REREAD;
+      next_read.slot := held_first;
+      if HELD_CLEAR_AT_ISSUE then
+        held[held_first] := false;
       end;
-      if reread &
-         result_count + (sum.valid & sum.complete ? 1 : 0) < RESULT_DEPTH &
-         !(align.valid & align.complete) then
-        next_read.kind := REREAD;
-        next_read.slot := h;
-        if HELD_CLEAR_AT_ISSUE then
-          held[h] := false;
-        end;
-      elsif scan > 0 & read.kind != SCAN then
-        next_read.kind := SCAN;
-        next_read.slot := scan - 1;
-      end;
+    elsif scan > 0 & read.kind != SCAN then
+      next_read.kind := SCAN;
+      next_read.slot := scan - 1;
     end;
+
     -- read during write returns the old word
-    if next_read.kind = CONTRIBUTION then
-      next_read.word := table[next_read.slot];
-    end;
     if next_read.kind = CONTRIBUTION | next_read.kind = REREAD then
+      next_read.word := table[next_read.slot];
       next_read.value := accumulator[next_read.slot];
     end;
 
@@ -381,8 +457,7 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     clear_lane(next_decision);
     undefine next_table_write;
     next_table_write.valid := false;
-    switch read.kind
-    case CONTRIBUTION:
+    if read.kind = CONTRIBUTION | read.kind = REREAD then
       word := read.word;
       if BYPASS_TABLE_AFTER & table_after.valid & table_after.slot = read.slot then
         cover "table bypass after the write" true;
@@ -392,15 +467,18 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
         word := table_write.word;
       end;
       value := read.value;
-      if BYPASS_AFTER_WRITE & sum_after.valid & sum_after.slot = read.slot then
+      if BYPASS_AFTER_WRITE & writes(sum_after) & sum_after.slot = read.slot then
         cover "accumulator bypass after the write" state[read.slot] = ACTIVE;
         value := sum_after.value;
       end;
-      if BYPASS_WRITE & sum.valid & sum.slot = read.slot then
+      if BYPASS_WRITE & writes(sum) & sum.slot = read.slot then
         cover "accumulator bypass from the write stage" state[read.slot] = ACTIVE;
         value := sum.value;
       end;
+    end;
 
+    switch read.kind
+    case CONTRIBUTION:
       switch state[read.slot]
       case FREE:
         assert !completed[read.op] "phantom operation allocated";
@@ -417,6 +495,7 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
         end;
         next_decision.valid := true;
         next_decision.slot := read.slot;
+        next_decision.reread := false;
         next_decision.first := true;
         next_decision.child := read.child;
         next_decision.complete := false;
@@ -437,6 +516,7 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
             end;
             next_decision.valid := true;
             next_decision.slot := read.slot;
+            next_decision.reread := false;
             next_decision.first := false;
             next_decision.child := read.child;
             next_decision.value := value;
@@ -454,14 +534,30 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
         end;
 
       case DONE:
-        cover "done slot answers late" word.op = read.op;
         if word.op = read.op then
+          late := true;
           assert completed[read.op] "LATE for an operation that has not completed";
         end;
       end;
 
+    case REREAD:
+      -- the result passes the lanes as a first contribution, with the done slot's fields
+      assert state[read.slot] = DONE "re-read of a slot that is not done";
+      assert word.op = owner[read.slot] "re-read word of another operation";
+      if !HELD_CLEAR_AT_ISSUE then
+        held[read.slot] := false;
+      end;
+      next_decision.valid := true;
+      next_decision.slot := read.slot;
+      next_decision.reread := true;
+      next_decision.first := true;
+      next_decision.value := value;
+      next_decision.complete := false;
+      next_decision.expected := applied[read.slot];
+
     case RELEASE:
       assert state[read.slot] = DONE "release of a slot that is not done";
+      assert !held[read.slot] "release of a slot whose result is held";
       state[read.slot] := FREE;
       owner_valid[read.slot] := false;
       undefine owner[read.slot];
@@ -469,7 +565,7 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
 
     case SCAN:
       if state[read.slot] = ACTIVE then
-        cover "scanner abort" true;
+        aborted := true;
         aborts_left := aborts_left - 1;
         state[read.slot] := FREE;
         owner_valid[read.slot] := false;
@@ -479,7 +575,9 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     else
     end;
 
-    -- each configuration reaches only one of these
+    -- each configuration reaches only some of these
+    cover "done slot answers late" late | RETRIES = 0;
+    cover "scanner abort" aborted | ABORTS = 0;
     cover "slot answers busy" busy | !COLLIDE;
     cover "held result re-read" read.kind = REREAD | COLLIDE;
 
@@ -487,12 +585,12 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     clear_lane(next_align);
     if decision.valid then
       next_align := decision;
-      if decision.first then
+      if decision.first & !decision.reread then
         next_align.value.op := decision.expected.op;
         next_align.value.list := append(0, decision.child);
-      else
+      elsif !decision.first then
         lane_in := decision.value;
-        if BYPASS_LANE & sum.valid & sum.slot = decision.slot then
+        if BYPASS_LANE & writes(sum) & sum.slot = decision.slot then
           cover "sum bypass at the lane input" true;
           lane_in := sum.value;
         end;
@@ -504,11 +602,14 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
       table[table_write.slot] := table_write.word;
     end;
 
-    -- result fifo: the result bus takes the head, then the re-read or a completion writes
+    -- result fifo: the result bus takes the head, and the write stage writes the tail; a
+    -- write counts as an overflow when the fifo was full at the start of the cycle
+    fifo_count := result_count;
     undefine next_merge;
     next_merge.valid := false;
     if take then
       taken := result[0];
+      assert !covered[taken.op] & !(merge.valid & merge.op = taken.op) "result sent twice";
       next_merge.valid := true;
       next_merge.op := taken.op;
       k := 0;
@@ -519,29 +620,49 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
       undefine result[RESULT_DEPTH-1];
       result_count := result_count - 1;
     end;
-    if read.kind = REREAD then
-      assert result_count < RESULT_DEPTH "result fifo overflow";
-      assert full(read.value.list) & completed[read.value.op] "re-read of an unfinished result";
-      result[result_count] := read.value;
-      result_count := result_count + 1;
-      held[read.slot] := false;
-    end;
 
     -- write stage
+    held_set := false;
     if sum.valid then
       assert sum.value.op = sum.expected.op & sum.value.list = sum.expected.list
         "accumulator does not hold every applied contribution once";
-      accumulator[sum.slot] := sum.value;
-      if sum.complete then
-        assert full(sum.value.list) "result without every child";
-        if result_count < RESULT_DEPTH then
-          result[result_count] := sum.value;
-          result_count := result_count + 1;
-        else
-          held[sum.slot] := true;
+      if sum.reread then
+        assert fifo_count < RESULT_DEPTH "result fifo overflow";
+        assert full(sum.value.list) & completed[sum.value.op] "re-read of an unfinished result";
+        result[result_count] := sum.value;
+        result_count := result_count + 1;
+      else
+        accumulator[sum.slot] := sum.value;
+        if sum.complete then
+          assert full(sum.value.list) "result without every child";
+          cover "completion held behind a held result"
+            (holding & fifo_count < RESULT_DEPTH) | !THIRD | DEEP_RESULT;
+          if fifo_count = RESULT_DEPTH | (HOLD_BEHIND_HELD & holding) then
+            held[sum.slot] := true;
+            held_set := true;
+          else
+            assert !HOLD_BEHIND_HELD | !next_held_any "completion passes a held result";
+            result[result_count] := sum.value;
+            result_count := result_count + 1;
+          end;
         end;
       end;
     end;
+    cover "two results held"
+      (exists s: slot_t do exists t: slot_t do s < t & held[s] & held[t] endexists endexists) |
+      !THIRD | COLLIDE | DEEP_RESULT;
+
+    -- held-result registers, one cycle behind the flags
+    if reread_issue then
+      reread_pointer := (held_first + 1) % SLOTS;
+    end;
+    held_any := next_held_any;
+    if next_held_any then
+      held_first := next_held_first;
+    else
+      undefine held_first;
+    end;
+    held_recent := held_set;
 
     -- head merge: the mark write, and the release dated at it
     undefine new_release;
@@ -583,9 +704,9 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
       next_launch[p].valid := false;
       if lookup[p].valid then
         cover "lookup in the cycle of its own mark write"
-          merge.valid & merge.op = lookup[p].op & !covered[lookup[p].op];
+          (merge.valid & merge.op = lookup[p].op & !covered[lookup[p].op]) | RETRIES = 0;
         if covered[lookup[p].op] then
-          cover "head answers late" true;
+          head_late := true;
           assert completed[lookup[p].op] "LATE for an operation that has not completed";
         elsif room > 0 & !pending[0].valid & !stays[0] & !stays[1] then
           next_launch[p] := lookup[p];
@@ -595,6 +716,7 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
         end;
       end;
     end;
+    cover "head answers late" head_late | RETRIES = 0;
     cover "release launched with both ports" new_release.valid & next_launch[0].valid & next_launch[1].valid;
     if new_release.valid then
       if !next_launch_release.valid & !pending[0].valid & room > 0 then
@@ -663,6 +785,11 @@ invariant "shadow equals the queue"
        shadow.entry[k].slot = queue.entry[k].slot &
        (!queue.entry[k].release ->
           (shadow.entry[k].op = queue.entry[k].op & shadow.entry[k].child = queue.entry[k].child)))
+  endforall;
+
+invariant "held result in a done slot"
+  forall s: slot_t do
+    held[s] -> state[s] = DONE
   endforall;
 
 invariant "one owner per slot"

@@ -1209,7 +1209,9 @@ with a release field, and the head-merge register, at whose end the mark is writ
 release dated at that write enters the launch register. The room check serves a pending release,
 then the ports oldest first (port 0 at equal age), then a new release. On the slice side it has
 the six-entry queue with its write order and interlock, the stages Q, R, D, A and W, the register
-after W and the table register after D, the result FIFO, the held flags, the re-read and a
+after W and the table register after D, the result FIFO, the held flags with the registers that
+follow them (any held, the next slot to re-read, a completion held in the previous cycle and the
+round-robin pointer), the re-read, which passes R, D, A and W like a first contribution, and a
 scanner abort. Each cycle the environment may offer any contribution on each port (the first
 send of each child and one retry per run), a take of the FIFO head by the result bus, and a
 scan. Each accumulator word is modelled as the operation tag and the ordered list of children
@@ -1226,14 +1228,18 @@ The model checks these properties:
 * no phantom allocation, no contribution matched to another operation, and no own contribution
   answered busy
 * LATE only after completion, and the mark never covers an unfinished operation
-* a release finds its slot done, the result FIFO never overflows, and a re-read returns a
-  finished result
+* a release finds its slot done and its result not held, the result FIFO never overflows, and
+  a re-read returns the finished result of its slot
+* no result is sent twice, and no completion enters the result FIFO while a result is held
 * liveness, in that the whole pipeline can drain and no slot stays done or held
 
 Every cover point is reached: the interlock bubble, a queue holding four entries (full in the
 short-queue runs), every bypass, a busy slot (in the shared-slot runs), LATE from a done slot, a
-scanner abort, a held re-read (in the two-slot runs), a lookup in the cycle of its own mark write,
-head LATE and a release launched together with both ports.
+scanner abort, a lookup in the cycle of its own mark write and head LATE (in the runs with a
+retry and an abort), a held re-read (in the two-slot runs and those with a third operation), two
+results held at once, a re-read that passes a lower held slot and a completion held behind a held
+result (with a third operation and a FIFO of one), and a release launched together with both
+ports.
 
 .. list-table:: Pipeline runs
    :header-rows: 1
@@ -1247,23 +1253,33 @@ head LATE and a release launched together with both ports.
    * - ``pipeline``
      - S1 and S2 share one slot
      - 90,353
-     - 8 s
+     - 6 s
      - no error, liveness holds
    * - ``pipeline_slots``
      - S1 and S2 in two slots, with results out of order and a held re-read
-     - 208,717
-     - 26 s
+     - 209,437
+     - 19 s
      - no error, liveness holds
    * - ``pipeline_short_queue``
      - queue of two, so that dispatch stalls
      - 86,861
-     - 8 s
+     - 6 s
      - no error
    * - ``pipeline_slots_short_queue``
      - both
-     - 206,547
-     - 26 s
+     - 207,267
+     - 21 s
      - no error
+   * - ``pipeline_held``
+     - S1 and S2 in two slots and a third operation in a third, without retry or abort
+     - 581,368
+     - 66 s
+     - no error, liveness holds
+   * - ``pipeline_held_deep``
+     - as ``pipeline_held``, with a result FIFO of two
+     - 565,248
+     - 77 s
+     - no error, liveness holds
    * - ``pipeline_no_interlock``
      - no interlock in the slice and the shadow
      - 54,139
@@ -1272,17 +1288,17 @@ head LATE and a release launched together with both ports.
    * - ``pipeline_no_lane_bypass``
      - no bypass at distance 2
      - 57,581
-     - 3 s
+     - 2 s
      - accumulator check fails (Q2)
    * - ``pipeline_no_write_bypass``
      - no bypass at distance 3
      - 66,507
-     - 5 s
+     - 3 s
      - accumulator check fails (Q3)
    * - ``pipeline_no_after_write_bypass``
      - no bypass at distance 4
      - 77,153
-     - 5 s
+     - 3 s
      - accumulator check fails (Q4)
    * - ``pipeline_no_table_after_write_bypass``
      - no operation-table bypass from the previous D write
@@ -1305,14 +1321,26 @@ head LATE and a release launched together with both ports.
      - 4 s
      - phantom allocation (Q8)
    * - ``pipeline_held_clear_at_return``
-     - the held flag clears when the re-read word returns
-     - 202,865
-     - 11 s
-     - result FIFO overflow (Q9)
+     - as ``pipeline_held_deep``, and the held flag clears when the re-read word returns
+     - 565,459
+     - 28 s
+     - result sent twice (Q9)
+   * - ``pipeline_completion_passes_held``
+     - as ``pipeline_held``, a completion is held only when the FIFO is full, and the check that
+       no completion passes a held result is off
+     - 568,364
+     - 27 s
+     - result FIFO overflow
+   * - ``pipeline_held_without_recent``
+     - as ``pipeline_held``, and the hold rule does not see the completion held in the previous
+       cycle
+     - 440,827
+     - 20 s
+     - completion passes a held result
    * - ``pipeline_no_table_write_bypass``
      - no operation-table bypass from the D write of the same cycle
      - 90,353
-     - 8 s
+     - 7 s
      - no error, the bypass is redundant
 
 The queue-overflow assertion was also seen to fail on a room check that counted one entry too
@@ -1327,24 +1355,31 @@ the plan left open:
   cycle see the old mark, and later ones the new mark through the bypass.
 * At most one release goes in a cycle, and a pending release holds back later contributions to
   its slice.
-* The result bus takes the FIFO head before a write enters it in the same cycle, and a
-  completion at W that finds no room after the take is held.
-* The re-read goes before the scanner in an empty cycle, lowest held slot first.
+* The result bus takes the FIFO head and W writes behind it in the same cycle. As in the slice, a
+  completion is held when the FIFO was full at the start of the cycle, even if the bus takes
+  the head in that cycle, and any write into a FIFO that was full then is an overflow.
+* The re-read goes before the scanner in an empty cycle. Its room limit is the FIFO depth, which
+  is two in the slice. Held results are re-read round robin over the model's two or three slots,
+  from the slot after the one last re-read, which stands for the slice's 128.
 * The scanner decides from the state flops at R, any active slot may time out, and completion
   wins because a slot completed at the previous R is already done.
 * The room check lets a full queue be written in a cycle in which it pops. The RTL counts the
   queue before that pop (section Dispatch), which is stricter and keeps the same order.
 * The SRAMs start as zero words.
 
-The model leaves out the stations, the ingress register, the other slices and the result-bus
-turns (a take is a free choice), epochs, NACK_EPOCH, NACK_TREE and the mark arithmetic (the
-message model checks it), response records and their FIFOs, ``rsp_ready``, abort grants,
-``sts_idle_request``, age stamps and timeouts, and the mode with four lanes. It has two operations
-of two children, at most one retry and one abort per run, and a result FIFO of one entry, so that
-two slots can fill it. Two children cannot show the rounding order of an FP32 sum, so order is
-checked structurally, as decision order against dispatch order and accumulator contents against
-the decision list. Three operations gave 12 million states and ran past five minutes, so the
-shared-slot and two-slot configurations run separately.
+The model leaves out the stations, the ingress register, the other slices and the result-bus turns
+(a take is a free choice), epochs, NACK_EPOCH, NACK_TREE and the mark arithmetic (the message model
+checks it), response records and their FIFOs, ``rsp_ready``, abort grants, ``sts_idle_request``,
+age stamps and timeouts, and the mode with four lanes. The shared-slot and two-slot runs have two
+operations of two children, at most one retry and one abort per run, and a result FIFO of one
+entry, so that two slots can fill it. The held runs (every run with held in its name) add a third
+operation of two children in a slot of its own and have no retry and no abort. With a FIFO of one
+they hold two results at once, and with the slice's FIFO of two they hold one result behind two
+full entries. Three operations with the retry and the abort passed 15 million states and ran past
+five minutes, so the configurations run separately. Two children cannot show the rounding order of
+an FP32 sum, so order is checked structurally, as decision order against dispatch order and
+accumulator contents against the decision list. Liveness is "can drain", so the bound on the wait
+of a held result under round robin is not checked.
 
 The model found these rules, each now stated in its section:
 
@@ -1363,6 +1398,11 @@ The model found these rules, each now stated in its section:
   register and counts that cycle's launches as queued, which gives the same pops; the model was
   not changed for this, and a simulation monitor that compared the shadow with a slice queue
   over the workload, rate, backpressure and idempotency runs found no difference.
-* The plan did not say when the held flag clears. It must clear when the re-read is issued, or
-  the result is sent twice, and a re-read is issued only when the FIFO has room for it after
-  every completion already on its way (section Held results).
+* The held flag must clear when the re-read is issued. With the slice's FIFO of two, a flag that
+  clears when the word returns lets the next empty cycle re-read the slot again, and the result
+  is sent twice. With a FIFO of one the re-read room alone prevents this.
+* The re-read room counts only re-reads, so a completion that reaches W while a result is held
+  or a re-read is at R, D or A must be held too. Otherwise it takes the FIFO entry that the
+  re-read counted on, and the re-read overflows the FIFO. The held summary is a register one
+  cycle behind the flags, so the hold must also cover the cycle after a completion was held, or
+  the next completion passes the held result (section Held results).

@@ -7,7 +7,7 @@ first fixes. Each finding is a failing case worked through the plan step by step
 below is fixed in the Dushanbe-INR design plan, and each names the test or run that must show
 the fix. Bench runs are the runs of the top-level testbench, named as the testbench names them,
 and each case is named by what it does. The Murphi models and their runs are those of the plan's
-section Model checking, and P1 to P6 and Q1 to Q9 are the cases of the document Model-checking
+section Model checking, and P1 to P6 and Q1 to Q11 are the cases of the document Model-checking
 counterexamples.
 
 First review
@@ -323,7 +323,8 @@ These findings of the Murphi models changed the design or added a rule to the sp
      - The held flag clears when the re-read is issued, and a re-read is issued only when the
        output FIFO has room for it after every completion already on its way.
      - fixed
-     - * Murphi pipeline model, runs ``pipeline_slots`` and ``pipeline_held_clear_at_return``
+     - * Murphi pipeline model, runs ``pipeline_slots``, ``pipeline_held_deep`` and
+         ``pipeline_held_clear_at_return``
        * bench run idempotency, case of held results re-read under egress back-pressure
        * bench run abort, case of a hot slice with results held at egress
    * - M2
@@ -350,3 +351,21 @@ These findings of the Murphi models changed the design or added a rule to the sp
      - * Murphi slot-protocol model, run ``slot_protocol`` (the engine resends every child)
        * bench run abort, case of short timeouts, where partial operations are aborted and
          then completed
+   * - M4
+     - serious
+     - With a re-read's room counted for re-reads alone, a completion that reaches W while the
+       re-read is on its way takes the free FIFO entry, and the re-read then finds the FIFO full
+       (Q10).
+     - While a result is held or a re-read is on its way, every completion is held.
+     - fixed
+     - * Murphi pipeline model, runs ``pipeline_held`` and ``pipeline_completion_passes_held``
+       * bench run repairs, held-result case, with the slice's assertion that a re-read never
+         meets a full FIFO
+   * - M5
+     - minor
+     - A completion one cycle after a hold saw the register of any held flag still low and
+       entered the FIFO ahead of the held result (Q11).
+     - The hold rule also counts a completion held in the previous cycle.
+     - fixed
+     - * Murphi pipeline model, runs ``pipeline_held`` and ``pipeline_held_without_recent``
+       * no bench case observes this order at the ports

@@ -1106,11 +1106,11 @@ Rumur 2025.02.02, whose generated C is compiled with ``-O2 -mcx16``. Runs that m
 threads, and runs that must fail use one, so that their traces are the shortest and the same on
 every run. Deadlock detection is off, and progress is checked instead by a liveness property
 (from every state, every current operation can still complete and every slot and queue can
-drain). ``make model`` runs all 22 runs in series outside CI in about 9 minutes. A run fails when
+drain). ``make model`` runs all 26 runs in series outside CI in about 10.5 minutes. A run fails when
 it finds an error where none is expected, when it misses the expected error, or when it runs
 past the limit of five minutes. Each counterexample is written as a testbench case in the
 document Model-checking counterexamples, sections Slot protocol (P1 to P6) and Pipeline (Q1 to
-Q9), and the Dushanbe-INR design review names the testbench runs that cover them.
+Q11), and the Dushanbe-INR design review names the testbench runs that cover them.
 
 Slot-protocol model
 -------------------

@@ -41,13 +41,17 @@ module inr_res_gate
     end
   end
 
+  // the slot leaves valid when it came valid or a waiting slice took it; the valid bit is
+  // formed apart from the data's select, since it reaches the next pair's free in one cycle
+  assign bus_out[RESULT_BITS-1] = passing_valid || (!stop && (north_valid || south_valid));
+
   always_comb begin
     if (north_take) begin
-      bus_out = north_result;
+      bus_out[RESULT_BITS-2:0] = north_result[RESULT_BITS-2:0];
     end else if (south_take) begin
-      bus_out = south_result;
+      bus_out[RESULT_BITS-2:0] = south_result[RESULT_BITS-2:0];
     end else begin
-      bus_out = bus_in;
+      bus_out[RESULT_BITS-2:0] = bus_in[RESULT_BITS-2:0];
     end
   end
 

@@ -608,6 +608,128 @@
     end
   endtask
 
+  // the specification's shortest pause of a busy slice, at pair 0 and at pairs 2 and 3. The
+  // ingress gap also holds the drain of the queue, so the pause is counted at the slice, as the
+  // cycles between two of its decisions in its records. Pair 1 is held to pair 0's figure.
+  localparam int HELD_PAUSE_NEAR = 10;
+  localparam int HELD_PAUSE_FAR = 14;
+
+  // release pops of the slice's own results leave gaps of up to three cycles
+  localparam int HELD_PAUSE_SHORTEST = 5;
+  localparam int HELD_PAUSE_FILL = 5;
+  localparam int HELD_PAUSE_COMPLETIONS = 10;
+
+  task held_pause_round(int slice, int filler, bit [7:0] tree_a, bit [7:0] tree_b, bit [7:0] first_tree);
+    bit [15:0] seq_a;
+    bit [15:0] seq_b;
+    bit [7:0] tree;
+    int minimum;
+    int tag;
+    int pauses;
+    int shortest;
+    int longest;
+    longint acks;
+    longint dups;
+    longint start;
+    longint settled;
+    longint last_decision;
+    longint quiet;
+    minimum = (slice % 4) >= 2 ? HELD_PAUSE_FAR : HELD_PAUSE_NEAR;
+
+    // two open operations of the slice answer DUP to every repeat
+    seq_a = seq_in_slice(tree_a, slice);
+    seq_b = seq_in_slice(tree_b, slice);
+    send_child(1'b0, tree_a, seq_a, 0, KIND_ACK);
+    send_child(1'b1, tree_b, seq_b, 0, KIND_ACK);
+    acks = count_kind[KIND_ACK] + 2 + HELD_PAUSE_FILL + HELD_PAUSE_COMPLETIONS;
+
+    // results of another slice fill the egress and stop the result bus while m_axis_tready is
+    // low, so that the slice's own results stay in its fifo and are held, and only their
+    // releases reach it
+    result_ready_mode = 1;
+    for (int operation = 0; operation < HELD_PAUSE_FILL; operation++) begin
+      tree = first_tree + 8'(operation);
+      tag = queue_beat(1'(operation % 2), tree, tree_epoch[tree], seq_in_slice(tree, filler), 4'd0,
+                       random_data(tree_dtype[tree]), KIND_ACK);
+    end
+    wait_tag(tag);
+    wait_cycles(32);
+    for (int operation = 0; operation < HELD_PAUSE_COMPLETIONS; operation++) begin
+      tree = first_tree + 8'(operation);
+      void'(queue_beat(1'(operation % 2), tree, tree_epoch[tree], seq_in_slice(tree, slice), 4'd0,
+                       random_data(tree_dtype[tree]), KIND_ACK));
+    end
+
+    // repeats on both ports pop in every cycle while m_axis takes every result
+    start = cycle;
+    settled = 0;
+    last_decision = 0;
+    pauses = 0;
+    shortest = 0;
+    longest = 0;
+    while (cycle < start + 3000 && !(settled > 0 && cycle > settled + 64)) begin
+      if (cycle == start + 64) begin
+        result_ready_mode = 0;
+      end
+      if (send_queue[0].size() < 2) begin
+        void'(queue_beat(1'b0, tree_a, tree_epoch[tree_a], seq_a, 4'd0, random_data(tree_dtype[tree_a]), KIND_DUP));
+      end
+      if (send_queue[1].size() < 2) begin
+        void'(queue_beat(1'b1, tree_b, tree_epoch[tree_b], seq_b, 4'd0, random_data(tree_dtype[tree_b]), KIND_DUP));
+      end
+      // once every ACK of the round is in, the DUP records are the slice's only decisions
+      dups = count_kind[KIND_DUP];
+      @(posedge bus.clk);
+      if (count_kind[KIND_DUP] != dups && count_kind[KIND_ACK] == acks) begin
+        quiet = cycle - last_decision - 1;
+        if (last_decision > 0 && quiet >= HELD_PAUSE_SHORTEST) begin
+          pauses++;
+          if (shortest == 0 || quiet < shortest) begin
+            shortest = int'(quiet);
+          end
+          if (quiet > longest) begin
+            longest = int'(quiet);
+          end
+          if (quiet < minimum) begin
+            fail($sformatf("slice %0d paused for %0d cycles for its held results, below %0d", slice, quiet,
+                           minimum));
+          end
+        end
+        last_decision = cycle;
+      end
+      if (settled == 0 && cycle > start + 64 && model.results.size() == 0) begin
+        settled = cycle;
+      end
+    end
+    $display("held: slice %0d paused %0d times for its held results, for %0d to %0d cycles, at least %0d",
+             slice, pauses, shortest, longest, minimum);
+    if (pauses == 0) begin
+      fail($sformatf("slice %0d never paused for its held results", slice));
+    end
+
+    send_queue[0].delete();
+    send_queue[1].delete();
+    wait_quiet(2000);
+    send_child(1'b1, tree_a, seq_a, 1, KIND_ACK);
+    send_child(1'b0, tree_b, seq_b, 1, KIND_ACK);
+    wait_quiet(1000);
+  endtask
+
+  // every slice in turn, each filled by a slice of the other half: a tree's first eight
+  // sequences serve pairs 2 and 3 and the next eight pairs 0 and 1
+  task held_pauses();
+    bit [7:0] tree;
+    int slices[8] = '{2, 3, 6, 7, 0, 1, 4, 5};
+    for (int index = 0; index < HELD_PAUSE_COMPLETIONS + 2; index++) begin
+      tree = 8'(200 + index);
+      tree_setup(tree, OP_SUM, TYPE_INT32, 8'd5, index < 2 ? 16'h0003 : 16'h0001,
+                 claim_mark(tree, index < 2 ? 8 : 16, 16'd0, 1'b0));
+    end
+    foreach (slices[i]) begin
+      held_pause_round(slices[i], slices[(i + 4) % 8], 8'd200, 8'd201, 8'd202);
+    end
+  endtask
+
   task test_load_cases();
     int slice;
     wait_quiet(5000);
@@ -620,6 +742,9 @@
     power_on_reset();
     slice = random_range(0, 7);
     held_result_order(slice);
+
+    power_on_reset();
+    held_pauses();
   endtask
 
   // the workload in four windows after the warm-up, with the scanner enabled and then disabled

@@ -286,9 +286,10 @@ reviewed in the same way before the layout run.
    * - V8
      - minor
      - A pause of at least 14 cycles holds only for pairs 2 and 3; pair 0 pauses for 10.
-     - The plan states the figure by pair.
+     - The plan states the figure by pair, counted at the slice between two of its decisions.
      - text fixed
-     - * bench runs abort and contention
+     - * bench run repairs, case of the pauses of every slice for its held results
+       * bench runs abort and contention (14 cycles at the ports)
    * - V9
      - minor
      - A result held while its slice's FIFO still had room can raise the request after

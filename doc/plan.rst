@@ -318,8 +318,8 @@ eight empty cycles. The head withholds dispatch to the slice while it sees the r
 next period starts when the request drops. The empty cycles need not be consecutive.
 
 A full queue of six must drain before the empty cycles come, and the withheld dispatch then
-resumes through the pipeline, so a busy slice's input pauses for at least 10 cycles at pair 0 and
-14 at pairs 2 and 3 each time. The pause also takes in the trip of the request to the head and
+resumes through the pipeline, so a busy slice's input pauses for at least 10 cycles at pair 0, 12
+at pair 1 and 14 at pairs 2 and 3 each time, counted at the slice between two of its decisions. The pause also takes in the trip of the request to the head and
 back, the releases that the slice pops meanwhile and the scans that wait for a grant. The head
 withheld dispatch for at most 29 cycles at a time in the bench runs repairs (seeds 1 to 8),
 abort and contention.

@@ -608,10 +608,11 @@
     end
   endtask
 
-  // the specification's shortest pause of a busy slice, at pair 0 and at pairs 2 and 3. The
-  // ingress gap also holds the drain of the queue, so the pause is counted at the slice, as the
-  // cycles between two of its decisions in its records. Pair 1 is held to pair 0's figure.
+  // the specification's shortest pause of a busy slice, at pair 0, pair 1 and pairs 2 and 3.
+  // The ingress gap also holds the drain of the queue, so the pause is counted at the slice, as
+  // the cycles between two of its decisions in its records.
   localparam int HELD_PAUSE_NEAR = 10;
+  localparam int HELD_PAUSE_MIDDLE = 12;
   localparam int HELD_PAUSE_FAR = 14;
 
   // release pops of the slice's own results leave gaps of up to three cycles
@@ -634,7 +635,7 @@
     longint settled;
     longint last_decision;
     longint quiet;
-    minimum = (slice % 4) >= 2 ? HELD_PAUSE_FAR : HELD_PAUSE_NEAR;
+    minimum = (slice % 4) >= 2 ? HELD_PAUSE_FAR : (slice % 4) == 1 ? HELD_PAUSE_MIDDLE : HELD_PAUSE_NEAR;
 
     // two open operations of the slice answer DUP to every repeat
     seq_a = seq_in_slice(tree_a, slice);

@@ -733,7 +733,10 @@ class inr_bench;
       "rate": test_rate();
       "idempotency": test_idempotency();
       "review": test_review();
-      "abort": test_abort();
+      "abort": begin
+        test_abort();
+        test_busy_scans();
+      end
       "backpressure": test_backpressure();
       "apb": test_apb();
       "resets": test_resets();

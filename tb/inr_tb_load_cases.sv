@@ -100,6 +100,9 @@
         replay_longest = idle;
       end
       replay_aborts++;
+      if (scan_watch_on && int'(index & 10'd7) == scan_slice) begin
+        scan_visit(int'(index >> 3), beat_edge);
+      end
       replay_active[index] = 1'b0;
       replay_overdue[index] = 1'b0;
       return;
@@ -290,6 +293,261 @@
     wait_quiet(2000);
     model.abort_slack = saved_slack;
     replay_clear();
+  endtask
+
+  // the scanner's pace on a busy slice whose every slot holds a due operation, so that each scan
+  // aborts its slot and the ABORT records trace the scanner
+
+  // a period and its request: the busy-slice bound covers 17 of them
+  localparam int SCAN_ROUND = BUSY_ABORT_LIMIT / 17;
+  localparam int SCAN_FIRST_VISITS = 32;
+  localparam int SCAN_BUBBLE_ROUNDS = 10;
+  localparam int SCAN_BUBBLE_SPACING = 255;
+
+  bit scan_watch_on;
+  int scan_slice;
+  bit [7:0] scan_slot_tree[128];
+  bit [15:0] scan_slot_seq[128];
+  int scan_order[128];
+  int scan_stream;
+  int scan_placed;
+  int scan_since_repeat;
+  int scan_key;
+  bit scan_bubbles;
+  longint scan_position;
+  int scan_last_slot;
+  longint scan_positions[$];
+  longint scan_edges[$];
+  longint scan_visits;
+  longint scan_misses;
+  longint scan_slack;
+  string scan_slack_text;
+
+  // a visit falls in some round and each later round visits eight slots or more, so d slots on take at most ceil(d / 8) + 1 rounds
+  function longint scan_bound(longint distance);
+    return ((distance + 7) / 8 + 1) * longint'(SCAN_ROUND);
+  endfunction
+
+  function void scan_clear();
+    scan_watch_on = 1'b0;
+    scan_positions.delete();
+    scan_edges.delete();
+    scan_position = 0;
+    scan_visits = 0;
+    scan_misses = 0;
+    scan_slack = -1;
+    scan_slack_text = "";
+  endfunction
+
+  function void scan_miss(string text);
+    if (scan_misses == 0) begin
+      fail(text);
+    end
+    scan_misses++;
+  endfunction
+
+  // every visit against each of the last 127
+  function void scan_visit(int slot, longint beat_edge);
+    longint distance;
+    longint spent;
+    if (scan_visits > 0) begin
+      scan_position += longint'((slot - scan_last_slot + 127) % 128 + 1);
+    end
+    scan_last_slot = slot;
+    scan_visits++;
+    while (scan_positions.size() > 0 && scan_position - scan_positions[0] >= 128) begin
+      void'(scan_positions.pop_front());
+      void'(scan_edges.pop_front());
+    end
+    foreach (scan_positions[i]) begin
+      distance = scan_position - scan_positions[i];
+      spent = beat_edge - scan_edges[i];
+      if (spent > scan_bound(distance)) begin
+        scan_miss($sformatf("slice %0d: slot %0d aborted %0d cycles after slot %0d, %0d slots back, bound %0d",
+                            scan_slice, slot, spent, (slot - distance + 128) % 128, distance,
+                            scan_bound(distance)));
+      end
+      if (scan_bound(distance) - spent < scan_slack || scan_slack < 0) begin
+        scan_slack = scan_bound(distance) - spent;
+        scan_slack_text = $sformatf("%0d slots on in %0d cycles, bound %0d", distance, spent,
+                                    scan_bound(distance));
+      end
+    end
+    scan_positions.push_back(scan_position);
+    scan_edges.push_back(beat_edge);
+  endfunction
+
+  // the next slot overdue
+  function void scan_check_overdue();
+    longint distance;
+    int slot;
+    slot = (scan_last_slot + 1) % 128;
+    foreach (scan_positions[i]) begin
+      distance = scan_position + 1 - scan_positions[i];
+      if (cycle - scan_edges[i] > scan_bound(distance) + 64) begin
+        scan_miss($sformatf("slice %0d: slot %0d not aborted %0d cycles after slot %0d, %0d slots back, bound %0d",
+                            scan_slice, slot, cycle - scan_edges[i], (slot - distance + 128) % 128, distance,
+                            scan_bound(distance)));
+        return;
+      end
+    end
+  endfunction
+
+  // the next beats of the rotation, even ones on port 0 and odd ones on port 1
+  function void scan_feed(int depth);
+    while (send_queue[0].size() < depth || send_queue[1].size() < depth) begin
+      if (!(scan_bubbles && scan_since_repeat >= SCAN_BUBBLE_SPACING - 2)) begin
+        scan_key = scan_order[scan_stream % 128];
+        scan_stream++;
+        scan_since_repeat++;
+      end else begin
+        scan_since_repeat = 0;
+      end
+      void'(queue_beat(1'(scan_placed % 2), scan_slot_tree[scan_key], 8'd6, scan_slot_seq[scan_key], 4'd0,
+                       random_data(TYPE_INT32), -1));
+      scan_placed++;
+    end
+  endfunction
+
+  // both ports feed one slice in every cycle, over one key of each of its slots in a random order,
+  // first with no empty cycle. Then a key is repeated after every SCAN_BUBBLE_SPACING - 2 others, so
+  // that the interlock leaves the slice four or five empty cycles a period, fewer than eight.
+  task busy_slice_scans(int slice);
+    bit [63:0] word;
+    bit [15:0] mark;
+    bit [9:0] index;
+    bit taken[128];
+    int filled;
+    int pick;
+    int swap;
+    int pauses;
+    longint start_cycle;
+    longint enable_cycle;
+    longint bubble_cycle;
+    longint first_visits;
+
+    // one staged entry for every tree: an aligned window holds one sequence of each tree in the slice
+    scan_clear();
+    scan_slice = slice;
+    mark = {13'(next_random()), 3'b111};
+    word = make_entry(1'b1, OP_SUM, TYPE_INT32, 8'd6, 16'h0003, 8'(random_range(0, 255)), mark, 8'd0);
+    apb_write(ADDRESS_TREE_LO, word[31:0]);
+    apb_write(ADDRESS_TREE_HI, word[63:32]);
+    for (int slot = 0; slot < 128; slot++) begin
+      taken[slot] = 1'b0;
+    end
+    filled = 0;
+    for (int tree = 0; tree < 256 && filled < 128; tree++) begin
+      for (int step = 1; step <= WINDOW; step++) begin
+        index = slot_index(8'(tree), mark + 16'(step));
+        if (int'(index & 10'd7) == slice && !taken[index >> 3]) begin
+          taken[index >> 3] = 1'b1;
+          scan_slot_tree[index >> 3] = 8'(tree);
+          scan_slot_seq[index >> 3] = mark + 16'(step);
+          apb_write(ADDRESS_TREE_INDEX, 32'(tree));
+          apb_write(ADDRESS_TREE_CMD, 32'd1);
+          @(posedge bus.clk);
+          void'(model.commit(8'(tree), word));
+          tree_child_set[tree] = 16'h0003;
+          tree_op[tree] = OP_SUM;
+          tree_dtype[tree] = TYPE_INT32;
+          tree_epoch[tree] = 8'd6;
+          next_seq[tree] = mark + 16'd1;
+          replay_tree[tree] = 1'b1;
+          filled++;
+        end
+      end
+    end
+    if (filled != 128) begin
+      fail($sformatf("bench: %0d keys for the 128 slots of slice %0d", filled, slice));
+    end
+    for (int slot = 0; slot < 128; slot++) begin
+      scan_order[slot] = slot;
+    end
+    for (int slot = 127; slot > 0; slot--) begin
+      pick = random_range(0, slot);
+      swap = scan_order[slot];
+      scan_order[slot] = scan_order[pick];
+      scan_order[pick] = swap;
+    end
+
+    // the scanner starts from slot 0 after the reset, once the slice's queue is full, with enough
+    // beats queued to cover the register writes
+    scan_stream = 0;
+    scan_placed = 0;
+    scan_since_repeat = 0;
+    scan_key = 0;
+    scan_bubbles = 1'b0;
+    scan_feed(4);
+    wait_cycles(256);
+    scan_feed(300);
+    set_scanner(1'b1, BUSY_TIMEOUT);
+    enable_cycle = cycle;
+    scan_watch_on = 1'b1;
+    bubble_cycle = 0;
+    first_visits = 0;
+    pauses = 0;
+    while (scan_misses == 0) begin
+      if (bubble_cycle == 0 && scan_visits >= SCAN_FIRST_VISITS) begin
+        bubble_cycle = cycle;
+        first_visits = scan_visits;
+        scan_bubbles = 1'b1;
+        scan_since_repeat = 0;
+        pauses = 0;
+      end
+      if (bubble_cycle == 0 && cycle > enable_cycle + 1024 + scan_bound(SCAN_FIRST_VISITS)) begin
+        scan_miss($sformatf("slice %0d: %0d slots aborted in %0d cycles with no empty cycle, %0d expected", slice,
+                            scan_visits, cycle - enable_cycle, SCAN_FIRST_VISITS));
+      end
+      if (bubble_cycle != 0 && cycle >= bubble_cycle + SCAN_BUBBLE_ROUNDS * SCAN_ROUND) begin
+        break;
+      end
+      scan_feed(4);
+      @(posedge bus.clk);
+
+      // the empty cycles move by one cycle against the periods after every second ingress pause,
+      // so that a fixed phase cannot hide a period that ends with fewer than eight scans
+      if (cycle - last_accept_edge == 8) begin
+        pauses++;
+        if (scan_bubbles && pauses % 2 == 0) begin
+          scan_since_repeat--;
+        end
+      end
+      if (cycle % 64 == 0) begin
+        scan_check_overdue();
+        replay_check_overdue();
+      end
+    end
+    if (bubble_cycle == 0) begin
+      $display("scan: slice %0d with no empty cycle, %0d slots visited in %0d cycles", slice, scan_visits,
+               cycle - enable_cycle);
+    end else begin
+      $display("scan: slice %0d with no empty cycle, %0d slots visited in %0d cycles; with an interlock bubble every %0d cycles, %0d in the next %0d cycles and %0d ingress pauses",
+               slice, first_visits, bubble_cycle - enable_cycle, SCAN_BUBBLE_SPACING, scan_visits - first_visits,
+               cycle - bubble_cycle, pauses);
+    end
+    $display("scan: closest to the bound by %0d cycles, %s", scan_slack, scan_slack_text);
+    scan_watch_on = 1'b0;
+
+    // the slice runs empty, and the scanner aborts every slot left
+    send_queue[0].delete();
+    send_queue[1].delete();
+    start_cycle = cycle;
+    while ((replay_expected.size() > 0 || replay_open() > 0 || !ports_idle())
+           && cycle < start_cycle + 16 * (BUSY_TIMEOUT + 1) + 2000) begin
+      @(posedge bus.clk);
+    end
+    if (replay_expected.size() > 0 || replay_open() > 0) begin
+      fail($sformatf("%0d records and %0d slots of slice %0d still open once its load stopped",
+                     replay_expected.size(), replay_open(), slice));
+    end
+    wait_quiet(2000);
+    replay_clear();
+  endtask
+
+  task test_busy_scans();
+    power_on_reset();
+    busy_slice_scans(random_range(0, 7));
   endtask
 
   // held results of one slice: new single-child operations go to the hot slice when one is open

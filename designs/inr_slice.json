@@ -66,7 +66,8 @@
       "+test=apb",
       "+test=resets",
       "+test=arith",
-      "+test=contention"
+      "+test=contention",
+      "+test=repairs"
     ]
   },
   "spec": "doc/plan.rst",

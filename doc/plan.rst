@@ -320,9 +320,11 @@ next period starts when the request drops. The empty cycles need not be consecut
 A full queue of six must drain before the empty cycles come, and the withheld dispatch then
 resumes through the pipeline, so a busy slice's input pauses for at least 10 cycles at pair 0, 12
 at pair 1 and 14 at pairs 2 and 3 each time, counted at the slice between two of its decisions. The pause also takes in the trip of the request to the head and
-back, the releases that the slice pops meanwhile and the scans that wait for a grant. The head
-withheld dispatch for at most 29 cycles at a time in the bench runs repairs (seeds 1 to 8),
-abort and contention.
+back, the releases that the slice pops meanwhile and the scans that wait for a grant. With no
+slot of the slice due, the head withheld dispatch for at most 29 cycles at a time in the bench
+runs repairs (seeds 1 to 8), abort and contention. A request in which slots are aborted waits
+for grants, and the abort run's case of a slice whose 128 slots are all due showed ingress gaps
+of 32 to 48 cycles.
 
 Whatever the pattern of its empty cycles, the scanner of a busy slice therefore visits at least
 eight slots in every period and its request, about 1,060 cycles, and reaches a due slot within 17

@@ -164,3 +164,46 @@ The top's mutant check was not run again, since it takes about an hour on ten th
 check passes on commit 5027043 (``--only design,bench``, 15 of 15 items). By the runs on the
 mutant copies, its reset synchronizer and forced-slot survivors should be caught, and the
 ingress compare will survive as the equivalent that it is.
+
+Mutants of the repaired slot logic
+==================================
+
+The repaired RTL (commit 0d9c996) added the periods and scan counts of the idle request, its
+drain to eight empty cycles and its request for held results. The mutant checks of both levels
+(``signoff run CONFIG --only lock,design,bench,coverage,mutants -j 4``) passed their bars, but
+left five new survivors in that logic. Each was applied by hand to a copy of the RTL outside the
+repository, a case was written that fails on it and passes on the RTL, and the check was run
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 30 28
+
+   * - Level
+     - Survivor
+     - Case
+     - On the mutant copy
+   * - top
+     - 4 and 107: the drain count of the idle request starts at 4 or counts in twos, so a request
+       for held results drops after four empty cycles
+     - repairs run, the pauses of every slice for its held results, counted between two of its
+       decisions (commit 99b36f1)
+     - ``slice 7 paused for 12 cycles for its held results, below 14`` (and slice 3)
+   * - slice
+     - 1 and 95: a request starts as if its scans were done, or drops after four scans
+     - abort run, the scanner's pace on a slice whose 128 slots are all due, fed every cycle
+       (commit e6cbfbb)
+     - ``slice 3: slot 16 not aborted 3382 cycles after slot 0, 16 slots back, bound 3264``
+   * - slice
+     - 22: the period's scan count runs ahead, so a period with four scans raises no request
+     - the same case with an interlock bubble every 255 cycles, moved by one cycle after every
+       second pause
+     - ``slice 3: slot 56 aborted 3341 cycles after slot 40, 16 slots back, bound 3264``
+
+With the cases, the top's check caught 29 of 30 in all modules, where the survivor is 6, the
+ingress order compare shown equivalent above (one mutant of the draw was replaced as proved
+equivalent and one as set aside), and 20 of 20 in control logic; the slice's caught 28 of 30 and one
+hung in all modules, and 19 of 20 in control logic with one proved equivalent. The slice's
+survivors left are 7 (clock gate test enable) and 94 (tree compare), the equivalent ones above;
+its check on commit d4184d2, whose bench also runs the repairs run, gave the same two, and the
+top's check on that commit left survivor 6 alone.

@@ -186,9 +186,10 @@ misses.
 
 .. include:: budget_tables.rst
 
-The tables above are from the release build of commit 678d21d (release 1.2). Every group meets
-its budget in all eight contexts at SS and at FF. The least margin at SS is 14.6 ps on the select
-inputs (setup, slice 5), and at FF 15.8 ps on the payload inputs (hold, slice 4). The top's flow times
+The tables above are from the release build of commit 3e7fd70 (release 1.3). Every group meets
+its budget in all eight contexts at SS and at FF. The least margin at SS is 7.8 ps on the result
+outputs (setup, slice 4, ``res_bus[310]``), and at FF 23.2 ps on the result outputs (hold,
+slice 0). The top's flow times
 each slice with a copy of its timing views in which every budgeted port's arcs are held to its
 budget, so the top's repair works to the budgets and not to the slice's own slack. Sign-off,
 this check and the hand-off read the slice's own views. The run record Slice port budgets gives

@@ -5,7 +5,8 @@ Five defects of the RTL frozen at commit e99b13a were seen at the top level's po
 legal input. This record gives for each the input, the cause and the mend, then the layout runs
 that followed. The testbench cases named here are those of the bench run repairs and of the long
 runs ``timeout_limit`` and ``rate_windows`` (``make -f tests/bench_long.mk test-bench-long``).
-Each case was run on the RTL of release 1.2 and failed, and passes on the repaired RTL.
+Each case was run on the RTL of release 1.2 and failed, and passes on the repaired RTL. The
+figures for the repaired RTL over seeds 1 to 12 are those of the bench of commit 22aaacd.
 
 Defects, causes and mends
 -------------------------
@@ -60,13 +61,14 @@ entries; sixteen entries for contributions.
      - all eight after 1,048,489 to 1,048,623 cycles (bounds 1,048,480 to 1,048,656)
    * - due slot on a slice with one bubble in nine cycles (bound 16 (T + 1) + 18,500)
      - no ABORT within 18,548 cycles, on every seed tried (1 to 6)
-     - ABORT after 72 to 1,207 cycles (seeds 1 to 12)
+     - ABORT after 72 to 1,134 cycles (seeds 1 to 12)
    * - due slot on a slice with no empty cycle
      - ABORT after 3,918 cycles (default seed)
-     - ABORT after 1,899 to 11,693 cycles (seeds 1 to 12)
+     - ABORT after 3,515 to 9,857 cycles (seeds 1 to 12)
    * - held result of slot 127 while ``m_axis`` takes one cycle in 2 to 5 (bound 2,880)
      - left only when the traffic stopped, 3,577 cycles on; 66 results still held at 2,880
-     - left after 1,607 to 2,028 cycles, with at most 113 results of its slice ahead
+     - left after 1,638 to 2,059 cycles, with at most 112 results of its slice ahead (seeds 1
+       to 12)
    * - workload run, window of 8,000 cycles
      - 15,994 beats (1.999250), printed as 2.00 before the figure was made exact
      - 16,000 beats, no stalled port cycle

@@ -371,9 +371,37 @@ First full pass
      - 1 and 386 over the adjusted capacity (global route log), all with free tracks
      - 0
      - 40,626 and 63,778 routed cells, 10,861 hold cells in the engine
+   * - Repairs of the slot and table logic, first layout
+     - 7880bfe
+     - slice and top
+     - routed, working tree
+     - +10.5 and -1.5 (flow)
+     - +11.7 and +9.8 (flow)
+     - not read
+     - 0
+     - top missed on ``ctl_res_free``
+   * - Repairs, layout closed
+     - 9988103
+     - slice and top
+     - routed, working tree
+     - +14.1 and +4.2 (flow)
+     - +8.5 and +8.9 (flow)
+     - not read
+     - 0
+     - after five runs (Repairs of the slot and table logic)
+   * - Release 1.3
+     - 3e7fd70
+     - slice and top
+     - routed, clean checkout
+     - +21.8 and +3.3 (sign-off); flat -27.0
+     - +11.8 and +7.1 (sign-off); flat -13.6
+     - 6 and 2,556 over the adjusted capacity (global route log), all with free tracks
+     - 0
+     - 41,500 and 80,834 routed cells, 11,877 hold cells in the engine
 
 Records of this pass: Slice clock tree and routing, Top global-route congestion, Top routing, RTL freeze,
 Slice scan inputs as the RTL connects them, Top grid, Slice port budgets in the eight placed
 contexts, Closure of both levels, Release 1.0, Release 1.1, Scan chain order after the clock tree, Slice
 hold budgets from the routed layouts, Hold repair margin and the remaining hold cells, Register
-file derate, Port budget reference on the routed top, Release 1.2.
+file derate, Port budget reference on the routed top, Release 1.2, Repairs of the slot and table
+logic, Release 1.3.

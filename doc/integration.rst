@@ -296,8 +296,8 @@ that rests on the typical view.
      - 50 ps
      - FF
 
-With this timing the paths launched from a file meet setup at SS by 38.2 ps in the slice and
-13.2 ps at the top, and the paths captured at a file meet hold at FF by 18.0 and 17.3 ps
+With this timing the paths launched from a file meet setup at SS by 29.5 ps in the slice and
+3.3 ps at the top, and the paths captured at a file meet hold at FF by 15.5 and 16.4 ps
 (``make regfile-timing`` on the release build, sign-off extraction).
 
 Scan

@@ -34,7 +34,8 @@ wait unaborted for as long as the load lasted; a held result in a high slot of a
 throttled; and the stated workload fell below two contributions a cycle. Every figure below comes
 from the release 1.3 run unless it names another. The commits after 3e7fd70 add testbench cases
 (the scanner's pace in the abort run, the repairs run in the slice's sign-off bench), the flat
-timing rows of `signoff/pending`, documents, records and the pictures. No ECO or metal-change
+timing rows of `signoff/pending` and its placed-stage rows at this layout's figures, documents,
+records and the pictures. No ECO or metal-change
 script was written for this release: the new layout is a whole run, and the tree holds no ECO.
 
 ## RTL freeze and repairs

@@ -963,9 +963,10 @@ happens.
        with child sets of 3 to 16, 64 operations open over 24 trees and the slices chosen
        uniformly, with the scanner enabled and no operation due, and ``rsp_ready`` and
        ``m_axis_tready`` are held high. After 1,000 cycles of warm-up, the beats taken on both
-       ports in a window of 8,000 cycles, divided by its length, printed exactly to four
-       decimals with the beats and cycles beside it. Every beat counts, whatever its answer, and
-       the run also prints the stalled port cycles and the share of each kind.
+       ports in each window of 8,000 cycles, divided by its length. The run prints the rate to
+       six decimals with the beats and cycles beside it, so that a count one beat short (15,999
+       beats, 1.999875) shows. Every beat counts, whatever its answer, and the run also prints
+       the stalled port cycles and the share of each kind.
    * - slice rate, distinct slots
      - 1.00
      - The scanner is disabled, both ports hold ``tvalid`` high, and every contribution passes

@@ -53,16 +53,28 @@ set_timing_derate -late -cell_delay 1.60 [get_lib_cells */fakeregfile_128x64]
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
+# Flat timing counts the port budgets from the mean clock arrival over the
+# whole engine, where the slices' registers outnumber the spine's four to
+# one, while the top read alone counts them from its own registers. The tree
+# brings the head's registers up to 25 ps ahead of that mean at SS, which
+# takes the same from the inputs' setup, so the flow closes the input
+# budgets that much tighter.
+if {$mode eq "flow"} {
+  set flat_allowance 25
+} else {
+  set flat_allowance 0
+}
+
 # ingress and egress streams
 set stream_inputs [get_ports {s0_axis_tvalid s0_axis_tdata* s0_axis_tuser* s1_axis_tvalid s1_axis_tdata* s1_axis_tuser* m_axis_tready}]
 set stream_outputs [get_ports {s0_axis_tready s1_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tuser*}]
-set_input_delay {*}$core_outside -max 333 $stream_inputs
+set_input_delay {*}$core_outside -max [expr {333 + $flat_allowance}] $stream_inputs
 set_input_delay {*}$core_outside -min 0 $stream_inputs
 set_output_delay {*}$core_outside -max 333 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
 # response port
-set_input_delay {*}$core_outside -max 417 [get_ports rsp_ready]
+set_input_delay {*}$core_outside -max [expr {417 + $flat_allowance}] [get_ports rsp_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports rsp_ready]
 set_output_delay {*}$core_outside -max 417 [get_ports {rsp_valid rsp_data*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {rsp_valid rsp_data*}]

@@ -114,12 +114,19 @@ proc held_values {kind budget template rows} {
     set values {}
     set column_index 0
     foreach value $row {
-      if {$slew_axis == 0} {
+      if {$slew_axis == 0 && [llength $variables] == 1} {
+        set slew [lindex [dict get $::templates $template index_1] $column_index]
+      } elseif {$slew_axis == 0} {
         set slew [lindex [dict get $::templates $template index_1] $row_index]
       } elseif {$slew_axis == 1} {
         set slew [lindex [dict get $::templates $template index_2] $column_index]
       } else {
         set slew [tightest_slew $kind]
+      }
+      if {$kind eq "insertion"} {
+        lappend values [format %.2f [insertion_at $slew]]
+        incr column_index
+        continue
       }
       set limit [budget_value $kind $budget $slew]
       if {$kind eq "early" ? $limit < $value : $limit > $value} {
@@ -136,6 +143,7 @@ proc held_values {kind budget template rows} {
 }
 
 set held_arcs {}
+set tree_arcs {}
 set directions {}
 set clocked {}
 set out [open $output_file.new w]
@@ -188,6 +196,22 @@ foreach line $lines {
     }
     continue
   }
+  # The tree builder balances the slice by the clock pin's clock tree path
+  # arcs, which the view takes from the earliest and the latest internal
+  # path, the latest through the clock gates. Both get the mean arrival over
+  # the slice's registers instead, so that the top's tree brings the slices'
+  # registers level with its own; flat timing counts the port budgets from
+  # the mean over all of them.
+  if {$port eq "clk" && $timing_type in {min_clock_tree_path max_clock_tree_path}
+      && [regexp {^\s*(cell_rise|cell_fall)\((\w+)\)} $line -> group template]} {
+    dict set tree_arcs $timing_type $group 1
+    set kind insertion
+    set budget ""
+    puts $out $line
+    set table $template
+    set table_text ""
+    continue
+  }
   if {$port ne "" && $budgeted && [regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\((\w+)\)} $line -> group template]} {
     set kind ""
     if {$group in {rise_constraint fall_constraint} && $timing_type eq "setup_rising" && "setup" in $checks} {
@@ -234,6 +258,13 @@ dict for {name direction} $directions {
     set budget [port_budget $delays $kind_direction $side $name]
     if {$kind_direction eq $direction && $budget ne "" && ![dict exists $held_arcs $name $kind]} {
       lappend missing "$name $kind"
+    }
+  }
+}
+foreach timing_type {min_clock_tree_path max_clock_tree_path} {
+  foreach group {cell_rise cell_fall} {
+    if {![dict exists $tree_arcs $timing_type $group]} {
+      lappend missing "clk $timing_type $group"
     }
   }
 }

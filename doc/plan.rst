@@ -515,19 +515,27 @@ state.
 Held results
 ------------
 
-A completion is held when it reaches W while the output FIFO holds two results, or while another
-result of the slice is held or being re-read. Its slot is done, its held flag is set and the
-result stays in the accumulator, so once a result is held, output-FIFO room goes to re-reads
-alone until none is held. A re-read is issued in a cycle without a pop when a result is held,
-none was issued in the previous cycle, and the FIFO count plus the re-reads on their way into the
-FIFO is below two. Held results are re-read round robin by slot, from the slot after the one last
-re-read. A held result therefore waits for the two results in the FIFO when it was held and for
-at most 127 re-reads of other slots, 129 results of its slice in all. Each re-read needs FIFO room
-and an empty cycle, and a busy slice asks for the empty cycle after 32 cycles of room, which it
-gets once its queue has drained, up to 11 cycles later (section Empty cycles). The held flag clears when the re-read is issued, not
-when its word returns, because a flag still set would let the next empty cycle issue a second
-re-read and send the result twice. The re-read passes the lanes as a first contribution, with the
-operation, type and parent taken from the done slot's table word.
+A completion that reaches W goes into the output FIFO when the FIFO count plus the re-reads on
+their way into it is below two, unless results of the slice are held and one completion has
+already gone into the FIFO since the last re-read was issued. Otherwise the completion is held:
+its slot is done, its held flag is set and the result stays in the accumulator. Results count as
+held while a held flag of the slice is set or a completion was held in the previous cycle, and
+the count of completions written while results are held clears when a re-read is issued and
+when no result is held.
+
+A re-read is issued in a cycle without a pop when a result is held, none was issued in the
+previous cycle, and the FIFO count plus the re-reads on their way into the FIFO plus a completion
+at W, written or not, is below two, so a re-read always finds room. Held results are re-read
+round robin by slot, from the slot after the one last re-read. A held result therefore waits for
+at most the two results in the FIFO or on their way into it when it was held, 127 re-reads of
+other slots, one completion before each of those re-reads and one before its own, and two
+completions written while its own re-read passes the pipeline, 259 results of its slice in all.
+Each re-read needs FIFO room and an empty cycle, and a busy slice asks for the empty cycle after
+32 cycles of room, which it gets once its queue has drained, up to 11 cycles later (section Empty
+cycles). The held flag clears when the re-read is issued, not when its word returns, because a
+flag still set would let the next empty cycle issue a second re-read and send the result twice.
+The re-read passes the lanes as a first contribution, with the operation, type and parent taken
+from the done slot's table word.
 
 Aborts
 ------

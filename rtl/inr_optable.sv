@@ -167,16 +167,21 @@ module inr_optable
   op_entry_t after_word;
 
   // abort grants and held results
+  localparam int DIRECT_LIMIT = 1;
+  localparam int DIRECT_BITS = $clog2(DIRECT_LIMIT + 1);
+
   logic [1:0] grants;
   logic held_any;
   logic held_recent;
-  logic holding;
+  logic results_held;
+  logic [DIRECT_BITS-1:0] direct_count;
   logic [6:0] held_first;
   logic [6:0] reread_pointer;
   logic [6:0] scan_pointer;
 
   // queue stage issue
   logic empty_cycle;
+  logic [1:0] rereads_on_way;
   logic [2:0] results_reserved;
   logic reread_room;
   logic reread_issue;
@@ -184,13 +189,15 @@ module inr_optable
   logic scan_issue;
   logic table_read_enable;
 
-  // completions in flight are held while a re-read is, so only re-reads reserve fifo room
+  // fifo room. A re-read also counts the completion at W, written or not, so that the
+  // completions that follow it can never take the entry it will need.
   assign empty_cycle = !pop;
+  assign rereads_on_way = {1'b0, lookup_kind == ITEM_REREAD}
+                        + {1'b0, decision_reread}
+                        + {1'b0, align_reread};
   assign results_reserved = {1'b0, result_count}
-                          + {2'b00, lookup_kind == ITEM_REREAD}
-                          + {2'b00, decision_reread}
-                          + {2'b00, align_reread}
-                          + {2'b00, write_reread};
+                          + {1'b0, rereads_on_way}
+                          + {2'b00, write_reread || write_complete};
   assign reread_room = (results_reserved < 3'd2);
   assign reread_issue = empty_cycle && held_any && !lookup_reread[0] && reread_room;
   assign scanner_on = scanner_enable && (timeout != 16'd0);
@@ -465,12 +472,18 @@ module inr_optable
     endcase
   end
 
-  // slot state and held flags. While a result is held or re-read, later completions are
-  // held too, so that fifo room goes to the held results in their order.
+  // slot state and held flags. While results are held, only DIRECT_LIMIT completions go to
+  // the fifo between two re-reads, so that a held result waits a bounded number of results.
+  logic completion_room;
+  logic direct_spent;
   logic held_set;
+  logic direct_write;
 
-  assign holding = held_any || held_recent || (lookup_kind == ITEM_REREAD) || decision_reread || align_reread;
-  assign held_set = write_complete && ((result_count == 2'd2) || holding);
+  assign results_held = held_any || held_recent;
+  assign completion_room = ({1'b0, result_count} + {1'b0, rereads_on_way}) < 3'd2;
+  assign direct_spent = results_held && (direct_count == DIRECT_BITS'(DIRECT_LIMIT));
+  assign held_set = write_complete && (!completion_room || direct_spent);
+  assign direct_write = write_complete && !held_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -512,6 +525,17 @@ module inr_optable
       if (reread_issue) begin
         reread_pointer <= held_first + 7'd1;
       end
+    end
+  end
+
+  // completions written while results are held, since the last re-read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_count <= '0;
+    end else if (reread_issue || !results_held) begin
+      direct_count <= '0;
+    end else if (direct_write) begin
+      direct_count <= direct_count + DIRECT_BITS'(1);
     end
   end
 
@@ -604,8 +628,7 @@ module inr_optable
     write_dtype <= align_dtype;
   end
 
-  // a completion that meets a full fifo or a held result stays in the accumulator
-  assign result_write = write_reread || (write_complete && !held_set);
+  assign result_write = write_reread || direct_write;
   assign result_slot = write_slot;
   assign result_tree = write_tree;
   assign result_epoch = write_epoch;

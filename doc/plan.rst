@@ -236,7 +236,7 @@ accumulator word comes from.
    * - Distance
      - Source of the accumulator word
    * - 1
-     - none, because the interlock holds the second entry in the queue for one cycle
+     - none, because the queue never pops one slot in two consecutive cycles
    * - 2
      - the W register, at the lane-1 input
    * - 3
@@ -248,13 +248,13 @@ accumulator word comes from.
      - the SRAM
 
 At R the operation-table word is taken from the word that D writes in the same cycle, then from
-the word that D wrote in the previous cycle, then from the SRAM. Under the interlock no
-contribution or release reads a slot one cycle after the previous pop of it, so for them the
-first of these sources is never used. It is kept for the scanner, which can read a slot in the
-first empty cycle after a pop of that slot and would otherwise see the age stamp from before the
-contribution and abort a slot touched one cycle earlier. A slice therefore takes one
-contribution a cycle while consecutive ones name different slots, and one every two cycles on a
-stream to one slot.
+the word that D wrote in the previous cycle, then from the SRAM. Under the slot interlock of the
+queue (section Throughput) no contribution or release reads a slot one cycle after the previous
+pop of it, so for them the first of these sources is never used. It is kept for the scanner,
+which can read a slot in the first empty cycle after a pop of that slot and would otherwise see
+the age stamp from before the contribution and abort a slot touched one cycle earlier. A slice
+therefore takes one contribution a cycle while its queue holds an entry of another slot than the
+one popped last, and one every two cycles on a stream to one slot.
 
 Throughput
 ==========
@@ -262,9 +262,13 @@ Throughput
 Each ingress port takes one beat a cycle. Each port has its own broadcast bus of 346 bits (256
 data, header and table fields, eight per-slice valids and one slot release). A slice writes
 both buses' contributions and a release into its six-entry queue in one cycle, bus 0's first,
-then bus 1's, then the release, and pops its head entry in every cycle except an interlock
-bubble. The head knows every queued slot, so it predicts each pop, and its shadow of each queue
-is exact without a credit return.
+then bus 1's, then the release. In every cycle the slice pops the oldest entry whose slot differs
+from the slot popped in the previous cycle, and it pops nothing only when the queue is empty or
+every entry names that slot (the slot interlock). An entry passes only entries of the slot popped
+just before it, so the entries of one slot, releases included, leave in the order in which they
+were written, and the entries of other slots fill the cycles between the pops of a run to one
+slot. The head knows every queued slot, so it predicts each pop, and its shadow of each queue is
+exact without a credit return.
 
 Under uniform hashing each slice receives 0.25 contributions a cycle. A queue holds more than one
 entry only after a cycle in which both ports target its slice (1 in 64), and the stationary
@@ -293,9 +297,10 @@ checked before the head checks, so a beat that the head will answer also waits. 
 (``tready`` low) while its beats wait.
 
 The shadow has room for a beat when its count before that cycle's pop, plus the entries already
-claimed in that cycle, plus one, is at most six. It pops in the same cycles as the slice: the
-head entry pops when the queue is not empty, unless it names the slot popped in the previous
-cycle. The interlock applies to releases as well, and the shadow predicts it for them too.
+claimed in that cycle, plus one, is at most six. The shadow keeps the slots of its queue in order
+and the slot that it popped last, and applies the slice's pop rule to them, releases included,
+so it pops the same entries in the same cycles as the slice. The count before the pop does not
+depend on which entry is popped, so the pop stays off the room check.
 The shadows, and the response credits of the next section, are written from the launch register
 one cycle after the launch, so that the head check's result never fans out across the head in
 the cycle of the SRAM read. The entries launched in the previous cycle are counted, and popped,

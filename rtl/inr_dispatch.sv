@@ -461,77 +461,104 @@ module inr_dispatch
   // The writes come from the launch register, a cycle after the launch, so
   // the entries launched in the last cycle are counted and popped as queued.
   // The head check then ends at the launch register.
-  function automatic logic [2:0] wrap(input logic [3:0] index);
-    logic [2:0] wrapped;
-    wrapped = (index >= 4'(QUEUE_DEPTH)) ? 3'(index - 4'(QUEUE_DEPTH)) : index[2:0];
-    return wrapped;
-  endfunction
-
   for (genvar s = 0; s < SLICES; s++) begin : g_shadow
     logic [2:0] count_q;
-    logic [2:0] read_q;
     logic [6:0] slot_q [QUEUE_DEPTH];
     logic last_valid_q;
     logic [6:0] last_slot_q;
     logic write0;
     logic write1;
     logic write2;
-    logic pop;
-    logic [6:0] head_slot;
-    logic [2:0] position0;
+    logic [2:0] count_now;
     logic [2:0] position1;
     logic [2:0] position2;
-    logic [2:0] count_now;
+    logic [6:0] listed [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0] candidate;
+    logic [QUEUE_DEPTH-1:0] oldest;
+    logic pop;
+    logic [6:0] popped_slot;
 
     assign write0 = launch[0].valid[s];
     assign write1 = launch[1].valid[s];
     assign write2 = release_launch && (release_launch_slice == 3'(s));
     assign count_now = count_q + 3'(write0) + 3'(write1) + 3'(write2);
 
-    always_comb begin
-      if (count_q != 3'd0) begin
-        head_slot = slot_q[read_q];
-      end else if (write0) begin
-        head_slot = launch[0].slot;
-      end else if (write1) begin
-        head_slot = launch[1].slot;
-      end else begin
-        head_slot = release_launch_slot;
+    // queued slots, then this cycle's writes behind them
+    assign position1 = count_q + 3'(write0);
+    assign position2 = count_q + 3'(write0) + 3'(write1);
+
+    // the pop takes the oldest entry whose slot differs from the last one popped.
+    // Each source is compared before the selection, to keep the compare off its mux.
+    logic bus0_differs;
+    logic bus1_differs;
+    logic release_differs;
+
+    assign bus0_differs = !last_valid_q || (launch[0].slot != last_slot_q);
+    assign bus1_differs = !last_valid_q || (launch[1].slot != last_slot_q);
+    assign release_differs = !last_valid_q || (release_launch_slot != last_slot_q);
+
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_listed
+      logic queued_differs;
+
+      assign queued_differs = !last_valid_q || (slot_q[i] != last_slot_q);
+
+      always_comb begin
+        if (3'(i) < count_q) begin
+          listed[i] = slot_q[i];
+          candidate[i] = queued_differs;
+        end else if (write0 && (count_q == 3'(i))) begin
+          listed[i] = launch[0].slot;
+          candidate[i] = bus0_differs;
+        end else if (write1 && (position1 == 3'(i))) begin
+          listed[i] = launch[1].slot;
+          candidate[i] = bus1_differs;
+        end else begin
+          listed[i] = release_launch_slot;
+          candidate[i] = write2 && (position2 == 3'(i)) && release_differs;
+        end
       end
     end
 
-    assign pop = (count_now != 3'd0) && !(last_valid_q && (head_slot == last_slot_q));
-    // the free positions come from registers, and the late writes only
-    // choose among them
-    assign position0 = wrap({1'b0, read_q} + {1'b0, count_q});
-    assign position1 = wrap({1'b0, position0} + 4'd1);
-    assign position2 = wrap({1'b0, position0} + 4'd2);
+    assign oldest = candidate & (~candidate + QUEUE_DEPTH'(1));
+    assign pop = (candidate != '0);
+
+    always_comb begin
+      popped_slot = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (oldest[i]) begin
+          popped_slot = listed[i];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count_q <= '0;
-        read_q <= '0;
         last_valid_q <= 1'b0;
       end else begin
         count_q <= count_now - 3'(pop);
-        if (pop) begin
-          read_q <= wrap({1'b0, read_q} + 4'd1);
-        end
         last_valid_q <= pop;
       end
     end
 
     always_ff @(posedge clk) begin
       if (pop) begin
-        last_slot_q <= head_slot;
+        last_slot_q <= popped_slot;
       end
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (write0 && (position0 == 3'(i))) begin
-          slot_q[i] <= launch[0].slot;
-        end else if (write1 && ((write0 ? position1 : position0) == 3'(i))) begin
-          slot_q[i] <= launch[1].slot;
-        end else if (write2 && (((write0 && write1) ? position2 : (write0 || write1) ? position1 : position0) == 3'(i))) begin
-          slot_q[i] <= release_launch_slot;
+    end
+
+    // the popped entry leaves, and the younger ones move down
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_move
+      localparam int YOUNGER = (i + 1) % QUEUE_DEPTH;
+      logic shift;
+
+      assign shift = (oldest[i:0] != '0) && (i < QUEUE_DEPTH - 1);
+
+      always_ff @(posedge clk) begin
+        if (shift) begin
+          slot_q[i] <= listed[YOUNGER];
+        end else begin
+          slot_q[i] <= listed[i];
         end
       end
     end
@@ -541,6 +568,19 @@ module inr_dispatch
     shadow_bound : assert property (@(posedge clk) disable iff (!rst_n)
         ({1'b0, count_q} + 4'(write0) + 4'(write1) + 4'(write2)) <= 4'(QUEUE_DEPTH))
       else $error("dispatch overfilled a slice queue");
+
+    shadow_pop_once : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(oldest))
+      else $error("queue shadow popped two entries");
+
+    shadow_slot_changes : assert property (@(posedge clk) disable iff (!rst_n) (pop && last_valid_q) |-> (popped_slot != last_slot_q))
+      else $error("queue shadow popped one slot in two consecutive cycles");
+
+    // an entry passes over only entries of the slot popped last
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_order_check
+      shadow_passed_over : assert property (@(posedge clk) disable iff (!rst_n)
+          ((3'(i) < count_now) && (oldest[i:0] == '0)) |-> (last_valid_q && (listed[i] == last_slot_q)))
+        else $error("queue shadow held an entry of another slot");
+    end
   end
 
 endmodule

@@ -41,14 +41,28 @@ module inr_slice_queue
     logic [1:0] dtype;
   } header_t;
 
-  function automatic logic [2:0] wrap(input logic [3:0] index);
-    logic [2:0] wrapped;
-    wrapped = (index >= 4'd6) ? 3'(index - 4'd6) : index[2:0];
-    return wrapped;
+  function automatic logic [QUEUE_DEPTH-1:0] lowest(input logic [QUEUE_DEPTH-1:0] mask);
+    logic [QUEUE_DEPTH-1:0] bit_set;
+    bit_set = mask & (~mask + QUEUE_DEPTH'(1));
+    return bit_set;
   endfunction
 
-  logic [2:0] read_pointer;
+  function automatic logic [2:0] encode(input logic [QUEUE_DEPTH-1:0] one_hot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (one_hot[i]) begin
+        index = 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
   logic [2:0] count;
+  logic [QUEUE_DEPTH-1:0] free;
+  logic [2:0] pick;
+  logic [2:0] pop_entry;
+  logic [6:0] pop_slot;
 
   header_t header [QUEUE_DEPTH];
   logic [255:0] data [QUEUE_DEPTH];
@@ -91,16 +105,26 @@ module inr_slice_queue
     header_release.release_entry = 1'b1;
   end
 
-  // write positions, bus 0 then bus 1 then the release
-  // the positions are decoded from registers, so the late bus valids only choose among them
-  logic [2:0] write_pointer;
-  logic [2:0] second_pointer;
-  logic [2:0] third_pointer;
+  // storage allocation, bus 0 then bus 1 then the release
+  // the entries come from registers, so the late bus valids only choose among them. The entry
+  // popped in this cycle is read before the edge that writes it, so it is free to take a write.
+  logic [QUEUE_DEPTH-1:0] available;
+  logic [QUEUE_DEPTH-1:0] first_free;
+  logic [QUEUE_DEPTH-1:0] second_free;
+  logic [QUEUE_DEPTH-1:0] third_free;
+  logic [2:0] first_index;
+  logic [2:0] second_index;
+  logic [2:0] third_index;
   logic [1:0] write_count;
+  logic [QUEUE_DEPTH-1:0] written;
 
-  assign write_pointer = wrap({1'b0, read_pointer} + {1'b0, count});
-  assign second_pointer = wrap({1'b0, write_pointer} + 4'd1);
-  assign third_pointer = wrap({1'b0, write_pointer} + 4'd2);
+  assign available = free | (pop ? (QUEUE_DEPTH'(1) << pop_entry) : '0);
+  assign first_free = lowest(available);
+  assign second_free = lowest(available & ~first_free);
+  assign third_free = lowest(available & ~first_free & ~second_free);
+  assign first_index = encode(first_free);
+  assign second_index = encode(second_free);
+  assign third_index = encode(third_free);
   assign write_count = {1'b0, bus0_valid} + {1'b0, bus1_valid} + {1'b0, release_valid};
 
   // entry storage
@@ -112,29 +136,24 @@ module inr_slice_queue
     header_t entry_header;
     logic [255:0] entry_data;
 
-    logic at_first;
-    logic at_second;
-    logic at_third;
-
-    assign at_first = (write_pointer == i);
-    assign at_second = (second_pointer == i);
-    assign at_third = (third_pointer == i);
-    assign write0 = bus0_valid && at_first;
-    assign write1 = bus1_valid && (bus0_valid ? at_second : at_first);
+    assign write0 = bus0_valid && first_free[i];
+    assign write1 = bus1_valid && (bus0_valid ? second_free[i] : first_free[i]);
 
     always_comb begin
       if (bus0_valid && bus1_valid) begin
-        write2 = release_valid && at_third;
+        write2 = release_valid && third_free[i];
       end else if (bus0_valid || bus1_valid) begin
-        write2 = release_valid && at_second;
+        write2 = release_valid && second_free[i];
       end else begin
-        write2 = release_valid && at_first;
+        write2 = release_valid && first_free[i];
       end
     end
 
+    assign written[i] = write0 || write1 || write2;
+
     inr_clock_gate u_gate (
       .clk(clk),
-      .enable(write0 || write1 || write2),
+      .enable(written[i]),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -159,105 +178,124 @@ module inr_slice_queue
     assign data[i] = entry_data;
   end
 
-  // slots in queue order, the head in order[0]
-  logic [6:0] order [QUEUE_DEPTH];
+  // queue order, oldest first
+  // the pop removes the item at pick and moves the younger ones down. New items land at base,
+  // base + 1 and base + 2, which come from registers.
+  logic [6:0] order_slot [QUEUE_DEPTH];
+  logic [2:0] order_entry [QUEUE_DEPTH];
+  logic [6:0] slot_next [QUEUE_DEPTH];
+  logic [2:0] entry_next [QUEUE_DEPTH];
   logic [3:0] base;
-  logic interlock_next;
 
   assign base = {1'b0, count} - {3'b000, pop};
 
-  // the interlock holds the new head if it names the slot popped now
-  always_comb begin
-    if (count > 3'd1) begin
-      interlock_next = pop && (order[1] == order[0]);
-    end else if (bus0_valid) begin
-      interlock_next = pop && (bus0.slot == order[0]);
-    end else if (bus1_valid) begin
-      interlock_next = pop && (bus1.slot == order[0]);
-    end else begin
-      interlock_next = pop && release_valid && (release_slot == order[0]);
-    end
-  end
-
-  // new slots land at base, base + 1 and base + 2, which come from registers
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_order
+    localparam int YOUNGER = (i + 1) % QUEUE_DEPTH;
     logic at_first;
     logic at_second;
     logic at_third;
+    logic shift;
 
     assign at_first = (base == 4'(i));
     assign at_second = (base + 4'd1 == 4'(i));
     assign at_third = (base + 4'd2 == 4'(i));
+    assign shift = pop && (pick <= 3'(i)) && (i < QUEUE_DEPTH - 1);
+
+    always_comb begin
+      slot_next[i] = order_slot[i];
+      entry_next[i] = order_entry[i];
+      if (at_first && bus0_valid) begin
+        slot_next[i] = bus0.slot;
+        entry_next[i] = first_index;
+      end else if (at_first && bus1_valid) begin
+        slot_next[i] = bus1.slot;
+        entry_next[i] = first_index;
+      end else if (at_first && release_valid) begin
+        slot_next[i] = release_slot;
+        entry_next[i] = first_index;
+      end else if (at_second && bus0_valid && bus1_valid) begin
+        slot_next[i] = bus1.slot;
+        entry_next[i] = second_index;
+      end else if (at_second && (bus0_valid != bus1_valid) && release_valid) begin
+        slot_next[i] = release_slot;
+        entry_next[i] = second_index;
+      end else if (at_third && bus0_valid && bus1_valid && release_valid) begin
+        slot_next[i] = release_slot;
+        entry_next[i] = third_index;
+      end else if (shift) begin
+        slot_next[i] = order_slot[YOUNGER];
+        entry_next[i] = order_entry[YOUNGER];
+      end
+    end
 
     always_ff @(posedge clk) begin
-      if (at_first && bus0_valid) begin
-        order[i] <= bus0.slot;
-      end else if (at_first && bus1_valid) begin
-        order[i] <= bus1.slot;
-      end else if (at_first && release_valid) begin
-        order[i] <= release_slot;
-      end else if (at_second && bus0_valid && bus1_valid) begin
-        order[i] <= bus1.slot;
-      end else if (at_second && (bus0_valid != bus1_valid) && release_valid) begin
-        order[i] <= release_slot;
-      end else if (at_third && bus0_valid && bus1_valid && release_valid) begin
-        order[i] <= release_slot;
-      end else if (pop && (i < QUEUE_DEPTH - 1)) begin
-        order[i] <= order[(i + 1) % QUEUE_DEPTH];
-      end
+      order_slot[i] <= slot_next[i];
+      order_entry[i] <= entry_next[i];
     end
   end
 
-  // head entry
-  header_t head;
-
-  always_comb begin
-    head = '0;
-    head_data = '0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (read_pointer == 3'(i)) begin
-        head = header[i];
-        head_data = data[i];
-      end
-    end
-  end
-
-  assign head_release = head.release_entry;
-  assign head_port = head.port;
-  assign head_slot = order[0];
-  assign head_tree = head.tree;
-  assign head_epoch = head.epoch;
-  assign head_seq = head.seq;
-  assign head_child = head.child;
-  assign head_child_set = head.child_set;
-  assign head_parent = head.parent;
-  assign head_op = head.op;
-  assign head_dtype = head.dtype;
-
-  // pointers
-  logic [3:0] count_next;
-
-  assign count_next = {1'b0, count} + {2'b00, write_count} - {3'b000, pop};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (pop) begin
-        read_pointer <= wrap({1'b0, read_pointer} + 4'd1);
-      end
-      count <= count_next[2:0];
-    end
-  end
-
-  // pop, decided a cycle ahead
-  // pop is a register, so the read addresses settle early. Its copies drive the
-  // five memory address selects and the lookup header loads, to keep each fanout low.
+  // next pop, decided a cycle ahead
+  // it takes the oldest item, after this cycle's pop and writes, whose slot differs from the
+  // slot popped now. The compares are made on the registered list and on each bus before the
+  // pop's shift and the late bus valids select among them.
+  logic [QUEUE_DEPTH-1:0] differs;
+  logic [QUEUE_DEPTH-1:0] kept_differs;
+  logic bus0_differs;
+  logic bus1_differs;
+  logic release_differs;
+  logic first_differs;
+  logic second_differs;
+  logic third_differs;
+  logic [QUEUE_DEPTH-1:0] candidate;
+  logic [2:0] pick_next;
   logic pop_next;
 
-  assign pop_next = ((count > {2'b00, pop}) || (write_count != 2'd0)) && !interlock_next;
+  assign bus0_differs = !pop || (bus0.slot != pop_slot);
+  assign bus1_differs = !pop || (bus1.slot != pop_slot);
+  assign release_differs = !pop || (release_slot != pop_slot);
 
+  always_comb begin
+    if (bus0_valid) begin
+      first_differs = bus0_differs;
+    end else if (bus1_valid) begin
+      first_differs = bus1_differs;
+    end else begin
+      first_differs = release_valid && release_differs;
+    end
+    if (bus0_valid && bus1_valid) begin
+      second_differs = bus1_differs;
+    end else begin
+      second_differs = (bus0_valid || bus1_valid) && release_valid && release_differs;
+    end
+    third_differs = bus0_valid && bus1_valid && release_valid && release_differs;
+  end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_candidate
+    localparam int YOUNGER = (i + 1) % QUEUE_DEPTH;
+
+    assign differs[i] = !pop || (order_slot[i] != pop_slot);
+    assign kept_differs[i] = (pop && (pick <= 3'(i))) ? differs[YOUNGER] : differs[i];
+
+    always_comb begin
+      if (base > 4'(i)) begin
+        candidate[i] = kept_differs[i];
+      end else if (base == 4'(i)) begin
+        candidate[i] = first_differs;
+      end else if (base + 4'd1 == 4'(i)) begin
+        candidate[i] = second_differs;
+      end else if (base + 4'd2 == 4'(i)) begin
+        candidate[i] = third_differs;
+      end else begin
+        candidate[i] = 1'b0;
+      end
+    end
+  end
+
+  assign pick_next = encode(lowest(candidate));
+  assign pop_next = (candidate != '0);
+
+  // pop is a register, so the read addresses settle early. Its copies drive the five memory
+  // address selects and the lookup header loads, to keep each fanout low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pop <= 1'b0;
@@ -268,8 +306,73 @@ module inr_slice_queue
     end
   end
 
+  always_ff @(posedge clk) begin
+    pick <= pick_next;
+    pop_entry <= entry_next[pick_next];
+    pop_slot <= slot_next[pick_next];
+  end
+
+  // head entry
+  header_t head;
+
+  always_comb begin
+    head = '0;
+    head_data = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (pop_entry == 3'(i)) begin
+        head = header[i];
+        head_data = data[i];
+      end
+    end
+  end
+
+  assign head_release = head.release_entry;
+  assign head_port = head.port;
+  assign head_slot = pop_slot;
+  assign head_tree = head.tree;
+  assign head_epoch = head.epoch;
+  assign head_seq = head.seq;
+  assign head_child = head.child;
+  assign head_child_set = head.child_set;
+  assign head_parent = head.parent;
+  assign head_op = head.op;
+  assign head_dtype = head.dtype;
+
+  // count and free entries
+  logic [3:0] count_next;
+
+  assign count_next = {1'b0, count} + {2'b00, write_count} - {3'b000, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      free <= '1;
+    end else begin
+      count <= count_next[2:0];
+      free <= available & ~written;
+    end
+  end
+
   // the head's shadow must never let the queue overflow
   queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) count_next <= 4'(QUEUE_DEPTH))
     else $error("slice input queue overflow");
+
+  free_entries : assert property (@(posedge clk) disable iff (!rst_n) $countones(free) == QUEUE_DEPTH - int'(count))
+    else $error("slice input queue free entries disagree with its count");
+
+  popped_item : assert property (@(posedge clk) disable iff (!rst_n)
+      pop |-> ((pick < count) && (order_slot[pick] == pop_slot) && (order_entry[pick] == pop_entry)))
+    else $error("slice input queue pop does not name a queued item");
+
+  slot_changes : assert property (@(posedge clk) disable iff (!rst_n) (pop && $past(pop)) |-> (head_slot != $past(head_slot)))
+    else $error("slice input queue popped one slot in two consecutive cycles");
+
+  // an item passes over only items of the slot popped in the previous cycle, so the items of
+  // one slot leave in their order
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_order_check
+    passed_over : assert property (@(posedge clk) disable iff (!rst_n)
+        ((3'(i) < count) && (!pop || (3'(i) < pick))) |-> ($past(pop) && (order_slot[i] == $past(head_slot))))
+      else $error("slice input queue held an item of another slot");
+  end
 
 endmodule

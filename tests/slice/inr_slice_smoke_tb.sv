@@ -74,7 +74,7 @@ module inr_slice_smoke_tb;
   bit ignore_shadow;
   int sent_count;
 
-  // entries in queue order, decided when their record leaves
+  // entries in queue order, then in decision order until their record leaves
   typedef struct {
     bit release_entry;
     bit port;
@@ -82,6 +82,7 @@ module inr_slice_smoke_tb;
     contribution_t contribution;
   } entry_t;
 
+  entry_t queued[$];
   entry_t issued[$];
 
   // reference slot table
@@ -105,6 +106,7 @@ module inr_slice_smoke_tb;
   int results_checked;
   int aborts_checked;
   int interlock_bubbles;
+  int overtakes;
   int held_seen;
 
   function automatic int slot_of(contribution_t c);
@@ -340,6 +342,7 @@ module inr_slice_smoke_tb;
   always @(negedge clk) begin
     if (running) begin
       bit pop;
+      int pick;
       int room;
       int written[$];
       contribution_t c;
@@ -353,14 +356,23 @@ module inr_slice_smoke_tb;
         check_result(res_bus);
       end
 
-      // pop rule as the head predicts it
-      pop = (shadow.size() != 0) && !(last_valid && shadow[0] == last_slot);
+      // pop rule as the head predicts it: the oldest entry whose slot differs from the last popped
+      pick = -1;
+      foreach (shadow[i]) begin
+        if (pick < 0 && !(last_valid && shadow[i] == last_slot)) begin
+          pick = i;
+        end
+      end
+      pop = (pick >= 0);
       if (pop != dut.u_queue.pop) begin
         $display("ERROR queue pop %0d, shadow predicts %0d", dut.u_queue.pop, pop);
         errors++;
       end
       if (shadow.size() != 0 && !pop) begin
         interlock_bubbles++;
+      end
+      if (pick > 0) begin
+        overtakes++;
       end
       if (dut.u_optable.slot_held != '0) begin
         held_seen++;
@@ -378,7 +390,7 @@ module inr_slice_smoke_tb;
       end
       if (room > 0 && pending0.size() != 0) begin
         c = pending0.pop_front();
-        issued.push_back('{1'b0, 1'b0, slot_of(c), c});
+        queued.push_back('{1'b0, 1'b0, slot_of(c), c});
         sent_count++;
         if (bad_input && sent_count == 1) begin
           c.data[5] = !c.data[5];
@@ -399,7 +411,7 @@ module inr_slice_smoke_tb;
       end
       if (room > 0 && pending1.size() != 0) begin
         c = pending1.pop_front();
-        issued.push_back('{1'b0, 1'b1, slot_of(c), c});
+        queued.push_back('{1'b0, 1'b1, slot_of(c), c});
         sent_count++;
         bus1.valid[SLICE] = 1'b1;
         bus1.slot = 7'(slot_of(c));
@@ -418,7 +430,7 @@ module inr_slice_smoke_tb;
       if (room > 0 && pending_release.size() != 0) begin
         int slot;
         slot = pending_release.pop_front();
-        issued.push_back('{1'b1, 1'b0, slot, c});
+        queued.push_back('{1'b1, 1'b0, slot, c});
         bus1.release_valid = 1'b1;
         bus1.release_slice = SLICE;
         bus1.release_slot = 7'(slot);
@@ -426,7 +438,10 @@ module inr_slice_smoke_tb;
       end
 
       if (pop) begin
-        last_slot = shadow.pop_front();
+        last_slot = shadow[pick];
+        shadow.delete(pick);
+        issued.push_back(queued[pick]);
+        queued.delete(pick);
       end
       last_valid = pop;
       foreach (written[i]) begin
@@ -725,8 +740,9 @@ module inr_slice_smoke_tb;
       end
     end
     check(expected_results.size() == 0, "results missing");
-    $display("contributions %0d, records %0d, results %0d, aborts %0d, interlock bubbles %0d, held cycles %0d",
-             sent_count, records_checked, results_checked, aborts_checked, interlock_bubbles, held_seen);
+    check(overtakes > 0, "no entry passed an entry of the slot popped before it");
+    $display("contributions %0d, records %0d, results %0d, aborts %0d, interlock bubbles %0d, overtakes %0d, held cycles %0d",
+             sent_count, records_checked, results_checked, aborts_checked, interlock_bubbles, overtakes, held_seen);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;

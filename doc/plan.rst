@@ -296,11 +296,12 @@ one cycle. Age is the order of acceptance, port 0 first within a cycle. These co
 checked before the head checks, so a beat that the head will answer also waits. A port stalls
 (``tready`` low) while its beats wait.
 
-The shadow has room for a beat when its count before that cycle's pop, plus the entries already
-claimed in that cycle, plus one, is at most six. The shadow keeps the slots of its queue in order
-and the slot that it popped last, and applies the slice's pop rule to them, releases included,
-so it pops the same entries in the same cycles as the slice. The count before the pop does not
-depend on which entry is popped, so the pop stays off the room check.
+The shadow has room for a beat when its count after that cycle's pop, plus the entries already
+claimed in that cycle, plus one, is at most six, because the slice can write the entry that it
+pops in the same cycle. The shadow keeps the slots of its queue in order and the slot that it
+popped last, and applies the slice's pop rule to them, releases included, so it pops the same
+entries in the same cycles as the slice. Whether the shadow pops depends only on registers (its
+slots, the last popped slot and the launch registers), so the pop adds little to the room check.
 The shadows, and the response credits of the next section, are written from the launch register
 one cycle after the launch, so that the head check's result never fans out across the head in
 the cycle of the SRAM read. The entries launched in the previous cycle are counted, and popped,
@@ -1420,8 +1421,8 @@ the plan left open:
   from the slot after the one last re-read, which stands for the slice's 128.
 * The scanner decides from the state flops at R, any active slot may time out, and completion
   wins because a slot completed at the previous R is already done.
-* The room check lets a full queue be written in a cycle in which it pops. The RTL counts the
-  queue before that pop (section Dispatch), which is stricter and keeps the same order.
+* The room check lets a full queue be written in a cycle in which it pops, as the RTL does
+  (section Dispatch).
 * The SRAMs start as zero words.
 
 The model leaves out the stations, the ingress register, the other slices and the result-bus turns

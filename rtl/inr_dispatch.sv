@@ -190,8 +190,8 @@ module inr_dispatch
   // queue shadows, one per slice, in launch time
   logic [2:0] shadow_count [SLICES];
 
-  // room counts the queue before the pop of the cycle, so a slice that
-  // checks fullness either way never overflows
+  // room counts the queue after the pop of the cycle; the slice writes the
+  // entry that it pops in the same cycle
   function automatic logic room(input logic [2:0] count, input logic [1:0] claims);
     logic fits;
     fits = ({1'b0, count} + {2'b00, claims}) < 4'(QUEUE_DEPTH);
@@ -563,7 +563,7 @@ module inr_dispatch
       end
     end
 
-    assign shadow_count[s] = count_now;
+    assign shadow_count[s] = count_now - 3'(pop);
 
     shadow_bound : assert property (@(posedge clk) disable iff (!rst_n)
         ({1'b0, count_q} + 4'(write0) + 4'(write1) + 4'(write2)) <= 4'(QUEUE_DEPTH))

@@ -159,7 +159,7 @@ class inr_bench;
         if (send_queue[port].size() > 0) begin
           current[port] = send_queue[port].pop_front();
           present[port] = 1'b1;
-        end else if (generator_on && generate_beat(port[0], beat)) begin
+        end else if (generator_on && (overload_on ? overload_beat(port[0], beat) : generate_beat(port[0], beat))) begin
           current[port] = beat;
           present[port] = 1'b1;
         end
@@ -211,6 +211,9 @@ class inr_bench;
     edge_next = cycle + 1;
     ready[0] = bus.s0_axis_tready;
     ready[1] = bus.s1_axis_tready;
+    if (overload_watch_on) begin
+      overload_egress_sample(bus.m_axis_tvalid === 1'b1, edge_next);
+    end
 
     // response port
     if (core_reset_active || !bus.rst_n) begin
@@ -340,6 +343,9 @@ class inr_bench;
         tag_kind[current[port].tag] = kind;
         tag_edge[current[port].tag] = edge_next;
         traffic_accepted(current[port].tag);
+        if (overload_on) begin
+          overload_accepted(current[port].tag, kind, edge_next);
+        end
         if (edge_next - last_accept_edge > longest_stall) begin
           longest_stall = edge_next - last_accept_edge;
         end
@@ -365,6 +371,9 @@ class inr_bench;
     end
     if (record[2:0] == 3'(KIND_ABORT)) begin
       abort_edge_of[slot_index(record[11:4], record[31:16])] = beat_edge;
+    end
+    if (overload_watch_on) begin
+      overload_record(record, beat_edge);
     end
     if (replay_tree[record[11:4]]) begin
       replay_record(record, beat_edge);
@@ -395,6 +404,9 @@ class inr_bench;
     traffic_result(user);
     if (held_watch_on) begin
       held_result_left(user, latency, beat_edge);
+    end
+    if (overload_watch_on) begin
+      overload_result_left(user, beat_edge);
     end
     if (result_order_on) begin
       result_slices.push_back(int'(slot_index(user[7:0], user[31:16]) & 10'd7));
@@ -508,6 +520,7 @@ class inr_bench;
   `include "inr_tb_contention.sv"
   `include "inr_tb_table_cases.sv"
   `include "inr_tb_load_cases.sv"
+  `include "inr_tb_egress_cases.sv"
 
   // resets
   task drop_traffic();
@@ -521,6 +534,7 @@ class inr_bench;
     traffic_clear();
     replay_clear();
     held_watch_on = 1'b0;
+    overload_clear();
   endtask
 
   task assert_core_reset();
@@ -662,6 +676,7 @@ class inr_bench;
     result_edges.delete();
     traffic_clear();
     traffic_closing = 1'b0;
+    overload_clear();
     model = new();
     claims_clear();
 
@@ -745,6 +760,7 @@ class inr_bench;
       "repairs": test_repairs();
       "timeout_limit": test_timeout_limit();
       "rate_windows": test_rate_windows();
+      "egress_overload": test_egress_overload();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

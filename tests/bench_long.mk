@@ -3,7 +3,7 @@
 LONG_BUILD := build/bench-long
 LONG_RTL := rtl/inr_pkg.sv $(filter-out rtl/inr_pkg.sv,$(wildcard rtl/*.sv))
 LONG_BENCH := tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv model/inr_model_pkg.sv tb/inr_tb.sv
-LONG_RUNS := timeout_limit rate_windows
+LONG_RUNS := timeout_limit rate_windows egress_overload
 
 .PHONY: test-bench-long
 

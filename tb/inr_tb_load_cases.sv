@@ -1006,8 +1006,8 @@
     held_pauses();
   endtask
 
-  // the workload in four windows after the warm-up, with the scanner enabled and then disabled
-  task rate_windows(bit scanner);
+  // the workload in four windows after the warm-up, over trees lowest to highest
+  task rate_windows(bit scanner, int lowest, int highest);
     longint start_cycle;
     longint start_beats;
     longint start_stalls[2];
@@ -1020,9 +1020,12 @@
     end else begin
       state = "disabled";
     end
+    if (highest - lowest < 255) begin
+      state = $sformatf("%s, trees %0d to %0d", state, lowest, highest);
+    end
     set_scanner(scanner, 4000);
     generator_on = 1'b1;
-    traffic_setup(24, 0, 255);
+    traffic_setup(24, lowest, highest);
     wait_cycles(1000);
     for (int window = 0; window < 4; window++) begin
       start_cycle = cycle;
@@ -1049,11 +1052,41 @@
     check_counters();
   endtask
 
+  // +windows=enabled, disabled or half runs one part alone; the half is drawn from the seed
   task test_rate_windows();
-    power_on_reset();
-    rate_windows(1'b1);
-    power_on_reset();
-    rate_windows(1'b0);
+    string part;
+    int half;
+    if (!$value$plusargs("windows=%s", part)) begin
+      part = "all";
+    end
+    if (part != "all" && part != "enabled" && part != "disabled" && part != "half") begin
+      fail($sformatf("unknown rate windows part %s", part));
+    end
+
+    // a part run alone draws its own traffic, so that one seed gives three different runs
+    if (part != "all") begin
+      for (int i = 0; i < part.len(); i++) begin
+        random_state = random_state * 31 + 64'(part.getc(i));
+      end
+      if (random_state == 0) begin
+        random_state = 1;
+      end
+    end
+    if (part == "all" || part == "enabled") begin
+      power_on_reset();
+      rate_windows(1'b1, 0, 255);
+    end
+    if (part == "all" || part == "disabled") begin
+      power_on_reset();
+      rate_windows(1'b0, 0, 255);
+    end
+
+    // every tree in one SRAM of each copy of the tree table
+    if (part == "all" || part == "half") begin
+      power_on_reset();
+      half = random_range(0, 1);
+      rate_windows(1'b1, 128 * half, 128 * half + 127);
+    end
   endtask
 
   task test_repairs();

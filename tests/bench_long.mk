@@ -1,9 +1,11 @@
 # runs of the top-level bench that are too long for the sign-off bench's time budget:
-# each is one plusargs entry, and each must end with BENCH PASS
+# each is one plusargs entry, fields separated by colons, and each must end with BENCH PASS
 LONG_BUILD := build/bench-long
 LONG_RTL := rtl/inr_pkg.sv $(filter-out rtl/inr_pkg.sv,$(wildcard rtl/*.sv))
 LONG_BENCH := tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv model/inr_model_pkg.sv tb/inr_tb.sv
-LONG_RUNS := timeout_limit rate_windows egress_overload
+LONG_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+LONG_RUNS := timeout_limit egress_overload \
+	$(foreach part,enabled disabled half,$(foreach seed,$(LONG_SEEDS),rate_windows:windows=$(part):seed=$(seed)))
 
 .PHONY: test-bench-long
 
@@ -14,15 +16,17 @@ $(LONG_BUILD)/Vinr_tb: $(LONG_RTL) $(LONG_BENCH) $(wildcard tb/*.sv)
 		$(LONG_BENCH) $(LONG_RTL)
 
 test-bench-long: $(LONG_BUILD)/Vinr_tb
-	status=0; \
+	status=0; failed=""; \
 	for run in $(LONG_RUNS); do \
-	  $(LONG_BUILD)/Vinr_tb +test=$$run +period_ns=0.833 > $(LONG_BUILD)/$$run.log 2>&1; \
-	  code=$$?; tail -5 $(LONG_BUILD)/$$run.log; \
-	  if [ $$code -eq 0 ] && [ "$$(grep -v "^- " $(LONG_BUILD)/$$run.log | tail -n 1)" = "BENCH PASS" ] \
-	     && ! grep -q 'BENCH FAIL' $(LONG_BUILD)/$$run.log; then \
+	  log=$(LONG_BUILD)/$$(echo $$run | tr ':=' '._').log; \
+	  $(LONG_BUILD)/Vinr_tb +test=$$(echo $$run | sed 's/:/ +/g') +period_ns=0.833 > $$log 2>&1; \
+	  code=$$?; grep -v '^- ' $$log | tail -4; \
+	  if [ $$code -eq 0 ] && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS  $$run"; \
 	  else \
-	    echo "FAIL  $$run (exit $$code)"; status=1; \
+	    echo "FAIL  $$run (exit $$code)"; status=1; failed="$$failed $$run"; \
 	  fi; \
 	done; \
+	[ -z "$$failed" ] || echo "failed:$$failed"; \
 	exit $$status

@@ -9,9 +9,10 @@
   localparam int OVERLOAD_BUSY_PERCENT = 85;
   localparam int RESULT_LATENCY_BUDGET = 17;
 
-  // a held result waits for the two results in the output fifo when it was held and for 127
-  // re-reads of other slots, the held-result bound of the specification
-  localparam int HELD_AHEAD_LIMIT = 2 + 127;
+  // a held result waits for the two results in the output fifo when it was held, for 127
+  // re-reads of other slots and for the completions sent straight beside them, the held-result
+  // bound of the specification
+  localparam int HELD_AHEAD_LIMIT = 2 + 127 + 128 * HELD_DIRECT_LIMIT;
 
   // a release can wait behind a full release fifo and a full slice queue, so a slot counts as
   // free only this long after its result has left

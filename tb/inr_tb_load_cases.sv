@@ -4,8 +4,13 @@
   localparam int BUSY_ABORT_LIMIT = 18500;
   localparam int BUSY_TIMEOUT = 2;
 
-  // 127 results ahead in the slice's round robin and 16 past the re-read, each beside one result of every other pair, 5 cycles a result
-  localparam int HELD_OVERTAKE_LIMIT = 127 + 16;
+  // completions that may go straight to the output fifo between two re-reads while results are
+  // held, none while the specification holds every completion behind a held result
+  localparam int HELD_DIRECT_LIMIT = 0;
+
+  // 127 results ahead in the slice's round robin, the completions sent straight beside them and
+  // 16 past the re-read, each beside one result of every other pair, 5 cycles a result
+  localparam int HELD_OVERTAKE_LIMIT = 127 + 128 * HELD_DIRECT_LIMIT + 16;
   localparam int HELD_RESULT_LIMIT = (HELD_OVERTAKE_LIMIT + 1) * 4 * 5;
 
   localparam int HELD_TREES = 110;

@@ -82,6 +82,7 @@
     int expected;
     bit [9:0] index;
     longint idle;
+    int position;
     replay_beat_t beat;
     kind = int'(record[2:0]);
 
@@ -113,13 +114,23 @@
       return;
     end
 
-    // contribution: the oldest unanswered beat, decided on the slot as the records left it
-    if (replay_expected.size() == 0) begin
+    // contribution: the oldest unanswered beat of its slot, decided on the slot as the records
+    // left it. The queue may pop a later entry of another slot first, never one of the same slot.
+    index = slot_index(record[11:4], record[31:16]);
+    position = -1;
+    foreach (replay_expected[i]) begin
+      if (slot_index(replay_expected[i].tree, replay_expected[i].seq) == index) begin
+        position = i;
+        break;
+      end
+    end
+    if (position < 0) begin
       fail($sformatf("record %s port %0d tree %0d seq %0d child %0d matches no contribution",
                      kind_name(kind), record[3], record[11:4], record[31:16], record[15:12]));
       return;
     end
-    beat = replay_expected.pop_front();
+    beat = replay_expected[position];
+    replay_expected.delete(position);
     if (beat.port != record[3] || beat.tree != record[11:4] || beat.seq != record[31:16]
         || beat.child != record[15:12]) begin
       fail($sformatf("record %s port %0d tree %0d seq %0d child %0d out of decision order, expected port %0d tree %0d seq %0d child %0d",

@@ -4,6 +4,10 @@
   localparam int BUSY_ABORT_LIMIT = 18500;
   localparam int BUSY_TIMEOUT = 2;
 
+  // entries of one slot in a row that leave an interlock bubble: a slice pops around the slot it
+  // popped last, so the bubble needs the whole queue of six behind that pop to name the slot
+  localparam int BUSY_BUBBLE_RUN = 6;
+
   // completions that may go straight to the output fifo between two re-reads while results are
   // held, none while the specification holds every completion behind a held result
   localparam int HELD_DIRECT_LIMIT = 0;
@@ -187,17 +191,20 @@
   endfunction
 
   // a due operation on a slice that both ports feed in every cycle, in a rotation over eight
-  // keys of the slice whose child is soon in. With the bubble, a contribution of another tree to
-  // the first key's slot follows that key, so the slice pops in every cycle but one of nine.
+  // keys of the slice whose child is soon in. With the bubble, the first key and a contribution of
+  // another tree to its slot alternate in a run of BUSY_BUBBLE_RUN entries, so that once in each
+  // rotation every queued entry names the slot just popped and the slice leaves one cycle empty.
   task busy_slice_abort(int slice, bit bubble, int first_tree);
     bit [7:0] victim;
     bit [15:0] victim_seq;
     bit [9:0] victim_index;
-    bit [7:0] rotation_tree[8];
-    bit [15:0] rotation_seq[8];
+    bit [7:0] rotation_tree[16];
+    bit [15:0] rotation_seq[16];
     bit [7:0] blocker;
+    bit [15:0] blocker_seq;
     bit [7:0] tree;
     int keys;
+    int length;
     int position;
     int tag;
     int next_beat[2];
@@ -207,11 +214,6 @@
     longint start_beats;
     longint saved_slack;
     string pattern;
-    if (bubble) begin
-      pattern = "one interlock bubble in nine cycles";
-    end else begin
-      pattern = "no empty cycle";
-    end
 
     victim = 8'(first_tree);
     tree_setup(victim, OP_SUM, TYPE_INT32, 8'd1, 16'h0003, claim_mark(victim, 8, 16'd0, 1'b0));
@@ -228,12 +230,21 @@
       position++;
       if (bubble && key == 0) begin
         blocker = 8'(first_tree + 1 + keys);
-        rotation_seq[position] = seq_for_index(blocker, slot_index(rotation_tree[0], rotation_seq[0]));
-        tree_setup(blocker, OP_MAX, TYPE_FP32, 8'd1, 16'h0003, rotation_seq[position] - 16'd1);
-        rotation_tree[position] = blocker;
+        blocker_seq = seq_for_index(blocker, slot_index(rotation_tree[0], rotation_seq[0]));
+        tree_setup(blocker, OP_MAX, TYPE_FP32, 8'd1, 16'h0003, blocker_seq - 16'd1);
         replay_tree[blocker] = 1'b1;
-        position++;
+        for (int repeat_index = 1; repeat_index < BUSY_BUBBLE_RUN; repeat_index++) begin
+          rotation_tree[position] = repeat_index % 2 == 1 ? blocker : rotation_tree[0];
+          rotation_seq[position] = repeat_index % 2 == 1 ? blocker_seq : rotation_seq[0];
+          position++;
+        end
       end
+    end
+    length = position;
+    if (bubble) begin
+      pattern = $sformatf("one interlock bubble in %0d cycles", length + 1);
+    end else begin
+      pattern = "no empty cycle";
     end
 
     set_scanner(1'b1, BUSY_TIMEOUT);
@@ -263,7 +274,7 @@
       end
       for (int port = 0; port < 2; port++) begin
         while (send_queue[port].size() < 4) begin
-          position = next_beat[port] % 8;
+          position = next_beat[port] % length;
           void'(queue_beat(port[0], rotation_tree[position], 8'd1, rotation_seq[position], 4'd0,
                            random_data(tree_dtype[rotation_tree[position]]), -1));
           next_beat[port] += 2;
@@ -328,6 +339,7 @@
   int scan_stream;
   int scan_placed;
   int scan_since_repeat;
+  int scan_repeats;
   int scan_key;
   bit scan_bubbles;
   longint scan_position;
@@ -412,12 +424,16 @@
   // the next beats of the rotation, even ones on port 0 and odd ones on port 1
   function void scan_feed(int depth);
     while (send_queue[0].size() < depth || send_queue[1].size() < depth) begin
-      if (!(scan_bubbles && scan_since_repeat >= SCAN_BUBBLE_SPACING - 2)) begin
+      if (!(scan_bubbles && scan_since_repeat >= SCAN_BUBBLE_SPACING - BUSY_BUBBLE_RUN)) begin
         scan_key = scan_order[scan_stream % 128];
         scan_stream++;
         scan_since_repeat++;
       end else begin
-        scan_since_repeat = 0;
+        scan_repeats++;
+        if (scan_repeats == BUSY_BUBBLE_RUN - 1) begin
+          scan_repeats = 0;
+          scan_since_repeat = 0;
+        end
       end
       void'(queue_beat(1'(scan_placed % 2), scan_slot_tree[scan_key], 8'd6, scan_slot_seq[scan_key], 4'd0,
                        random_data(TYPE_INT32), -1));
@@ -426,8 +442,9 @@
   endfunction
 
   // both ports feed one slice in every cycle, over one key of each of its slots in a random order,
-  // first with no empty cycle. Then a key is repeated after every SCAN_BUBBLE_SPACING - 2 others, so
-  // that the interlock leaves the slice four or five empty cycles a period, fewer than eight.
+  // first with no empty cycle. Then a key is sent BUSY_BUBBLE_RUN times in a row once every
+  // SCAN_BUBBLE_SPACING cycles, so that the interlock leaves the slice four or five empty cycles a
+  // period, fewer than eight.
   task busy_slice_scans(int slice);
     bit [63:0] word;
     bit [15:0] mark;
@@ -492,6 +509,7 @@
     scan_stream = 0;
     scan_placed = 0;
     scan_since_repeat = 0;
+    scan_repeats = 0;
     scan_key = 0;
     scan_bubbles = 1'b0;
     scan_feed(4);
@@ -509,6 +527,7 @@
         first_visits = scan_visits;
         scan_bubbles = 1'b1;
         scan_since_repeat = 0;
+        scan_repeats = 0;
         pauses = 0;
       end
       if (bubble_cycle == 0 && cycle > enable_cycle + 1024 + scan_bound(SCAN_FIRST_VISITS)) begin

@@ -838,9 +838,10 @@ egress FIFO fills, the result bus stops, the slices' result FIFOs fill, and furt
 stay in their accumulators with their slots done until they can leave, while the ingress goes on.
 Once the slices' result FIFOs are full, held results stall no port, since a slice asks for empty
 cycles for them only while its result FIFO has room. While ``m_axis`` takes results, a busy slice
-with a held result pauses its input through its idle request, after each 32 cycles of room
-without a re-read and for about 30 cycles at a time (design plan, section Empty cycles). Its held results leave round robin by slot, each after at most 129 other results of its
-slice.
+with a held result pauses its input through its idle request, after four cycles of room without
+a re-read, until its queue has drained and eight empty cycles have passed (design plan, section
+Empty cycles). Its held results leave round robin by slot, each after at most 259 other results
+of its slice.
 
 Resets at the ports
 ===================

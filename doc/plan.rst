@@ -319,18 +319,17 @@ three in four at the uniform load, so they take nothing from the ingress. While 
 enabled with a nonzero timeout, a slice counts its scans in periods of 1,024 cycles. A period that
 ends with fewer than eight scans raises ``sts_idle_request``, and the request drops once eight
 empty cycles have passed and eight scans have been issued. A held result that has had room in the
-output FIFO for 32 cycles without a re-read also raises the request, which then drops after
-eight empty cycles. The head withholds dispatch to the slice while it sees the request, and the
+output FIFO for four cycles without a re-read also raises the request, which then drops after
+eight empty cycles. At the uniform load three cycles in four are empty, so four cycles of room
+without one are rare there, while a slice that pops in most cycles gets its re-reads at once. The head withholds dispatch to the slice while it sees the request, and the
 next period starts when the request drops. The empty cycles need not be consecutive.
 
 A full queue of six must drain before the empty cycles come, and the withheld dispatch then
 resumes through the pipeline, so a busy slice's input pauses for at least 10 cycles at pair 0, 12
-at pair 1 and 14 at pairs 2 and 3 each time, counted at the slice between two of its decisions. The pause also takes in the trip of the request to the head and
-back, the releases that the slice pops meanwhile and the scans that wait for a grant. With no
-slot of the slice due, the head withheld dispatch for at most 29 cycles at a time in the bench
-runs repairs (seeds 1 to 8), abort and contention. A request in which slots are aborted waits
-for grants, and the abort run's case of a slice whose 128 slots are all due showed ingress gaps
-of 32 to 48 cycles.
+at pair 1 and 14 at pairs 2 and 3 each time, counted at the slice between two of its decisions.
+The pause also takes in the trip of the request to the head and back, the releases that the
+slice pops meanwhile and the scans that wait for a grant, so a request in which slots are
+aborted lasts longer (section Aborts).
 
 Whatever the pattern of its empty cycles, the scanner of a busy slice therefore visits at least
 eight slots in every period and its request, about 1,060 cycles, and reaches a due slot within 17
@@ -537,8 +536,8 @@ at most the two results in the FIFO or on their way into it when it was held, 12
 other slots, one completion before each of those re-reads and one before its own, and two
 completions written while its own re-read passes the pipeline, 259 results of its slice in all.
 Each re-read needs FIFO room and an empty cycle, and a busy slice asks for the empty cycle after
-32 cycles of room, which it gets once its queue has drained, up to 11 cycles later (section Empty
-cycles). The held flag clears when the re-read is issued, not when its word returns, because a
+four cycles of room, which it gets once its queue has drained, up to 11 cycles later (section
+Empty cycles). The held flag clears when the re-read is issued, not when its word returns, because a
 flag still set would let the next empty cycle issue a second re-read and send the result twice.
 The re-read passes the lanes as a first contribution, with the operation, type and parent taken
 from the done slot's table word.

@@ -645,19 +645,20 @@ module inr_optable
     else $error("release of a slot whose result is held");
 
   // idle-cycle request: after a period of 1,024 cycles with fewer than eight scans, until
-  // eight empty cycles have passed and eight scans have been issued; or after 32 cycles in
+  // eight empty cycles have passed and eight scans have been issued; or after four cycles in
   // which a held result could have been re-read but found no empty cycle, until eight empty
-  // cycles have passed
+  // cycles have passed. At the uniform load three cycles in four are empty, so four without
+  // one are rare there.
   logic [9:0] period;
   logic [3:0] scans;
-  logic [4:0] reread_wait;
+  logic [1:0] reread_wait;
   logic [3:0] drain;
   logic request_for_scans;
   logic trigger_scans;
   logic trigger_reread;
 
   assign trigger_scans = scanner_on && (period == 10'd1023) && !scans[3];
-  assign trigger_reread = (reread_wait == 5'd31);
+  assign trigger_reread = (reread_wait == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -694,7 +695,7 @@ module inr_optable
       if (!held_any || reread_issue || !reread_room) begin
         reread_wait <= '0;
       end else begin
-        reread_wait <= reread_wait + 5'd1;
+        reread_wait <= reread_wait + 2'd1;
       end
       if (trigger_scans || trigger_reread) begin
         sts_idle_request <= 1'b1;

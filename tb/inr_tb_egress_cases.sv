@@ -10,9 +10,9 @@
   localparam int RESULT_LATENCY_BUDGET = 17;
 
   // a held result waits for the two results in the output fifo when it was held, for 127
-  // re-reads of other slots and for the completions sent straight beside them, the held-result
-  // bound of the specification
-  localparam int HELD_AHEAD_LIMIT = 2 + 127 + 128 * HELD_DIRECT_LIMIT;
+  // re-reads of other slots, for the completions sent straight beside them and for two more
+  // while its own re-read passes the pipeline, the held-result bound of the specification
+  localparam int HELD_AHEAD_LIMIT = 2 + 127 + 128 * HELD_DIRECT_LIMIT + 2;
 
   // a release can wait behind a full release fifo and a full slice queue, so a slot counts as
   // free only this long after its result has left

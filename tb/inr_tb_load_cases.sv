@@ -9,12 +9,13 @@
   localparam int BUSY_BUBBLE_RUN = 6;
 
   // completions that may go straight to the output fifo between two re-reads while results are
-  // held, none while the specification holds every completion behind a held result
-  localparam int HELD_DIRECT_LIMIT = 0;
+  // held (section Held results)
+  localparam int HELD_DIRECT_LIMIT = 1;
 
-  // 127 results ahead in the slice's round robin, the completions sent straight beside them and
-  // 16 past the re-read, each beside one result of every other pair, 5 cycles a result
-  localparam int HELD_OVERTAKE_LIMIT = 127 + 128 * HELD_DIRECT_LIMIT + 16;
+  // 127 results ahead in the slice's round robin, the completions sent straight beside them, two
+  // more while its own re-read passes the pipeline and 16 past the re-read, each beside one
+  // result of every other pair, 5 cycles a result
+  localparam int HELD_OVERTAKE_LIMIT = 127 + 128 * HELD_DIRECT_LIMIT + 2 + 16;
   localparam int HELD_RESULT_LIMIT = (HELD_OVERTAKE_LIMIT + 1) * 4 * 5;
 
   localparam int HELD_TREES = 110;

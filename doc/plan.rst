@@ -271,10 +271,14 @@ slot. The head knows every queued slot, so it predicts each pop, and its shadow 
 exact without a credit return.
 
 Under uniform hashing each slice receives 0.25 contributions a cycle. A queue holds more than one
-entry only after a cycle in which both ports target its slice (1 in 64), and the stationary
-probability that a queue holds six entries is about 4 x 10\ :sup:`-9` per slice and cycle, so a
-full queue almost never stalls a port. The other dispatch conditions below can hold a beat for a
-cycle now and then, and the workload run counts the stalled port cycles.
+entry only after a cycle in which both ports target its slice (1 in 64), and with a pop in every
+cycle the stationary probability that a queue holds six entries is about 4 x 10\ :sup:`-9` per
+slice and cycle. A queue pops more slowly only while every entry in it names one slot, which
+then leaves at one entry every two cycles. The stated workload (interfaces, sustained rate)
+chooses a slice and then one of its open operations, so a slice with few operations open can
+receive a burst to one slot. A burst that fills the queue stalls a port for a cycle and costs
+one beat of its window. The other dispatch conditions below can hold a beat for a cycle now and
+then, and the workload run counts the stalled port cycles.
 
 Dispatch
 --------
@@ -362,15 +366,9 @@ written into its port's FIFO one cycle later, and can leave in the next beat, so
 FIFOs hold four records each and a head answer leaves 5 cycles after its beat is taken. The merge
 registers ``rsp_ready`` before it reaches the FIFOs and credits.
 
-The workload run (interfaces, sustained rate) takes 16,000 beats in its window of 8,000 cycles
-with no stalled port cycle, and so does each of the eight windows of the long run rate_windows,
-four with the scanner enabled and four with it disabled. Over that run's seeds 1 to 6, 46 of the
-48 windows took 16,000 beats and two took 15,998 (1.99975 a cycle). In those two a run of
-contributions to one operation met the slot interlock, so the slice popped every second cycle,
-its queue of six filled and each port stalled for one cycle. No port stalled for a response
-entry in these runs: with sixteen entries for contributions and two for aborts, a slice's
-reservations stay below its FIFO through the bursts of the uniform load. With twelve entries for
-contributions, 9 of the 40 windows of seeds 1 to 4 fell short, mostly for a response entry.
+With sixteen entries for contributions and two for aborts, a slice's reservations stay below its
+FIFO through the bursts of the uniform load, so the stated workload does not stall a port for a
+response entry.
 
 Results
 -------

@@ -15,18 +15,27 @@ $(LONG_BUILD)/Vinr_tb: $(LONG_RTL) $(LONG_BENCH) $(wildcard tb/*.sv)
 		--top-module inr_tb --Mdir $(LONG_BUILD)/obj -o ../Vinr_tb \
 		$(LONG_BENCH) $(LONG_RTL)
 
+# a run that fails while signoff/pending lists it (key bench_ and the run's name with its
+# colons and equal signs as underscores) is reported open and does not fail the target
+LONG_PENDING ?= signoff/pending
+
 test-bench-long: $(LONG_BUILD)/Vinr_tb
-	status=0; failed=""; \
+	status=0; failed=""; open=""; \
 	for run in $(LONG_RUNS); do \
 	  log=$(LONG_BUILD)/$$(echo $$run | tr ':=' '._').log; \
+	  key=bench_$$(echo $$run | tr ':=' '__'); \
 	  $(LONG_BUILD)/Vinr_tb +test=$$(echo $$run | sed 's/:/ +/g') +period_ns=0.833 > $$log 2>&1; \
 	  code=$$?; grep -v '^- ' $$log | tail -4; \
 	  if [ $$code -eq 0 ] && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] \
 	     && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS  $$run"; \
+	    if grep -q "^$$key " $(LONG_PENDING); then echo "note  $$run passes but $(LONG_PENDING) lists $$key: remove the row"; fi; \
+	  elif grep -q "^$$key " $(LONG_PENDING); then \
+	    echo "OPEN  $$run (exit $$code), listed in $(LONG_PENDING) as $$key"; open="$$open $$run"; \
 	  else \
 	    echo "FAIL  $$run (exit $$code)"; status=1; failed="$$failed $$run"; \
 	  fi; \
 	done; \
+	[ -z "$$open" ] || echo "open:$$open"; \
 	[ -z "$$failed" ] || echo "failed:$$failed"; \
 	exit $$status

@@ -47,6 +47,12 @@ $(eval $(call model_run,pipeline_short_queue,$(MODEL_PIPELINE),,SHORT_QUEUE,))
 $(eval $(call model_run,pipeline_slots_short_queue,$(MODEL_PIPELINE),COLLIDE,SHORT_QUEUE,))
 $(eval $(call model_run,pipeline_no_interlock,$(MODEL_PIPELINE),INTERLOCK SHADOW_INTERLOCK,,accumulator does not hold every applied contribution once))
 $(eval $(call model_run,pipeline_shadow_without_interlock,$(MODEL_PIPELINE),SHADOW_INTERLOCK,,invariant "shadow equals the queue" failed))
+
+# the pop rule: the head entry alone, a shadow that predicts that while the slice passes, and a
+# pop of the youngest entry of another slot
+$(eval $(call model_run,pipeline_slots_head_pop,$(MODEL_PIPELINE),COLLIDE POP_PASSES SHADOW_POP_PASSES,,))
+$(eval $(call model_run,pipeline_shadow_head_pop,$(MODEL_PIPELINE),COLLIDE SHADOW_POP_PASSES,,invariant "shadow equals the queue" failed))
+$(eval $(call model_run,pipeline_pop_youngest,$(MODEL_PIPELINE),POP_OLDEST,,decisions on a slot out of acceptance order))
 $(eval $(call model_run,pipeline_no_lane_bypass,$(MODEL_PIPELINE),BYPASS_LANE,,accumulator does not hold every applied contribution once))
 $(eval $(call model_run,pipeline_no_write_bypass,$(MODEL_PIPELINE),BYPASS_WRITE,,accumulator does not hold every applied contribution once))
 $(eval $(call model_run,pipeline_no_after_write_bypass,$(MODEL_PIPELINE),BYPASS_AFTER_WRITE,,accumulator does not hold every applied contribution once))
@@ -58,9 +64,13 @@ $(eval $(call model_run,pipeline_release_before_write,$(MODEL_PIPELINE),RELEASE_
 # and with the slice's fifo of two, a result is held behind two
 $(eval $(call model_run,pipeline_held,$(MODEL_PIPELINE),COLLIDE,THIRD,))
 $(eval $(call model_run,pipeline_held_deep,$(MODEL_PIPELINE),COLLIDE,THIRD DEEP_RESULT,))
-$(eval $(call model_run,pipeline_completion_passes_held,$(MODEL_PIPELINE),COLLIDE HOLD_BEHIND_HELD,THIRD,result fifo overflow))
-$(eval $(call model_run,pipeline_held_without_recent,$(MODEL_PIPELINE),COLLIDE HELD_RECENT,THIRD,completion passes a held result))
 $(eval $(call model_run,pipeline_held_clear_at_return,$(MODEL_PIPELINE),COLLIDE HELD_CLEAR_AT_ISSUE,THIRD DEEP_RESULT,result sent twice))
+$(eval $(call model_run,pipeline_reread_ignores_write,$(MODEL_PIPELINE),COLLIDE REREAD_ROOM_AT_WRITE,THIRD,result fifo overflow))
+
+# the earlier rule, in which every completion waits behind a held result
+$(eval $(call model_run,pipeline_held_behind,$(MODEL_PIPELINE),COLLIDE HELD_PASSES,THIRD,))
+$(eval $(call model_run,pipeline_completion_passes_held,$(MODEL_PIPELINE),COLLIDE HELD_PASSES HOLD_BEHIND_HELD,THIRD,result fifo overflow))
+$(eval $(call model_run,pipeline_held_without_recent,$(MODEL_PIPELINE),COLLIDE HELD_PASSES HELD_RECENT,THIRD,completion passes a held result))
 
 # the table's write-stage bypass only serves back-to-back reads of one slot, which the
 # interlock never lets through, so removing it must not change the result
@@ -72,8 +82,10 @@ MODEL_RUNS := slot_protocol slot_protocol_collide slot_protocol_no_flop_copy \
   pipeline pipeline_slots pipeline_short_queue pipeline_slots_short_queue pipeline_no_interlock pipeline_shadow_without_interlock \
   pipeline_no_lane_bypass pipeline_no_write_bypass pipeline_no_after_write_bypass \
   pipeline_no_table_after_write_bypass pipeline_release_first pipeline_release_before_write \
+  pipeline_slots_head_pop pipeline_shadow_head_pop pipeline_pop_youngest \
   pipeline_no_table_write_bypass pipeline_held pipeline_held_deep \
-  pipeline_completion_passes_held pipeline_held_without_recent pipeline_held_clear_at_return
+  pipeline_held_clear_at_return pipeline_reread_ignores_write \
+  pipeline_held_behind pipeline_completion_passes_held pipeline_held_without_recent
 
 .PHONY: model
 model: $(foreach r,$(MODEL_RUNS),$(MODEL_DIR)/$(r).ok)

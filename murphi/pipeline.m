@@ -34,12 +34,28 @@ const
   HOLD_BEHIND_HELD: true;
   HELD_RECENT: true;
 
+  -- the queue pops its oldest entry whose slot differs from the last pop, and the shadow
+  -- predicts it; false pops the head entry alone, and POP_OLDEST false the youngest such entry
+  POP_PASSES: true;
+  SHADOW_POP_PASSES: true;
+  POP_OLDEST: true;
+
+  -- completions pass held results, at most HELD_PASS_LIMIT between two re-reads; false holds
+  -- every completion behind a held result
+  HELD_PASSES: true;
+  REREAD_ROOM_AT_WRITE: true;
+  HELD_PASS_LIMIT: 1;
+
 type
   op_t: 0..OPS-1;
   child_t: 0..CHILDREN-1;
   slot_t: 0..SLOTS-1;
   input_t: 0..OPS;
   count_t: 0..QUEUE_DEPTH+3;
+  index_t: 0..QUEUE_DEPTH;
+
+  -- acceptance order of the contributions to one slot
+  stamp_t: 0..OPS*CHILDREN+RETRIES;
 
   -- children added, in order: none, 0, 1, 0 then 1, 1 then 0
   list_t: 0..4;
@@ -59,6 +75,7 @@ type
     slot: slot_t;
     op: op_t;
     child: child_t;
+    stamp: stamp_t;
   end;
 
   queue_t: record
@@ -102,6 +119,7 @@ type
   beat_t: record
     valid: boolean;
     op: op_t;
+    stamp: stamp_t;
   end;
 
   release_t: record
@@ -139,6 +157,7 @@ var
   held_recent: boolean;
   held_first: slot_t;
   reread_pointer: slot_t;
+  held_passed: 0..HELD_PASS_LIMIT;
 
   -- checks and bounds
   sent: array [op_t] of array [child_t] of boolean;
@@ -148,6 +167,8 @@ var
   owner_valid: array [slot_t] of boolean;
   owner: array [slot_t] of op_t;
   applied: array [slot_t] of value_t;
+  accepted: array [slot_t] of stamp_t;
+  passed_held: 0..HELD_PASS_LIMIT+1;
 
 function slot_of(o: op_t): slot_t;
 begin
@@ -209,24 +230,38 @@ begin
   return l >= 3;
 end;
 
-function queue_pops(q: queue_t; interlock: boolean): boolean;
+-- the entry that pops in this cycle, QUEUE_DEPTH for none
+function queue_pick(q: queue_t; interlock: boolean; passes: boolean): index_t;
+var pick: index_t;
 begin
-  if q.count = 0 then
-    return false;
+  pick := QUEUE_DEPTH;
+  for k := 0 to QUEUE_DEPTH-1 do
+    if k < q.count & (k = 0 | passes) & (pick = QUEUE_DEPTH | !POP_OLDEST) then
+      if !(interlock & q.popped & q.entry[k].slot = q.last) then
+        pick := k;
+      end;
+    end;
   end;
-  return !(interlock & q.popped & q.entry[0].slot = q.last);
+  return pick;
 end;
 
-procedure queue_pop(var q: queue_t);
+function queue_pops(q: queue_t; interlock: boolean; passes: boolean): boolean;
+begin
+  return queue_pick(q, interlock, passes) < QUEUE_DEPTH;
+end;
+
+procedure queue_pop(var q: queue_t; pick: index_t);
 begin
   for k := 0 to QUEUE_DEPTH-2 do
-    q.entry[k] := q.entry[k+1];
+    if k >= pick then
+      q.entry[k] := q.entry[k+1];
+    end;
   end;
   undefine q.entry[QUEUE_DEPTH-1];
   q.count := q.count - 1;
 end;
 
-procedure queue_push(var q: queue_t; r: boolean; s: slot_t; o: op_t; c: child_t);
+procedure queue_push(var q: queue_t; r: boolean; s: slot_t; o: op_t; c: child_t; t: stamp_t);
 begin
   assert q.count < QUEUE_DEPTH "slice queue overflow";
   q.entry[q.count].release := r;
@@ -234,33 +269,36 @@ begin
   if !r then
     q.entry[q.count].op := o;
     q.entry[q.count].child := c;
+    q.entry[q.count].stamp := t;
   end;
   q.count := q.count + 1;
 end;
 
 -- one clock edge of a queue, from the launch registers
-procedure queue_clock(var q: queue_t; interlock: boolean);
+procedure queue_clock(var q: queue_t; interlock: boolean; passes: boolean);
+var pick: index_t;
 var pop: boolean;
 begin
-  pop := queue_pops(q, interlock);
+  pick := queue_pick(q, interlock, passes);
+  pop := pick < QUEUE_DEPTH;
   if pop then
-    q.last := q.entry[0].slot;
-    queue_pop(q);
+    q.last := q.entry[pick].slot;
+    queue_pop(q, pick);
   else
     undefine q.last;
   end;
   q.popped := pop;
 
   if launch_release.valid & !RELEASE_LAST then
-    queue_push(q, true, launch_release.slot, 0, 0);
+    queue_push(q, true, launch_release.slot, 0, 0, 0);
   end;
   for p: child_t do
     if launch[p].valid then
-      queue_push(q, false, slot_of(launch[p].op), launch[p].op, p);
+      queue_push(q, false, slot_of(launch[p].op), launch[p].op, p, launch[p].stamp);
     end;
   end;
   if launch_release.valid & RELEASE_LAST then
-    queue_push(q, true, launch_release.slot, 0, 0);
+    queue_push(q, true, launch_release.slot, 0, 0, 0);
   end;
 end;
 
@@ -269,8 +307,8 @@ function shadow_room(): count_t;
 var q: queue_t;
 begin
   q := shadow;
-  queue_clock(q, SHADOW_INTERLOCK);
-  if queue_pops(q, SHADOW_INTERLOCK) then
+  queue_clock(q, SHADOW_INTERLOCK, SHADOW_POP_PASSES);
+  if queue_pops(q, SHADOW_INTERLOCK, SHADOW_POP_PASSES) then
     return QUEUE_DEPTH - q.count + 1;
   end;
   return QUEUE_DEPTH - q.count;
@@ -330,11 +368,14 @@ begin
     owner_valid[s] := false;
     undefine owner[s];
     undefine applied[s];
+    accepted[s] := 0;
   end;
   held_any := false;
   held_recent := false;
   undefine held_first;
   reread_pointer := 0;
+  held_passed := 0;
+  passed_held := 0;
   result_count := 0;
   undefine result;
 
@@ -359,6 +400,7 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
   ==>
   var
     pop: boolean;
+    pick: index_t;
     e: entry_t;
     next_read: read_t;
     next_decision: lane_t;
@@ -368,7 +410,11 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     value: value_t;
     lane_in: value_t;
     holding: boolean;
+    results_held: boolean;
+    completion: boolean;
+    enters: boolean;
     reserved: 0..RESULT_DEPTH+4;
+    room_at_write: 0..1;
     reread_issue: boolean;
     held_set: boolean;
     next_held_any: boolean;
@@ -403,31 +449,48 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
       undefine next_held_first;
     end;
 
-    -- while a result is held or re-read, a completion at the write stage is held too;
     -- held_any lags the flags by a cycle, and held_recent covers that cycle
-    holding := held_any | (HELD_RECENT & held_recent) |
-               read.kind = REREAD | rereads(decision) | rereads(align);
+    results_held := held_any | (HELD_RECENT & held_recent);
+    holding := results_held | read.kind = REREAD | rereads(decision) | rereads(align);
+    completion := sum.valid & !sum.reread & sum.complete;
 
-    -- only re-reads reserve fifo room
+    -- fifo room held for the results on their way; a completion at the write stage takes
+    -- room in the cycle, so a re-read issued beside it counts it
     reserved := result_count +
                 (read.kind = REREAD ? 1 : 0) +
                 (rereads(decision) ? 1 : 0) +
                 (rereads(align) ? 1 : 0) +
                 (rereads(sum) ? 1 : 0);
+    room_at_write := (HELD_PASSES & REREAD_ROOM_AT_WRITE & completion) ? 1 : 0;
 
     -- queue stage: pop, or use the empty cycle for a re-read or a scan
     undefine next_read;
     next_read.kind := NONE;
-    pop := queue_pops(queue, INTERLOCK);
+    pick := queue_pick(queue, INTERLOCK, POP_PASSES);
+    pop := pick < QUEUE_DEPTH;
     cover "interlock bubble" queue.count > 0 & !pop;
+    cover "pop passes the head entry" (pop & pick > 0) | !POP_PASSES | (COLLIDE & !THIRD);
     cover "queue holds four" queue.count >= 4 | SHORT_QUEUE;
     cover "queue full" queue.count = QUEUE_DEPTH | !SHORT_QUEUE;
-    reread_issue := !pop & held_any & read.kind != REREAD & reserved < RESULT_DEPTH;
+    reread_issue := !pop & held_any & read.kind != REREAD & reserved + room_at_write < RESULT_DEPTH;
     cover "re-read passes a lower held slot"
       (reread_issue & exists s: slot_t do held[s] & s < held_first endexists) |
       !THIRD | COLLIDE | DEEP_RESULT;
     if pop then
-      e := queue.entry[0];
+      e := queue.entry[pick];
+      if !e.release then
+        assert forall k: 0..QUEUE_DEPTH-1 do
+                 (k < queue.count & k != pick & !queue.entry[k].release &
+                  queue.entry[k].slot = e.slot) -> queue.entry[k].stamp > e.stamp
+               endforall &
+               forall c: child_t do
+                 (launch[c].valid & slot_of(launch[c].op) = e.slot) -> launch[c].stamp > e.stamp
+               endforall &
+               forall c: child_t do
+                 (lookup[c].valid & slot_of(lookup[c].op) = e.slot) -> lookup[c].stamp > e.stamp
+               endforall
+          "decisions on a slot out of acceptance order";
+      end;
       next_read.slot := e.slot;
       if e.release then
         next_read.kind := RELEASE;
@@ -635,15 +698,29 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
         accumulator[sum.slot] := sum.value;
         if sum.complete then
           assert full(sum.value.list) "result without every child";
-          cover "completion held behind a held result"
-            (holding & fifo_count < RESULT_DEPTH) | !THIRD | DEEP_RESULT;
-          if fifo_count = RESULT_DEPTH | (HOLD_BEHIND_HELD & holding) then
-            held[sum.slot] := true;
-            held_set := true;
+          if HELD_PASSES then
+            enters := reserved < RESULT_DEPTH &
+                      !(results_held & held_passed >= HELD_PASS_LIMIT);
           else
-            assert !HOLD_BEHIND_HELD | !next_held_any "completion passes a held result";
+            enters := fifo_count < RESULT_DEPTH & !(HOLD_BEHIND_HELD & holding);
+          end;
+          cover "completion passes a held result"
+            (HELD_PASSES & enters & next_held_any) | !HELD_PASSES | !THIRD | COLLIDE | DEEP_RESULT;
+          cover "completion held behind a held result"
+            (!HELD_PASSES & holding & fifo_count < RESULT_DEPTH) | HELD_PASSES | !THIRD | DEEP_RESULT;
+          if enters then
+            assert fifo_count < RESULT_DEPTH "result fifo overflow";
+            assert HELD_PASSES | !HOLD_BEHIND_HELD | !next_held_any "completion passes a held result";
+            if next_held_any then
+              passed_held := passed_held + 1;
+              assert !HELD_PASSES | passed_held <= HELD_PASS_LIMIT
+                "more completions pass held results than the limit";
+            end;
             result[result_count] := sum.value;
             result_count := result_count + 1;
+          else
+            held[sum.slot] := true;
+            held_set := true;
           end;
         end;
       end;
@@ -655,6 +732,14 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     -- held-result registers, one cycle behind the flags
     if reread_issue then
       reread_pointer := (held_first + 1) % SLOTS;
+    end;
+    if reread_issue | !results_held then
+      held_passed := 0;
+    elsif completion & enters & held_passed < HELD_PASS_LIMIT then
+      held_passed := held_passed + 1;
+    end;
+    if reread_issue | !any_held() then
+      passed_held := 0;
     end;
     held_any := next_held_any;
     if next_held_any then
@@ -737,8 +822,8 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     merge := next_merge;
 
     -- queue and its shadow take the launch registers
-    queue_clock(queue, INTERLOCK);
-    queue_clock(shadow, SHADOW_INTERLOCK);
+    queue_clock(queue, INTERLOCK, POP_PASSES);
+    queue_clock(shadow, SHADOW_INTERLOCK, SHADOW_POP_PASSES);
     launch := next_launch;
     launch_release := next_launch_release;
 
@@ -752,6 +837,8 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
         if in[c] > 0 then
           lookup[c].valid := true;
           lookup[c].op := in[c] - 1;
+          lookup[c].stamp := accepted[slot_of(in[c] - 1)];
+          accepted[slot_of(in[c] - 1)] := accepted[slot_of(in[c] - 1)] + 1;
           if sent[in[c] - 1][c] then
             retries_left := retries_left - 1;
           end;

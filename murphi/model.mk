@@ -67,6 +67,10 @@ $(eval $(call model_run,pipeline_held_deep,$(MODEL_PIPELINE),COLLIDE,THIRD DEEP_
 $(eval $(call model_run,pipeline_held_clear_at_return,$(MODEL_PIPELINE),COLLIDE HELD_CLEAR_AT_ISSUE,THIRD DEEP_RESULT,result sent twice))
 $(eval $(call model_run,pipeline_reread_ignores_write,$(MODEL_PIPELINE),COLLIDE REREAD_ROOM_AT_WRITE,THIRD,result fifo overflow))
 
+# a fourth operation, so that a second completion meets the limit on passing a held result
+$(eval $(call model_run,pipeline_held_four,$(MODEL_PIPELINE),COLLIDE,THIRD FOURTH,))
+$(eval $(call model_run,pipeline_held_four_unlimited,$(MODEL_PIPELINE),COLLIDE HELD_LIMIT,THIRD FOURTH,more completions pass held results than the limit))
+
 # the earlier rule, in which every completion waits behind a held result
 $(eval $(call model_run,pipeline_held_behind,$(MODEL_PIPELINE),COLLIDE HELD_PASSES,THIRD,))
 $(eval $(call model_run,pipeline_completion_passes_held,$(MODEL_PIPELINE),COLLIDE HELD_PASSES HOLD_BEHIND_HELD,THIRD,result fifo overflow))
@@ -85,6 +89,7 @@ MODEL_RUNS := slot_protocol slot_protocol_collide slot_protocol_no_flop_copy \
   pipeline_slots_head_pop pipeline_shadow_head_pop pipeline_pop_youngest \
   pipeline_no_table_write_bypass pipeline_held pipeline_held_deep \
   pipeline_held_clear_at_return pipeline_reread_ignores_write \
+  pipeline_held_four pipeline_held_four_unlimited \
   pipeline_held_behind pipeline_completion_passes_held pipeline_held_without_recent
 
 .PHONY: model

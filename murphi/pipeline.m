@@ -10,11 +10,15 @@ const
   -- a result fifo of two, as in the slice, which needs the third operation to fill
   DEEP_RESULT: false;
 
+  -- a fourth operation in a slot of its own, so that two completions can follow a hold; each
+  -- port then sends the operations in order, to keep the run under five minutes
+  FOURTH: false;
+
   SHORT_QUEUE: false;
 
-  OPS: THIRD ? 3 : 2;
+  OPS: THIRD ? (FOURTH ? 4 : 3) : 2;
   CHILDREN: 2;
-  SLOTS: THIRD & !COLLIDE ? 3 : 2;
+  SLOTS: THIRD & !COLLIDE ? OPS : 2;
   QUEUE_DEPTH: SHORT_QUEUE ? 2 : 6;
   RESULT_DEPTH: DEEP_RESULT ? 2 : 1;
   RETRIES: THIRD ? 0 : 1;
@@ -43,6 +47,7 @@ const
   -- completions pass held results, at most HELD_PASS_LIMIT between two re-reads; false holds
   -- every completion behind a held result
   HELD_PASSES: true;
+  HELD_LIMIT: true;
   REREAD_ROOM_AT_WRITE: true;
   HELD_PASS_LIMIT: 1;
 
@@ -175,8 +180,8 @@ begin
   if o = 0 | (o = 1 & COLLIDE) then
     return 0;
   end;
-  if o = 1 then
-    return 1;
+  if o < SLOTS then
+    return o;
   end;
   return SLOTS-1;
 end;
@@ -396,7 +401,8 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     (in1 = 0 | !sent[in1-1][1] | retries_left > 0) &
     (in0 = 0 | in1 = 0 | !sent[in0-1][0] | !sent[in1-1][1] | retries_left > 1) &
     (scan = 0 | (aborts_left > 0 & state[scan-1] = ACTIVE)) &
-    (!take | result_count > 0)
+    (!take | result_count > 0) &
+    (!FOURTH | ((in0 <= 1 | sent[in0-2][0]) & (in1 <= 1 | sent[in1-2][1])))
   ==>
   var
     pop: boolean;
@@ -475,7 +481,7 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     reread_issue := !pop & held_any & read.kind != REREAD & reserved + room_at_write < RESULT_DEPTH;
     cover "re-read passes a lower held slot"
       (reread_issue & exists s: slot_t do held[s] & s < held_first endexists) |
-      !THIRD | COLLIDE | DEEP_RESULT;
+      !THIRD | COLLIDE | DEEP_RESULT | FOURTH;
     if pop then
       e := queue.entry[pick];
       if !e.release then
@@ -700,12 +706,14 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
           assert full(sum.value.list) "result without every child";
           if HELD_PASSES then
             enters := reserved < RESULT_DEPTH &
-                      !(results_held & held_passed >= HELD_PASS_LIMIT);
+                      !(HELD_LIMIT & results_held & held_passed >= HELD_PASS_LIMIT);
           else
             enters := fifo_count < RESULT_DEPTH & !(HOLD_BEHIND_HELD & holding);
           end;
           cover "completion passes a held result"
             (HELD_PASSES & enters & next_held_any) | !HELD_PASSES | !THIRD | COLLIDE | DEEP_RESULT;
+          cover "completion held at the pass limit"
+            (HELD_PASSES & !enters & reserved < RESULT_DEPTH) | !HELD_PASSES | !FOURTH;
           cover "completion held behind a held result"
             (!HELD_PASSES & holding & fifo_count < RESULT_DEPTH) | HELD_PASSES | !THIRD | DEEP_RESULT;
           if enters then

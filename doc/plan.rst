@@ -295,8 +295,10 @@ only when all of these hold:
 * the shadow of the slice's queue has room
 * a response entry of the slice is free, or two when both ports go to that slice
 
-A beat never goes ahead of an older beat of the other port to the same slice, and both can go in
-one cycle. Age is the order of acceptance, port 0 first within a cycle. These conditions are
+A beat never goes ahead of an older beat of the other port to the same slice. Age is the order
+of acceptance, port 0 first within a cycle. Both can go to one slice in one cycle when port 0's
+is the older, because the slice writes bus 0's entry first; when port 1's is the older, port 0's
+waits a cycle, so that two entries of one slot always reach the queue in their order. These conditions are
 checked before the head checks, so a beat that the head will answer also waits. A port stalls
 (``tready`` low) while its beats wait.
 
@@ -509,8 +511,8 @@ release of its slot. The release is dated at the cycle of the copy write or of t
 in the release FIFO. A release is launched no earlier than the cycle after its date, together with
 the contributions that look up in that cycle, which the slice queues ahead of it. Those, and any
 contribution that goes while a release waits, looked up after the copy write and see the new mark.
-Contributions that looked up earlier were launched before the release, and the slice pops them in
-order, the release subject to the interlock like a contribution. Every contribution that read
+Contributions that looked up earlier were launched before the release, and the slice pops the
+entries of one slot in order, the release subject to the interlock like a contribution. Every contribution that read
 the entry before the update therefore meets the done slot and is answered LATE, and no retry can
 allocate a phantom operation. A release frees a done slot and does nothing to a slot in any other
 state.

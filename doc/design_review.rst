@@ -7,8 +7,8 @@ first fixes. Each finding is a failing case worked through the plan step by step
 below is fixed in the Dushanbe-INR design plan, and each names the test or run that must show
 the fix. Bench runs are the runs of the top-level testbench, named as the testbench names them,
 and each case is named by what it does. The Murphi models and their runs are those of the plan's
-section Model checking, and P1 to P6 and Q1 to Q11 are the cases of the document Model-checking
-counterexamples.
+section Model checking, and P1 to P6 and Q1 to Q15 are the cases of the document Model-checking
+counterexamples. The assertions named are those of the RTL.
 
 First review
 ============
@@ -305,7 +305,8 @@ stated alike.
 Model checking
 ==============
 
-These findings of the Murphi models changed the design or added a rule to the specification.
+These findings of the Murphi models changed the design, added a rule to the specification, or
+show that a rule of the design is needed.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +323,7 @@ These findings of the Murphi models changed the design or added a rule to the sp
      - With the held flag cleared when the re-read word returns, two empty queue cycles in a row
        issue two re-reads of one held slot, and its result is sent twice (Q9).
      - The held flag clears when the re-read is issued, and a re-read is issued only when the
-       output FIFO has room for it after every completion already on its way.
+       output FIFO has room for it.
      - fixed
      - * Murphi pipeline model, runs ``pipeline_slots``, ``pipeline_held_deep`` and
          ``pipeline_held_clear_at_return``
@@ -357,16 +358,72 @@ These findings of the Murphi models changed the design or added a rule to the sp
      - With a re-read's room counted for re-reads alone, a completion that reaches W while the
        re-read is on its way takes the free FIFO entry, and the re-read then finds the FIFO full
        (Q10).
-     - While a result is held or a re-read is on its way, every completion is held.
+     - A completion enters the output FIFO only when the FIFO count plus the re-reads on their
+       way is below two.
      - fixed
-     - * Murphi pipeline model, runs ``pipeline_held`` and ``pipeline_completion_passes_held``
-       * bench run repairs, held-result case, with the slice's assertion that a re-read never
-         meets a full FIFO
+     - * Murphi pipeline model, runs ``pipeline_held`` and ``pipeline_held_deep`` (present
+         rule) and ``pipeline_completion_passes_held`` (earlier rule)
+       * bench run repairs, held-result case, and bench run egress_overload, with the
+         assertion that a re-read never meets a full FIFO
    * - M5
      - minor
      - A completion one cycle after a hold saw the register of any held flag still low and
-       entered the FIFO ahead of the held result (Q11).
-     - The hold rule also counts a completion held in the previous cycle.
+       entered the FIFO ahead of the held result (Q11). Under the present hold rule the same
+       fault lets two completions pass between two re-reads.
+     - Results also count as held in the cycle after a completion was held.
      - fixed
-     - * Murphi pipeline model, runs ``pipeline_held`` and ``pipeline_held_without_recent``
-       * no bench case observes this order at the ports
+     - * Murphi pipeline model, runs ``pipeline_held`` and ``pipeline_held_four`` (present
+         rule) and ``pipeline_held_without_recent`` (earlier rule)
+       * no testbench case; covered by the model run only
+   * - M6
+     - serious
+     - With a slice queue that pops around an interlocked head entry and a shadow that predicts
+       the head entry alone, the shadow keeps an entry that the slice has popped, and its room
+       check no longer matches the queue (Q12).
+     - The shadow applies the slice's pop rule, the pop that passes an interlocked head entry
+       included.
+     - rule in the design
+     - * Murphi pipeline model, runs ``pipeline_slots`` and ``pipeline_shadow_head_pop``
+       * assertions that the shadow and the slice queue each pass over only entries of the
+         slot popped last and never pop one slot twice in a row, and that the queue never
+         overflows
+       * bench run repairs, case of a busy slice with one bubble, in which a run of six entries
+         of one slot fills the queue among the entries of other slots
+   * - M7
+     - serious
+     - With a pop of any entry whose slot differs from the last pop, two contributions to one
+       slot written in one cycle are decided out of acceptance order, which changes the order of
+       their answers and of their FP32 adds (Q13).
+     - The queue pops the oldest entry whose slot differs from the slot popped in the previous
+       cycle.
+     - rule in the design
+     - * Murphi pipeline model, runs ``pipeline`` and ``pipeline_pop_youngest``
+       * assertion that an entry of the slice queue passes over only entries of the slot popped
+         in the previous cycle
+       * bench run idempotency, case of one slot fed on both ports in every cycle, whose FP32
+         sum is checked exactly against the sum in acceptance order
+       * bench run repairs, case of a busy slice with one bubble, in which both ports send keys
+         of one slot and every record is matched to the oldest unanswered contribution of its
+         slot
+   * - M8
+     - serious
+     - With a re-read's room that does not count the completion at W, a completion written in
+       the cycle of the re-read's issue takes the entry, and the re-read reaches W with the FIFO
+       full (Q14).
+     - A re-read's room counts a completion at W, written or not.
+     - rule in the design
+     - * Murphi pipeline model, runs ``pipeline_held`` and ``pipeline_reread_ignores_write``
+       * assertion that a re-read never meets a full FIFO, in bench run repairs, held-result
+         case, and bench run egress_overload; neither counts whether a re-read is issued beside
+         a completion at W
+   * - M9
+     - moderate
+     - Without a limit on the completions that pass held results, a completion enters the FIFO
+       in every cycle with room, and a held result can wait without bound (Q15).
+     - While results are held, at most one completion enters the FIFO between two re-read
+       issues.
+     - rule in the design
+     - * Murphi pipeline model, runs ``pipeline_held_four`` and ``pipeline_held_four_unlimited``
+       * no testbench case of the limit itself; covered by the model run only. Bench run
+         egress_overload and bench run repairs, held-result case, check only the bound that the
+         limit gives, the number of other results of a slice that leave ahead of a result

@@ -1124,11 +1124,13 @@ Rumur 2025.02.02, whose generated C is compiled with ``-O2 -mcx16``. Runs that m
 threads, and runs that must fail use one, so that their traces are the shortest and the same on
 every run. Deadlock detection is off, and progress is checked instead by a liveness property
 (from every state, every current operation can still complete and every slot and queue can
-drain). ``make model`` runs all 26 runs in series outside CI in about 10.5 minutes. A run fails when
-it finds an error where none is expected, when it misses the expected error, or when it runs
-past the limit of five minutes. Each counterexample is written as a testbench case in the
-document Model-checking counterexamples, sections Slot protocol (P1 to P6) and Pipeline (Q1 to
-Q11), and the Dushanbe-INR design review names the testbench runs that cover them.
+drain). ``make model`` runs all 33 runs in series outside CI, in 1,058 s on a loaded machine. A
+run fails when it finds an error where none is expected, when it misses the expected error, or
+when it runs past the limit of five minutes. The states and times in the tables below are from
+runs in series on that machine, so the times vary with its load. Each counterexample is written
+as a testbench case in the document Model-checking counterexamples, sections Slot protocol (P1
+to P6) and Pipeline (Q1 to Q15), and the Dushanbe-INR design review names the testbench runs
+and assertions that cover them.
 
 Slot-protocol model
 -------------------
@@ -1178,17 +1180,17 @@ slot, the abort of a current operation, a result out of order and a dropped upda
    * - ``slot_protocol``
      - none
      - 2,038,343
-     - 52 s
+     - 37 s
      - no error, liveness holds
    * - ``slot_protocol_collide``
      - S1 and S2 share one slot
      - 1,730,426
-     - 43 s
+     - 29 s
      - no error, liveness holds
    * - ``slot_protocol_no_flop_copy``
      - updates read the SRAM entry
      - 92,735
-     - 2 s
+     - 1 s
      - applied results not covered by the mark (P1)
    * - ``slot_protocol_commit_during_update``
      - a commit does not wait for an update in flight
@@ -1198,7 +1200,7 @@ slot, the abort of a current operation, a result out of order and a dropped upda
    * - ``slot_protocol_drop_without_release``
      - a dropped update sends no release
      - 1,326,342
-     - 105 s
+     - 81 s
      - liveness fails (P3)
    * - ``slot_protocol_abort_without_grant``
      - aborts without a grant
@@ -1213,7 +1215,7 @@ slot, the abort of a current operation, a result out of order and a dropped upda
    * - ``slot_protocol_no_scanner``
      - no scanner
      - 326,815
-     - 20 s
+     - 16 s
      - liveness fails (P6)
 
 Each of the five rules that the second design review added is therefore needed, and together
@@ -1265,21 +1267,29 @@ launch time (entries, count and last popped slot), the room check, one launch re
 with a release field, and the head-merge register, at whose end the mark is written and the
 release dated at that write enters the launch register. The room check serves a pending release,
 then the ports oldest first (port 0 at equal age), then a new release. On the slice side it has
-the six-entry queue with its write order and interlock, the stages Q, R, D, A and W, the register
+the six-entry queue with its write order and pop rule, the stages Q, R, D, A and W, the register
 after W and the table register after D, the result FIFO, the held flags with the registers that
-follow them (any held, the next slot to re-read, a completion held in the previous cycle and the
-round-robin pointer), the re-read, which passes R, D, A and W like a first contribution, and a
-scanner abort. Each cycle the environment may offer any contribution on each port (the first
-send of each child and one retry per run), a take of the FIFO head by the result bus, and a
-scan. Each accumulator word is modelled as the operation tag and the ordered list of children
-added, so a contribution added twice, lost or added out of order, and every wrong or stale
-bypass, is visible.
+follow them (any held, the next slot to re-read, a completion held in the previous cycle, the
+count of completions written while results are held and the round-robin pointer), the re-read,
+which passes R, D, A and W like a first contribution, and a scanner abort. Each cycle the
+environment may offer any contribution on each port (the first send of each child and one retry
+per run), a take of the FIFO head by the result bus, and a scan. Each accumulator word is
+modelled as the operation tag and the ordered list of children added, so a contribution added
+twice, lost or added out of order, and every wrong or stale bypass, is visible. Each
+contribution is stamped at acceptance with its place among the contributions to its slot.
+
+The queue and the shadow follow the pop rule of section Throughput, and the completions and
+re-reads follow the rules of section Held results. Switches select the earlier rules, in which
+the queue pops its head entry alone and every completion waits behind a held result, and remove
+each stall, bypass and ordering rule in turn.
 
 The model checks these properties:
 
 * the slice queue never overflows
 * the shadow equals the queue in count, every entry and the last popped slot, so the order of
   decisions is the order of dispatch
+* the decisions on each slot follow acceptance order: when a contribution is popped, no older
+  contribution to its slot is still queued, launched or in lookup
 * every accumulator write holds exactly the contributions decided so far for its slot, once and
   in order, and a result holds every child
 * no phantom allocation, no contribution matched to another operation, and no own contribution
@@ -1287,16 +1297,20 @@ The model checks these properties:
 * LATE only after completion, and the mark never covers an unfinished operation
 * a release finds its slot done and its result not held, the result FIFO never overflows, and
   a re-read returns the finished result of its slot
-* no result is sent twice, and no completion enters the result FIFO while a result is held
+* no result is sent twice
+* between two re-read issues at most one completion enters the result FIFO while a held flag is
+  set, counted by a register that exists only in the model (under the earlier hold rule, no
+  completion enters while a result is held)
 * liveness, in that the whole pipeline can drain and no slot stays done or held
 
-Every cover point is reached: the interlock bubble, a queue holding four entries (full in the
-short-queue runs), every bypass, a busy slot (in the shared-slot runs), LATE from a done slot, a
-scanner abort, a lookup in the cycle of its own mark write and head LATE (in the runs with a
-retry and an abort), a held re-read (in the two-slot runs and those with a third operation), two
-results held at once, a re-read that passes a lower held slot and a completion held behind a held
-result (with a third operation and a FIFO of one), and a release launched together with both
-ports.
+Every cover point is reached: the interlock bubble, a pop that passes the head entry (in the
+two-slot and held runs), a queue holding four entries (full in the short-queue runs), every
+bypass, a busy slot (in the shared-slot runs), LATE from a done slot, a scanner abort, a lookup
+in the cycle of its own mark write and head LATE (in the runs with a retry and an abort), a held
+re-read (in the two-slot and held runs), two results held at once, a completion that passes a
+held result and a re-read that passes a lower held slot (with a third operation and a FIFO of
+one), a completion held at the pass limit (with a fourth operation), a completion held behind a
+held result (under the earlier hold rule), and a release launched together with both ports.
 
 .. list-table:: Pipeline runs
    :header-rows: 1
@@ -1309,36 +1323,54 @@ ports.
      - Result
    * - ``pipeline``
      - S1 and S2 share one slot
-     - 90,353
-     - 6 s
+     - 90,693
+     - 11 s
      - no error, liveness holds
    * - ``pipeline_slots``
      - S1 and S2 in two slots, with results out of order and a held re-read
-     - 209,437
-     - 19 s
+     - 216,607
+     - 35 s
      - no error, liveness holds
    * - ``pipeline_short_queue``
      - queue of two, so that dispatch stalls
-     - 86,861
-     - 6 s
+     - 87,201
+     - 8 s
      - no error
    * - ``pipeline_slots_short_queue``
      - both
-     - 207,267
-     - 21 s
+     - 215,223
+     - 25 s
      - no error
    * - ``pipeline_held``
      - S1 and S2 in two slots and a third operation in a third, without retry or abort
-     - 581,368
-     - 66 s
+     - 578,876
+     - 87 s
      - no error, liveness holds
    * - ``pipeline_held_deep``
      - as ``pipeline_held``, with a result FIFO of two
-     - 565,248
-     - 77 s
+     - 562,860
+     - 98 s
      - no error, liveness holds
+   * - ``pipeline_held_four``
+     - as ``pipeline_held``, with a fourth operation in a fourth slot, each port sending the
+       operations in order
+     - 372,455
+     - 81 s
+     - no error, liveness holds
+   * - ``pipeline_slots_head_pop``
+     - as ``pipeline_slots``, under the earlier pop rule (head entry alone) in the slice and the
+       shadow
+     - 217,033
+     - 32 s
+     - no error
+   * - ``pipeline_held_behind``
+     - as ``pipeline_held``, under the earlier hold rule (every completion waits behind a held
+       result)
+     - 578,684
+     - 83 s
+     - no error
    * - ``pipeline_no_interlock``
-     - no interlock in the slice and the shadow
+     - no interlock, so the slice and the shadow pop the oldest entry whatever its slot
      - 54,139
      - 2 s
      - accumulator check fails (Q1)
@@ -1350,12 +1382,12 @@ ports.
    * - ``pipeline_no_write_bypass``
      - no bypass at distance 3
      - 66,507
-     - 3 s
+     - 4 s
      - accumulator check fails (Q3)
    * - ``pipeline_no_after_write_bypass``
      - no bypass at distance 4
      - 77,153
-     - 3 s
+     - 4 s
      - accumulator check fails (Q4)
    * - ``pipeline_no_table_after_write_bypass``
      - no operation-table bypass from the previous D write
@@ -1369,35 +1401,56 @@ ports.
      - shadow differs from the queue (Q6)
    * - ``pipeline_release_first``
      - the slice queues the release ahead of the buses
-     - 85,849
-     - 4 s
+     - 86,076
+     - 5 s
      - phantom allocation (Q7)
    * - ``pipeline_release_before_write``
      - the release launched one cycle before the mark write
-     - 84,165
-     - 4 s
+     - 84,328
+     - 5 s
      - phantom allocation (Q8)
    * - ``pipeline_held_clear_at_return``
      - as ``pipeline_held_deep``, and the held flag clears when the re-read word returns
-     - 565,459
-     - 28 s
+     - 563,071
+     - 34 s
      - result sent twice (Q9)
-   * - ``pipeline_completion_passes_held``
-     - as ``pipeline_held``, a completion is held only when the FIFO is full, and the check that
-       no completion passes a held result is off
-     - 568,364
-     - 27 s
-     - result FIFO overflow
-   * - ``pipeline_held_without_recent``
-     - as ``pipeline_held``, and the hold rule does not see the completion held in the previous
-       cycle
-     - 440,827
+   * - ``pipeline_shadow_head_pop``
+     - as ``pipeline_slots``, and the shadow predicts the earlier pop rule while the slice passes
+       the head entry
+     - 2,238
+     - under 1 s
+     - shadow differs from the queue (Q12)
+   * - ``pipeline_pop_youngest``
+     - the slice and the shadow pop the youngest entry whose slot differs from the last pop
+     - 1,249
+     - under 1 s
+     - decisions on a slot out of acceptance order (Q13)
+   * - ``pipeline_reread_ignores_write``
+     - as ``pipeline_held``, and the re-read's room check does not count a completion at W
+     - 570,516
+     - 34 s
+     - result FIFO overflow (Q14)
+   * - ``pipeline_held_four_unlimited``
+     - as ``pipeline_held_four``, without the limit on completions that pass held results
+     - 261,311
      - 20 s
-     - completion passes a held result
+     - pass limit exceeded (Q15)
+   * - ``pipeline_completion_passes_held``
+     - as ``pipeline_held_behind``, a completion is held only when the FIFO is full, and the
+       check that no completion passes a held result is off
+     - 566,021
+     - 34 s
+     - result FIFO overflow (Q10)
+   * - ``pipeline_held_without_recent``
+     - as ``pipeline_held_behind``, and the hold rule does not see the completion held in the
+       previous cycle
+     - 438,917
+     - 27 s
+     - completion passes a held result (Q11)
    * - ``pipeline_no_table_write_bypass``
      - no operation-table bypass from the D write of the same cycle
-     - 90,353
-     - 7 s
+     - 90,693
+     - 9 s
      - no error, the bypass is redundant
 
 The queue-overflow assertion was also seen to fail on a room check that counted one entry too
@@ -1413,11 +1466,17 @@ the plan left open:
 * At most one release goes in a cycle, and a pending release holds back later contributions to
   its slice.
 * The result bus takes the FIFO head and W writes behind it in the same cycle. As in the slice, a
-  completion is held when the FIFO was full at the start of the cycle, even if the bus takes
-  the head in that cycle, and any write into a FIFO that was full then is an overflow.
-* The re-read goes before the scanner in an empty cycle. Its room limit is the FIFO depth, which
-  is two in the slice. Held results are re-read round robin over the model's two or three slots,
-  from the slot after the one last re-read, which stands for the slice's 128.
+  completion counts the FIFO as it was at the start of the cycle, even if the bus takes the head
+  in that cycle, and any write into a FIFO that was full then is an overflow.
+* Results count as held while the register of any held flag is set or a completion was held in
+  the previous cycle.
+* A re-read's room check counts any completion at W, even one that is held in that cycle.
+* A completion that enters the FIFO in the cycle of a re-read issue counts against the interval
+  before the issue, because the issue clears the count in that cycle. At most one completion
+  therefore enters between two issues.
+* The re-read goes before the scanner in an empty cycle. Held results are re-read round robin
+  over the model's two to four slots, from the slot after the one last re-read, which stands for
+  the slice's 128.
 * The scanner decides from the state flops at R, any active slot may time out, and completion
   wins because a slot completed at the previous R is already done.
 * The room check lets a full queue be written in a cycle in which it pops, as the RTL does
@@ -1432,11 +1491,21 @@ operations of two children, at most one retry and one abort per run, and a resul
 entry, so that two slots can fill it. The held runs (every run with held in its name) add a third
 operation of two children in a slot of its own and have no retry and no abort. With a FIFO of one
 they hold two results at once, and with the slice's FIFO of two they hold one result behind two
-full entries. Three operations with the retry and the abort passed 15 million states and ran past
-five minutes, so the configurations run separately. Two children cannot show the rounding order of
-an FP32 sum, so order is checked structurally, as decision order against dispatch order and
-accumulator contents against the decision list. Liveness is "can drain", so the bound on the wait
-of a held result under round robin is not checked.
+full entries. With a FIFO of two and three operations no completion can pass a held result, so
+``pipeline_held_deep`` sees the present hold rule only in the re-read's room check. Three
+operations with the retry and the abort passed 15 million states and ran past five minutes, so
+the configurations run separately. Only a fourth operation lets a second completion meet the
+limit on passing a held result, and the four-operation runs keep within five minutes because
+each port sends its operations in order and there is no retry and no abort.
+
+Two children cannot show the rounding order of an FP32 sum, so order is checked structurally, as
+decision order against dispatch order and acceptance order, and accumulator contents against
+the decision list. Liveness is "can drain", so no bound on the wait of a held result is checked.
+Scaled to the model, the bound of section Held results is the FIFO depth, a re-read of each
+other slot and one completion before each re-read, its own included, which is eight results in
+the four-operation run, and that run has only three other results. The model lets two beats to
+one slice launch in one cycle whatever their age, where the plan sends them together only when
+port 0's is the older, but no run reaches a cycle in which port 1's is the older.
 
 The model found these rules, each now stated in its section:
 
@@ -1450,16 +1519,27 @@ The model found these rules, each now stated in its section:
 * The release must enter the launch register no earlier than the end of its mark-write cycle,
   and the slice must queue it behind both buses' contributions of that cycle. Breaking either
   gives a phantom allocation (section Releases).
-* The shadow must apply the pop rule with the interlock, releases included (section Dispatch).
-  The model's shadow is written at the launch. The RTL writes it a cycle later from the launch
-  register and counts that cycle's launches as queued, which gives the same pops; the model was
-  not changed for this, and a simulation monitor that compared the shadow with a slice queue
-  over the workload, rate, backpressure and idempotency runs found no difference.
+* The shadow must apply the slice's pop rule to every entry, releases included, and so predict
+  both the interlock and the pop that passes an interlocked head entry (section Dispatch).
+  Predicting the head entry alone fails as soon as the slice passes it. The model's shadow is
+  written at the launch. The RTL writes it a cycle later from the launch register and counts
+  that cycle's launches as queued, which gives the same pops. The model was not changed for
+  this.
+* A pop that passes entries must take the oldest entry of another slot, not any such entry, or
+  two entries of one slot written in one cycle are decided out of acceptance order (section
+  Throughput).
 * The held flag must clear when the re-read is issued. With the slice's FIFO of two, a flag that
   clears when the word returns lets the next empty cycle re-read the slot again, and the result
   is sent twice. With a FIFO of one the re-read room alone prevents this.
-* The re-read room counts only re-reads, so a completion that reaches W while a result is held
-  or a re-read is at R, D or A must be held too. Otherwise it takes the FIFO entry that the
-  re-read counted on, and the re-read overflows the FIFO. The held summary is a register one
-  cycle behind the flags, so the hold must also cover the cycle after a completion was held, or
-  the next completion passes the held result (section Held results).
+* A completion's room must count the re-reads on their way, or a completion that reaches W while
+  a re-read is at R, D or A takes the FIFO entry that the re-read counted on, and the re-read
+  overflows the FIFO. The model found this under the earlier hold rule, with the hold behind held
+  results removed.
+* A re-read's room must count a completion at W, or a completion written beside the re-read's
+  issue takes its entry, and the re-read overflows the FIFO (section Held results).
+* The completions that pass held results must be limited, or more than one enters the FIFO
+  between two re-reads, and the wait of a held result has no bound. The held summary is a
+  register one cycle behind the flags, so results must also count as held in the cycle after a
+  completion was held. Under the earlier hold rule, a summary without that cycle let the next
+  completion pass the held result.
+* The earlier pop rule and the earlier hold rule also pass every check at this size.

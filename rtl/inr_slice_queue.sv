@@ -270,12 +270,54 @@ module inr_slice_queue
     third_differs = bus0_valid && bus1_valid && release_valid && release_differs;
   end
 
+  // queued items first: their compares, positions and entries come from registers alone
+  logic [QUEUE_DEPTH-1:0] queued_candidate;
+  logic [6:0] queued_slot [QUEUE_DEPTH];
+  logic [2:0] queued_entry [QUEUE_DEPTH];
+  logic queued_any;
+  logic [2:0] queued_pick;
+
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_candidate
     localparam int YOUNGER = (i + 1) % QUEUE_DEPTH;
+    logic moves;
 
+    assign moves = pop && (pick <= 3'(i));
     assign differs[i] = !pop || (order_slot[i] != pop_slot);
-    assign kept_differs[i] = (pop && (pick <= 3'(i))) ? differs[YOUNGER] : differs[i];
+    assign kept_differs[i] = moves ? differs[YOUNGER] : differs[i];
+    assign queued_candidate[i] = (base > 4'(i)) && kept_differs[i];
+    assign queued_slot[i] = moves ? order_slot[YOUNGER] : order_slot[i];
+    assign queued_entry[i] = moves ? order_entry[YOUNGER] : order_entry[i];
+  end
 
+  assign queued_any = (queued_candidate != '0);
+  assign queued_pick = encode(lowest(queued_candidate));
+
+  // then this cycle's writes, whose late valids and slots pass only a short select
+  logic [2:0] arrival_position;
+  logic [2:0] arrival_entry;
+  logic [6:0] arrival_slot;
+
+  always_comb begin
+    if (first_differs) begin
+      arrival_position = base[2:0];
+      arrival_entry = first_index;
+      arrival_slot = bus0_valid ? bus0.slot : (bus1_valid ? bus1.slot : release_slot);
+    end else if (second_differs) begin
+      arrival_position = base[2:0] + 3'd1;
+      arrival_entry = second_index;
+      arrival_slot = (bus0_valid && bus1_valid) ? bus1.slot : release_slot;
+    end else begin
+      arrival_position = base[2:0] + 3'd2;
+      arrival_entry = third_index;
+      arrival_slot = release_slot;
+    end
+  end
+
+  assign pick_next = queued_any ? queued_pick : arrival_position;
+  assign pop_next = queued_any || first_differs || second_differs || third_differs;
+
+  // the full candidate list, for the check below
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_listed
     always_comb begin
       if (base > 4'(i)) begin
         candidate[i] = kept_differs[i];
@@ -291,8 +333,9 @@ module inr_slice_queue
     end
   end
 
-  assign pick_next = encode(lowest(candidate));
-  assign pop_next = (candidate != '0);
+  pick_oldest : assert property (@(posedge clk) disable iff (!rst_n)
+                                 pop_next == (candidate != '0) && (!pop_next || pick_next == encode(lowest(candidate))))
+    else $error("queue pick differs from the oldest candidate");
 
   // pop is a register, so the read addresses settle early. Its copies drive the five memory
   // address selects and the lookup header loads, to keep each fanout low.
@@ -308,9 +351,14 @@ module inr_slice_queue
 
   always_ff @(posedge clk) begin
     pick <= pick_next;
-    pop_entry <= entry_next[pick_next];
-    pop_slot <= slot_next[pick_next];
+    pop_entry <= queued_any ? queued_entry[queued_pick] : arrival_entry;
+    pop_slot <= queued_any ? queued_slot[queued_pick] : arrival_slot;
   end
+
+  pick_entry : assert property (@(posedge clk) disable iff (!rst_n)
+                                !pop_next || ((queued_any ? queued_entry[queued_pick] : arrival_entry) == entry_next[pick_next]
+                                              && (queued_any ? queued_slot[queued_pick] : arrival_slot) == slot_next[pick_next]))
+    else $error("queue pick's entry differs from the list");
 
   // head entry
   header_t head;

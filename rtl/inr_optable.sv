@@ -648,7 +648,8 @@ module inr_optable
   // eight empty cycles have passed and eight scans have been issued; or after four cycles in
   // which a held result could have been re-read but found no empty cycle, until eight empty
   // cycles have passed. At the uniform load three cycles in four are empty, so four without
-  // one are rare there.
+  // one are rare there. A held-result request leaves the scanner's period running, so that
+  // frequent ones cannot hold off the scanner's own request.
   logic [9:0] period;
   logic [3:0] scans;
   logic [1:0] reread_wait;
@@ -656,42 +657,54 @@ module inr_optable
   logic request_for_scans;
   logic trigger_scans;
   logic trigger_reread;
+  logic scan_request_up;
 
   assign trigger_scans = scanner_on && (period == 10'd1023) && !scans[3];
   assign trigger_reread = (reread_wait == 2'd3);
+  assign scan_request_up = sts_idle_request && request_for_scans;
 
+  // scanner's period and its scans
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period <= '0;
       scans <= '0;
+    end else if (scan_request_up) begin
+      period <= '0;
+      if (drain[3] && (scans[3] || !scanner_on)) begin
+        scans <= '0;
+      end else if (scan_issue && !scans[3]) begin
+        scans <= scans + 4'd1;
+      end
+    end else if (!scanner_on || (period == 10'd1023)) begin
+      period <= '0;
+      scans <= '0;
+    end else begin
+      period <= period + 10'd1;
+      if (scan_issue && !scans[3]) begin
+        scans <= scans + 4'd1;
+      end
+    end
+  end
+
+  // request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       reread_wait <= '0;
       drain <= '0;
       request_for_scans <= 1'b0;
       sts_idle_request <= 1'b0;
     end else if (sts_idle_request) begin
-      period <= '0;
       reread_wait <= '0;
       if (empty_cycle && !drain[3]) begin
         drain <= drain + 4'd1;
       end
-      if (scan_issue && !scans[3]) begin
-        scans <= scans + 4'd1;
-      end
-      if (drain[3] && (scans[3] || !request_for_scans || !scanner_on)) begin
+      if (!request_for_scans && trigger_scans) begin
+        request_for_scans <= 1'b1;
+      end else if (drain[3] && (scans[3] || !request_for_scans || !scanner_on)) begin
         sts_idle_request <= 1'b0;
-        scans <= '0;
       end
     end else begin
       drain <= '0;
-      if (!scanner_on || (period == 10'd1023)) begin
-        period <= '0;
-        scans <= '0;
-      end else begin
-        period <= period + 10'd1;
-        if (scan_issue && !scans[3]) begin
-          scans <= scans + 4'd1;
-        end
-      end
       if (!held_any || reread_issue || !reread_room) begin
         reread_wait <= '0;
       end else begin
@@ -700,7 +713,6 @@ module inr_optable
       if (trigger_scans || trigger_reread) begin
         sts_idle_request <= 1'b1;
         request_for_scans <= trigger_scans;
-        scans <= '0;
       end
     end
   end

@@ -784,7 +784,7 @@ Where requests meet
      - Outcome
    * - two contributions to one slot in one cycle, one on each port
      - Both are checked against the tree table as it stood in their lookup cycles. Port 0's is
-       decided first and port 1's one cycle later against the slot as port 0's left it. With one
+       decided first and port 1's later, against the slot as port 0's left it. With one
        key on a free slot they give ACK then ACK (another child), ACK then DUP (the same child) or
        ACK then LATE (port 0's completed the operation). With two keys on a free slot they give
        ACK then NACK_BUSY.
@@ -972,8 +972,9 @@ happens.
      - 1.00
      - The scanner is disabled, both ports hold ``tvalid`` high, and every contribution passes
        the head checks and hashes to one slice, no slot recurring within eight consecutive
-       contributions. The beats taken in a window of 1,024 cycles that starts 64 cycles after the
-       first beat must number at least 1,023.
+       contributions, and no operation completes before the window ends, since each completion
+       brings a release into the slice's queue. The beats taken in a window of 1,024 cycles that
+       starts 64 cycles after the first beat must number at least 1,023.
    * - slice rate, one slot
      - 0.50
      - As above with every contribution naming one slot. The window must hold 511 to 513 beats.

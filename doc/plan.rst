@@ -223,8 +223,9 @@ as follows. Q pops the queue, and the popped slot addresses the operation table 
 accumulator SRAMs. R receives the words and makes the single decision of the cycle. D is the
 decision register, which drives the record, writes the operation table and feeds lane stage 1.
 A is lane stage 1, and W is lane stage 2, which writes the accumulator and the result FIFO or
-holds the result. Slot state, held flags, abort grants and the scanner are updated at the end of
-R, so the next decision on a slot sees them without a bypass.
+holds the result. Slot state, abort grants and the scanner are updated at the end of R, so the
+next decision on a slot sees them without a bypass. A held flag is set at W and cleared when the
+re-read is issued at Q (section Held results).
 
 The distance between two pops of one slot, in cycles, decides where the second one's
 accumulator word comes from.
@@ -254,7 +255,7 @@ pop of it, so for them the first of these sources is never used. It is kept for 
 which can read a slot in the first empty cycle after a pop of that slot and would otherwise see
 the age stamp from before the contribution and abort a slot touched one cycle earlier. A slice
 therefore takes one contribution a cycle while its queue holds an entry of another slot than the
-one popped last, and one every two cycles on a stream to one slot.
+one popped in the previous cycle, and one every two cycles on a stream to one slot.
 
 Throughput
 ==========
@@ -270,9 +271,9 @@ were written, and the entries of other slots fill the cycles between the pops of
 slot. The head knows every queued slot, so it predicts each pop, and its shadow of each queue is
 exact without a credit return.
 
-Under uniform hashing each slice receives 0.25 contributions a cycle. A queue holds more than one
-entry only after a cycle in which both ports target its slice (1 in 64), and with a pop in every
-cycle the stationary probability that a queue holds six entries is about 4 x 10\ :sup:`-9` per
+Under uniform hashing each slice receives 0.25 contributions a cycle. With distinct slots a queue
+holds more than one entry only after a cycle in which both ports target its slice (1 in 64), and
+with a pop in every cycle the stationary probability that a queue holds six entries is about 4 x 10\ :sup:`-9` per
 slice and cycle. A queue pops more slowly only while every entry in it names one slot, which
 then leaves at one entry every two cycles. The stated workload (interfaces, sustained rate)
 chooses a slice and then one of its open operations, so a slice with few operations open can
@@ -290,8 +291,8 @@ only when all of these hold:
 * its table read was made in this cycle, and not taken by a register read
 * its port's head-answer FIFO has room for it beside the answer of the previous cycle
 * its slice does not assert ``sts_idle_request``
-* no older beat of the other port, still in the ingress register or its skid entry, targets the
-  same slice
+* no older beat of the other port, in stage 2, the ingress register or its skid entry, targets
+  the same slice, unless both go in this cycle as below
 * the shadow of the slice's queue has room
 * a response entry of the slice is free, or two when both ports go to that slice
 
@@ -305,9 +306,10 @@ checked before the head checks, so a beat that the head will answer also waits. 
 The shadow has room for a beat when its count after that cycle's pop, plus the entries already
 claimed in that cycle, plus one, is at most six, because the slice can write the entry that it
 pops in the same cycle. The shadow keeps the slots of its queue in order and the slot that it
-popped last, and applies the slice's pop rule to them, releases included, so it pops the same
-entries in the same cycles as the slice. Whether the shadow pops depends only on registers (its
-slots, the last popped slot and the launch registers), so the pop adds little to the room check.
+popped in the previous cycle, if any, and applies the slice's pop rule to them, releases included,
+so it pops the same entries in the same cycles as the slice. Whether the shadow pops depends only
+on registers (its slots, the previous cycle's pop and the launch registers), so the pop adds
+little to the room check.
 The shadows, and the response credits of the next section, are written from the launch register
 one cycle after the launch, so that the head check's result never fans out across the head in
 the cycle of the SRAM read. The entries launched in the previous cycle are counted, and popped,
@@ -323,12 +325,15 @@ Empty cycles
 The scanner and the re-read of a held result use only cycles in which the slice pops nothing,
 three in four at the uniform load, so they take nothing from the ingress. While its scanner is
 enabled with a nonzero timeout, a slice counts its scans in periods of 1,024 cycles. A period that
-ends with fewer than eight scans raises ``sts_idle_request``, and the request drops once eight
-empty cycles have passed and eight scans have been issued. A held result that has had room in the
-output FIFO for four cycles without a re-read also raises the request, which then drops after
-eight empty cycles. At the uniform load three cycles in four are empty, so four cycles of room
-without one are rare there, while a slice that pops in most cycles gets its re-reads at once. The head withholds dispatch to the slice while it sees the request, and the
-next period starts when the request drops. The empty cycles need not be consecutive.
+ends with fewer than eight scans raises ``sts_idle_request`` for the scanner, and that request
+drops once eight empty cycles have passed and eight scans have been issued, or at once when the
+scanner is disabled or its timeout is zero. The next period starts when it drops. A held result
+that has had room in the output FIFO for four cycles without a re-read also raises the request,
+which then drops after eight empty cycles. At the uniform load three cycles in four are empty, so
+four cycles of room without one are rare there. A request for a held result leaves the period and
+its count of scans running, and a period that ends during it turns it into a request for the
+scanner. The head withholds dispatch to the slice while it sees the request. The empty cycles
+need not be consecutive.
 
 A full queue of six must drain before the empty cycles come, and the withheld dispatch then
 resumes through the pipeline, so a busy slice's input pauses for at least 10 cycles at pair 0, 12
@@ -536,8 +541,8 @@ at most the two results in the FIFO or on their way into it when it was held, 12
 other slots, one completion before each of those re-reads and one before its own, and two
 completions written while its own re-read passes the pipeline, 259 results of its slice in all.
 Each re-read needs FIFO room and an empty cycle, and a busy slice asks for the empty cycle after
-four cycles of room, which it gets once its queue has drained, up to 11 cycles later (section
-Empty cycles). The held flag clears when the re-read is issued, not when its word returns, because a
+four cycles of room, which it gets once its queue has drained, up to 11 cycles later and one
+more for each release that the slice pops meanwhile (section Empty cycles). The held flag clears when the re-read is issued, not when its word returns, because a
 flag still set would let the next empty cycle issue a second re-read and send the result twice.
 The re-read passes the lanes as a first contribution, with the operation, type and parent taken
 from the done slot's table word.

@@ -398,10 +398,47 @@ First full pass
      - 6 and 2,556 over the adjusted capacity (global route log), all with free tracks
      - 0
      - 41,500 and 80,834 routed cells, 11,877 hold cells in the engine
+   * - Top's tree from the slices' mean arrival
+     - ecbc20d without its input allowance
+     - top
+     - routed, working build, release 1.3 RTL
+     - +4.2 (flow); flat -10.8 (flow extraction)
+     - +8.9 (flow); flat +11.3
+     - not read
+     - 0
+     - head registers 20 to 25 ps ahead of the engine's mean
+   * - Top's tree from the slices' mean arrival, input allowance
+     - ecbc20d
+     - top
+     - routed, working build, release 1.3 RTL
+     - +4.2 (flow); flat +8.8 (flow extraction)
+     - +8.9 (flow); flat +8.3
+     - not read
+     - 0
+     - slice budgets pass in all eight contexts
+   * - Pop rule and held results, first layout
+     - 3b385b7
+     - slice and top
+     - routed, working build
+     - -8.5 and +13.0 (flow)
+     - +10.2 and +8.3 (flow)
+     - not read
+     - 0
+     - slice missed from ``in0_bus`` through the pop's pick
+   * - Pop rule and held results, pick from registers
+     - 7b941dc
+     - slice and top
+     - routed, working build
+     - +23.2 and +10.6 (flow); flat +10.6 (flow extraction)
+     - +9.3 and +11.8 (flow); flat +9.9
+     - not read
+     - 0
+     - slice 67.7% of its rows (limit 68%)
 
 Records of this pass: Slice clock tree and routing, Top global-route congestion, Top routing, RTL freeze,
 Slice scan inputs as the RTL connects them, Top grid, Slice port budgets in the eight placed
 contexts, Closure of both levels, Release 1.0, Release 1.1, Scan chain order after the clock tree, Slice
 hold budgets from the routed layouts, Hold repair margin and the remaining hold cells, Register
 file derate, Port budget reference on the routed top, Release 1.2, Repairs of the slot and table
-logic, Release 1.3.
+logic, Release 1.3, Flat timing and the top's clock tree, Egress under overload and the sustained
+rate.

@@ -446,7 +446,7 @@
   // first with no empty cycle. Then a key is sent BUSY_BUBBLE_RUN times in a row once every
   // SCAN_BUBBLE_SPACING cycles, so that the interlock leaves the slice four or five empty cycles a
   // period, fewer than eight.
-  task busy_slice_scans(int slice);
+  task scan_keys(int slice);
     bit [63:0] word;
     bit [15:0] mark;
     bit [9:0] index;
@@ -454,11 +454,6 @@
     int filled;
     int pick;
     int swap;
-    int pauses;
-    longint start_cycle;
-    longint enable_cycle;
-    longint bubble_cycle;
-    longint first_visits;
 
     // one staged entry for every tree: an aligned window holds one sequence of each tree in the slice
     scan_clear();
@@ -504,15 +499,25 @@
       scan_order[slot] = scan_order[pick];
       scan_order[pick] = swap;
     end
-
-    // the scanner starts from slot 0 after the reset, once the slice's queue is full, with enough
-    // beats queued to cover the register writes
     scan_stream = 0;
     scan_placed = 0;
     scan_since_repeat = 0;
     scan_repeats = 0;
     scan_key = 0;
     scan_bubbles = 1'b0;
+  endtask
+
+  task busy_slice_scans(int slice);
+    int pauses;
+    longint start_cycle;
+    longint enable_cycle;
+    longint bubble_cycle;
+    longint first_visits;
+
+    scan_keys(slice);
+
+    // the scanner starts from slot 0 after the reset, once the slice's queue is full, with enough
+    // beats queued to cover the register writes
     scan_feed(4);
     wait_cycles(256);
     scan_feed(300);
@@ -584,6 +589,127 @@
   task test_busy_scans();
     power_on_reset();
     busy_slice_scans(random_range(0, 7));
+  endtask
+
+  // the scanner switched off while its request holds a busy slice: every slot of the slice holds
+  // a due operation, so the request needs a grant for each of its eight scans. The write has
+  // reached the slice when its pready rises, the request drops in the next cycle and its drop
+  // reaches the head through two stations at the farthest pair. The head launches the waiting
+  // beats in the next cycle and each ingress register takes a new beat a cycle later. rsp_ready,
+  // held low until pready, passes the merge's register before a record leaves and its entry is
+  // credited to the head, which adds three cycles.
+  localparam int SCANNER_OFF_SEEN = 3;
+  localparam int SCANNER_OFF_RESUME = 1 + 2 + 1 + 1 + 3;
+  localparam int SCANNER_OFF_WAIT = 4000;
+
+  task scanner_off_round(int slice, bit zero_timeout);
+    longint seen_cycle;
+    longint ready_cycle;
+    longint start_cycle;
+    longint taken[2];
+    longint first_beat[2];
+    longint aborts;
+    string change;
+    string resumed[2];
+    change = zero_timeout ? "TIMEOUT 0" : "the scanner disabled";
+
+    // a withhold shows as an ingress gap, which a slice fed by both ports in every cycle has no
+    // other cause for
+    start_cycle = cycle;
+    seen_cycle = 0;
+    while (seen_cycle == 0 && cycle < start_cycle + SCANNER_OFF_WAIT) begin
+      scan_feed(4);
+      @(posedge bus.clk);
+      if (cycle - last_accept_edge == SCANNER_OFF_SEEN) begin
+        seen_cycle = cycle;
+      end
+    end
+    if (seen_cycle == 0) begin
+      fail($sformatf("slice %0d did not withhold its input in %0d cycles of pops", slice, SCANNER_OFF_WAIT));
+      return;
+    end
+
+    // the write, with enough beats queued to cover it. rsp_ready is held low until pready, so that
+    // the ABORT records wait, the grants run out and the request cannot end by its own scans.
+    scan_feed(200);
+    response_ready_mode = 1;
+    aborts = replay_aborts;
+    taken[0] = accepted_beats[0];
+    taken[1] = accepted_beats[1];
+    first_beat[0] = -1;
+    first_beat[1] = -1;
+    model.settings_edge = cycle;
+    fork
+      begin
+        if (zero_timeout) begin
+          model.timeout = 0;
+          apb_write(ADDRESS_TIMEOUT, 32'd0);
+        end else begin
+          model.scanner_enable = 1'b0;
+          apb_write(ADDRESS_CTRL, 32'd0);
+        end
+        ready_cycle = cycle;
+        response_ready_mode = 0;
+      end
+      begin
+        while (first_beat[0] < 0 || first_beat[1] < 0) begin
+          @(posedge bus.clk);
+          for (int port = 0; port < 2; port++) begin
+            if (first_beat[port] < 0 && accepted_beats[port] != taken[port]) begin
+              first_beat[port] = cycle;
+            end
+          end
+          if (cycle > seen_cycle + SCANNER_OFF_WAIT) begin
+            break;
+          end
+        end
+      end
+    join
+    aborts = replay_aborts - aborts;
+
+    // both ports again, before pready or soon after it
+    for (int port = 0; port < 2; port++) begin
+      resumed[port] = first_beat[port] < 0 ? "none" : $sformatf("%0d", first_beat[port] - ready_cycle);
+    end
+    $display("scan: slice %0d with %s from %0d cycles into its withhold to pready %0d cycles later, %0d ABORT records meanwhile; ports 0 and 1 took beats %s and %s cycles after pready",
+             slice, change, SCANNER_OFF_SEEN, ready_cycle - seen_cycle, aborts, resumed[0], resumed[1]);
+    for (int port = 0; port < 2; port++) begin
+      if (first_beat[port] < 0 || first_beat[port] > ready_cycle + SCANNER_OFF_RESUME) begin
+        fail($sformatf("port %0d took no beat within %0d cycles of pready of the write with %s while slice %0d withheld its input",
+                       port, SCANNER_OFF_RESUME, change, slice));
+      end
+    end
+
+    // scanner on again, so that its request can end on the bad design too
+    scan_feed(4);
+    wait_cycles(64);
+    set_scanner(1'b1, BUSY_TIMEOUT);
+  endtask
+
+  task scanner_off(int slice);
+    longint start_cycle;
+    scan_keys(slice);
+    scan_feed(4);
+    wait_cycles(256);
+    scan_feed(300);
+    set_scanner(1'b1, BUSY_TIMEOUT);
+    scanner_off_round(slice, 1'b0);
+    scanner_off_round(slice, 1'b1);
+
+    // the slice runs empty, and the scanner aborts every slot left
+    send_queue[0].delete();
+    send_queue[1].delete();
+    start_cycle = cycle;
+    while ((replay_expected.size() > 0 || replay_open() > 0 || !ports_idle())
+           && cycle < start_cycle + 16 * (BUSY_TIMEOUT + 1) + 2000) begin
+      @(posedge bus.clk);
+    end
+    if (replay_expected.size() > 0 || replay_open() > 0) begin
+      fail($sformatf("%0d records and %0d slots of slice %0d still open once its load stopped",
+                     replay_expected.size(), replay_open(), slice));
+    end
+    wait_quiet(2000);
+    replay_clear();
   endtask
 
   // held results of one slice: new single-child operations go to the hot slice when one is open
@@ -1028,6 +1154,9 @@
   task test_load_cases();
     int slice;
     wait_quiet(5000);
+    power_on_reset();
+
+    scanner_off(random_range(0, 7));
     power_on_reset();
 
     // defect pattern first, on a slice beyond the nearest pair

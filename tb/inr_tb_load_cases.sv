@@ -1151,12 +1151,85 @@
     end
   endtask
 
+  // both ports send the same child of one operation, over 16 operations of one slice, so that
+  // the two beats of each pair meet on one slot while the slice pops in every cycle and the ports
+  // wait for queue room. Port 0's waiting beat repeats its lookup in every cycle, so each register
+  // read of an entry takes the read port after 16 cycles of waiting and holds port 0's beat in
+  // stage 2 for a cycle beside a younger beat of port 1 to the same slice. The slice must decide
+  // each pair in acceptance order, ACK before DUP, or ACK before LATE for the child that
+  // completes the operation, and add the FP32 data in that order.
+  localparam int PAIR_TREES = 16;
+
+  task stage2_pairs(int slice, bit [7:0] first_tree, bit [7:0] read_tree);
+    bit [7:0] trees[$];
+    bit [15:0] seqs[$];
+    bit used[128];
+    bit [7:0] tree;
+    bit [15:0] seq;
+    int tag;
+    int first_tags[$];
+    int second_tags[$];
+    int reads;
+    int together;
+    longint start_cycle;
+    longint stalls;
+
+    // operations in distinct slots of the slice
+    for (int slot = 0; slot < 128; slot++) begin
+      used[slot] = 1'b0;
+    end
+    tree = first_tree;
+    while (trees.size() < PAIR_TREES) begin
+      tree_setup(tree, OP_SUM, TYPE_FP32, 8'd2, 16'hffff, claim_mark(tree, 8, 16'd0, 1'b0));
+      seq = seq_in_slice(tree, slice);
+      if (!used[slot_index(tree, seq) >> 3] && int'(slot_index(tree, seq) & 10'd7) == slice) begin
+        used[slot_index(tree, seq) >> 3] = 1'b1;
+        trees.push_back(tree);
+        seqs.push_back(seq);
+      end
+      tree++;
+    end
+    tree_setup(read_tree, OP_MIN, TYPE_INT32, 8'd2, 16'h0003, claim_mark(read_tree, 8, 16'd0, 1'b0));
+
+    // the model answers in acceptance order, and the records must follow it
+    tag = 0;
+    for (int child = 0; child < 16; child++) begin
+      foreach (trees[i]) begin
+        first_tags.push_back(queue_beat(1'b0, trees[i], 8'd2, seqs[i], 4'(child), random_data(TYPE_FP32), -1));
+        tag = queue_beat(1'b1, trees[i], 8'd2, seqs[i], 4'(child), random_data(TYPE_FP32), -1);
+        second_tags.push_back(tag);
+      end
+    end
+
+    // register reads while the pairs go
+    apb_write(ADDRESS_TREE_INDEX, {24'd0, read_tree});
+    start_cycle = cycle;
+    stalls = stall_cycles[0];
+    reads = 0;
+    wait_cycles(8);
+    while (send_queue[0].size() > 16) begin
+      apb_write(ADDRESS_TREE_CMD, 32'd2);
+      reads++;
+      wait_cycles(random_range(0, 11));
+    end
+    wait_tag(tag);
+    together = 0;
+    foreach (first_tags[i]) begin
+      together += int'(tag_edge[first_tags[i]] == tag_edge[second_tags[i]]);
+    end
+    $display("pairs: slice %0d took %0d pairs of beats to one slot in %0d cycles with %0d register reads, %0d pairs in one cycle, port 0 stalled in %0d cycles",
+             slice, 16 * PAIR_TREES, cycle - start_cycle, reads, together, stall_cycles[0] - stalls);
+    wait_quiet(2000);
+  endtask
+
   task test_load_cases();
     int slice;
     wait_quiet(5000);
     power_on_reset();
 
     scanner_off(random_range(0, 7));
+    power_on_reset();
+    stage2_pairs(random_range(0, 7), 8'd100, 8'd130);
     power_on_reset();
 
     // defect pattern first, on a slice beyond the nearest pair

@@ -1222,6 +1222,98 @@
     wait_quiet(2000);
   endtask
 
+  // a busy slice whose results are held while m_axis takes one result every HELD_SCAN_INTERVAL
+  // cycles, so that each take gives the slice's fifo room and its held-result request rises again
+  // within a period of the scanner. Every fourth slot holds a result, and every other slot a due
+  // operation of the rotation, whose ABORT records trace the scanner against its pace of eight
+  // slots a round and against the abort time of a busy slice.
+  localparam int HELD_SCAN_INTERVAL = 1000;
+  localparam int HELD_SCAN_ROUNDS = 24;
+
+  task held_scan_round(int slice);
+    bit held_slot[128];
+    int keys[$];
+    int tag;
+    int takes;
+    int position;
+    longint start_cycle;
+    longint start_position;
+
+    // a completed operation in every fourth slot, held once the fifos are full
+    scan_keys(slice);
+    result_ready_mode = 1;
+    tag = 0;
+    for (int slot = 0; slot < 128; slot++) begin
+      held_slot[slot] = slot % 4 == 0;
+      if (held_slot[slot]) begin
+        replay_tree[scan_slot_tree[slot]] = 1'b0;
+        void'(queue_beat(1'b0, scan_slot_tree[slot], 8'd6, scan_slot_seq[slot], 4'd0, random_data(TYPE_INT32), KIND_ACK));
+        tag = queue_beat(1'b1, scan_slot_tree[slot], 8'd6, scan_slot_seq[slot], 4'd1, random_data(TYPE_INT32), KIND_ACK);
+      end
+    end
+    wait_tag(tag);
+    foreach (scan_order[i]) begin
+      if (!held_slot[scan_order[i]]) begin
+        keys.push_back(scan_order[i]);
+      end
+    end
+
+    // both ports over the other slots' keys
+    position = 0;
+    for (int beat = 0; beat < 8; beat++) begin
+      void'(queue_beat(1'(beat % 2), scan_slot_tree[keys[position % keys.size()]], 8'd6,
+                       scan_slot_seq[keys[position % keys.size()]], 4'd0, random_data(TYPE_INT32), -1));
+      position++;
+    end
+    wait_cycles(256);
+    set_scanner(1'b1, BUSY_TIMEOUT);
+    scan_watch_on = 1'b1;
+    start_cycle = cycle;
+    start_position = -1;
+    takes = 0;
+    while (cycle < start_cycle + HELD_SCAN_ROUNDS * SCAN_ROUND) begin
+      while (send_queue[0].size() < 4 || send_queue[1].size() < 4) begin
+        void'(queue_beat(1'(position % 2), scan_slot_tree[keys[position % keys.size()]], 8'd6,
+                         scan_slot_seq[keys[position % keys.size()]], 4'd0, random_data(TYPE_INT32), -1));
+        position++;
+      end
+
+      // one result taken, in one cycle of m_axis_tready
+      result_ready_mode = (cycle - start_cycle) % HELD_SCAN_INTERVAL == HELD_SCAN_INTERVAL - 1 ? 0 : 1;
+      takes += int'(result_ready_mode == 0);
+      @(posedge bus.clk);
+      if (start_position < 0 && scan_visits > 0) begin
+        start_position = scan_position;
+      end
+      if (cycle % 64 == 0) begin
+        scan_check_overdue();
+        replay_check_overdue();
+      end
+    end
+    result_ready_mode = 1;
+    $display("scan: slice %0d with results held and one taken every %0d cycles (%0d taken, %0d held): %0d slots passed in %0d cycles, %0d ABORT records",
+             slice, HELD_SCAN_INTERVAL, takes, model.results.size(), scan_position - start_position,
+             cycle - start_cycle, scan_visits);
+    $display("scan: closest to the bound by %0d cycles, %s", scan_slack, scan_slack_text);
+    scan_watch_on = 1'b0;
+
+    // the slice runs empty, the results leave and the scanner aborts every slot left
+    send_queue[0].delete();
+    send_queue[1].delete();
+    result_ready_mode = 0;
+    start_cycle = cycle;
+    while ((replay_expected.size() > 0 || replay_open() > 0 || !ports_idle())
+           && cycle < start_cycle + 16 * (BUSY_TIMEOUT + 1) + 2000) begin
+      @(posedge bus.clk);
+    end
+    if (replay_expected.size() > 0 || replay_open() > 0) begin
+      fail($sformatf("%0d records and %0d slots of slice %0d still open once its load stopped",
+                     replay_expected.size(), replay_open(), slice));
+    end
+    wait_quiet(4000);
+    replay_clear();
+  endtask
+
   task test_load_cases();
     int slice;
     wait_quiet(5000);
@@ -1230,6 +1322,8 @@
     scanner_off(random_range(0, 7));
     power_on_reset();
     stage2_pairs(random_range(0, 7), 8'd100, 8'd130);
+    power_on_reset();
+    held_scan_round(random_range(0, 7));
     power_on_reset();
 
     // defect pattern first, on a slice beyond the nearest pair

@@ -302,6 +302,95 @@ The review also found three places where the documents disagreed (the response F
 plan's section Size, the copy named a flop copy, and the grant rule of the slice ports), now
 stated alike.
 
+Review of the pop rule and held results
+=======================================
+
+The plan's sections Throughput, Dispatch, Empty cycles and Held results were changed so that a
+slice pops around an interlocked slot, the head's shadow counts its queue after the pop of the
+cycle, completions pass held results one between two re-reads, and a held result asks for empty
+cycles after four cycles of room. The changed sections were reviewed in the same way before the
+layout run of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 27 10 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Status
+     - Covered by
+   * - W1
+     - serious
+     - The plan let the scanner's request drop only after eight scans. Disabled, or with a
+       timeout of zero, while that request is up, the scanner issues no scan, the head withholds
+       dispatch to the slice for good, and both ports stop.
+     - The scanner's request drops at once when the scanner is disabled or its timeout is zero,
+       as the RTL already did.
+     - text fixed
+     - * bench run repairs, case of the scanner disabled, and of TIMEOUT 0, while a busy slice's
+         request for the scanner is up (fails on RTL whose request waits for the scans)
+   * - W2
+     - moderate
+     - Each completion sends a release into the slice's queue, which takes a pop, so the slice
+       rate figures (1,023 beats in 1,024 cycles on distinct slots) cannot hold while operations
+       complete in the window.
+     - The interfaces' slice-rate rows require that no operation completes before the window
+       ends, as the rate run arranges (children 0 to 14 of sixteen in the window).
+     - text fixed
+     - * bench run rate
+   * - W3
+     - minor
+     - The dispatch conditions named only older beats of the other port in the ingress register
+       and its skid entry. Port 0's older beat held in stage 2 by a register read could then let
+       port 1's younger beat to the same slot go first.
+     - The condition names stage 2 too, and two beats to one slice go in one cycle only when
+       port 0's is the older, as the RTL already did.
+     - text fixed
+     - * bench run repairs, case of two beats to one slot while register reads hold port 0's
+         beat in stage 2 (fails on RTL without the stage-2 condition)
+   * - W4
+     - minor
+     - "The slot popped last" read literally would keep a one-slot stream waiting after its first
+       bubble.
+     - The plan says the slot popped in the previous cycle, none after a cycle without a pop.
+     - text fixed
+     - * bench run rate, one-slot stream
+   * - W5
+     - minor
+     - Two contributions to one slot in one cycle: port 1's is decided two or more cycles after
+       port 0's, not one.
+     - The interfaces say later, against the slot as port 0's left it.
+     - text fixed
+     - * bench run review
+   * - W6
+     - minor
+     - The plan said held flags are updated at R, and gave the wait for a held result's empty
+       cycle without the releases that the slice pops meanwhile.
+     - Held flags are set at W and cleared when the re-read is issued; the wait counts a cycle
+       for each release.
+     - text fixed
+     - * bench run repairs, held-result case
+   * - W7
+     - moderate
+     - A held-result request restarted the scanner's period. Held-result requests coming just
+       under 1,024 cycles apart would hold off the scanner's own request and leave it about five
+       scans a round, a pass of over 22,000 cycles against the interfaces' 18,500 on a busy
+       slice.
+     - The period and its scans run on through a held-result request, and a period that ends
+       during one turns it into a request for the scanner.
+     - fixed
+     - * bench run repairs, case of a busy slice whose held results raise a request every 1,000
+         cycles while due slots wait (fails on the RTL before the fix, 6 scans per 1,024 cycles)
+   * - W8
+     - minor
+     - The plan's figure of a full queue assumed a pop in every cycle, which the interlock
+       breaks.
+     - The figure is stated for distinct slots, and the plan says when a queue pops more slowly.
+     - text fixed
+     - * long run rate_windows
+
 Model checking
 ==============
 

@@ -180,13 +180,17 @@ class inr_bench;
     sample_step();
   endtask
 
-  // 0 always ready, 1 held low, 2 random bursts, long and short, 3 high one cycle in 2 to 5
+  // 0 always ready, 1 held low, 2 random bursts, long and short, 3 high one cycle in 2 to 5,
+  // 4 high one cycle in 3
   function bit next_level(int mode, ref int burst, ref bit level);
     if (mode == 0) begin
       return 1'b1;
     end
     if (mode == 1) begin
       return 1'b0;
+    end
+    if (mode == 4) begin
+      return cycle % 3 == 0;
     end
     if (mode == 3) begin
       if (burst <= 0) begin

@@ -1151,6 +1151,180 @@
     end
   endtask
 
+  // a result held in slot 0 of a slice right after a reset is the first in the round robin, so
+  // no re-read of another slot goes ahead of it. Only the two results in the fifo when it was
+  // held, one completion sent straight before its re-read and two completions written while
+  // the re-read passes the pipeline may leave first.
+  localparam int HELD_LOWEST_AHEAD = 2 + HELD_DIRECT_LIMIT + 2;
+  localparam int HELD_STREAM = 56;
+  localparam int HELD_STREAM_FILL = 5;
+
+  // the sequence of a tree's window, above an aligned mark, whose slot lies in the slice
+  function bit [15:0] window_seq(bit [7:0] tree, bit [15:0] mark, int slice);
+    for (int step = 1; step <= WINDOW; step++) begin
+      if (int'(slot_index(tree, mark + 16'(step)) & 10'd7) == slice) begin
+        return mark + 16'(step);
+      end
+    end
+    return mark + 16'd1;
+  endfunction
+
+  function bit [6:0] window_slot(bit [7:0] tree, bit [15:0] mark, int slice);
+    return 7'(slot_index(tree, window_seq(tree, mark, slice)) >> 3);
+  endfunction
+
+  task held_lowest_slot(int slice);
+    bit [15:0] mark;
+    bit [63:0] word;
+    bit [7:0] tree;
+    bit [7:0] lowest;
+    bit [7:0] singles[$];
+    bit [7:0] fillers[$];
+    bit used[128];
+    bit filler_used[128];
+    bit found;
+    int filler;
+    int order[$];
+    int tag;
+    int stream_tags[$];
+    int in_by_then;
+    longint start_cycle;
+    longint left_cycle;
+
+    // one-child trees share one entry, so that each commit needs only the index and the
+    // command. Each tree's window above the aligned mark holds one sequence in every slice, all
+    // in the same slot of their slices.
+    filler = (slice + 4) % 8;
+    mark = {13'(next_random()), 3'b111};
+    for (int slot = 0; slot < 128; slot++) begin
+      used[slot] = 1'b0;
+      filler_used[slot] = 1'b0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      order.push_back(i);
+    end
+    found = 1'b0;
+    while (order.size() > 0 && !(found && singles.size() == 2 + HELD_STREAM
+                                 && fillers.size() == HELD_STREAM_FILL)) begin
+      int pick;
+      pick = random_range(0, order.size() - 1);
+      tree = 8'(order[pick]);
+      order.delete(pick);
+      if (!found && window_slot(tree, mark, slice) == 7'd0) begin
+        found = 1'b1;
+        lowest = tree;
+        used[0] = 1'b1;
+      end else if (singles.size() < 2 + HELD_STREAM && window_slot(tree, mark, slice) != 7'd0
+                   && !used[window_slot(tree, mark, slice)]) begin
+        used[window_slot(tree, mark, slice)] = 1'b1;
+        singles.push_back(tree);
+      end else if (fillers.size() < HELD_STREAM_FILL && !filler_used[window_slot(tree, mark, filler)]) begin
+        filler_used[window_slot(tree, mark, filler)] = 1'b1;
+        fillers.push_back(tree);
+      end
+    end
+    if (!found || singles.size() < 2 + HELD_STREAM || fillers.size() < HELD_STREAM_FILL) begin
+      fail($sformatf("bench: no trees for the held result in slot 0 of slice %0d", slice));
+      return;
+    end
+
+    word = make_entry(1'b1, OP_SUM, TYPE_FP32, 8'd3, 16'h0001, 8'(random_range(0, 255)), mark, 8'd0);
+    apb_write(ADDRESS_TREE_LO, word[31:0]);
+    apb_write(ADDRESS_TREE_HI, word[63:32]);
+    singles.push_front(lowest);
+    foreach (fillers[i]) begin
+      singles.push_back(fillers[i]);
+    end
+    foreach (singles[i]) begin
+      tree = singles[i];
+      apb_write(ADDRESS_TREE_INDEX, 32'(tree));
+      apb_write(ADDRESS_TREE_CMD, 32'd1);
+      @(posedge bus.clk);
+      void'(model.commit(tree, word));
+      tree_child_set[tree] = 16'h0001;
+      tree_op[tree] = OP_SUM;
+      tree_dtype[tree] = TYPE_FP32;
+      tree_epoch[tree] = 8'd3;
+      next_seq[tree] = mark + 16'd1;
+    end
+
+    // departures of each slice from here on
+    for (int s = 0; s < 8; s++) begin
+      held_departures[s] = 0;
+    end
+    held_ahead.delete();
+    held_target = inr_model::result_key(lowest, 8'd3, window_seq(lowest, mark, slice));
+    held_target_wait = -1;
+    held_target_ahead = -1;
+    held_start = cycle + 1000000;
+    held_watch_on = 1'b1;
+
+    // with m_axis_tready low, results of the filler slice stop the result bus, two completions
+    // fill the slice's fifo, and the completion in slot 0 is held
+    result_ready_mode = 1;
+    foreach (fillers[i]) begin
+      tag = queue_beat(1'(i % 2), fillers[i], 8'd3, window_seq(fillers[i], mark, filler), 4'd0,
+                       random_data(TYPE_FP32), KIND_ACK);
+    end
+    wait_tag(tag);
+    wait_cycles(32);
+    void'(queue_beat(1'b0, singles[1], 8'd3, window_seq(singles[1], mark, slice), 4'd0,
+                     random_data(TYPE_FP32), KIND_ACK));
+    tag = queue_beat(1'b1, singles[2], 8'd3, window_seq(singles[2], mark, slice), 4'd0,
+                     random_data(TYPE_FP32), KIND_ACK);
+    wait_tag(tag);
+    wait_cycles(32);
+    send(1'b0, lowest, 8'd3, window_seq(lowest, mark, slice), 4'd0, random_data(TYPE_FP32), KIND_ACK);
+    wait_cycles(32);
+
+    // both ports stream new operations in higher slots, one completion a cycle. With one every
+    // second cycle the fifo would drain into the result bus each time the egress stop lifts,
+    // and that room alone would soon bring the re-read, whatever the limit on completions.
+    // m_axis_tready rises one cycle in three once the queue is full.
+    start_cycle = cycle;
+    in_by_then = -1;
+    left_cycle = 0;
+    while ((stream_tags.size() < HELD_STREAM || !tag_accepted.exists(stream_tags[HELD_STREAM - 1]))
+           && cycle < start_cycle + 8000) begin
+      for (int port = 0; port < 2; port++) begin
+        if (send_queue[port].size() < 2 && stream_tags.size() < HELD_STREAM) begin
+          tree = singles[3 + stream_tags.size()];
+          stream_tags.push_back(queue_beat(port[0], tree, 8'd3, window_seq(tree, mark, slice), 4'd0,
+                                           random_data(TYPE_FP32), KIND_ACK));
+        end
+      end
+      if (cycle == start_cycle + 24) begin
+        held_start = cycle;
+        result_ready_mode = 4;
+      end
+      if (in_by_then < 0 && held_target_ahead >= 0) begin
+        left_cycle = cycle;
+        in_by_then = 0;
+        foreach (stream_tags[i]) begin
+          in_by_then += int'(tag_accepted.exists(stream_tags[i]));
+        end
+      end
+      @(posedge bus.clk);
+    end
+    wait_quiet(4000);
+    result_ready_mode = 0;
+    held_watch_on = 1'b0;
+
+    if (in_by_then >= 0) begin
+      $display("held: slot 0 of slice %0d left %0d cycles after m_axis began to take one result in three, with %0d other results of its slice ahead, %0d of %0d stream operations in by then",
+               slice, left_cycle - held_start, held_target_ahead, in_by_then, HELD_STREAM);
+    end else begin
+      $display("held: slot 0 of slice %0d left after the stream of %0d operations, with %0d other results of its slice ahead",
+               slice, HELD_STREAM, held_target_ahead);
+    end
+    if (held_target_ahead < 0) begin
+      fail($sformatf("the held result of slot 0 of slice %0d never left", slice));
+    end else if (held_target_ahead > HELD_LOWEST_AHEAD) begin
+      fail($sformatf("the held result of slot 0 of slice %0d left after %0d other results of its slice, at most %0d",
+                     slice, held_target_ahead, HELD_LOWEST_AHEAD));
+    end
+  endtask
+
   // both ports send the same child of one operation, over 16 operations of one slice, so that
   // the two beats of each pair meet on one slot while the slice pops in every cycle and the ports
   // wait for queue room. Port 0's waiting beat repeats its lookup in every cycle, so each register
@@ -1336,6 +1510,9 @@
 
     power_on_reset();
     held_pauses();
+
+    power_on_reset();
+    held_lowest_slot(random_range(0, 7));
   endtask
 
   // the workload in four windows after the warm-up, over trees lowest to highest

@@ -513,6 +513,7 @@ show that a rule of the design is needed.
        issues.
      - rule in the design
      - * Murphi pipeline model, runs ``pipeline_held_four`` and ``pipeline_held_four_unlimited``
-       * no testbench case of the limit itself; covered by the model run only. Bench run
-         egress_overload and bench run repairs, held-result case, check only the bound that the
-         limit gives, the number of other results of a slice that leave ahead of a result
+       * bench run repairs, case of a result held in a slice's lowest slot while completions
+         stream in, which may leave at most five results ahead of it (fails when completions
+         pass held results without limit)
+       * long run egress_overload, held-result bound

@@ -1488,6 +1488,63 @@
     replay_clear();
   endtask
 
+  // both ports send a run of beats to one slot of a slice, starting on an empty queue, while a
+  // release of another slot of the slice is timed against the run's start over a sweep of
+  // offsets. In one offset the release reaches the queue beside a beat of each port, in the cycle
+  // after the slice popped the run's first beat, and the slice must pop the release next. The
+  // head's shadow counts that pop and lets the run fill the queue to its six entries.
+  localparam int RELEASE_OFFSETS = 32;
+  localparam int RELEASE_RUN = 6;
+
+  task release_behind_pairs(int slice, bit [7:0] run_tree, bit [7:0] first_tree);
+    bit [7:0] trees[$];
+    bit [15:0] seqs[$];
+    bit [15:0] run_seq;
+    bit [7:0] tree;
+    int tag;
+    longint start_cycle;
+    longint stalls[2];
+
+    // the run's operation stays open, so its repeated child is a DUP
+    tree_setup(run_tree, OP_SUM, TYPE_INT32, 8'd3, 16'hffff, claim_mark(run_tree, 8, 16'd0, 1'b0));
+    run_seq = seq_in_slice(run_tree, slice);
+
+    // one two-child operation of the slice for each offset
+    tree = first_tree;
+    for (int offset = 0; offset < RELEASE_OFFSETS; offset++) begin
+      tree_setup(tree, OP_MAX, TYPE_INT32, 8'd3, 16'h0003, claim_mark(tree, 8, 16'd0, 1'b0));
+      trees.push_back(tree);
+      seqs.push_back(seq_in_slice(tree, slice));
+      tree++;
+    end
+
+    start_cycle = cycle;
+    stalls[0] = stall_cycles[0];
+    stalls[1] = stall_cycles[1];
+    for (int offset = 0; offset < RELEASE_OFFSETS; offset++) begin
+      // completion, then the run after offset cycles
+      void'(queue_beat(1'b0, trees[offset], 8'd3, seqs[offset], 4'd0, random_data(TYPE_INT32), KIND_ACK));
+      void'(queue_beat(1'b1, trees[offset], 8'd3, seqs[offset], 4'd1, random_data(TYPE_INT32), KIND_ACK));
+      wait_cycles(offset);
+      for (int beat = 0; beat < RELEASE_RUN; beat++) begin
+        void'(queue_beat(1'b0, run_tree, 8'd3, run_seq, 4'd0, random_data(TYPE_INT32), -1));
+        tag = queue_beat(1'b1, run_tree, 8'd3, run_seq, 4'd0, random_data(TYPE_INT32), -1);
+      end
+      wait_tag(tag);
+      wait_quiet(2000);
+      wait_cycles(int'(model.release_margin) + 32);
+    end
+    $display("release: slice %0d took %0d runs of %0d pairs to one slot behind a release at offsets 0 to %0d in %0d cycles, ports stalled in %0d and %0d cycles",
+             slice, RELEASE_OFFSETS, RELEASE_RUN, RELEASE_OFFSETS - 1, cycle - start_cycle,
+             stall_cycles[0] - stalls[0], stall_cycles[1] - stalls[1]);
+
+    // the run's operation completes
+    for (int child = 1; child < 16; child++) begin
+      void'(queue_beat(1'(child % 2), run_tree, 8'd3, run_seq, 4'(child), random_data(TYPE_INT32), -1));
+    end
+    wait_quiet(2000);
+  endtask
+
   task test_load_cases();
     int slice;
     wait_quiet(5000);
@@ -1513,6 +1570,9 @@
 
     power_on_reset();
     held_lowest_slot(random_range(0, 7));
+
+    power_on_reset();
+    release_behind_pairs(random_range(0, 7), 8'd140, 8'd141);
   endtask
 
   // the workload in four windows after the warm-up, over trees lowest to highest

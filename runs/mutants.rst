@@ -207,3 +207,39 @@ hung in all modules, and 19 of 20 in control logic with one proved equivalent. T
 survivors left are 7 (clock gate test enable) and 94 (tree compare), the equivalent ones above;
 its check on commit d4184d2, whose bench also runs the repairs run, gave the same two, and the
 top's check on that commit left survivor 6 alone.
+
+Mutants of release 1.4
+======================
+
+Release 1.4's whole runs (commit c6a8285) caught 29 of 30 in all modules and 19 of 20 in
+control logic at the top, and 29 of 30 and 18 of 20 in the slice. Three of the five survivors
+are the equivalent ones above: the top's 5 (the ingress order compare), and the slice's 7 (the
+test enable of a lane's clock gate) and 92 (the tree compare of ``key_match``). For a fixed
+sequence the slot hash gives every tree its own slot, so a word whose sequence matches also
+matches in tree. The other two got a case in the repairs run, each seen to fail on a copy of the
+RTL with the mutation made by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 30 28
+
+   * - Level
+     - Survivor
+     - Case
+     - On the mutant copy
+   * - slice
+     - 99: ``direct_spent`` stuck at 0, so completions pass held results without limit
+     - a result held in slot 0 of a slice after a reset, while both ports stream one-child
+       operations into higher slots and ``m_axis_tready`` is high one cycle in three; at most
+       five results of the slice may leave ahead of it (commit 54004e6)
+     - ``the held result of slot 0 of slice 7 left after 19 other results of its slice, at most
+       5`` (3 or 4 on the RTL, seeds default and 1 to 3)
+   * - top
+     - 103: ``third_differs`` stuck at 0, so a release written behind a beat of each bus is not
+       picked in the cycle after a pop of their slot
+     - a release that reaches a slice's queue beside a beat of each port to a slot whose run
+       is in the queue, swept over 32 offsets (commit 11d41bd)
+     - the queue's ``passed_over`` assertion: ``slice input queue held an item of another slot``
+
+The whole mutant check was not run again on the commits with the cases; the clean-clone CI of
+commit 11d41bd runs the sign-off bench, coverage and mutant checks of both levels.

@@ -10,7 +10,7 @@ with eight copies of the hardened partition `inr_slice`, and 45 SRAMs.
 
 ![inr_top placement](doc/images/inr_top_placement.png)
 
-The picture is the placement of the routed top level of release 1.3, the build of commit 3e7fd70
+The picture is the placement of the routed top level of release 1.4, the build of commit c6a8285
 from a clean checkout, slices included (drawn by `make picture` from the final DEF, wires and
 grid hidden). The head at
 the west holds the ingress, dispatch and both merges, with its five register files: the two
@@ -20,118 +20,129 @@ the east. Stations E1 and W1 sit in the channel between pairs 0 and 1, E2 and W2
 and 2. `doc/images/inr_top_grid.png` shows the same layout's M5 to M9 supply, and
 `doc/images/inr_slice_placement.png` the slice's cells and its five register files.
 
-This is **release 1.3**. Both levels end **SIGNOFF PASS** in its whole sign-off runs, but the
-design is **not signed off** in the project's terms: flat timing across both levels misses by
-27.0 ps of setup at SS on the response and egress outputs and by 13.6 ps of hold at FF on the
-stream inputs, rows that `signoff/pending` lists with their cause. Release 1.3 is one run of
-`make signoff` from a clean checkout of commit 3e7fd70 (`runs/release_1_3.rst`, 86 minutes at
-eight threads): both levels from synthesis to GDS, the whole sign-off run of each and the
-project's own checks. It is a new layout of repaired RTL: five defects of the slot and table
-logic, each seen at the ports on legal input, are mended (`runs/rtl_repairs.rst`). A commit that
-kept a tree's epoch could move its mark back, so a late retry was acknowledged and its result
-sent twice; a timeout of 65,535 never aborted; a due slot on a slice fed one beat a cycle could
-wait unaborted for as long as the load lasted; a held result in a high slot of a busy slice never left while `m_axis` was
-throttled; and the stated workload fell below two contributions a cycle. Every figure below comes
-from the release 1.3 run unless it names another. The commits after 3e7fd70 add testbench cases
-(the scanner's pace in the abort run, the repairs run in the slice's sign-off bench), the flat
-timing rows of `signoff/pending` and its placed-stage rows at this layout's figures, documents,
-records and the pictures. No ECO or metal-change
-script was written for this release: the new layout is a whole run, and the tree holds no ECO.
+This is **release 1.4**. Both levels end **SIGNOFF PASS** in its whole sign-off runs and every
+project check passes, flat timing across both levels included, in one run of `make signoff` from
+a clean checkout of commit c6a8285 (`runs/release_1_4.rst`, 109 minutes at eight threads). In the
+project's terms it is **not yet signed off**, since `signoff/pending` still lists one window of
+the long bench run `rate_windows` that takes 15,999 beats instead of 16,000, and the placed-stage
+timing rows. It is a new layout of release 1.3's RTL with three mends:
+
+- Flat timing: the top's clock tree builder balanced each slice by the slowest internal clock path
+  of its view (303 ps) where its registers take the clock 226 ps after the pin on the mean, so the
+  head's registers came 40 to 80 ps late against the engine's mean. The top's flow now balances the
+  slices by their mean arrival and closes its input setup budgets 25 ps tighter
+  (`runs/flat_timing_tree.rst`).
+- Egress: since the held-result repair, every completion behind a held result was held too and
+  left only through a re-read. Completions now pass held results one between two re-reads, and a
+  held result with room asks for empty cycles after four cycles instead of 32. Under twice the
+  egress's load, `m_axis_tvalid` is high in 91.6% of the cycles in which a result waits, against
+  57.8% on release 1.3's RTL (`runs/egress_and_rate.rst`).
+- Rate: a slice pops the oldest queued entry of another slot than the one popped in the previous
+  cycle, so a run to one slot no longer stalls the queue while other slots wait, and the head's
+  shadow counts the queue after the pop of its cycle. Of the stated workload's 192 windows in the
+  long bench, 191 take 16,000 beats; release 1.3's RTL left 13 short.
+
+A review of the changed plan found eight faults (`doc/design_review.rst`, W1 to W8); one changed
+the RTL (a held-result request no longer restarts the scanner's period). Every figure below comes
+from the release 1.4 run unless it names another. The commits after c6a8285 add bench cases for
+three of the review's findings and for two surviving mutants, documents, records and the
+pictures; none changes the RTL, the constraints or the flow. No ECO or metal-change script was
+written for this release: the new layout is a whole run, and the tree holds no ECO.
 
 ## RTL freeze and repairs
 
 The RTL was frozen at commit e99b13a (the copy of the marks in an SRAM), with the testbench of
 commit 3ab3e48, and every later RTL change has a reason from a report, a review or a failing
-test, written in its commit and in `runs/`. Release 1.3's RTL changes are the repairs of commits
-7880bfe, 8e924d8 and 0d9c996 (the five defects, then the findings of a review of the changed
-plan, `doc/design_review.rst`, section Review of the slot and table repairs) and three that close
-timing without changing function: ca32d64 (response credits), 9988103 (the result bus's valid
-bit) and the registered due bounds of 0d9c996. The testbench and the reference model are no longer
-under the lock; the new cases are the bench run repairs and the long runs `timeout_limit` and
-`rate_windows` (`make -f tests/bench_long.mk test-bench-long`), each seen to fail on the RTL of
-release 1.2. The outline is unchanged: 584.064 by 268.38 um (156,751 um2, 2.18:1). Each slice is
-119.016 by 97.2 um; routed, its standard cells fill 65.8% of its rows
-(`flow/check_utilization.py`). The spine's cells fill 11.9% of the head's rows and 26.6% of the
-spine channel's. `runs/rtl_freeze.rst` gives the record of the freeze.
+test, written in its commit and in `runs/`. Release 1.3 repaired five defects of the slot and
+table logic (`runs/rtl_repairs.rst`). Release 1.4's RTL changes are eb0de0c and 2cfde91
+(completions beside held results, the request after four cycles), e2def40 and ad68274 (the pop
+around the interlock, the shadow's room after the pop), 741bf1b (the pick from registers, which
+closes the slice's timing without changing function) and 919093f (the scanner's period through a
+held-result request). The new bench cases are the long runs `egress_overload` and
+`rate_windows` over 48 runs (`make -f tests/bench_long.mk test-bench-long`) and five cases in the
+repairs run, each seen to fail on the RTL or the mutant that it is written against. The outline
+is unchanged: 584.064 by 268.38 um (156,751 um2, 2.18:1). Each slice is 119.016 by 97.2 um;
+routed, its standard cells fill 67.7% of its rows (`flow/check_utilization.py`). The spine's
+cells fill 13.3% of the head's rows and 25.8% of the spine channel's. `runs/rtl_freeze.rst` gives
+the record of the freeze.
 
 ## Targets and results
 
-Figures come from release 1.3, the clean-checkout `make signoff` of commit 3e7fd70 at eight
+Figures come from release 1.4, the clean-checkout `make signoff` of commit c6a8285 at eight
 threads, whose whole sign-off runs of both levels were made with `--record` (`runs/signoff.csv`);
 testbench figures from the sign-off command's bench check in those runs. `runs/runs.rst` and the
 records beside it give the runs.
 
 | target | requirement | measured | state |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 833 ps | slice alone: +21.8 ps (whole run); top with the slices' views: +3.3 ps (whole run); flat across both levels: -27.0 ps, from the head's `rsp_data` output registers (`make flat-timing` on the whole runs' extraction), where every group inside the engine passes (slice +22.1, slice to spine +53.5, spine to slice +82.4 ps) | met at each level; flat missed, listed in `signoff/pending` |
-| hold at FF | met | slice +11.8 ps, top +7.1 ps (whole runs); flat -13.6 ps, stream inputs into the ingress registers | met at each level; flat missed, listed |
-| sustained rate | 2.0 contributions a cycle | 16,000 beats in 8,000 cycles, 2.000000 exactly, no stalled port cycle (`FIGURE contributions_per_cycle`, workload run, scanner enabled); the long run `rate_windows`: 16,000 in each of its eight windows on its default seed, 46 of 48 windows over seeds 1 to 6 with the others at 15,998 (`doc/plan.rst`, Responses) | met on the stated run |
+| core clock, SS 0.63 V 100 C | 833 ps | slice alone: +29.1 ps (whole run); top with the slices' views: +14.4 ps (whole run); flat across both levels: +9.0 ps, on the stream inputs (`make flat-timing` on the whole runs' extraction); groups inside the engine: slice +28.6, slice to spine +82.3, spine to slice +101.4 ps | met |
+| hold at FF | met | slice +9.3 ps, top +11.4 ps (whole runs); flat +9.3 ps | met |
+| sustained rate | 2.0 contributions a cycle | 16,000 beats in 8,000 cycles, 2.000000, no stalled port cycle (`FIGURE contributions_per_cycle`, workload run, scanner enabled); the long run `rate_windows`, seeds 1 to 16 of its three parts (scanner enabled, disabled, every tree in one half of the table): 191 of 192 windows at 16,000, the other at 15,999 (enabled part, seed 6), listed in `signoff/pending` (clean-clone CI of commit 11d41bd) | met on the stated run; one long-run window short, listed |
+| egress | one result a cycle (plan, Results) | under twice its load (`egress_overload`, clean-clone CI of commit 11d41bd): 36,616 results in 40,000 cycles, `m_axis_tvalid` high in 91.6% of the cycles in which a result waits (at least 85% required; 57.8% on release 1.3's RTL), at most 83 results of a slice ahead of a result against the bound of 259 | met |
 | response latency | at most 14 cycles | 12 at the farthest pair (latency run) | met |
 | result latency | at most 17 cycles | 15 at the farthest pair (latency run) | met |
 | rate per slice | one a cycle | 1.000 for distinct slots, 0.500 for a stream to one slot (rate run) | met, as the plan states |
-| abort time | 16 T to 16 (T + 1) + 160 cycles idle; 16 (T + 1) + 18,500 on a busy slice, every T to 65,535 | T = 65,535: 1,048,682 cycles (bounds 1,048,560 to 1,048,736, `timeout_limit`); busy slice: 72 to 9,857 cycles after the ACK over seeds 1 to 12 (repairs run, bench of commit 22aaacd) | met |
-| size | about 300,000 cells and 44 SRAMs as placed | standard cells synthesized: 8 x 36,279 + 60,891 = 351,123; routed: 8 x 41,500 + 80,834 = 412,834, against 388,786 in release 1.2 (fill, decap and taps aside); 45 SRAMs | over; growth by class and reasons in `doc/plan.rst` (Size) |
-| hold repair | at most 22,300 hold buffers and delay cells (half of release 1.1) | 8 x 1,081 + 3,229 = 11,877 (`flow/hold_report.py`) | met |
+| abort time | 16 T to 16 (T + 1) + 160 cycles idle; 16 (T + 1) + 18,500 on a busy slice, every T to 65,535 | T = 65,535: 1,048,682 cycles (bounds 1,048,560 to 1,048,736, `timeout_limit`, clean-clone CI of commit 11d41bd); busy slices within 18,548 cycles, also with held results raising requests every 1,000 cycles (repairs run of the same CI) | met |
+| size | about 300,000 cells and 44 SRAMs as placed | standard cells synthesized: 8 x 38,023 + 62,384 = 366,568; routed: 8 x 43,321 + 79,667 = 426,235, against 412,834 in release 1.3 (fill, decap and taps aside); 45 SRAMs | over; growth by class and reasons in `doc/plan.rst` (Size) |
+| hold repair | at most 22,300 hold buffers and delay cells (half of release 1.1) | 8 x 1,066 + 1,629 = 10,157 (`flow/hold_report.py`) | met |
 | outline | about 2.2:1 | 584.064 x 268.38 um, 2.18:1 | met |
-| slice utilization | starts at 63% | 63.9% placed, 65.8% routed | met |
+| slice utilization | starts at 63% | 64% placed, 67.7% routed (project limit 68%) | met |
 | plain channels | at most 10 um | 5 um | met |
-| SLVT share | at most 35% | 12.8% in a slice, 13.9% in the top's own cells, 13.1% over the engine (`flow/check_vt.py`, routed, fill and taps counted) | met |
-| scan | full scan, chains within one clock domain, at most 2,500 flops | slice 4 chains of 1,649 to 1,650; top: the slices' 32 chains wired port to pin as in the RTL, 7 spine chains on `clk` and one on `pclk` (84), at most 2,155 flops; shift simulated through every chain of both routed netlists (`make gate-sim`) | met |
-| reserved M7 tracks | no top-level shape within 0.048 um of a chip track | none of the routed top's M7 shapes (`flow/check_tracks.py`); 4,921 of the 6,084 M7 tracks that the top may use carry a top wire, none of the chip's | met |
+| SLVT share | at most 35% | 13.0% in a slice, 15.5% in the top's own cells, 13.8% over the engine (`flow/check_vt.py`, routed, fill and taps counted) | met |
+| scan | full scan, chains within one clock domain, at most 2,500 flops | slice 4 chains of 1,657 to 1,658; top: the slices' 32 chains wired port to pin as in the RTL, 7 spine chains of 2,151 flops on `clk` and one of 84 on `pclk`; shift simulated through every chain of both routed netlists (`make gate-sim`) | met |
+| reserved M7 tracks | no top-level shape within 0.048 um of a chip track | none of the routed top's M7 shapes (`flow/check_tracks.py`) | met |
 | four-state reset | no control output unknown after reset | none at either level, routed netlists (`make gate-sim`) | met |
 | equivalence | last netlist equal to the RTL | both routed netlists proved, scan_en held at 0 (`make equiv-slice equiv-top`); the sign-off equivalence and RTL checks pass at both levels (whole runs) | met |
-| slice budgets in eight contexts | met | all 160 groups at SS and 80 at FF pass, least margin 7.8 ps (result setup, slice 4) and 23.2 ps (result hold at FF, slice 0); the top's flow times the slices with views held to the budgets (`doc/budgets.rst`) | met |
-| bus plan | every spine bus: stations, layers, repeaters, feedthroughs, worst flat slack per segment | `doc/bus_plan.rst`, tables from `make release-docs` on the release build: no feedthrough and no top wire over a slice below M7; 30 top nets cross slices on M7 (26 scan output nets, 2 scan input nets, 2 response data nets), no bus net; least segment slack +53.5 ps setup, +23.8 ps hold | met; the flat misses are at the head's ports, not on a bus segment |
-| flat timing | met | func setup -27.0 ps at SS (`rsp_data` and `m_axis_tdata` outputs), hold -13.6 ps at FF (stream inputs); shift +142.8 and -13.6 ps, every net annotated (sign-off command's extraction of both levels). The port budgets count from the mean clock arrival over the engine's registers, which the head's registers now follow by 70 to 130 ps | not met, listed in `signoff/pending` |
-| IR drop | 3% (1% slice, 2% top), each SRAM at 1.2 mW | slice 0.91% VDD, 0.89% VSS; top 1.22% VDD, 1.47% VSS (whole runs, each slice's current at one node); the top's own cells 0.90% and 0.90%, at most 0.57% at the slices' pins with each slice's current at its own stubs and 1.46% with the slice's own drop (`make ir-spread`); estimates, resting on the SRAM estimate (`runs/top_grid.rst`) | met |
-| power, typical corner, workload | reported | slice 17.08 mW, top 202.9 mW (16.92 and 195.2 mW in release 1.2); leakage 0.065 and 0.139 mW | reported |
-| coverage | 90% of lines and branches | top 99.8% and 99.3%; slice 100% and 100% (sign-off coverage check) | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | release run: top 29 of 30 and 20 of 20, slice 27 of 30 and 18 of 20; with the cases of commit e6cbfbb (commit d4184d2, `--only` runs): slice 29 of 30 and 19 of 20, the survivors shown equivalent (`runs/mutants.rst`) | met, in CI |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks); both whole runs recorded in `runs/signoff.csv` (`runs/release_1_3.rst`); `--release` was not run on this build | met |
+| slice budgets in eight contexts | met | all 160 groups at SS and 80 at FF pass (`doc/budgets.rst`, tables from `make release-docs`) | met |
+| bus plan | every spine bus: stations, layers, repeaters, feedthroughs, worst flat slack per segment | `doc/bus_plan.rst`, tables from `make release-docs` on the release build; least flat slack on a bus segment in `doc/bus_segments.rst` | met |
+| flat timing | met | func setup +9.0 ps at SS, hold +9.3 ps at FF; shift +138.3 and +9.3 ps, every net annotated (sign-off command's extraction of both levels) | met |
+| IR drop | 3% (1% slice, 2% top), each SRAM at 1.2 mW | slice 0.93% VDD, 0.89% VSS; top 1.27% VDD, 1.55% VSS (whole runs, each slice's current at one node); at most 0.59% at the slices' pins with each slice's current at its own stubs and 1.48% with the slice's own drop (`make ir-spread`); estimates, resting on the SRAM estimate (`runs/top_grid.rst`) | met |
+| power, typical corner, workload | reported | slice 17.81 mW, top 210.9 mW (17.08 and 202.9 mW in release 1.3); leakage 0.067 and 0.185 mW | reported |
+| coverage | 90% of lines and branches | top 99.6% and 99.1%; slice 99.7% and 99.6% (sign-off coverage check) | met, in CI |
+| mutants | 85% of 30, 70% of 20 in control | release run: top 29 of 30 and 19 of 20, slice 29 of 30 and 18 of 20; the two new survivors have cases since (commits 54004e6 and 11d41bd), the others are shown equivalent (`runs/mutants.rst`) | met, in CI |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks); both whole runs recorded in `runs/signoff.csv` (`runs/release_1_4.rst`); `--release` was not run, since rows stay in `signoff/pending` | met |
 
 ## Closed and open
 
-Closed: the specification, the review tables and the Murphi models, the pipeline model now with
-the repaired hold rule (26 runs, `make model`); the RTL of every unit at full size, with the five
-repairs of release 1.3 and the review's three fixes to them; the testbench with twelve sign-off
-runs and two long runs, coverage above 99% of lines and branches at the top and mutant checks
-passing at both levels, with a case for every survivor that can be observed; the exact sustained
-rate; constraints by mode with a reason on every exception; both levels from synthesis to GDS on
-the designed floorplan with full scan, the slices' chains wired port to pin as in the RTL and
-ordered again after the clock tree by clock leaf, clock trees with the register files on the
-register tree, both levels routed with no router violation; hold repair at 11,877 cells; both
-levels SIGNOFF PASS in release 1.3's whole runs, DRC, LVS and the static drop included; the slice
-budgets in all eight placed contexts; GDS written without dates; the slice views written one
-corner a session from the routed slice; the project's own checks (floorplan, scan chains, router
-violations, utilization, SLVT share, reserved M7 tracks, power sources against the outline, GDS
-dates, slice budgets, flat timing, equivalence, scan shift and four-state runs, spread drop,
+Closed: the specification, the review tables and the Murphi models, the pipeline model with the
+pop rule and the completions that pass held results (33 runs, `make model`); the RTL of every
+unit at full size, with release 1.3's repairs and release 1.4's mends; the testbench with twelve
+sign-off runs and the long runs `timeout_limit`, `egress_overload` and 48 runs of `rate_windows`,
+coverage above 99% of lines and branches and mutant checks passing at both levels, with a case
+for every survivor that can be observed; constraints by mode with a reason on every exception;
+both levels from synthesis to GDS on the designed floorplan with full scan, the slices' chains
+wired port to pin as in the RTL and ordered again after the clock tree by clock leaf, clock trees
+with the register files on the register tree and the slices balanced by their mean arrival, both
+levels routed with no router violation; hold repair at 10,157 cells; both levels SIGNOFF PASS in
+release 1.4's whole runs, DRC, LVS and the static drop included; flat timing across both levels;
+the slice budgets in all eight placed contexts; GDS written without dates; the slice views written
+one corner a session from the routed slice; the project's own checks (floorplan, scan chains,
+router violations, utilization, SLVT share, reserved M7 tracks, power sources against the outline,
+GDS dates, slice budgets, flat timing, equivalence, scan shift and four-state runs, spread drop,
 hand-off manifest, release table generators, register file power view, hold cell report,
-register file derate), each with a bad input that fails; `make handoff` and the tables of the bus
-plan, the slice budgets and the integration notes from release 1.3's build.
+register file derate, the long bench's listed misses), each with a bad input that fails;
+`make handoff` and the tables of the bus plan, the slice budgets and the integration notes from
+release 1.4's build.
 
 Open or noted:
 
-- Flat timing across both levels misses: func setup -27.0 ps at SS on the `rsp_data` and
-  `m_axis_tdata` outputs, func and shift hold -13.6 ps at FF on the stream inputs into the
-  ingress registers (rows in `signoff/pending`). Every group inside the engine passes. The port
-  budgets count from the mean clock arrival over the engine's registers, and in this layout the
-  head's registers take the clock 70 to 130 ps after the slices' (the top alone, whose reference
-  is a register of the head, passes sign-off by +3.3 and +7.1 ps). In release 1.2 the engine's
-  mean came 88 ps after the head's input registers. The cause of the shift in the top's clock
-  tree was not found; the design is therefore not signed off in the project's terms.
-- The top's setup margin is thin: +3.3 ps at sign-off, +4.2 ps in the flow, on the dispatch's
-  head answers and launch valids, which start at the tree-table SRAMs.
-- `--release` was not run on release 1.3's build.
-- The top's global routing ends 2,556 tracks over the adjusted capacity on 2,457 gcell edges, all
-  with free tracks (386 in release 1.2), and the head's standard cells spread further east along
-  the channel (picture above), after the response merge grew.
-- The sustained rate is 2.0 exactly on the stated workload run; over other seeds of the long run,
-  2 of 48 windows lose two beats when a run of contributions to one operation fills a slice's
-  queue behind the slot interlock (`doc/plan.rst`, Responses).
+- One window of the long run `rate_windows` (scanner enabled, seed 6, window 2) takes 15,999
+  beats: a burst of contributions to one slot filled its slice's queue, which a slot leaves at one
+  entry every two cycles (row `bench_rate_windows_windows_enabled_seed_6` in `signoff/pending`).
+  A queue of ten, the third mend tried, left 4 of 384 windows short for 16% more slice cells
+  than the slice's outline holds, and was not kept (`runs/egress_and_rate.rst`).
+- Placed-stage rows in `signoff/pending` (slice setup and hold, top setup, with the slices timed
+  by views held to their budgets), all met after the tree; their figures are release 1.3's and
+  were not read again on this build.
+- `--release` was not run on release 1.4's build, since rows stay in `signoff/pending`.
+- The top's global routing ends 1,593 tracks over the adjusted capacity, all with free tracks
+  (2,556 in release 1.3).
+- The slice's routed cells fill 67.7% of its rows, close to the project's limit of 68%.
 - The abort bounds hold for a slot that is the only one of its slice due; each other slot of the
   slice due in the same pass can add about 5 cycles, and no bench case holds such a group to the
   tighter bound (`doc/design_review.rst`, V4). No bench case observes at the ports the order that
-  the pipeline model's case Q11 guards (M5).
+  the pipeline model's case Q11 guards (M5). The pipeline model checks no bound on a held
+  result's wait; the bench checks it at the ports.
 - The register files' timing is an estimate that rests on the kit's typical view, scaled by the
   kit's own spread between corners (1.60 at SS, 0.67 at FF) (`doc/integration.rst`, Register
   files).
@@ -139,20 +150,24 @@ Open or noted:
   kit's register file view carries only placeholder power tables (`make macro-views`,
   `runs/top_grid.rst`). The bump rows (VDD at 7.33 + 50k, 9.19 + 50j um; VSS at 19.83 + 50k,
   34.19 + 50j um) are the block's assumption until the chip's bump map is known.
-- Placed-stage rows in `signoff/pending`: slice setup -25.6 ps and hold -10.3 ps, top setup
-  -76.6 ps (the slices timed with views held to their budgets), all met after the tree.
 - The top's hold repair leaves misses of up to 30 ps before routing to the routed repair; the
   slice keeps 5 ps at every stage.
 - The constraints set no limit on clock-path slew, so no clock-slew script is written; the
   sign-off command's own clock-slew limit (60 ps at TT) passes at both levels.
-- Size: the engine as routed is about 1.4 times the planned 300,000 cells. The spine is 60,891
-  synthesized cells against its 30,000 estimate, about 13,000 of them added in release 1.3 by the
-  response FIFOs' sixteen contribution entries, two abort entries and second read port, and the
-  engine has 45 SRAMs, one more than the requirements' 44, for the copy of the marks
-  (`doc/plan.rst`, Size). Power at the typical corner rose from 195.2 to 202.9 mW.
+- Size: the engine as routed is about 1.4 times the planned 300,000 cells. The spine is 62,384
+  synthesized cells against its 30,000 estimate, and the engine has 45 SRAMs, one more than the
+  requirements' 44, for the copy of the marks (`doc/plan.rst`, Size). Power at the typical corner
+  rose from 202.9 to 210.9 mW.
 - The top's slow and fast timing views are written with the slices' budget-held copies, so paths
   through a slice read its budget. Its typical view reads the slice's own typical view and is
   not handed off, since sign-off judges timing at SS and FF only.
+- The bench's workload generator can fall below the stated 64 open operations for a while (13
+  were open in one probe run), which the rate runs do not flag.
+- The sign-off bench's resets run fails on some seeds other than the default one. On release
+  1.3's RTL seeds 1, 4 and 6 failed ("an access that started during the sweep was served"); on
+  the RTL of commit ad68274 seeds 1 and 3 to 6 passed and seed 2 failed with a model mismatch
+  (NACK_TREE expected, NACK_EPOCH given). These were probe runs; the sign-off runs use the default
+  seed, which passes, and the cause in the bench was not found.
 
 ## Running CI and sign-off
 
@@ -208,7 +223,7 @@ command alone: only its SIGNOFF PASS signs a level off.
 | `make release-docs` | flat timing, the budget check, the slice's group timing and the reserved-track check on `build/`, then every generated table of the bus plan, the slice budgets and the integration notes |
 | `make model` | the Murphi models of the slot protocol and the slice pipeline (outside CI) |
 | `make -f tests/lane.mk test-lane` (likewise `slice`, `apb`, `top`) | unit benches |
-| `make -f tests/bench_long.mk test-bench-long` | the bench's long runs: `timeout_limit` (1.06 million cycles, TIMEOUT 65,535 and 65,530) and `rate_windows` (the workload over four windows with the scanner enabled and four with it disabled) |
+| `make -f tests/bench_long.mk test-bench-long` | the bench's long runs: `timeout_limit` (1.06 million cycles, TIMEOUT 65,535 and 65,530), `egress_overload` (the egress under twice its load, 40,000 cycles) and `rate_windows` (the workload over four windows, seeds 1 to 16 of each of its parts: scanner enabled, scanner disabled, every tree in one half of the table); a failing run that `signoff/pending` lists is reported open |
 | `signoff run signoff/inr_top.toml` | the sign-off command (slice first: `signoff/inr_slice.toml`) |
 
 `NUM_CORES` is 4 or 8 and pins the thread count, so that runs repeat exactly. A stage is redone

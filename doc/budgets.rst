@@ -175,9 +175,11 @@ the slice's own timing views). Its figure is the latest or earliest arrival for
 an input and the time outside the slice for an output, and its margin is the budget less the
 figure at setup, or the figure less the budget at hold. The slice side is the routed slice alone
 with the sign-off command's extraction, setup and hold at SS and hold at FF. This reading is the
-project's own. In the release build of commit d7ff075, as on the layout of commit 8afbee2, it
-agrees with the sign-off command's timing of the slice on the hold at FF (+11.1 ps) and reads the worst setup 0.5 ps lower (+8.1 against +8.6 ps,
-on the same select input into a queue clock gate), a difference that was not traced.
+project's own. In release 1.4, the build of commit c6a8285, it reads the slice's worst setup at
+SS 0.5 ps below the sign-off command's timing of the slice (+28.6 against +29.1 ps). At FF its
+least hold slack is +8.4 ps, on the result output ``res_bus[31]``, where the sign-off command
+reads +25.3 ps, and the sign-off command's least hold slack is +9.3 ps, inside an add lane. Neither
+difference was traced.
 
 The two sides are worst cases over different pins, so their margins do not add up to the slack
 of any one path. The timing of record across the boundary is the flat timing of both levels (the
@@ -186,10 +188,10 @@ misses.
 
 .. include:: budget_tables.rst
 
-The tables above are from the release build of commit 3e7fd70 (release 1.3). Every group meets
-its budget in all eight contexts at SS and at FF. The least margin at SS is 7.8 ps on the result
-outputs (setup, slice 4, ``res_bus[310]``), and at FF 23.2 ps on the result outputs (hold,
-slice 0). The top's flow times
+The tables above are from release 1.4, the release build of commit c6a8285. Every group meets
+its budget in all eight contexts at SS and at FF. The least margin at SS is 26.1 ps on the result
+outputs (setup, slice 4, ``res_bus[310]``), and at FF 26.1 ps on the payload inputs (hold,
+slice 5, ``in1_bus[259]``). The top's flow times
 each slice with a copy of its timing views in which every budgeted port's arcs are held to its
 budget, so the top's repair works to the budgets and not to the slice's own slack. Sign-off,
 this check and the hand-off read the slice's own views. The run record Slice port budgets gives

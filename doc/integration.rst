@@ -7,8 +7,8 @@ spine and eight placed copies of the hardened partition ``inr_slice``. Its ports
 behaviour are given in the Dushanbe-INR interfaces document, and its floorplan and clocking in
 the Dushanbe-INR design plan, sections Floorplan, Clocks and crossings, and Resets. The long buses
 are documented in the Dushanbe-INR bus plan and the slice's budgets in the Dushanbe-INR slice port
-budgets document. Figures below name the run that made them, all from release 1.3, the build of
-commit 3e7fd70 from a clean checkout, unless stated otherwise.
+budgets document. Figures below name the run that made them, all from release 1.4, the build of
+commit c6a8285 from a clean checkout, unless stated otherwise.
 
 Hand-off views
 ==============
@@ -137,9 +137,9 @@ Clocks
 ``clk`` and ``pclk`` are asynchronous to each other, and the chip need not align them. Every register is on ``clk`` and is reached from APB through a four-phase request
 and acknowledge whose two signals cross through two-stage synchronizers. Each stream and the
 response port are timed to ``clk`` at the pin, and APB to ``pclk``. The clock tree of ``clk``
-inside the block reaches the slices' ``clk`` pins about 270 to 345 ps after the port at SS (the
-flow's routed timing reports of the release layout), and the port budgets of the slices count from
-that tree.
+inside the block reaches the slices' ``clk`` pins about 190 to 235 ps after the port at SS (the
+budget check of the release layout, in the Dushanbe-INR slice port budgets document), and the
+port budgets of the slices count from that tree.
 
 Resets
 ======
@@ -223,7 +223,7 @@ Supply
 The block has one supply net of each rail, ``VDD`` and ``VSS``, which it takes on its M9 straps.
 Each strap is four fingers of 1.8 um, 1 um apart (10.2 um in all), running north-south from
 y = 1.08 to 267.3 um, and the straps of each rail repeat every 25 um, 23 of each rail across the
-die (routed DEF of release 1.3). M8 runs east-west under them, joined across the gaps between
+die (routed DEF of release 1.4). M8 runs east-west under them, joined across the gaps between
 slices, and reaches the slices' M6 supply pins through single-cut M7 stubs that keep clear of the
 chip's tracks.
 
@@ -243,25 +243,25 @@ sources. The chip's bump map is not yet known, and the drop must be read again o
      - Run
    * - slice
      - 1%
-     - 0.91% on VDD (6.4 mV) and 0.89% on VSS, each slice at its own 17.1 mW
+     - 0.93% on VDD (6.5 mV) and 0.89% on VSS, each slice at its own 17.8 mW
      - whole sign-off run of the slice
    * - top
      - 2%
-     - 1.22% on VDD and 1.47% on VSS, each slice's power at one node, the top's own cells 0.90%
-       and 0.90%; 0.50% and 0.57% at the slices' pins with each slice's current at its own
+     - 1.27% on VDD and 1.55% on VSS, each slice's power at one node, the top's own cells 0.96%
+       and 1.08%; 0.54% and 0.59% at the slices' pins with each slice's current at its own
        stubs
      - whole sign-off run of the top; ``make ir-spread`` on the powers of both whole runs
    * - both
      - 3%
-     - up to 2.36% (1.47% and 0.89%, added) as the sign-off check reads it, 1.46% (0.57% and
+     - up to 2.44% (1.55% and 0.89%, added) as the sign-off check reads it, 1.48% (0.59% and
        0.89%) at the slices with the current at the stubs
      - the runs above
 
 The figures are estimates. Each of the 45 SRAMs is taken at the specification's 1.2 mW, since
 the kit's register file model carries only placeholder power tables. Sign-off reads the file's
 power from a view without those tables (``make macro-views``) and adds the estimate. The engine
-then draws about 203 mW. With the kit's tables it drew 493.5 mW and missed the top's share
-(release 1.0). The worst point is on VSS, with 0.53% left to the top's share; the channel's north
+then draws about 211 mW. With the kit's tables it drew 493.5 mW and missed the top's share
+(release 1.0). The worst point is on VSS, with 0.45% left to the top's share; the channel's north
 VSS strap has its own M8 landing. If the SRAMs' real power is
 higher than the estimate, the drop must be read again with it.
 
@@ -296,9 +296,10 @@ that rests on the typical view.
      - 50 ps
      - FF
 
-With this timing the paths launched from a file meet setup at SS by 29.5 ps in the slice and
-3.3 ps at the top, and the paths captured at a file meet hold at FF by 15.5 and 16.4 ps
-(``make regfile-timing`` on the release build, sign-off extraction).
+With this timing the paths launched from a file meet setup at SS by 30.6 ps in the slice, and
+the paths captured at a file meet hold at FF by 24.5 ps in the slice (``make regfile-timing`` on
+the release build, sign-off extraction). At the top these paths were last timed on release 1.3,
+the build of commit 3e7fd70, where they met setup by 3.3 ps and hold by 16.4 ps.
 
 Scan
 ====
@@ -316,18 +317,18 @@ in the ``shift`` mode and low in ``func``. Every chain but the last is on ``clk`
    * - 0 to 31
      - slice *s* holds chains 4 *s* to 4 *s* + 3, each wired from its top port to the slice pin
        and back with no spine flip-flop
-     - 1,649 or 1,650
+     - 1,657 or 1,658
    * - 32 to 38
-     - the spine's 15,081 flip-flops on ``clk``
-     - 2,154 or 2,155
+     - the spine's 15,057 flip-flops on ``clk``
+     - 2,151
    * - 39
      - the APB unit's flip-flops on ``pclk``
      - 84
 
-The flip-flop counts are those of the routed DEFs (15,165 scan flip-flops in the spine, 6,597 in
+The flip-flop counts are those of the routed DEFs (15,141 scan flip-flops in the spine, 6,629 in
 each slice), and the shift simulation through every chain of both routed netlists passed in the
 release run. The spine's seven chains are the longest and set the
-shift time, 2,155 cycles at 100 MHz. Every
+shift time, 2,151 cycles at 100 MHz. Every
 flip-flop inverts its data along the chain, because the scan flops of the kit have only an
 inverted output. Synchronizer and reset-synchronizer stages are not on any chain. Every clock
 gate takes ``scan_en`` as its test enable. Both resets are held high while shifting.

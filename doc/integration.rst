@@ -296,10 +296,9 @@ that rests on the typical view.
      - 50 ps
      - FF
 
-With this timing the paths launched from a file meet setup at SS by 30.6 ps in the slice, and
-the paths captured at a file meet hold at FF by 24.5 ps in the slice (``make regfile-timing`` on
-the release build, sign-off extraction). At the top these paths were last timed on release 1.3,
-the build of commit 3e7fd70, where they met setup by 3.3 ps and hold by 16.4 ps.
+With this timing the paths launched from a file meet setup at SS by 30.6 ps in the slice and
+14.4 ps at the top, and the paths captured at a file meet hold at FF by 24.5 and 22.9 ps
+(``make regfile-timing`` on the release build, sign-off extraction).
 
 Scan
 ====

@@ -139,7 +139,12 @@ and acknowledge whose two signals cross through two-stage synchronizers. Each st
 response port are timed to ``clk`` at the pin, and APB to ``pclk``. The clock tree of ``clk``
 inside the block reaches the slices' ``clk`` pins about 190 to 235 ps after the port at SS (the
 budget check of the release layout, in the Dushanbe-INR slice port budgets document), and the
-port budgets of the slices count from that tree.
+port budgets of the slices count from that tree. The top's tree balances each slice by the mean
+clock arrival over the slice's registers, about 228 ps after its ``clk`` pin at SS and 125 ps at
+FF, so that the slices' registers and the head's take the clock within about 25 ps of each other
+at SS, and the port budgets of the block count from the mean over all of them. A chip that
+rebuilds the top's tree must balance the slices the same way, not by the slice view's longest
+internal clock path.
 
 Resets
 ======

@@ -183,8 +183,7 @@ difference was traced.
 
 The two sides are worst cases over different pins, so their margins do not add up to the slack
 of any one path. The timing of record across the boundary is the flat timing of both levels (the
-Dushanbe-INR bus plan, section Segment lengths and slack), which passes where the budget check
-misses.
+Dushanbe-INR bus plan, section Segment lengths and slack).
 
 .. include:: budget_tables.rst
 

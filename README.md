@@ -93,7 +93,7 @@ records beside it give the runs.
 | reserved M7 tracks | no top-level shape within 0.048 um of a chip track | none of the routed top's M7 shapes (`flow/check_tracks.py`) | met |
 | four-state reset | no control output unknown after reset | none at either level, routed netlists (`make gate-sim`) | met |
 | equivalence | last netlist equal to the RTL | both routed netlists proved, scan_en held at 0 (`make equiv-slice equiv-top`); the sign-off equivalence and RTL checks pass at both levels (whole runs) | met |
-| slice budgets in eight contexts | met | all 160 groups at SS and 80 at FF pass (`doc/budgets.rst`, tables from `make release-docs`) | met |
+| slice budgets in eight contexts | met | all 160 groups at SS and 80 at FF pass, least margin 26.1 ps (result setup, slice 4) and 26.1 ps (payload hold at FF, slice 5); the top's flow times the slices with views held to the budgets (`doc/budgets.rst`, tables from `make release-docs`) | met |
 | bus plan | every spine bus: stations, layers, repeaters, feedthroughs, worst flat slack per segment | `doc/bus_plan.rst`, tables from `make release-docs` on the release build: no feedthrough and no top wire over a slice below M7; 31 top nets cross slices on M7 (29 scan output nets, 1 scan input net, 1 response data net), no bus net; least segment slack +82.3 ps setup, +30.1 ps hold | met |
 | flat timing | met | func setup +9.0 ps at SS, hold +9.3 ps at FF; shift +138.3 and +9.3 ps, every net annotated (sign-off command's extraction of both levels) | met |
 | IR drop | 3% (1% slice, 2% top), each SRAM at 1.2 mW | slice 0.93% VDD, 0.89% VSS; top 1.27% VDD, 1.55% VSS (whole runs, each slice's current at one node); at most 0.59% at the slices' pins with each slice's current at its own stubs and 1.48% with the slice's own drop (`make ir-spread`); estimates, resting on the SRAM estimate (`runs/top_grid.rst`) | met |

@@ -131,9 +131,10 @@ Open or noted:
   entry every two cycles (row `bench_rate_windows_windows_enabled_seed_6` in `signoff/pending`).
   A queue of ten, the third mend tried, left 4 of 384 windows short for 16% more slice cells
   than the slice's outline holds, and was not kept (`runs/egress_and_rate.rst`).
-- Placed-stage rows in `signoff/pending` (slice setup and hold, top setup, with the slices timed
-  by views held to their budgets), all met after the tree; their figures are release 1.3's and
-  were not read again on this build.
+- Placed-stage rows in `signoff/pending`, with ideal clocks: slice setup -8.7 ps (the queue's
+  pick of the next pop) and hold -6.1 ps, top setup -106.4 ps (the response merge into its
+  output registers, the slices timed by views held to their budgets), all met after the tree
+  (clean-clone CI of commit 11d41bd).
 - `--release` was not run on release 1.4's build, since rows stay in `signoff/pending`.
 - The top's global routing ends 1,593 tracks over the adjusted capacity, all with free tracks
   (2,556 in release 1.3).

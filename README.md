@@ -35,12 +35,14 @@ timing rows. It is a new layout of release 1.3's RTL with three mends:
 - Egress: since the held-result repair, every completion behind a held result was held too and
   left only through a re-read. Completions now pass held results one between two re-reads, and a
   held result with room asks for empty cycles after four cycles instead of 32. Under twice the
-  egress's load, `m_axis_tvalid` is high in 91.6% of the cycles in which a result waits, against
-  57.8% on release 1.3's RTL (`runs/egress_and_rate.rst`).
+  egress's load, `m_axis_tvalid` is high in 91.6% of the cycles in which a result waits (long run
+  `egress_overload`, clean-clone CI of commit 11d41bd), against 57.8% with the same bench on
+  release 1.3's RTL (`runs/egress_and_rate.rst`).
 - Rate: a slice pops the oldest queued entry of another slot than the one popped in the previous
   cycle, so a run to one slot no longer stalls the queue while other slots wait, and the head's
   shadow counts the queue after the pop of its cycle. Of the stated workload's 192 windows in the
-  long bench, 191 take 16,000 beats; release 1.3's RTL left 13 short.
+  long bench, 191 take 16,000 beats (the same CI); with the same bench release 1.3's RTL left 13
+  short.
 
 A review of the changed plan found eight faults (`doc/design_review.rst`, W1 to W8); one changed
 the RTL (a held-result request no longer restarts the scanner's period). Every figure below comes

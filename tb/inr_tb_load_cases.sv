@@ -1571,8 +1571,11 @@
     power_on_reset();
     held_lowest_slot(random_range(0, 7));
 
-    power_on_reset();
-    release_behind_pairs(random_range(0, 7), 8'd140, 8'd141);
+    // every slice, since a fault may sit in one slice's queue alone
+    for (int each = 0; each < 8; each++) begin
+      power_on_reset();
+      release_behind_pairs(each, 8'd140, 8'd141);
+    end
   endtask
 
   // the workload in four windows after the warm-up, over trees lowest to highest

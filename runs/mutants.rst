@@ -241,5 +241,9 @@ RTL with the mutation made by hand.
        is in the queue, swept over 32 offsets (commit 11d41bd)
      - the queue's ``passed_over`` assertion: ``slice input queue held an item of another slot``
 
-The whole mutant check was not run again on the commits with the cases; the clean-clone CI of
-commit 11d41bd runs the sign-off bench, coverage and mutant checks of both levels.
+The clean-clone CI of commit 11d41bd ran the sign-off bench, coverage and mutant checks of both
+levels. The slice's caught 99 there (29 of 30 and 19 of 20, the survivors 7 and 92 above). The
+top's still left 103, since that mutant changes slice 1's queue alone and the case ran on one
+slice drawn at random (slice 3 on the default seed). The case now runs on every slice (commit
+after 11d41bd), and the top's bench and mutant checks on it (``signoff run signoff/inr_top.toml
+--only lock,design,bench,mutants``) caught 29 of 30 and 20 of 20, the survivor being 5 above.

@@ -114,8 +114,8 @@ The slice's survivors are 7 (the test enable of a lane's clock gate) and 92 (the
 the key match), both shown equivalent before (Mutants of the repaired slot logic), and 99 (the
 limit on completions that pass held results). The top's are 5 (the ingress order compare, shown
 equivalent before) and 103 (the slice queue's check of a release written behind a beat of each
-bus). Both of the new ones got a case in the repairs run after the release commit (54004e6 and
-11d41bd), each seen to fail on its mutant. The queue's ordered list and pick added about 1,700
+bus). Both of the new ones got a case in the repairs run after the release commit (54004e6, and
+11d41bd, which e31a27e runs on every slice), each seen to fail on its mutant. The queue's ordered list and pick added about 1,700
 synthesized cells to a slice, whose routed cells now fill 67.7% of its rows against 65.8%, inside
 the project's limit of 68%.
 

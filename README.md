@@ -101,7 +101,7 @@ records beside it give the runs.
 | IR drop | 3% (1% slice, 2% top), each SRAM at 1.2 mW | slice 0.93% VDD, 0.89% VSS; top 1.27% VDD, 1.55% VSS (whole runs, each slice's current at one node); at most 0.59% at the slices' pins with each slice's current at its own stubs and 1.48% with the slice's own drop (`make ir-spread`); estimates, resting on the SRAM estimate (`runs/top_grid.rst`) | met |
 | power, typical corner, workload | reported | slice 17.81 mW, top 210.9 mW (17.08 and 202.9 mW in release 1.3); leakage 0.067 and 0.185 mW | reported |
 | coverage | 90% of lines and branches | top 99.6% and 99.1%; slice 99.7% and 99.6% (sign-off coverage check) | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | release run: top 29 of 30 and 19 of 20, slice 29 of 30 and 18 of 20; the two new survivors have cases since (commits 54004e6 and 11d41bd), the others are shown equivalent (`runs/mutants.rst`) | met, in CI |
+| mutants | 85% of 30, 70% of 20 in control | release run: top 29 of 30 and 19 of 20, slice 29 of 30 and 18 of 20; the two new survivors have cases since (commits 54004e6, and 11d41bd with e31a27e), caught by the CI of 11d41bd (slice 29 of 30 and 19 of 20) and by the top's mutant check on e31a27e (29 of 30 and 20 of 20); the others are shown equivalent (`runs/mutants.rst`) | met, in CI |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks); both whole runs recorded in `runs/signoff.csv` (`runs/release_1_4.rst`); `--release` was not run, since rows stay in `signoff/pending` | met |
 
 ## Closed and open

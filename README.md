@@ -186,14 +186,15 @@ levels, slice first, with the project's own checks; it runs every step even afte
 and fails at the end. `make macro-views` writes the register file's power view that both
 sign-off configurations read; `make signoff` and CI run it first.
 
-A clean-clone run of `.ci/run` at commit 58a6694, with HOME set to a new empty folder, no
-inherited environment beyond PATH and eight threads, passed all 23 steps in 51 minutes, beside the
-post-release steps of release 1.3 on the same machine; the commits after it change documents,
-records, the pictures and the README. Flat timing passed there as listed misses, with the
-figures of the release build. Release 1.3 is a clean-clone run of `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record` at commit 3e7fd70 (`runs/release_1_3.rst`): 86 minutes, both levels
-SIGNOFF PASS, every project check passing but flat timing, whose misses the commit after it lists
-in `signoff/pending`.
+A clean-clone run of `.ci/run` at commit 11d41bd, with HOME set to a new empty folder, no
+inherited environment beyond PATH and eight threads, passed all 23 steps in 54 minutes, beside the
+post-release steps of release 1.4 on the same machine; its long bench reported the listed
+`rate_windows` run as open. The commits after it change documents, records, the README and one
+bench case, which runs on every slice since commit e31a27e; the sign-off bench, coverage and
+mutant checks of both levels passed on that commit (`--only` runs). Release 1.4 is a clean-clone
+run of `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` at commit c6a8285
+(`runs/release_1_4.rst`): 109 minutes, both levels SIGNOFF PASS and every project check passing,
+flat timing included.
 
 ## Building
 

@@ -434,6 +434,15 @@ First full pass
      - not read
      - 0
      - slice 67.7% of its rows (limit 68%)
+   * - Release 1.4
+     - c6a8285
+     - slice and top
+     - routed, clean checkout
+     - +29.1 and +14.4 (sign-off); flat +9.0
+     - +9.3 and +11.4 (sign-off); flat +9.3
+     - 2 and 1,593 over the adjusted capacity (global route log), all with free tracks
+     - 0
+     - 43,321 and 79,667 routed cells, 10,157 hold cells in the engine
 
 Records of this pass: Slice clock tree and routing, Top global-route congestion, Top routing, RTL freeze,
 Slice scan inputs as the RTL connects them, Top grid, Slice port budgets in the eight placed
@@ -441,4 +450,4 @@ contexts, Closure of both levels, Release 1.0, Release 1.1, Scan chain order aft
 hold budgets from the routed layouts, Hold repair margin and the remaining hold cells, Register
 file derate, Port budget reference on the routed top, Release 1.2, Repairs of the slot and table
 logic, Release 1.3, Flat timing and the top's clock tree, Egress under overload and the sustained
-rate.
+rate, Release 1.4.

@@ -49,6 +49,9 @@ module inr_dispatch
 );
 
   localparam int RELEASE_DEPTH = 12;
+  localparam int RELEASE_PATIENCE = 7;
+  localparam int RELEASE_CROWD = 3;
+  localparam int WITHHOLD_AFTER = 12;
 
   // stage 2 registers
   typedef struct packed {
@@ -180,6 +183,23 @@ module inr_dispatch
     end
   end
 
+  // a release takes the room that the contributions of its cycle leave, and claims room ahead
+  // of them once it has waited RELEASE_PATIENCE cycles or RELEASE_CROWD releases wait, well
+  // before the release queue stops the result bus
+  logic [2:0] release_wait;
+  logic release_urgent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_wait <= '0;
+    end else if (release_go || !release_valid) begin
+      release_wait <= '0;
+    end else if (!release_urgent) begin
+      release_wait <= release_wait + 3'd1;
+    end
+  end
+
+  assign release_urgent = (release_wait == 3'(RELEASE_PATIENCE)) || (release_count >= 4'(RELEASE_CROWD));
   assign release_valid = (release_count != 4'd0);
   assign {release_head_slice, release_head_slot} = release_head;
   assign release_space = 4'(RELEASE_DEPTH) - release_count;
@@ -261,7 +281,54 @@ module inr_dispatch
                             || (older_skid && (skid_slice[OTHER] == slice_of[p]));
   end
 
-  // dispatch decision: the release takes room first, then the older beat
+  // idle requests: the slice gets a gap in every second cycle of its request, and its dispatch
+  // is withheld only once the request has lasted WITHHOLD_AFTER cycles. A request for one held
+  // result ends with the first gap's re-read, a round trip of at most 9 cycles.
+  logic [3:0] request_age [SLICES];
+  logic [SLICES-1:0] gap_pending;
+  logic [SLICES-1:0] gap_wanted;
+  logic [SLICES-1:0] gap_pick;
+  logic [SLICES-1:0] withheld;
+  logic gap_go;
+  logic [2:0] gap_slice;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_request
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        request_age[s] <= '0;
+      end else if (!idle_request[s]) begin
+        request_age[s] <= '0;
+      end else if (request_age[s] != 4'(WITHHOLD_AFTER)) begin
+        request_age[s] <= request_age[s] + 4'd1;
+      end
+    end
+
+    assign gap_wanted[s] = gap_pending[s] || (idle_request[s] && !request_age[s][0] && !withheld[s]);
+    assign withheld[s] = (request_age[s] == 4'(WITHHOLD_AFTER));
+  end
+
+  assign gap_pick = gap_wanted & (~gap_wanted + SLICES'(1));
+  assign gap_go = (gap_wanted != '0);
+
+  always_comb begin
+    gap_slice = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (gap_pick[s]) begin
+        gap_slice = 3'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_pending <= '0;
+    end else begin
+      gap_pending <= gap_wanted & ~gap_pick;
+    end
+  end
+
+  // dispatch decision: an urgent release takes room first, then the older beat, then a
+  // release that has not waited long
   logic [SLICES-1:0] room_one;
   logic [SLICES-1:0] room_two;
   logic [SLICES-1:0] room_three;
@@ -277,12 +344,24 @@ module inr_dispatch
     assign room_three[s] = room(shadow_count[s], 2'd2);
   end
 
-  assign release_go = release_valid && room_one[release_head_slice];
+  logic release_first;
+  logic release_late;
+  logic [1:0] beats_to_release;
+
+  assign release_first = release_valid && release_urgent && room_one[release_head_slice];
 
   for (genvar p = 0; p < 2; p++) begin : g_ready
-    assign ready[p] = valid[p] && lookup_ok[p] && head_room[p] && !idle_request[slice_of[p]] && !blocked_behind[p];
-    assign release_claim[p] = release_go && (release_head_slice == slice_of[p]);
+    assign ready[p] = valid[p] && lookup_ok[p] && head_room[p] && !withheld[slice_of[p]] && !blocked_behind[p];
+    assign release_claim[p] = release_first && (release_head_slice == slice_of[p]);
   end
+
+  assign beats_to_release = 2'(go[0] && (slice_of[0] == release_head_slice))
+                          + 2'(go[1] && (slice_of[1] == release_head_slice));
+  assign release_late = release_valid && !release_urgent
+                      && ((beats_to_release == 2'd0) ? room_one[release_head_slice]
+                          : (beats_to_release == 2'd1) ? room_two[release_head_slice]
+                          : room_three[release_head_slice]);
+  assign release_go = release_first || release_late;
 
   assign first = older_stage2[0];
   assign second = !first;
@@ -451,7 +530,27 @@ module inr_dispatch
     bus0 = outgoing;
   end
 
-  assign bus1 = launch[1];
+  // bus 1 carries no release, so its release fields name the slice that gets a gap
+  logic gap_launch;
+  logic [2:0] gap_launch_slice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_launch <= 1'b0;
+      gap_launch_slice <= '0;
+    end else begin
+      gap_launch <= gap_go;
+      gap_launch_slice <= gap_slice;
+    end
+  end
+
+  always_comb begin
+    bcast_bus_t outgoing;
+    outgoing = launch[1];
+    outgoing.release_valid = gap_launch;
+    outgoing.release_slice = gap_launch_slice;
+    bus1 = outgoing;
+  end
 
   // entries are booked from the launch register, one cycle late
   assign dispatch0 = launch[0].valid;
@@ -519,8 +618,14 @@ module inr_dispatch
       end
     end
 
-    assign oldest = candidate & (~candidate + QUEUE_DEPTH'(1));
-    assign pop = (candidate != '0);
+    // a gap for the slice leaves this cycle without a pop
+    logic gapped;
+    logic [QUEUE_DEPTH-1:0] first_candidate;
+
+    assign gapped = gap_launch && (gap_launch_slice == 3'(s));
+    assign first_candidate = candidate & (~candidate + QUEUE_DEPTH'(1));
+    assign oldest = gapped ? '0 : first_candidate;
+    assign pop = (candidate != '0) && !gapped;
 
     always_comb begin
       popped_slot = '0;
@@ -578,7 +683,7 @@ module inr_dispatch
     // an entry passes over only entries of the slot popped last
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_order_check
       shadow_passed_over : assert property (@(posedge clk) disable iff (!rst_n)
-          ((3'(i) < count_now) && (oldest[i:0] == '0)) |-> (last_valid_q && (listed[i] == last_slot_q)))
+          (!gapped && (3'(i) < count_now) && (oldest[i:0] == '0)) |-> (last_valid_q && (listed[i] == last_slot_q)))
         else $error("queue shadow held an entry of another slot");
     end
   end

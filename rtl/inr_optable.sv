@@ -646,10 +646,9 @@ module inr_optable
 
   // idle-cycle request: after a period of 1,024 cycles with fewer than eight scans, until
   // eight empty cycles have passed and eight scans have been issued; or after four cycles in
-  // which a held result could have been re-read but found no empty cycle, until eight empty
-  // cycles have passed. At the uniform load three cycles in four are empty, so four without
-  // one are rare there. A held-result request leaves the scanner's period running, so that
-  // frequent ones cannot hold off the scanner's own request.
+  // which a held result could have been re-read but found no empty cycle, until no result is
+  // held or eight empty cycles have passed. A held-result request leaves the scanner's period
+  // running, so that frequent ones cannot hold off the scanner's own request.
   logic [9:0] period;
   logic [3:0] scans;
   logic [1:0] reread_wait;
@@ -700,7 +699,7 @@ module inr_optable
       end
       if (!request_for_scans && trigger_scans) begin
         request_for_scans <= 1'b1;
-      end else if (drain[3] && (scans[3] || !request_for_scans || !scanner_on)) begin
+      end else if (request_for_scans ? (drain[3] && (scans[3] || !scanner_on)) : (drain[3] || !results_held)) begin
         sts_idle_request <= 1'b0;
       end
     end else begin

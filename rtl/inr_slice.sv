@@ -44,10 +44,9 @@ module inr_slice
   bcast_bus_t bus1;
   logic bus0_valid;
   logic bus1_valid;
-  logic release0;
-  logic release1;
   logic release_valid;
   logic [6:0] release_slot;
+  logic gap;
 
   assign bus0 = in0_bus;
   assign bus1 = in1_bus;
@@ -57,13 +56,11 @@ module inr_slice
     else $error("slice_id changed");
   assign bus0_valid = bus0.valid[slice_id];
   assign bus1_valid = bus1.valid[slice_id];
-  assign release0 = bus0.release_valid && (bus0.release_slice == slice_id);
-  assign release1 = bus1.release_valid && (bus1.release_slice == slice_id);
-  assign release_valid = release0 || release1;
-  assign release_slot = release0 ? bus0.release_slot : bus1.release_slot;
+  assign release_valid = bus0.release_valid && (bus0.release_slice == slice_id);
+  assign release_slot = bus0.release_slot;
 
-  single_release : assert property (@(posedge clk) disable iff (!rst_n) !(release0 && release1))
-    else $error("two slot releases for one slice in one cycle");
+  // bus 1 carries no release: its release fields name the slice that gets a gap
+  assign gap = bus1.release_valid && (bus1.release_slice == slice_id);
 
   // input queue
   logic pop;
@@ -91,6 +88,7 @@ module inr_slice
     .bus1(bus1),
     .release_valid(release_valid),
     .release_slot(release_slot),
+    .gap(gap),
     .pop(pop),
     .pop_copy(pop_copy),
     .head_release(head_release),

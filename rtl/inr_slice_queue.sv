@@ -11,6 +11,7 @@ module inr_slice_queue
   input  bcast_bus_t bus1,
   input  logic release_valid,
   input  logic [6:0] release_slot,
+  input  logic gap,
 
   output logic pop,
   output logic [5:0] pop_copy,
@@ -338,14 +339,15 @@ module inr_slice_queue
     else $error("queue pick differs from the oldest candidate");
 
   // pop is a register, so the read addresses settle early. Its copies drive the five memory
-  // address selects and the lookup header loads, to keep each fanout low.
+  // address selects and the lookup header loads, to keep each fanout low. A gap on the bus
+  // leaves the next cycle without a pop, as the head's shadow of the queue expects.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pop <= 1'b0;
       pop_copy <= '0;
     end else begin
-      pop <= pop_next;
-      pop_copy <= {6{pop_next}};
+      pop <= pop_next && !gap;
+      pop_copy <= {6{pop_next && !gap}};
     end
   end
 
@@ -416,10 +418,10 @@ module inr_slice_queue
     else $error("slice input queue popped one slot in two consecutive cycles");
 
   // an item passes over only items of the slot popped in the previous cycle, so the items of
-  // one slot leave in their order
+  // one slot leave in their order; a gap holds every item
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_order_check
     passed_over : assert property (@(posedge clk) disable iff (!rst_n)
-        ((3'(i) < count) && (!pop || (3'(i) < pick))) |-> ($past(pop) && (order_slot[i] == $past(head_slot))))
+        (!$past(gap) && (3'(i) < count) && (!pop || (3'(i) < pick))) |-> ($past(pop) && (order_slot[i] == $past(head_slot))))
       else $error("slice input queue held an item of another slot");
   end
 

@@ -29,7 +29,7 @@ module inr_rsp_merge
 );
 
   // a slice's fifo keeps two entries for abort records beside those of its contributions
-  localparam int SLICE_DEPTH = 16;
+  localparam int SLICE_DEPTH = 20;
   localparam int ABORT_DEPTH = 2;
   localparam int HEAD_DEPTH = 4;
   localparam int SOURCES = SLICES + 2;

@@ -1605,12 +1605,13 @@
       start_stalls[0] = stall_cycles[0];
       start_stalls[1] = stall_cycles[1];
       start_starved = starved_cycles;
+      fewest_open = open_target;
       wait_cycles(8000);
       beats = total_beats() - start_beats;
       cycles = cycle - start_cycle;
-      $display("rate window %0d, scanner %s: %0d beats in %0d cycles, stalled port cycles %0d and %0d, %0.6f contributions a cycle",
+      $display("rate window %0d, scanner %s: %0d beats in %0d cycles, stalled port cycles %0d and %0d, %0.6f contributions a cycle, fewest operations open %0d",
                window, state, beats, cycles, stall_cycles[0] - start_stalls[0],
-               stall_cycles[1] - start_stalls[1], rate_of(beats, cycles));
+               stall_cycles[1] - start_stalls[1], rate_of(beats, cycles), fewest_open);
       if (starved_cycles != start_starved) begin
         fail($sformatf("the generator had no beat to offer in %0d port cycles", starved_cycles - start_starved));
       end

@@ -8,6 +8,7 @@
   int dup_percent;
   int retry_percent;
   longint starved_cycles;
+  int fewest_open;
   bit traffic_closing;
   bit slot_claimed[1024];
   bit [7:0] completed_tree[$];
@@ -111,6 +112,9 @@
 
     if (!traffic_closing) begin
       traffic_refill();
+      if (open_operations.size() < fewest_open) begin
+        fewest_open = open_operations.size();
+      end
     end
     if (open_operations.size() == 0) begin
       starved_cycles++;

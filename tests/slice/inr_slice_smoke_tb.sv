@@ -99,6 +99,9 @@ module inr_slice_smoke_tb;
   bit release_results;
   bit withhold;
   bit honor_idle_request;
+  bit send_gaps;
+  bit gap_last;
+  int gaps_held;
   contribution_t pool[16];
   result_bus_t expected_results[$];
   int errors;
@@ -363,7 +366,11 @@ module inr_slice_smoke_tb;
           pick = i;
         end
       end
-      pop = (pick >= 0);
+      // a gap in the last cycle leaves this one without a pop
+      if (gap_last && pick >= 0) begin
+        gaps_held++;
+      end
+      pop = (pick >= 0) && !gap_last;
       if (pop != dut.u_queue.pop) begin
         $display("ERROR queue pop %0d, shadow predicts %0d", dut.u_queue.pop, pop);
         errors++;
@@ -431,10 +438,23 @@ module inr_slice_smoke_tb;
         int slot;
         slot = pending_release.pop_front();
         queued.push_back('{1'b1, 1'b0, slot, c});
+        bus0.release_valid = 1'b1;
+        bus0.release_slice = SLICE;
+        bus0.release_slot = 7'(slot);
+        written.push_back(slot);
+      end
+
+      // gaps ride on bus 1's release fields, for this slice or another
+      gap_last = 1'b0;
+      if (send_gaps && $urandom_range(99) < 10) begin
+        gap_last = 1'b1;
         bus1.release_valid = 1'b1;
         bus1.release_slice = SLICE;
-        bus1.release_slot = 7'(slot);
-        written.push_back(slot);
+        bus1.release_slot = 7'($urandom_range(127));
+      end else if (send_gaps && $urandom_range(99) < 10) begin
+        bus1.release_valid = 1'b1;
+        bus1.release_slice = 3'(SLICE + $urandom_range(1, 7));
+        bus1.release_slot = 7'($urandom_range(127));
       end
 
       if (pop) begin
@@ -699,6 +719,7 @@ module inr_slice_smoke_tb;
     // random traffic over colliding keys, with held results, releases and aborts
     release_results = 1'b1;
     honor_idle_request = 1'b1;
+    send_gaps = 1'b1;
     timeout = 16'd3;
     for (int k = 0; k < 8; k++) begin
       seq = seq_for_slice(8'(60 + k), 16'(11000 + 40 * k));
@@ -741,8 +762,9 @@ module inr_slice_smoke_tb;
     end
     check(expected_results.size() == 0, "results missing");
     check(overtakes > 0, "no entry passed an entry of the slot popped before it");
-    $display("contributions %0d, records %0d, results %0d, aborts %0d, interlock bubbles %0d, overtakes %0d, held cycles %0d",
-             sent_count, records_checked, results_checked, aborts_checked, interlock_bubbles, overtakes, held_seen);
+    check(gaps_held > 0, "no gap held back a pop");
+    $display("contributions %0d, records %0d, results %0d, aborts %0d, interlock bubbles %0d, overtakes %0d, held cycles %0d, pops held by a gap %0d",
+             sent_count, records_checked, results_checked, aborts_checked, interlock_bubbles, overtakes, held_seen, gaps_held);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;

@@ -283,7 +283,9 @@ module inr_dispatch
 
   // idle requests: the slice gets a gap in every second cycle of its request, and its dispatch
   // is withheld only once the request has lasted WITHHOLD_AFTER cycles. A request for one held
-  // result ends with the first gap's re-read, a round trip of at most 9 cycles.
+  // result ends with the first gap's re-read, a round trip of at most 9 cycles. A slice that was
+  // withheld in the last 64 cycles is under sustained load, and its next request withholds at
+  // once, as a long wait for gaps would leave its held results longer in the accumulator.
   logic [3:0] request_age [SLICES];
   logic [SLICES-1:0] gap_pending;
   logic [SLICES-1:0] gap_wanted;
@@ -303,8 +305,21 @@ module inr_dispatch
       end
     end
 
+    logic [5:0] recent;
+
+    // cycles since the slice was last withheld
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        recent <= '0;
+      end else if (request_age[s] == 4'(WITHHOLD_AFTER)) begin
+        recent <= '1;
+      end else if (recent != '0) begin
+        recent <= recent - 6'd1;
+      end
+    end
+
     assign gap_wanted[s] = gap_pending[s] || (idle_request[s] && !request_age[s][0] && !withheld[s]);
-    assign withheld[s] = (request_age[s] == 4'(WITHHOLD_AFTER));
+    assign withheld[s] = (request_age[s] == 4'(WITHHOLD_AFTER)) || (idle_request[s] && (recent != '0));
   end
 
   assign gap_pick = gap_wanted & (~gap_wanted + SLICES'(1));

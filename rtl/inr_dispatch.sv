@@ -423,18 +423,15 @@ module inr_dispatch
     pass_agrees : assert property (@(posedge clk) disable iff (!rst_n) !valid[p] || (pass[p] == (kind[p] == RSP_EMPTY)))
       else $error("head check and pass disagree");
 
-    always_comb begin
-      answer.seq = header[p].seq;
-      answer.child = header[p].child;
-      answer.tree = header[p].tree;
-      answer.port = 1'(p);
-      answer.kind = kind[p];
-    end
-
-    // the answer is written into its fifo one cycle after the launch, so
-    // the table read ends at these registers
+    // the answer is written into its fifo one cycle after the launch. The entry and the beat's
+    // fields are registered and the kind is found behind them, so the table read ends at these
+    // registers and the head check's compares have the next cycle.
     logic answer_valid_q;
-    rsp_record_t answer_q;
+    tree_entry_t answer_entry_q;
+    logic [15:0] answer_seq_q;
+    logic [3:0] answer_child_q;
+    logic [7:0] answer_tree_q;
+    logic [7:0] answer_epoch_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -446,12 +443,24 @@ module inr_dispatch
 
     always_ff @(posedge clk) begin
       if (valid[p]) begin
-        answer_q <= answer;
+        answer_entry_q <= table_entry[p];
+        answer_seq_q <= header[p].seq;
+        answer_child_q <= header[p].child;
+        answer_tree_q <= header[p].tree;
+        answer_epoch_q <= header[p].epoch;
       end
     end
 
+    always_comb begin
+      answer.seq = answer_seq_q;
+      answer.child = answer_child_q;
+      answer.tree = answer_tree_q;
+      answer.port = 1'(p);
+      answer.kind = check(answer_entry_q, answer_epoch_q, answer_seq_q, answer_child_q);
+    end
+
     assign head_valid[p] = answer_valid_q;
-    assign head_record[p] = answer_q;
+    assign head_record[p] = answer;
   end
 
   bcast_bus_t launch [2];

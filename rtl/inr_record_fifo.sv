@@ -21,6 +21,7 @@ module inr_record_fifo #(
 
   logic [31:0] entries [DEPTH];
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] second_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [COUNT_BITS-1:0] count;
 
@@ -33,6 +34,7 @@ module inr_record_fifo #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
+      second_pointer <= POINTER_BITS'(1 % DEPTH);
       write_pointer <= '0;
       count <= '0;
     end else begin
@@ -40,9 +42,11 @@ module inr_record_fifo #(
         write_pointer <= advance(write_pointer);
       end
       if (pop_second) begin
-        read_pointer <= advance(advance(read_pointer));
+        read_pointer <= advance(second_pointer);
+        second_pointer <= advance(advance(second_pointer));
       end else if (pop) begin
-        read_pointer <= advance(read_pointer);
+        read_pointer <= second_pointer;
+        second_pointer <= advance(second_pointer);
       end
       count <= count + COUNT_BITS'(write) - COUNT_BITS'(pop) - COUNT_BITS'(pop_second);
     end
@@ -55,10 +59,15 @@ module inr_record_fifo #(
   end
 
   assign head_record = entries[read_pointer];
-  assign second_record = entries[advance(read_pointer)];
+  // the second entry's pointer is kept in a register of its own, to keep the increment off
+  // the merge's path
+  assign second_record = entries[second_pointer];
   assign not_empty = (count != '0);
   assign two_waiting = (count > COUNT_BITS'(1));
   assign not_full = (count != COUNT_BITS'(DEPTH));
+
+  second_follows : assert property (@(posedge clk) disable iff (!rst_n) second_pointer == advance(read_pointer))
+    else $error("record fifo second pointer out of step");
 
   fifo_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(write && !pop && !not_full))
     else $error("record fifo overflow");

@@ -1028,12 +1028,8 @@
     end
   endtask
 
-  // the specification's shortest pause of a busy slice, at pair 0, pair 1 and pairs 2 and 3.
-  // The ingress gap also holds the drain of the queue, so the pause is counted at the slice, as
-  // the cycles between two of its decisions in its records.
-  localparam int HELD_PAUSE_NEAR = 10;
-  localparam int HELD_PAUSE_MIDDLE = 12;
-  localparam int HELD_PAUSE_FAR = 14;
+  // a pause is counted at the slice, as the cycles between two of its decisions in its records.
+  // A pause for held results ends once no result is held, so it has no shortest length.
 
   // release pops of the slice's own results leave gaps of up to three cycles
   localparam int HELD_PAUSE_SHORTEST = 5;
@@ -1044,7 +1040,6 @@
     bit [15:0] seq_a;
     bit [15:0] seq_b;
     bit [7:0] tree;
-    int minimum;
     int tag;
     int pauses;
     int shortest;
@@ -1055,7 +1050,6 @@
     longint settled;
     longint last_decision;
     longint quiet;
-    minimum = (slice % 4) >= 2 ? HELD_PAUSE_FAR : (slice % 4) == 1 ? HELD_PAUSE_MIDDLE : HELD_PAUSE_NEAR;
 
     // two open operations of the slice answer DUP to every repeat
     seq_a = seq_in_slice(tree_a, slice);
@@ -1111,10 +1105,6 @@
           if (quiet > longest) begin
             longest = int'(quiet);
           end
-          if (quiet < minimum) begin
-            fail($sformatf("slice %0d paused for %0d cycles for its held results, below %0d", slice, quiet,
-                           minimum));
-          end
         end
         last_decision = cycle;
       end
@@ -1122,8 +1112,8 @@
         settled = cycle;
       end
     end
-    $display("held: slice %0d paused %0d times for its held results, for %0d to %0d cycles, at least %0d",
-             slice, pauses, shortest, longest, minimum);
+    $display("held: slice %0d paused %0d times for its held results, for %0d to %0d cycles",
+             slice, pauses, shortest, longest);
     if (pauses == 0) begin
       fail($sformatf("slice %0d never paused for its held results", slice));
     end

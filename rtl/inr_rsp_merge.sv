@@ -93,38 +93,34 @@ module inr_rsp_merge
 
   // two records a beat, round robin over the sources: one from each of the first two
   // sources waiting, or two from one source when no other waits
-  localparam int INDEX_BITS = $clog2(SOURCES);
-
-  logic [INDEX_BITS-1:0] pointer;
-  logic [INDEX_BITS-1:0] first;
-  logic [INDEX_BITS-1:0] second;
+  // the round robin is kept as a mask of the sources at or after the pointer, so that the
+  // first and second sources are found by two lowest-bit searches, and the records are
+  // selected by one-hot and-or trees
+  logic [SOURCES-1:0] after_pointer;
+  logic [SOURCES-1:0] waiting_after;
+  logic [SOURCES-1:0] first_hot;
+  logic [SOURCES-1:0] second_hot;
+  logic [SOURCES-1:0] rest;
+  logic [SOURCES-1:0] rest_after;
+  logic [SOURCES-1:0] last_hot;
   logic first_found;
   logic second_found;
   logic first_twice;
   logic load;
 
-  always_comb begin
-    logic [INDEX_BITS:0] index;
-    first = '0;
-    second = '0;
-    first_found = 1'b0;
-    second_found = 1'b0;
-    for (int i = 0; i < SOURCES; i++) begin
-      index = {1'b0, pointer} + (INDEX_BITS + 1)'(i);
-      if (index >= (INDEX_BITS + 1)'(SOURCES)) begin
-        index = index - (INDEX_BITS + 1)'(SOURCES);
-      end
-      if (not_empty[index[INDEX_BITS-1:0]]) begin
-        if (!first_found) begin
-          first = index[INDEX_BITS-1:0];
-          first_found = 1'b1;
-        end else if (!second_found) begin
-          second = index[INDEX_BITS-1:0];
-          second_found = 1'b1;
-        end
-      end
-    end
-  end
+  function automatic logic [SOURCES-1:0] lowest_source(input logic [SOURCES-1:0] mask);
+    logic [SOURCES-1:0] bit_set;
+    bit_set = mask & (~mask + SOURCES'(1));
+    return bit_set;
+  endfunction
+
+  assign waiting_after = not_empty & after_pointer;
+  assign first_hot = (waiting_after != '0) ? lowest_source(waiting_after) : lowest_source(not_empty);
+  assign rest = not_empty & ~first_hot;
+  assign rest_after = waiting_after & ~first_hot;
+  assign second_hot = (rest_after != '0) ? lowest_source(rest_after) : lowest_source(rest);
+  assign first_found = (not_empty != '0);
+  assign second_found = (rest != '0);
 
   // the sources see a registered ready: a beat that meets a held output
   // register waits in the spare register, so rsp_ready only steers the
@@ -132,16 +128,30 @@ module inr_rsp_merge
   logic spare_valid;
   logic [63:0] spare_data;
   logic [63:0] beat;
+  logic [31:0] first_record;
+  logic [31:0] first_second_record;
+  logic [31:0] second_record;
+
+  always_comb begin
+    first_record = '0;
+    first_second_record = '0;
+    second_record = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      first_record = first_record | (first_hot[source] ? head_of[source] : 32'd0);
+      first_second_record = first_second_record | (first_hot[source] ? second_of[source] : 32'd0);
+      second_record = second_record | (second_hot[source] ? head_of[source] : 32'd0);
+    end
+  end
 
   assign load = !spare_valid;
-  assign first_twice = first_found && !second_found && two_waiting[first];
-  assign beat[31:0] = first_found ? head_of[first] : 32'd0;
+  assign first_twice = first_found && !second_found && ((first_hot & two_waiting) != '0);
+  assign beat[31:0] = first_record;
 
   always_comb begin
     if (second_found) begin
-      beat[63:32] = head_of[second];
+      beat[63:32] = second_record;
     end else if (first_twice) begin
-      beat[63:32] = second_of[first];
+      beat[63:32] = first_second_record;
     end else begin
       beat[63:32] = 32'd0;
     end
@@ -150,33 +160,25 @@ module inr_rsp_merge
   always_comb begin
     pop = '0;
     pop_second = '0;
-    if (load && first_found) begin
-      pop[first] = 1'b1;
-    end
-    if (load && second_found) begin
-      pop[second] = 1'b1;
+    if (load) begin
+      pop = first_hot | second_hot;
     end
     if (load && first_twice) begin
-      pop_second[first] = 1'b1;
+      pop_second = first_hot;
     end
   end
 
-  function automatic logic [INDEX_BITS-1:0] after(input logic [INDEX_BITS-1:0] index);
-    logic [INDEX_BITS-1:0] next;
-    next = (index == INDEX_BITS'(SOURCES - 1)) ? '0 : index + 1'b1;
-    return next;
-  endfunction
+  // the next pointer is the source after the last one served
+  assign last_hot = second_found ? second_hot : first_hot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       spare_valid <= 1'b0;
-      pointer <= '0;
+      after_pointer <= '1;
     end else begin
-      if (load && second_found) begin
-        pointer <= after(second);
-      end else if (load && first_found) begin
-        pointer <= after(first);
+      if (load && first_found) begin
+        after_pointer <= last_hot[SOURCES-1] ? '1 : ~((last_hot << 1) - SOURCES'(1));
       end
       if (!rsp_valid || rsp_ready) begin
         rsp_valid <= spare_valid || first_found;

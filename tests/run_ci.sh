@@ -42,7 +42,7 @@ function_lane() {
   step function test-slice make -f tests/slice.mk test-slice
   step function test-apb make -f tests/apb.mk test-apb
   step function test-top make -f tests/top.mk test-top
-  step function bench-long make -f tests/bench_long.mk test-bench-long
+  step function bench-long make -f tests/bench_long.mk test-bench-long LONG_JOBS="$function_cores"
   step function function-top signoff run signoff/inr_top.toml \
     --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j "$function_cores" --out "$log_dir/function-top"
   step function function-slice signoff run signoff/inr_slice.toml \

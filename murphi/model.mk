@@ -60,21 +60,26 @@ $(eval $(call model_run,pipeline_no_table_after_write_bypass,$(MODEL_PIPELINE),B
 $(eval $(call model_run,pipeline_release_first,$(MODEL_PIPELINE),RELEASE_LAST,,phantom operation allocated))
 $(eval $(call model_run,pipeline_release_before_write,$(MODEL_PIPELINE),RELEASE_AT_WRITE,,phantom operation allocated))
 
+# a gap that the shadow leaves out lets it pop an entry that the queue keeps
+$(eval $(call model_run,pipeline_shadow_without_gap,$(MODEL_PIPELINE),SHADOW_GAP,,invariant "shadow equals the queue" failed))
+
 # a third operation in a slot of its own: with a fifo of one, two results are held at once,
-# and with the slice's fifo of two, a result is held behind two
-$(eval $(call model_run,pipeline_held,$(MODEL_PIPELINE),COLLIDE,THIRD,))
-$(eval $(call model_run,pipeline_held_deep,$(MODEL_PIPELINE),COLLIDE,THIRD DEEP_RESULT,))
-$(eval $(call model_run,pipeline_held_clear_at_return,$(MODEL_PIPELINE),COLLIDE HELD_CLEAR_AT_ISSUE,THIRD DEEP_RESULT,result sent twice))
-$(eval $(call model_run,pipeline_reread_ignores_write,$(MODEL_PIPELINE),COLLIDE REREAD_ROOM_AT_WRITE,THIRD,result fifo overflow))
+# and with the slice's fifo of two, a result is held behind two. The held runs leave out gaps
+# and the release's yield, with which the first of them passed five minutes at 1.6 million
+# states.
+$(eval $(call model_run,pipeline_held,$(MODEL_PIPELINE),COLLIDE GAPS RELEASE_YIELDS,THIRD,))
+$(eval $(call model_run,pipeline_held_deep,$(MODEL_PIPELINE),COLLIDE GAPS RELEASE_YIELDS,THIRD DEEP_RESULT,))
+$(eval $(call model_run,pipeline_held_clear_at_return,$(MODEL_PIPELINE),COLLIDE HELD_CLEAR_AT_ISSUE GAPS RELEASE_YIELDS,THIRD DEEP_RESULT,result sent twice))
+$(eval $(call model_run,pipeline_reread_ignores_write,$(MODEL_PIPELINE),COLLIDE REREAD_ROOM_AT_WRITE GAPS RELEASE_YIELDS,THIRD,result fifo overflow))
 
 # a fourth operation, so that a second completion meets the limit on passing a held result
-$(eval $(call model_run,pipeline_held_four,$(MODEL_PIPELINE),COLLIDE,THIRD FOURTH,))
-$(eval $(call model_run,pipeline_held_four_unlimited,$(MODEL_PIPELINE),COLLIDE HELD_LIMIT,THIRD FOURTH,more completions pass held results than the limit))
+$(eval $(call model_run,pipeline_held_four,$(MODEL_PIPELINE),COLLIDE GAPS RELEASE_YIELDS,THIRD FOURTH,))
+$(eval $(call model_run,pipeline_held_four_unlimited,$(MODEL_PIPELINE),COLLIDE HELD_LIMIT GAPS RELEASE_YIELDS,THIRD FOURTH,more completions pass held results than the limit))
 
 # the earlier rule, in which every completion waits behind a held result
-$(eval $(call model_run,pipeline_held_behind,$(MODEL_PIPELINE),COLLIDE HELD_PASSES,THIRD,))
-$(eval $(call model_run,pipeline_completion_passes_held,$(MODEL_PIPELINE),COLLIDE HELD_PASSES HOLD_BEHIND_HELD,THIRD,result fifo overflow))
-$(eval $(call model_run,pipeline_held_without_recent,$(MODEL_PIPELINE),COLLIDE HELD_PASSES HELD_RECENT,THIRD,completion passes a held result))
+$(eval $(call model_run,pipeline_held_behind,$(MODEL_PIPELINE),COLLIDE HELD_PASSES GAPS RELEASE_YIELDS,THIRD,))
+$(eval $(call model_run,pipeline_completion_passes_held,$(MODEL_PIPELINE),COLLIDE HELD_PASSES HOLD_BEHIND_HELD GAPS RELEASE_YIELDS,THIRD,result fifo overflow))
+$(eval $(call model_run,pipeline_held_without_recent,$(MODEL_PIPELINE),COLLIDE HELD_PASSES HELD_RECENT GAPS RELEASE_YIELDS,THIRD,completion passes a held result))
 
 # the table's write-stage bypass only serves back-to-back reads of one slot, which the
 # interlock never lets through, so removing it must not change the result
@@ -86,6 +91,7 @@ MODEL_RUNS := slot_protocol slot_protocol_collide slot_protocol_no_flop_copy \
   pipeline pipeline_slots pipeline_short_queue pipeline_slots_short_queue pipeline_no_interlock pipeline_shadow_without_interlock \
   pipeline_no_lane_bypass pipeline_no_write_bypass pipeline_no_after_write_bypass \
   pipeline_no_table_after_write_bypass pipeline_release_first pipeline_release_before_write \
+  pipeline_shadow_without_gap \
   pipeline_slots_head_pop pipeline_shadow_head_pop pipeline_pop_youngest \
   pipeline_no_table_write_bypass pipeline_held pipeline_held_deep \
   pipeline_held_clear_at_return pipeline_reread_ignores_write \

@@ -51,6 +51,13 @@ const
   REREAD_ROOM_AT_WRITE: true;
   HELD_PASS_LIMIT: 1;
 
+  -- the environment may place a gap, a cycle in which the queue and its shadow pop nothing, and
+  -- a release may take the room left by the ports of its cycle; SHADOW_GAP false leaves the gap
+  -- out of the shadow
+  GAPS: true;
+  SHADOW_GAP: true;
+  RELEASE_YIELDS: true;
+
 type
   op_t: 0..OPS-1;
   child_t: 0..CHILDREN-1;
@@ -142,6 +149,7 @@ var
   merge: beat_t;
   covered: array [op_t] of boolean;
   shadow: queue_t;
+  gap_launch: boolean;
 
   -- slice
   queue: queue_t;
@@ -236,10 +244,13 @@ begin
 end;
 
 -- the entry that pops in this cycle, QUEUE_DEPTH for none
-function queue_pick(q: queue_t; interlock: boolean; passes: boolean): index_t;
+function queue_pick(q: queue_t; interlock: boolean; passes: boolean; gapped: boolean): index_t;
 var pick: index_t;
 begin
   pick := QUEUE_DEPTH;
+  if gapped then
+    return pick;
+  end;
   for k := 0 to QUEUE_DEPTH-1 do
     if k < q.count & (k = 0 | passes) & (pick = QUEUE_DEPTH | !POP_OLDEST) then
       if !(interlock & q.popped & q.entry[k].slot = q.last) then
@@ -250,9 +261,9 @@ begin
   return pick;
 end;
 
-function queue_pops(q: queue_t; interlock: boolean; passes: boolean): boolean;
+function queue_pops(q: queue_t; interlock: boolean; passes: boolean; gapped: boolean): boolean;
 begin
-  return queue_pick(q, interlock, passes) < QUEUE_DEPTH;
+  return queue_pick(q, interlock, passes, gapped) < QUEUE_DEPTH;
 end;
 
 procedure queue_pop(var q: queue_t; pick: index_t);
@@ -280,11 +291,11 @@ begin
 end;
 
 -- one clock edge of a queue, from the launch registers
-procedure queue_clock(var q: queue_t; interlock: boolean; passes: boolean);
+procedure queue_clock(var q: queue_t; interlock: boolean; passes: boolean; gapped: boolean);
 var pick: index_t;
 var pop: boolean;
 begin
-  pick := queue_pick(q, interlock, passes);
+  pick := queue_pick(q, interlock, passes, gapped);
   pop := pick < QUEUE_DEPTH;
   if pop then
     q.last := q.entry[pick].slot;
@@ -307,13 +318,14 @@ begin
   end;
 end;
 
--- free entries that the shadow predicts for the writes of the next cycle
-function shadow_room(): count_t;
+-- free entries that the shadow predicts for the writes of the next cycle, whose gap the head
+-- has already decided
+function shadow_room(gap_next: boolean): count_t;
 var q: queue_t;
 begin
   q := shadow;
-  queue_clock(q, SHADOW_INTERLOCK, SHADOW_POP_PASSES);
-  if queue_pops(q, SHADOW_INTERLOCK, SHADOW_POP_PASSES) then
+  queue_clock(q, SHADOW_INTERLOCK, SHADOW_POP_PASSES, SHADOW_GAP & gap_launch);
+  if queue_pops(q, SHADOW_INTERLOCK, SHADOW_POP_PASSES, SHADOW_GAP & gap_next) then
     return QUEUE_DEPTH - q.count + 1;
   end;
   return QUEUE_DEPTH - q.count;
@@ -334,6 +346,7 @@ begin
     undefine launch[p].op;
   end;
   port1_older := false;
+  gap_launch := false;
   launch_release.valid := false;
   undefine launch_release.slot;
   for k := 0 to SLOTS-1 do
@@ -395,8 +408,9 @@ begin
   aborts_left := ABORTS;
 end;
 
-ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
+ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS; gap: boolean; yields: boolean do
   rule "cycle"
+    (GAPS | !gap) & (RELEASE_YIELDS | !yields) &
     (in0 = 0 | !sent[in0-1][0] | retries_left > 0) &
     (in1 = 0 | !sent[in1-1][1] | retries_left > 0) &
     (in0 = 0 | in1 = 0 | !sent[in0-1][0] | !sent[in1-1][1] | retries_left > 1) &
@@ -441,6 +455,7 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     late: boolean;
     aborted: boolean;
     head_late: boolean;
+    release_waited: boolean;
   begin
     busy := false;
     late := false;
@@ -472,8 +487,9 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     -- queue stage: pop, or use the empty cycle for a re-read or a scan
     undefine next_read;
     next_read.kind := NONE;
-    pick := queue_pick(queue, INTERLOCK, POP_PASSES);
+    pick := queue_pick(queue, INTERLOCK, POP_PASSES, gap_launch);
     pop := pick < QUEUE_DEPTH;
+    cover "gap holds a pop" (gap_launch & queue_pops(queue, INTERLOCK, POP_PASSES, false)) | !GAPS;
     cover "interlock bubble" queue.count > 0 & !pop;
     cover "pop passes the head entry" (pop & pick > 0) | !POP_PASSES | (COLLIDE & !THIRD);
     cover "queue holds four" queue.count >= 4 | SHORT_QUEUE;
@@ -773,10 +789,11 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     end;
 
     -- head lookup: answer late, or launch when the shadow has room, oldest first
-    room := shadow_room();
+    room := shadow_room(gap);
+    release_waited := pending[0].valid;
     undefine next_launch_release;
     next_launch_release.valid := false;
-    if pending[0].valid & room > 0 then
+    if pending[0].valid & room > 0 & !yields then
       next_launch_release := pending[0];
       for k := 0 to SLOTS-2 do
         pending[k] := pending[k+1];
@@ -801,7 +818,7 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
         if covered[lookup[p].op] then
           head_late := true;
           assert completed[lookup[p].op] "LATE for an operation that has not completed";
-        elsif room > 0 & !pending[0].valid & !stays[0] & !stays[1] then
+        elsif room > 0 & (!pending[0].valid | yields) & !stays[0] & !stays[1] then
           next_launch[p] := lookup[p];
           room := room - 1;
         else
@@ -810,6 +827,17 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
       end;
     end;
     cover "head answers late" head_late | RETRIES = 0;
+    if pending[0].valid & room > 0 & yields then
+      next_launch_release := pending[0];
+      for k := 0 to SLOTS-2 do
+        pending[k] := pending[k+1];
+      end;
+      undefine pending[SLOTS-1];
+      pending[SLOTS-1].valid := false;
+      room := room - 1;
+    end;
+    cover "release yields to the ports" (yields & release_waited &
+      (next_launch[0].valid | next_launch[1].valid)) | !RELEASE_YIELDS | !SHORT_QUEUE;
     cover "release launched with both ports" new_release.valid & next_launch[0].valid & next_launch[1].valid;
     if new_release.valid then
       if !next_launch_release.valid & !pending[0].valid & room > 0 then
@@ -830,8 +858,9 @@ ruleset in0: input_t; in1: input_t; take: boolean; scan: 0..SLOTS do
     merge := next_merge;
 
     -- queue and its shadow take the launch registers
-    queue_clock(queue, INTERLOCK, POP_PASSES);
-    queue_clock(shadow, SHADOW_INTERLOCK, SHADOW_POP_PASSES);
+    queue_clock(queue, INTERLOCK, POP_PASSES, gap_launch);
+    queue_clock(shadow, SHADOW_INTERLOCK, SHADOW_POP_PASSES, SHADOW_GAP & gap_launch);
+    gap_launch := gap;
     launch := next_launch;
     launch_release := next_launch_release;
 

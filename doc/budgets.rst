@@ -47,10 +47,11 @@ Port groups
      - Ports
    * - select
      - in
-     - ``in0_bus`` and ``in1_bus`` bits 345 to 338 (valid per slice) and 9 to 7 (release slice)
+     - ``in0_bus`` and ``in1_bus`` bits 345 to 338 (valid per slice) and 9 to 7 (release
+       slice, or the gap's slice on ``in1_bus``)
    * - slot
      - in
-     - bus bits 337 to 331 (slot) and 10 (release valid)
+     - bus bits 337 to 331 (slot) and 10 (release valid, or gap valid on ``in1_bus``)
    * - release
      - in
      - bus bits 6 to 0 (release slot)

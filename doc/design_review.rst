@@ -391,6 +391,77 @@ layout run of release 1.4.
      - text fixed
      - * long run rate_windows
 
+Review of gaps, release order and response entries
+===================================================
+
+The plan's sections Throughput, Dispatch, Empty cycles, Responses and Held results were changed so
+that the head answers an idle request with gaps before it withholds dispatch, a release takes the
+queue room that the contributions of its cycle leave, and a slice's response FIFO keeps twenty
+entries for contributions. The changed sections were reviewed in the same way before the layout
+run of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 27 10 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Status
+     - Covered by
+   * - X1
+     - moderate
+     - Read as "lowest slice first in every second cycle of each request", a slice whose request
+       starts two cycles after a lower slice's loses every gap to it and is withheld at 12
+       cycles.
+     - The plan states that a slice that loses keeps its want into the next cycle, so two slices
+       take alternate cycles, as the RTL already did.
+     - text fixed
+     - * long runs rate_windows (seeds 1 to 96 of three parts)
+   * - X2
+     - moderate
+     - The pipeline model gave a waiting release priority and had no gap, so neither the new
+       release order nor a gap's effect on the queue and its shadow was checked.
+     - The model lets the environment place a gap in any cycle and lets a waiting release yield
+       to the ports in any cycle; a run with a shadow that leaves the gap out must fail.
+     - fixed
+     - * Murphi pipeline model, every pipeline run, and ``pipeline_shadow_without_gap``
+   * - X3
+     - minor
+     - The pop rule in Throughput named only the empty queue and the interlock, and did not say
+       which slot counts as popped after a cycle without a pop.
+     - The rule names the gap, and no slot counts as popped after a cycle without a pop.
+     - text fixed
+     - * slice bench, gaps with the queue shadow checked every cycle
+   * - X4
+     - minor
+     - Gaps sent before the head sees a request drop still stop a pop each, up to three at the
+       farthest pair, which the plan did not count.
+     - The plan states the cost.
+     - text fixed
+     - * long runs rate_windows
+   * - X5
+     - minor
+     - "Well clear" of the release FIFO's stop: releases claim ahead at three waiting and the
+       stop comes at four.
+     - The plan states the margin of one entry.
+     - text fixed
+     - * long run egress_overload
+   * - X6
+     - minor
+     - A request raised while the result FIFO had room can still lead to a withhold after
+       ``m_axis_tready`` falls, against the interfaces' "held results stall no port".
+     - The interfaces except a request raised before.
+     - text fixed
+     - * bench run repairs, held-result case
+   * - X7
+     - minor
+     - The Units table still gave response FIFOs of 18 records.
+     - The table gives 22 (20 and 2).
+     - text fixed
+     - * none, a document figure
+
 Model checking
 ==============
 
@@ -517,3 +588,14 @@ show that a rule of the design is needed.
          stream in, which may leave at most five results ahead of it (fails when completions
          pass held results without limit)
        * long run egress_overload, held-result bound
+   * - M10
+     - moderate
+     - A shadow that leaves out a gap's cycle pops an entry that the slice keeps, counts a free
+       entry too many and can overfill the queue (Q16).
+     - The head's shadow and the slice apply a gap to the same cycle, both from the bus word that
+       carries it.
+     - rule in the design
+     - * Murphi pipeline model, run ``pipeline_shadow_without_gap``
+       * slice bench, random traffic with gaps, the slice's pop against the bench's shadow in
+         every cycle
+       * RTL assertions on queue overflow and the shadow's bound, in every bench run

@@ -652,11 +652,13 @@ passing result bus in the same cycle. ``slice_id`` is tied at the top.
      - scan chain outputs, tied low before scan insertion
 
 A slice takes a contribution from a bus when the bus's valid bit of its ``slice_id`` is set, and a
-release when ``release_valid`` is set and ``release_slice`` equals its ``slice_id``. In one cycle
-it queues bus 0's contribution, then bus 1's, then the release. Releases are carried on ``in0_bus``
-only, and the release fields of ``in1_bus`` are always zero. It pops its result FIFO at the edge of
+release when ``in0_bus`` has ``release_valid`` set and ``release_slice`` equal to its
+``slice_id``. In one cycle it queues bus 0's contribution, then bus 1's, then the release. Releases
+are carried on ``in0_bus`` only. On ``in1_bus`` the same fields carry a gap: with
+``release_valid`` set and ``release_slice`` equal to its ``slice_id``, the slice pops nothing from
+its queue in the next cycle, and ``release_slot`` is ignored. It pops its result FIFO at the edge of
 a cycle in which ``res_bus`` is valid, ``ctl_res_free`` is high and ``ctl_res_stop`` is low, and
-the result is then on the bus. The head reserves one of the sixteen entries that a slice's
+the result is then on the bus. The head reserves one of the twenty entries that a slice's
 response FIFO keeps for contributions for every contribution it launches, and one of the two that
 it keeps for abort records for every grant it gives. It gives a grant only while the slice's
 unused grants and its abort records not yet sent number fewer than two. Each launched contribution yields exactly one record, a release none.
@@ -703,13 +705,13 @@ unused grants and its abort records not yet sent number fewer than two. Each lau
      - contribution data
    * - [10]
      - release_valid
-     - a slot release is carried
+     - a slot release is carried (``in0_bus``), or a gap (``in1_bus``)
    * - [9:7]
      - release_slice
-     - slice of the released slot
+     - slice of the released slot, or the slice that gets the gap
    * - [6:0]
      - release_slot
-     - released slot
+     - released slot; zero on ``in1_bus``
 
 .. list-table:: Result bus word
    :header-rows: 1
@@ -836,10 +838,11 @@ Backpressure never loses a record or a result. With ``rsp_ready`` low, launches 
 stop as the response FIFOs fill, and then the ingress ports stall. With ``m_axis_tready`` low, the
 egress FIFO fills, the result bus stops, the slices' result FIFOs fill, and further completions
 stay in their accumulators with their slots done until they can leave, while the ingress goes on.
-Once the slices' result FIFOs are full, held results stall no port, since a slice asks for empty
-cycles for them only while its result FIFO has room. While ``m_axis`` takes results, a busy slice
-with a held result pauses its input through its idle request, after four cycles of room without
-a re-read, until its queue has drained and eight empty cycles have passed (design plan, section
+Once the slices' result FIFOs are full, held results stall no port beyond a request raised
+before, since a slice asks for empty cycles for them only while its result FIFO has room. While ``m_axis`` takes results, a busy slice
+with a held result raises its idle request after four cycles of room without a re-read. The head
+answers with gaps, cycles in which the slice pops nothing, and pauses the slice's input only when
+the request lasts 12 cycles or the slice was paused within the last 64 (design plan, section
 Empty cycles). Its held results leave round robin by slot, each after at most 259 other results
 of its slice.
 

@@ -62,7 +62,7 @@ There it updates the tree's completed mark, and the head then sends the release 
      - 1,500 each
    * - ``inr_rsp_merge``
      - top
-     - eight slice response FIFOs of 18 records (16 for contributions, 2 for aborts) and two
+     - eight slice response FIFOs of 22 records (20 for contributions, 2 for aborts) and two
        head-answer FIFOs of 4 (one per ingress port), two records a beat, abort grants
      - 5,000
    * - ``inr_res_merge``
@@ -264,8 +264,10 @@ Each ingress port takes one beat a cycle. Each port has its own broadcast bus of
 data, header and table fields, eight per-slice valids and one slot release). A slice writes
 both buses' contributions and a release into its six-entry queue in one cycle, bus 0's first,
 then bus 1's, then the release. In every cycle the slice pops the oldest entry whose slot differs
-from the slot popped in the previous cycle, and it pops nothing only when the queue is empty or
-every entry names that slot (the slot interlock). An entry passes only entries of the slot popped
+from the slot popped in the previous cycle, and it pops nothing only when the queue is empty,
+every entry names that slot (the slot interlock), or the head sent it a gap for that cycle
+(section Empty cycles). After a cycle without a pop no slot counts as popped in the previous
+cycle. An entry passes only entries of the slot popped
 just before it, so the entries of one slot, releases included, leave in the order in which they
 were written, and the entries of other slots fill the cycles between the pops of a run to one
 slot. The head knows every queued slot, so it predicts each pop, and its shadow of each queue is
@@ -274,12 +276,12 @@ exact without a credit return.
 Under uniform hashing each slice receives 0.25 contributions a cycle. With distinct slots a queue
 holds more than one entry only after a cycle in which both ports target its slice (1 in 64), and
 with a pop in every cycle the stationary probability that a queue holds six entries is about 4 x 10\ :sup:`-9` per
-slice and cycle. A queue pops more slowly only while every entry in it names one slot, which
-then leaves at one entry every two cycles. The stated workload (interfaces, sustained rate)
+slice and cycle. Apart from gaps, a queue pops more slowly only while every entry in it names one
+slot, which then leaves at one entry every two cycles. The stated workload (interfaces, sustained rate)
 chooses a slice and then one of its open operations, so a slice with few operations open can
-receive a burst to one slot. A burst that fills the queue stalls a port for a cycle and costs
-one beat of its window. The other dispatch conditions below can hold a beat for a cycle now and
-then, and the workload run counts the stalled port cycles.
+receive a run to one slot. Its queue fills only while such a run arrives faster than one entry
+every two cycles for longer than its six entries absorb, and a beat then waits in stage 2
+(section Dispatch). The workload run counts the stalled port cycles.
 
 Dispatch
 --------
@@ -290,7 +292,7 @@ only when all of these hold:
 
 * its table read was made in this cycle, and not taken by a register read
 * its port's head-answer FIFO has room for it beside the answer of the previous cycle
-* its slice does not assert ``sts_idle_request``
+* its slice is not withheld for an idle request (section Empty cycles)
 * no older beat of the other port, in stage 2, the ingress register or its skid entry, targets
   the same slice, unless both go in this cycle as below
 * the shadow of the slice's queue has room
@@ -316,8 +318,12 @@ the cycle of the SRAM read. The entries launched in the previous cycle are count
 as already queued, so the shadow predicts the same pops as a shadow written at the launch.
 
 Releases wait in the release FIFO of twelve entries and always go on bus 0, at most one a cycle.
-A release claims its queue room ahead of the contributions of its cycle, but the slice writes it
-behind them. ``sts_idle_request`` does not hold releases back.
+A release takes the queue room that the contributions of its cycle leave. Once it has waited
+seven cycles, or while three or more releases wait, it claims its room ahead of them, one entry
+before the four waiting releases at which the release FIFO stops the result bus (section
+Results). A queue that takes no entry for a while can therefore still stop the result bus for a
+few cycles. The slice writes a release behind the contributions of its cycle either way.
+An idle request does not hold releases back.
 
 Empty cycles
 ------------
@@ -329,22 +335,37 @@ ends with fewer than eight scans raises ``sts_idle_request`` for the scanner, an
 drops once eight empty cycles have passed and eight scans have been issued, or at once when the
 scanner is disabled or its timeout is zero. The next period starts when it drops. A held result
 that has had room in the output FIFO for four cycles without a re-read also raises the request,
-which then drops after eight empty cycles. At the uniform load three cycles in four are empty, so
-four cycles of room without one are rare there. A request for a held result leaves the period and
-its count of scans running, and a period that ends during it turns it into a request for the
-scanner. The head withholds dispatch to the slice while it sees the request. The empty cycles
-need not be consecutive.
+which then drops when no result is held or after eight empty cycles. A request for a held result
+leaves the period and its count of scans running, and a period that ends during it turns it into
+a request for the scanner. The empty cycles need not be consecutive.
 
-A full queue of six must drain before the empty cycles come, and the withheld dispatch then
-resumes through the pipeline, so a busy slice's input pauses for at least 10 cycles at pair 0, 12
-at pair 1 and 14 at pairs 2 and 3 each time, counted at the slice between two of its decisions.
-The pause also takes in the trip of the request to the head and back, the releases that the
-slice pops meanwhile and the scans that wait for a grant, so a request in which slots are
-aborted lasts longer (section Aborts).
+The head answers a request with gaps. A gap rides on bus 1's release fields, which carry no
+release, and names one slice (``release_valid`` set and ``release_slice``), one gap a cycle.
+The slice pops nothing in the cycle after the gap reaches its queue, and the head's shadow of the
+queue pops nothing in the same place, so the shadow stays exact. A slice wants a gap in the first
+cycle in which the head sees its request and in every second cycle after it, until it is
+withheld. The lowest slice that wants one gets the gap, and a slice that loses keeps its want
+into the next cycle, so two slices that ask together take alternate cycles. A request for one
+held result ends with the re-read in the first gap's empty cycle, about 8 cycles after the head
+first sees it at the farthest pair, and each further held result takes two cycles more, since
+re-reads are issued at most every second cycle. The gaps sent before the head sees the request
+drop, up to three at the farthest pair, still cost the slice a pop each.
+
+Once a request has lasted 12 cycles at the head, the head withholds dispatch to the slice until
+the request drops, as a scanner request needs. It also withholds at once when the slice was
+withheld within the last 64 cycles, because a slice that asks again so soon is under sustained
+load and its held results would otherwise wait for gaps. A full queue of six must drain before
+the empty cycles of a withheld slice come, and the withheld dispatch then resumes through the
+pipeline. For the scanner's request a busy slice's input therefore pauses for at least 10 cycles
+at pair 0, 12 at pair 1 and 14 at pairs 2 and 3 each time, counted at the slice between two of its
+decisions. The pause also takes in the trip of the request to the head and back, the releases
+that the slice pops meanwhile and the scans that wait for a grant, so a request in which slots
+are aborted lasts longer (section Aborts). A pause for held results ends as soon as no result is
+held, so it can be shorter.
 
 Whatever the pattern of its empty cycles, the scanner of a busy slice therefore visits at least
-eight slots in every period and its request, about 1,060 cycles, and reaches a due slot within 17
-such rounds, about 18,000 cycles (interfaces, abort time). A slice at the uniform load has far
+eight slots in every period and its request, about 1,072 cycles, and reaches a due slot within 17
+such rounds, about 18,200 cycles (interfaces, abort time). A slice at the uniform load has far
 more than eight empty cycles a period and never asks, so the scanner costs the workload nothing.
 
 Responses
@@ -364,8 +385,9 @@ FIFO. The reserved count of a slice is its launched contributions still in fligh
 records in its FIFO. A reservation lasts from launch until the record leaves, about 10 cycles for
 the farthest pair, and up to 7 cycles more of backlog under full load. A slice fed alone at one a
 cycle therefore holds about 10 reservations, and a slice under the uniform load about 4 on
-average, with bursts of up to 16 launches in 24 cycles, so a slice's FIFO has sixteen entries for
-contributions. It has two more for abort records. The head gives a grant while the scanner is
+average, with bursts of up to 16 launches in 24 cycles. The merge serves such a slice one record a
+beat while other sources wait, so its records also queue behind the burst, and a slice's FIFO has
+twenty entries for contributions. It has two more for abort records. The head gives a grant while the scanner is
 enabled and the slice's unused grants and its abort records not yet sent number fewer than two,
 so aborts never take an entry from the contributions and a busy slice holds a grant for its
 scanner except for a round trip after each abort. A head answer is registered at stage 3 and
@@ -373,9 +395,9 @@ written into its port's FIFO one cycle later, and can leave in the next beat, so
 FIFOs hold four records each and a head answer leaves 5 cycles after its beat is taken. The merge
 registers ``rsp_ready`` before it reaches the FIFOs and credits.
 
-With sixteen entries for contributions and two for aborts, a slice's reservations stay below its
-FIFO through the bursts of the uniform load, so the stated workload does not stall a port for a
-response entry.
+With twenty entries for contributions and two for aborts, a slice's reservations stay below its
+FIFO through the bursts and merge backlog of the uniform load, so the stated workload does not
+stall a port for a response entry.
 
 Results
 -------
@@ -541,8 +563,9 @@ at most the two results in the FIFO or on their way into it when it was held, 12
 other slots, one completion before each of those re-reads and one before its own, and two
 completions written while its own re-read passes the pipeline, 259 results of its slice in all.
 Each re-read needs FIFO room and an empty cycle, and a busy slice asks for the empty cycle after
-four cycles of room, which it gets once its queue has drained, up to 11 cycles later and one
-more for each release that the slice pops meanwhile (section Empty cycles). The held flag clears when the re-read is issued, not when its word returns, because a
+four cycles of room, which the head's gap brings about 8 cycles later at the farthest pair, or
+the pause of a withheld slice (section Empty cycles). The held flag clears when the re-read is
+issued, not when its word returns, because a
 flag still set would let the next empty cycle issue a second re-read and send the result twice.
 The re-read passes the lanes as a first contribution, with the operation, type and parent taken
 from the done slot's table word.
@@ -1006,7 +1029,8 @@ broadcast buses, the result bus and the response wires) and the two ingress port
 register brings its write-enable and read multiplexers with it, and each slice FIFO of the
 response merge has two read ports, since a beat can take two records of one source (section
 Responses). The sixteen entries for contributions, the two for aborts and the second read port
-added about 13,000 synthesized cells to the spine of release 1.2 (47,783).
+added about 13,000 synthesized cells to the spine of release 1.2 (47,783), and the four entries
+that each slice FIFO later gained for the merge backlog (section Responses) add 1,024 registers.
 
 The spine has a fifth SRAM for the copy of the marks. Mark updates read epoch, mark and window
 of the completed tree from that copy, so that they need no read port of the tree tables, which
@@ -1137,7 +1161,7 @@ run fails when it finds an error where none is expected, when it misses the expe
 when it runs past the limit of five minutes. The states and times in the tables below are from
 runs in series on that machine, so the times vary with its load. Each counterexample is written
 as a testbench case in the document Model-checking counterexamples, sections Slot protocol (P1
-to P6) and Pipeline (Q1 to Q15), and the Dushanbe-INR design review names the testbench runs
+to P6) and Pipeline (Q1 to Q16), and the Dushanbe-INR design review names the testbench runs
 and assertions that cover them.
 
 Slot-protocol model
@@ -1274,14 +1298,16 @@ a lookup stage per port, with a covered set standing in for mark and window, the
 launch time (entries, count and last popped slot), the room check, one launch register per bus
 with a release field, and the head-merge register, at whose end the mark is written and the
 release dated at that write enters the launch register. The room check serves a pending release,
-then the ports oldest first (port 0 at equal age), then a new release. On the slice side it has
+then the ports oldest first (port 0 at equal age), then a new release, and in any cycle the
+pending release may instead wait behind the ports. On the slice side it has
 the six-entry queue with its write order and pop rule, the stages Q, R, D, A and W, the register
 after W and the table register after D, the result FIFO, the held flags with the registers that
 follow them (any held, the next slot to re-read, a completion held in the previous cycle, the
 count of completions written while results are held and the round-robin pointer), the re-read,
 which passes R, D, A and W like a first contribution, and a scanner abort. Each cycle the
 environment may offer any contribution on each port (the first send of each child and one retry
-per run), a take of the FIFO head by the result bus, and a scan. Each accumulator word is
+per run), a take of the FIFO head by the result bus, a scan, a gap for the next cycle, in which
+the queue and its shadow pop nothing, and whether a pending release yields to the ports. Each accumulator word is
 modelled as the operation tag and the ordered list of children added, so a contribution added
 twice, lost or added out of order, and every wrong or stale bypass, is visible. Each
 contribution is stamped at acceptance with its place among the contributions to its slot.
@@ -1471,8 +1497,11 @@ the plan left open:
   repeats its lookup, so its lookup cycle is the cycle in which it leaves.
 * The head merge holds a result for one cycle and writes the mark at its end. Lookups in that
   cycle see the old mark, and later ones the new mark through the bypass.
-* At most one release goes in a cycle, and a pending release holds back later contributions to
-  its slice.
+* At most one release goes in a cycle. Whether a pending release goes ahead of the ports or
+  waits behind them is a free choice in every cycle, which covers the plan's rule whatever its
+  thresholds.
+* A gap is a free choice in every cycle, decided a cycle ahead as the head decides it, which
+  covers the head's requests, ages and withholds.
 * The result bus takes the FIFO head and W writes behind it in the same cycle. As in the slice, a
   completion counts the FIFO as it was at the start of the cycle, even if the bus takes the head
   in that cycle, and any write into a FIFO that was full then is an overflow.
@@ -1493,8 +1522,9 @@ the plan left open:
 
 The model leaves out the stations, the ingress register, the other slices and the result-bus turns
 (a take is a free choice), epochs, NACK_EPOCH, NACK_TREE and the mark arithmetic (the message model
-checks it), response records and their FIFOs, ``rsp_ready``, abort grants, ``sts_idle_request``,
-age stamps and timeouts, and the mode with four lanes. The shared-slot and two-slot runs have two
+checks it), response records and their FIFOs, ``rsp_ready``, abort grants, ``sts_idle_request``
+and the head's answer to it (a gap is a free choice), age stamps and timeouts, and the mode with
+four lanes. The shared-slot and two-slot runs have two
 operations of two children, at most one retry and one abort per run, and a result FIFO of one
 entry, so that two slots can fill it. The held runs (every run with held in its name) add a third
 operation of two children in a slot of its own and have no retry and no abort. With a FIFO of one
@@ -1550,4 +1580,7 @@ The model found these rules, each now stated in its section:
   register one cycle behind the flags, so results must also count as held in the cycle after a
   completion was held. Under the earlier hold rule, a summary without that cycle let the next
   completion pass the held result.
+* The shadow must leave out the pop of a gap's cycle exactly as the slice does, or it pops an
+  entry that the queue keeps and counts a free entry too many (section Empty cycles). With gaps
+  in any cycle and releases that yield to the ports in any cycle, every other check passes.
 * The earlier pop rule and the earlier hold rule also pass every check at this size.

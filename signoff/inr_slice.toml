@@ -77,3 +77,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after synthesis; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["in1_bus[0]", "in1_bus[1]", "in1_bus[2]", "in1_bus[3]", "in1_bus[4]", "in1_bus[5]", "in1_bus[6]"]
+reason = "release_slot of in1_bus is ignored: bus 1 carries no release, and its release fields name only the slice that gets a gap (interfaces document, section Slice ports)"

@@ -1156,7 +1156,8 @@ Rumur 2025.02.02, whose generated C is compiled with ``-O2 -mcx16``. Runs that m
 threads, and runs that must fail use one, so that their traces are the shortest and the same on
 every run. Deadlock detection is off, and progress is checked instead by a liveness property
 (from every state, every current operation can still complete and every slot and queue can
-drain). ``make model`` runs all 33 runs in series outside CI, in 1,058 s on a loaded machine. A
+drain). ``make model`` runs all 34 runs in series outside CI, in about 2,600 s on a machine loaded
+by a layout run. A
 run fails when it finds an error where none is expected, when it misses the expected error, or
 when it runs past the limit of five minutes. The states and times in the tables below are from
 runs in series on that machine, so the times vary with its load. Each counterexample is written
@@ -1217,7 +1218,7 @@ slot, the abort of a current operation, a result out of order and a dropped upda
    * - ``slot_protocol_collide``
      - S1 and S2 share one slot
      - 1,730,426
-     - 29 s
+     - 36 s
      - no error, liveness holds
    * - ``slot_protocol_no_flop_copy``
      - updates read the SRAM entry
@@ -1232,7 +1233,7 @@ slot, the abort of a current operation, a result out of order and a dropped upda
    * - ``slot_protocol_drop_without_release``
      - a dropped update sends no release
      - 1,326,342
-     - 81 s
+     - 83 s
      - liveness fails (P3)
    * - ``slot_protocol_abort_without_grant``
      - aborts without a grant
@@ -1357,134 +1358,139 @@ held result (under the earlier hold rule), and a release launched together with 
      - Result
    * - ``pipeline``
      - S1 and S2 share one slot
-     - 90,693
-     - 11 s
+     - 239,346
+     - 94 s
      - no error, liveness holds
    * - ``pipeline_slots``
      - S1 and S2 in two slots, with results out of order and a held re-read
-     - 216,607
-     - 35 s
+     - 541,370
+     - 275 s
      - no error, liveness holds
    * - ``pipeline_short_queue``
      - queue of two, so that dispatch stalls
-     - 87,201
-     - 8 s
+     - 192,140
+     - 67 s
      - no error
    * - ``pipeline_slots_short_queue``
      - both
-     - 215,223
-     - 25 s
+     - 481,504
+     - 200 s
      - no error
    * - ``pipeline_held``
      - S1 and S2 in two slots and a third operation in a third, without retry or abort
      - 578,876
-     - 87 s
+     - 206 s
      - no error, liveness holds
    * - ``pipeline_held_deep``
      - as ``pipeline_held``, with a result FIFO of two
      - 562,860
-     - 98 s
+     - 186 s
      - no error, liveness holds
    * - ``pipeline_held_four``
      - as ``pipeline_held``, with a fourth operation in a fourth slot, each port sending the
        operations in order
      - 372,455
-     - 81 s
+     - 185 s
      - no error, liveness holds
    * - ``pipeline_slots_head_pop``
      - as ``pipeline_slots``, under the earlier pop rule (head entry alone) in the slice and the
        shadow
-     - 217,033
-     - 32 s
+     - 541,346
+     - 277 s
      - no error
    * - ``pipeline_held_behind``
      - as ``pipeline_held``, under the earlier hold rule (every completion waits behind a held
        result)
      - 578,684
-     - 83 s
+     - 219 s
      - no error
    * - ``pipeline_no_interlock``
      - no interlock, so the slice and the shadow pop the oldest entry whatever its slot
-     - 54,139
-     - 2 s
+     - 162,910
+     - 28 s
      - accumulator check fails (Q1)
    * - ``pipeline_no_lane_bypass``
      - no bypass at distance 2
-     - 57,581
-     - 2 s
+     - 164,704
+     - 31 s
      - accumulator check fails (Q2)
    * - ``pipeline_no_write_bypass``
      - no bypass at distance 3
-     - 66,507
-     - 4 s
+     - 185,370
+     - 39 s
      - accumulator check fails (Q3)
    * - ``pipeline_no_after_write_bypass``
      - no bypass at distance 4
-     - 77,153
-     - 4 s
+     - 208,826
+     - 41 s
      - accumulator check fails (Q4)
    * - ``pipeline_no_table_after_write_bypass``
      - no operation-table bypass from the previous D write
-     - 9,827
-     - under 1 s
+     - 33,592
+     - 4 s
      - contribution applied twice (Q5)
    * - ``pipeline_shadow_without_interlock``
      - the shadow does not predict the interlock
-     - 2,053
+     - 5,930
      - under 1 s
      - shadow differs from the queue (Q6)
    * - ``pipeline_release_first``
      - the slice queues the release ahead of the buses
-     - 86,076
-     - 5 s
+     - 230,764
+     - 52 s
      - phantom allocation (Q7)
    * - ``pipeline_release_before_write``
      - the release launched one cycle before the mark write
-     - 84,328
-     - 5 s
+     - 226,444
+     - 49 s
      - phantom allocation (Q8)
+   * - ``pipeline_shadow_without_gap``
+     - the shadow pops in the cycle of a gap
+     - 980
+     - under 1 s
+     - shadow differs from the queue (Q16)
    * - ``pipeline_held_clear_at_return``
      - as ``pipeline_held_deep``, and the held flag clears when the re-read word returns
      - 563,071
-     - 34 s
+     - 74 s
      - result sent twice (Q9)
    * - ``pipeline_shadow_head_pop``
      - as ``pipeline_slots``, and the shadow predicts the earlier pop rule while the slice passes
        the head entry
-     - 2,238
-     - under 1 s
+     - 7,024
+     - 1 s
      - shadow differs from the queue (Q12)
    * - ``pipeline_pop_youngest``
      - the slice and the shadow pop the youngest entry whose slot differs from the last pop
-     - 1,249
+     - 3,506
      - under 1 s
      - decisions on a slot out of acceptance order (Q13)
    * - ``pipeline_reread_ignores_write``
      - as ``pipeline_held``, and the re-read's room check does not count a completion at W
      - 570,516
-     - 34 s
+     - 74 s
      - result FIFO overflow (Q14)
    * - ``pipeline_held_four_unlimited``
      - as ``pipeline_held_four``, without the limit on completions that pass held results
      - 261,311
-     - 20 s
+     - 53 s
      - pass limit exceeded (Q15)
    * - ``pipeline_completion_passes_held``
      - as ``pipeline_held_behind``, a completion is held only when the FIFO is full, and the
        check that no completion passes a held result is off
      - 566,021
-     - 34 s
+     - 72 s
      - result FIFO overflow (Q10)
    * - ``pipeline_held_without_recent``
      - as ``pipeline_held_behind``, and the hold rule does not see the completion held in the
        previous cycle
      - 438,917
-     - 27 s
+     - 54 s
      - completion passes a held result (Q11)
    * - ``pipeline_no_table_write_bypass``
      - no operation-table bypass from the D write of the same cycle
-     - 90,693
-     - 9 s
+     - 239,346
+     - 98 s
      - no error, the bypass is redundant
 
 The queue-overflow assertion was also seen to fail on a room check that counted one entry too
@@ -1527,7 +1533,9 @@ and the head's answer to it (a gap is a free choice), age stamps and timeouts, a
 four lanes. The shared-slot and two-slot runs have two
 operations of two children, at most one retry and one abort per run, and a result FIFO of one
 entry, so that two slots can fill it. The held runs (every run with held in its name) add a third
-operation of two children in a slot of its own and have no retry and no abort. With a FIFO of one
+operation of two children in a slot of its own and have no retry, no abort, no gap and no
+release that yields, since with the last two the first held run passed five minutes at 1.6
+million states. With a FIFO of one
 they hold two results at once, and with the slice's FIFO of two they hold one result behind two
 full entries. With a FIFO of two and three operations no completion can pass a held result, so
 ``pipeline_held_deep`` sees the present hold rule only in the re-read's room check. Three

@@ -1535,6 +1535,54 @@
     wait_quiet(2000);
   endtask
 
+  // with rsp_ready low a slice launches one contribution for each of its twenty response entries
+  // (plan, Responses). Four head answers first fill the merge's output and spare registers, so
+  // that no record of the slice leaves; then stage 2, the ingress register and its skid entry hold
+  // three more beats before port 0 stalls.
+  localparam int RESPONSE_ENTRIES = 20;
+  localparam int INGRESS_HELD = 3;
+
+  task response_entries(int slice, bit [7:0] first_tree);
+    int beats;
+    longint taken;
+    longint previous;
+    int still;
+    bit [7:0] tree;
+    beats = RESPONSE_ENTRIES + INGRESS_HELD + 8;
+
+    // operations of sixteen children in trees of their own, so that no ACK completes one
+    for (int k = 0; k < beats; k++) begin
+      tree = first_tree + 8'(k);
+      tree_setup(tree, OP_SUM, TYPE_INT32, 8'd3, 16'hffff, claim_mark(tree, 8, 16'd0, 1'b0));
+    end
+    wait_quiet(500);
+
+    response_ready_mode = 1;
+    for (int k = 0; k < 4; k++) begin
+      void'(queue_beat(1'b0, 8'd77, 8'd0, 16'(k + 1), 4'd0, '0, KIND_NACK_TREE));
+    end
+    wait_cycles(40);
+    taken = accepted_beats[0];
+    for (int k = 0; k < beats; k++) begin
+      tree = first_tree + 8'(k);
+      void'(queue_beat(1'b0, tree, 8'd3, seq_in_slice(tree, slice), 4'd0, random_data(TYPE_INT32), -1));
+    end
+    still = 0;
+    while (still < 200) begin
+      previous = accepted_beats[0];
+      @(posedge bus.clk);
+      still = (accepted_beats[0] == previous) ? still + 1 : 0;
+    end
+    $display("responses: slice %0d took %0d beats with rsp_ready low, %0d expected",
+             slice, accepted_beats[0] - taken, RESPONSE_ENTRIES + INGRESS_HELD);
+    if (accepted_beats[0] - taken != RESPONSE_ENTRIES + INGRESS_HELD) begin
+      fail($sformatf("slice %0d took %0d beats with rsp_ready low, %0d expected", slice,
+                     accepted_beats[0] - taken, RESPONSE_ENTRIES + INGRESS_HELD));
+    end
+    response_ready_mode = 0;
+    wait_quiet(2000);
+  endtask
+
   task test_load_cases();
     int slice;
     wait_quiet(5000);
@@ -1566,6 +1614,9 @@
       power_on_reset();
       release_behind_pairs(each, 8'd140, 8'd141);
     end
+
+    power_on_reset();
+    response_entries(random_range(0, 7), 8'd180);
   endtask
 
   // the workload in four windows after the warm-up, over trees lowest to highest

@@ -176,11 +176,9 @@ the slice's own timing views). Its figure is the latest or earliest arrival for
 an input and the time outside the slice for an output, and its margin is the budget less the
 figure at setup, or the figure less the budget at hold. The slice side is the routed slice alone
 with the sign-off command's extraction, setup and hold at SS and hold at FF. This reading is the
-project's own. In release 1.4, the build of commit c6a8285, it reads the slice's worst setup at
-SS 0.5 ps below the sign-off command's timing of the slice (+28.6 against +29.1 ps). At FF its
-least hold slack is +8.4 ps, on the result output ``res_bus[31]``, where the sign-off command
-reads +25.3 ps, and the sign-off command's least hold slack is +9.3 ps, inside an add lane. Neither
-difference was traced.
+project's own. In release 1.5, the build of commit 02cf5c7, it reads the slice's worst setup at
+SS 8.3 ps below the sign-off command's timing of the slice (+11.1 against +19.4 ps), and its least
+hold slack at FF equals the sign-off command's (+10.9 ps). The setup difference was not traced.
 
 The two sides are worst cases over different pins, so their margins do not add up to the slack
 of any one path. The timing of record across the boundary is the flat timing of both levels (the
@@ -188,10 +186,10 @@ Dushanbe-INR bus plan, section Segment lengths and slack).
 
 .. include:: budget_tables.rst
 
-The tables above are from release 1.4, the release build of commit c6a8285. Every group meets
-its budget in all eight contexts at SS and at FF. The least margin at SS is 26.1 ps on the result
-outputs (setup, slice 4, ``res_bus[310]``), and at FF 26.1 ps on the payload inputs (hold,
-slice 5, ``in1_bus[259]``). The top's flow times
+The tables above are from release 1.5, the release build of commit 02cf5c7. Every group meets
+its budget in all eight contexts at SS and at FF. The least margin at SS is 25.6 ps on the payload
+inputs (setup, slice 3, ``in1_bus[189]``), and at FF 17.2 ps on the slot inputs (hold, slice 2,
+``in1_bus[334]``). The top's flow times
 each slice with a copy of its timing views in which every budgeted port's arcs are held to its
 budget, so the top's repair works to the budgets and not to the slice's own slack. Sign-off,
 this check and the hand-off read the slice's own views. The run record Slice port budgets gives

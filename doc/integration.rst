@@ -7,8 +7,8 @@ spine and eight placed copies of the hardened partition ``inr_slice``. Its ports
 behaviour are given in the Dushanbe-INR interfaces document, and its floorplan and clocking in
 the Dushanbe-INR design plan, sections Floorplan, Clocks and crossings, and Resets. The long buses
 are documented in the Dushanbe-INR bus plan and the slice's budgets in the Dushanbe-INR slice port
-budgets document. Figures below name the run that made them, all from release 1.4, the build of
-commit c6a8285 from a clean checkout, unless stated otherwise.
+budgets document. Figures below name the run that made them, all from release 1.5, the build of
+commit 02cf5c7 from a clean checkout, unless stated otherwise.
 
 Hand-off views
 ==============
@@ -228,7 +228,7 @@ Supply
 The block has one supply net of each rail, ``VDD`` and ``VSS``, which it takes on its M9 straps.
 Each strap is four fingers of 1.8 um, 1 um apart (10.2 um in all), running north-south from
 y = 1.08 to 267.3 um, and the straps of each rail repeat every 25 um, 23 of each rail across the
-die (routed DEF of release 1.4). M8 runs east-west under them, joined across the gaps between
+die (routed DEF of release 1.5). M8 runs east-west under them, joined across the gaps between
 slices, and reaches the slices' M6 supply pins through single-cut M7 stubs that keep clear of the
 chip's tracks.
 
@@ -248,24 +248,24 @@ sources. The chip's bump map is not yet known, and the drop must be read again o
      - Run
    * - slice
      - 1%
-     - 0.93% on VDD (6.5 mV) and 0.89% on VSS, each slice at its own 17.8 mW
+     - 0.73% on VDD (5.1 mV) and 0.74% on VSS, each slice at its own 17.4 mW
      - whole sign-off run of the slice
    * - top
      - 2%
-     - 1.27% on VDD and 1.55% on VSS, each slice's power at one node, the top's own cells 0.96%
-       and 1.08%; 0.54% and 0.59% at the slices' pins with each slice's current at its own
+     - 1.24% on VDD and 1.51% on VSS, each slice's power at one node, the top's own cells 1.04%
+       and 0.98%; 0.51% and 0.59% at the slices' pins with each slice's current at its own
        stubs
      - whole sign-off run of the top; ``make ir-spread`` on the powers of both whole runs
    * - both
      - 3%
-     - up to 2.44% (1.55% and 0.89%, added) as the sign-off check reads it, 1.48% (0.59% and
-       0.89%) at the slices with the current at the stubs
+     - up to 2.25% (1.51% and 0.74%, added) as the sign-off check reads it, 1.33% (0.59% and
+       0.74%) at the slices with the current at the stubs
      - the runs above
 
 The figures are estimates. Each of the 45 SRAMs is taken at the specification's 1.2 mW, since
 the kit's register file model carries only placeholder power tables. Sign-off reads the file's
 power from a view without those tables (``make macro-views``) and adds the estimate. The engine
-then draws about 211 mW. With the kit's tables it drew 493.5 mW and missed the top's share
+then draws about 209 mW. With the kit's tables it drew 493.5 mW and missed the top's share
 (release 1.0). The worst point is on VSS, with 0.45% left to the top's share; the channel's north
 VSS strap has its own M8 landing. If the SRAMs' real power is
 higher than the estimate, the drop must be read again with it.

@@ -247,3 +247,49 @@ top's still left 103, since that mutant changes slice 1's queue alone and the ca
 slice drawn at random (slice 3 on the default seed). The case now runs on every slice (commit
 after 11d41bd), and the top's bench and mutant checks on it (``signoff run signoff/inr_top.toml
 --only lock,design,bench,mutants``) caught 29 of 30 and 20 of 20, the survivor being 5 above.
+
+Mutants of release 1.5
+======================
+
+The sign-off bench, coverage and mutant checks of commit 02cf5c7 (clean-clone CI, and the same
+commit's release run) caught 27 of 30 in all modules and 19 of 20 in control logic at the top,
+with one more shown equivalent, and 28 of 30 and 19 of 20 in the slice. The mutants drawn differ
+from release 1.4's, since the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Level
+     - Survivor
+     - Standing
+   * - slice
+     - 7: the test enable of a lane's clock gate stuck at 1
+     - equivalent, shown before (Mutants of the repaired slot logic)
+   * - slice
+     - 92: the tree compare of ``key_match`` stuck at 1
+     - equivalent, shown before
+   * - slice
+     - 29: ``bus0_valid`` stuck at 1 in the queue's third write position, for a release written
+       behind a beat of bus 1 alone
+     - equivalent: the release is already written at the second position, and the third lies
+       at or beyond the queue's new count, where no pick or compare reads until a write fills it
+   * - top
+     - 4: the ingress order compare (``other_after > 3``)
+     - equivalent, proved by the check itself (shown before as 5)
+   * - top
+     - 8: bit 3 of the response credit's sum inverted, which caps a slice at 15 reservations
+     - caught by a new repairs case (commit 4cb52e4): with rsp_ready low a slice takes exactly
+       twenty launches; the case counts 23 beats on the RTL and 18 on a copy with the mutation
+       made by hand
+   * - top
+     - 2 and 108: a bit of a slice's ``drain`` count stuck at 1, so that its idle request
+       counts four empty cycles instead of eight
+     - open: the count decides only a held-result request whose results stay held without FIFO
+       room, or a scanner request whose period already had scans, and no case observes the
+       length of such a request at the ports
+
+The top's line coverage misses line 700 of ``inr_optable.sv``, where a period that ends during a
+held-result request turns it into a request for the scanner (design review, W7). A held-result
+request now lasts about 8 to 14 cycles, and the repairs case that raises one every 1,000 cycles no
+longer meets the end of a period; this is open as well.

@@ -443,6 +443,42 @@ First full pass
      - 2 and 1,593 over the adjusted capacity (global route log), all with free tracks
      - 0
      - 43,321 and 79,667 routed cells, 10,157 hold cells in the engine
+   * - Gaps for held results, release order and the sustained rate
+     - 08684bc
+     - top
+     - routed, clean checkout
+     - -7.0 (flow), the head answer register and the response merge
+     - +8.9 (flow)
+     - not read
+     - not read
+     - stopped before sign-off
+   * - Gaps for held results, release order and the sustained rate
+     - 042ff42
+     - top
+     - routed, clean checkout
+     - -8.7 (flow), the response merge's round robin into rsp_data
+     - +2.6 (flow)
+     - not read
+     - not read
+     - stopped before sign-off
+   * - Gaps for held results, release order and the sustained rate
+     - 5a50238
+     - slice and top
+     - routed, clean checkout, slice sign-off
+     - +10.8 and +17.1 (flow)
+     - +11.3 and +10.6 (flow)
+     - 0 and 2,300
+     - 0
+     - slice SIGNOFF FAIL on seven unread inputs (structure); the top's run stopped by hand
+   * - Release 1.5
+     - 02cf5c7
+     - slice and top
+     - routed, clean checkout
+     - +19.4 and +21.3 ps (sign-off); flat +11.2
+     - +10.9 and +10.1 ps (sign-off); flat +10.0
+     - 0 and 2,300 over the adjusted capacity (global route log), all with free tracks
+     - 0
+     - 41,707 and 83,194 routed cells, 11,846 hold cells in the engine
 
 Records of this pass: Slice clock tree and routing, Top global-route congestion, Top routing, RTL freeze,
 Slice scan inputs as the RTL connects them, Top grid, Slice port budgets in the eight placed
@@ -450,4 +486,4 @@ contexts, Closure of both levels, Release 1.0, Release 1.1, Scan chain order aft
 hold budgets from the routed layouts, Hold repair margin and the remaining hold cells, Register
 file derate, Port budget reference on the routed top, Release 1.2, Repairs of the slot and table
 logic, Release 1.3, Flat timing and the top's clock tree, Egress under overload and the sustained
-rate, Release 1.4.
+rate, Release 1.4, Gaps for held results, release order and the sustained rate, Release 1.5.

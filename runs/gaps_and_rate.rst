@@ -155,7 +155,18 @@ the second read of a 22-entry record FIFO.
 
 The answer register now holds the table entry and the beat's fields, and the kind is found
 behind it on the way into the head-answer FIFO, and each record FIFO keeps its second pointer in
-a register (commit 042ff42). The release run that followed is recorded in Release 1.5.
+a register (commit 042ff42). The second layout, of that commit, missed by 8.7 ps on the merge's
+path from its round-robin pointer into ``rsp_data`` and the response credits:
+
+::
+
+    u_rsp_merge.rsp_data[46]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL) 1351.20 1359.93   -8.73 (VIOLATED)
+    u_rsp_merge.reserved[4][3]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL) 1306.45 1314.39   -7.95 (VIOLATED)
+
+The round robin is now a mask of the sources at or after the pointer, with one-hot selects
+(commit 5a50238), and the twelve bench runs print the same logs as before. The third layout met
+timing (+17.1 ps at the top, flow extraction); the release run that followed is recorded in
+Release 1.5.
 
 Still open
 ----------
